@@ -1,0 +1,33 @@
+Protocol models
+===============
+
+Two Murphi models check the ordering rules that the queue engine and the return-word protocol depend on. They are run by ``make model`` with Rumur, outside CI, and each finishes in about a second. Both are written at the smallest size at which requests collide.
+
+Return words and core resets
+----------------------------
+
+``model/murphi/words.m`` holds the FPGA's view of its frame buffers, the descriptor FIFO, the admission register with multicast slots, two ports' queues, the grant and discard FIFOs and the link transmitter's priority, and the core reset sequence of the interface specification (section "Resets"). It has two frame handles, two ports and FIFOs of two words. Policing verdicts, free nodes and the moment of every reset are chosen freely.
+
+The FPGA model raises an error on any word that its state does not expect: a word for a buffer that is not outstanding, a second word for one port, a word for a port outside the frame's mask, a change of the mask between words, or a flush that the receiver is not waiting for. An invariant requires every buffer to be free once the part is quiet, so a frame that gets no word is also found.
+
+The model found one fault in the first version of the reset sequence. With a single pending-flush flag in ``lnk_rx``, two core resets in a row queue two flush words, and ``dsc_ready`` rose after the first of them had been sent. A descriptor accepted then was dropped by the second flush and answered later:
+
+.. code-block:: text
+
+   descriptor h1, core reset, receiver holds, flush queued,
+   core reset, receiver holds, flush queued, first flush sent,
+   descriptor h1 (mask 11), admission, discard h1 port 0 queued,
+   second flush sent, discard h1 port 0 sent   -> word for a frame that is not outstanding
+
+The receiver therefore counts the flush words that it waits for, one for each hold that it enters, and raises ``dsc_ready`` only when the count is zero and the hold is released. The count needs four bits for the 8-word discard FIFO. Setting ``HOLD_HANDSHAKE`` to false gives the sequence without the hold handshake, in which descriptors still in the FIFO or accepted during the reset are answered after the flush. That counterexample is the case of a core reset with descriptors waiting, listed in the design review.
+
+Left out: beat-level link timing, credit and deadline values, port timers, and the synchronizer delays of the hold handshake, which are modelled as a free interleaving of the reset, receiver and transmitter steps.
+
+Queue of one port
+-----------------
+
+``model/murphi/queue.m`` steps one port's queue cycle by cycle through the 8-cycle frame. It holds the bucket entries (head and tail), the next pointers, the bitmap, the node's bucket, the free nodes, the admission slot with its phases (node taken at phase 0, bucket entry and bitmap read at phase 5, next pointer, entry, bitmap and head-of-line register written at phase 7), the head-of-line register with its empty, valid and stale states, and the unlink and refresh path on bucket port B. It has three nodes and two buckets, and four nodes and three buckets as a second run. A descriptor may start in any frame and the port may go idle in any cycle in which its register is valid and the previous refresh has finished, which the port's busy time of at least 672 cycles guarantees.
+
+It checks that every node is free, queued or in admission exactly once, that every bucket list ends at its tail, that a grant is always the head of the earliest non-empty bucket, and that an idle port's register holds that head. The phases of the unlink path are constants of the model. The unlink's read of the bucket entry and next pointer and its write of the entry must both fall in phases 0 to 4, outside admission's read-to-write window of phases 5 to 7. With the read in phase 6 the model loses a node that admission appends to the bucket being emptied, and with the write in phase 6 a node is lost in the same way. The pipeline document gives the phases that the RTL uses, and they must keep to this rule.
+
+Left out: the bucket origin and index wrap, the horizon clamp, several ports (ports share no bucket entry, only the unlink engine's time), and node contents other than the bucket.
