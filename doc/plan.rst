@@ -1,0 +1,671 @@
+======================
+Agadez-TM design plan
+======================
+
+Agadez-TM polices the virtual links of an ARINC 664 Part 7 switch, orders the
+accepted frames by deadline for each of eight output ports and returns a
+transmit grant or a discard for every frame and port. It is built in IHP
+SG13G2 with a 100 MHz core clock, about 32,000 cells and seven SRAM macros,
+on a 70-pad die. What is seen at the pins and registers is specified in
+*Agadez-TM interface specification*, the memory schedule in *Pipeline and
+memory phases*, and the board side in *Integration notes*.
+
+
+Levels
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Level
+     - Contents
+     - Sign-off configuration
+   * - ``agadez_chip``
+     - 70 pads, 4 corner cells, the core instance ``u_core``, seal ring and
+       fill. No logic beyond pads and tie cells.
+     - ``signoff/agadez_chip.toml``
+   * - ``agadez_core``
+     - All logic and the seven SRAMs, hardened as one block.
+     - ``signoff/agadez_core.toml``
+
+The core is implemented first, and the chip then reads its LEF, Liberty and
+GDS. The chip testbench tests the core where it stands (``dut.u_core``).
+Flat timing of the chip with the core's netlist and parasitics is run by a
+script of the project.
+
+
+Units
+=====
+
+All RTL is in ``rtl/``, one module per file. The instance names are fixed,
+because the floorplan and scan scripts find the units by query.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 10 48 12
+
+   * - Instance
+     - Module
+     - Domain
+     - Job
+     - Planned cells
+   * - ``u_lnk_rx``
+     - ``lnk_rx``
+     - link
+     - Assembles four beats into a descriptor, drives ``dsc_ready``, holds the
+       link during a core reset.
+     - 600
+   * - ``u_lnk_tx``
+     - ``lnk_tx``
+     - link
+     - Sends return words in four beats, grants before discards, reports the
+       flush sent.
+     - 600
+   * - ``u_ixt``
+     - ``ixt``
+     - link
+     - Interconnect test after ``rst_n``.
+     - 800
+   * - ``u_dsc_fifo``, ``u_gnt_fifo``, ``u_dis_fifo``
+     - ``afifo``
+     - both
+     - Asynchronous FIFOs of eight 64-bit words with Gray pointers.
+     - 3,000
+   * - ``u_eng_ctl``
+     - ``eng_ctl``
+     - core
+     - Core reset and initialization sequence, link hold, flush word.
+     - in the 2,100 below
+   * - ``u_tbase``
+     - ``tbase``
+     - core
+     - Cycle counter, time-base tick (prescaler), current bucket per port.
+     - 400
+   * - ``u_pol``
+     - ``pol``
+     - core
+     - Conformance check and credit sweep.
+     - 2,000
+   * - ``u_enq``
+     - ``enq``
+     - core
+     - Deadline, bucket choice, multicast slots, node linking.
+     - 2,500
+   * - ``u_flst``
+     - ``flst``
+     - core
+     - Free node list with a prefetched node.
+     - 500
+   * - ``u_dsel``
+     - ``dsel``
+     - core
+     - Bucket bitmaps in flops, origin per port, earliest-bucket search.
+     - 6,500
+   * - ``u_deq``
+     - ``deq``
+     - core
+     - Head-of-line registers, grant and discard words, unlink and refresh.
+     - 3,500
+   * - ``u_ptmr``
+     - ``ptmr``
+     - core
+     - Eight port timers.
+     - 1,200
+   * - ``u_spi``
+     - ``spi_if``
+     - ``spi_sck``
+     - SPI mode 0 shift register.
+     - 300
+   * - ``u_regs``
+     - ``regs``
+     - core
+     - Register file, interrupt, VL table access.
+     - 3,000
+   * - ``u_cnt``
+     - ``cnt``
+     - core
+     - Eighteen event counters.
+     - 2,000
+   * - ``u_mbist``
+     - ``mbist``
+     - core
+     - March C- test of the seven macros through their BIST ports.
+     - 3,000
+   * -
+     -
+     -
+     - Clocking, resets, SRAM output registers, scan and buffers.
+     - 2,100
+   * - Total
+     -
+     -
+     -
+     - 32,000
+
+Every SRAM macro, clock gate, synchronizer, reset synchronizer and clock mux
+stands behind a wrapper: ``ram_1p``, ``ram_2p``, the clock gate around
+``sg13g2_slgcp_1``, the two-flop synchronizer, ``rst_sync``, ``spi_rst``,
+``clk_mux`` and ``scan_out_mux``. Their core instances are
+``u_link_clk_mux``, ``u_spi_clk_mux``, ``u_core_rst_sync``,
+``u_link_rst_sync``, ``u_spi_rst`` and ``u_scan_out_mux``. The pads are kit
+cells instantiated in ``agadez_chip``.
+
+Every SRAM read goes straight into a register at the macro's pin edge and is
+used in the next cycle, because the macros' clock-to-output at the slow
+corner (7.1 ns to 7.6 ns) leaves no room for logic. A read therefore costs two
+cycles. All memory accesses are scheduled in fixed phases of an 8-cycle frame,
+one admission slot per frame, so that no two read-modify-write windows on one
+macro or one bucket overlap.
+
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 26 48
+
+   * - Clock
+     - Pad
+     - Frequency
+     - Loads
+   * - ``clk_core``
+     - north
+     - 100 MHz (func, mbist), 25 MHz (shift)
+     - Everything but the two domains below, and the SRAM clock pins.
+   * - ``clk_link``
+     - west
+     - 50 MHz
+     - Link receive and transmit, interconnect test, link sides of the FIFOs.
+   * - ``spi_sck``
+     - east
+     - up to 10 MHz, only during a frame
+     - SPI shift register.
+
+The clocks are asynchronous, and the setup uncertainty is 3% of each period
+(0.3 ns on ``clk_core``, 0.6 ns on ``clk_link``) with 50 ps for hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 12 64
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Constraints
+   * - func
+     - 0
+     - 0
+     - All three clocks, link and SPI I/O delays, crossings.
+   * - shift
+     - 1
+     - 1
+     - ``clk_core`` at 25 MHz alone. The clock muxes at the roots of the
+       ``clk_link`` and ``spi_sck`` trees select ``clk_core``.
+   * - mbist
+     - 0
+     - 0
+     - ``clk_core`` at 100 MHz through the BIST ports. The BIST mode
+       register's output is held by case analysis on its leaf pin.
+
+Scan capture is the shift setting with ``scan_en`` at 0 and can be added as a
+fourth mode.
+
+
+Resets
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 60
+
+   * - Reset
+     - Source
+     - Scope
+   * - chip reset
+     - ``rst_n`` pin
+     - All three domains. Asserted asynchronously, released through
+       ``u_core_rst_sync`` and ``u_link_rst_sync``. Minimum 80 ns.
+   * - core reset
+     - ``CTRL.CORE_RESET``, MBIST
+     - Admission, queues, bitmaps, head-of-line registers, free list, timers,
+       credit and the descriptor FIFO's contents. Ends with memory
+       initialization and one flush word.
+   * - SPI frame reset
+     - ``spi_cs_n`` high
+     - SPI shift register.
+
+The link domain has no reset of its own, because a reset of one end alone
+would put the two ends of a link out of step on the four-beat framing. The
+sequences and minimum lengths are in *Agadez-TM interface specification*,
+section "Resets".
+
+
+Memories
+========
+
+The sizes are those of the kit's LEF views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 22 12 18
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Area (mm²)
+     - Contents
+   * - ``u_cfg_ram``
+     - ``RM_IHPSG13_1P_1024x64_c2_bm_bist``
+     - 784.48 x 336.46
+     - 0.2639
+     - VL table
+   * - ``u_crd_ram``
+     - ``RM_IHPSG13_1P_1024x32_c2_bm_bist``
+     - 416.64 x 336.46
+     - 0.1402
+     - credit and stamp
+   * - ``u_nod0_ram``
+     - ``RM_IHPSG13_2P_1024x32_c2_bm_bist``
+     - 685.49 x 385.37
+     - 0.2642
+     - node, first half
+   * - ``u_nod1_ram``
+     - ``RM_IHPSG13_2P_1024x32_c2_bm_bist``
+     - 685.49 x 385.37
+     - 0.2642
+     - node, second half
+   * - ``u_nxt_ram``
+     - ``RM_IHPSG13_1P_1024x16_c2_bm_bist``
+     - 236.80 x 336.46
+     - 0.0797
+     - next pointers
+   * - ``u_fre_ram``
+     - ``RM_IHPSG13_1P_1024x16_c2_bm_bist``
+     - 236.80 x 336.46
+     - 0.0797
+     - free node FIFO
+   * - ``u_bkt_ram``
+     - ``RM_IHPSG13_2P_1024x32_c2_bm_bist``
+     - 685.49 x 385.37
+     - 0.2642
+     - bucket head and tail
+   * - Total
+     -
+     -
+     - 1.356
+     -
+
+``A_DLY`` and ``B_DLY`` are tied to 1. The 1024 nodes bound the frames queued
+in the part.
+
+
+Floorplan
+=========
+
+Core size
+---------
+
+The core is square at 53% utilization, counting standard cells without fill,
+decap and tap cells, and the macros. The cell area is an estimate of
+0.60 mm² for about 32,000 cells after scan, clock tree and repair (about
+19 um² a cell) until the first synthesis gives a count. The outline is fixed
+at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Quantity
+     - Value
+   * - Macro area
+     - 1.356 mm²
+   * - Cell area (estimate)
+     - 0.60 mm²
+   * - Core area, (1.356 + 0.60) / 0.53
+     - 3.69 mm²
+   * - Core side
+     - 1,920 um
+   * - Utilization at 1,920 um
+     - 53.1%
+
+Die size
+--------
+
+Each pad cell is 80 um wide and 180 um deep, with its 70 um bond pad and the
+seal ring outside it. The west edge carries the most pads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 12 12 12
+
+   * - Edge
+     - Signals
+     - Signal pads
+     - Supply pads
+     - Total
+   * - west
+     - descriptor link, ``clk_link``
+     - 19
+     - 6
+     - 25
+   * - south
+     - grant link
+     - 18
+     - 6
+     - 24
+   * - north
+     - ``clk_core``, ``rst_n``, ``test_mode``, ``scan_en``
+     - 4
+     - 6
+     - 10
+   * - east
+     - SPI, ``irq``
+     - 5
+     - 6
+     - 11
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Quantity
+     - Value
+   * - West pad row, 25 x 80 um
+     - 2,000 um
+   * - Core plus ring and channel, 1,920 + 2 x 60 um
+     - 2,040 um
+   * - Inside of the pad ring, the larger of the two
+     - 2,040 um
+   * - Outer edge of the pad cells, 2,040 + 2 x 180 um
+     - 2,400 um
+   * - With bond pads, 2,400 + 2 x 70 um
+     - 2,540 um
+   * - Die with seal ring
+     - about 2,550 um
+
+The core, not the pads, sets the die, and the west row has 40 um to spare. The
+descriptor pads start at the south-west corner with ``clk_link`` first and run
+north. The grant pads start at the same corner and run east. The SPI pads face
+the channel at the core's east edge.
+
+Macros
+------
+
+Positions are in um from the core's south-west corner for the 1,920 um
+estimate. A turned macro's pins face the edge named in the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 18 18 12
+
+   * - Macro
+     - Orientation
+     - x
+     - y
+     - Pins face
+   * - ``u_cfg_ram``
+     - turned 90 degrees
+     - 60 to 396
+     - 1,136 to 1,920
+     - east
+   * - ``u_crd_ram``
+     - turned 90 degrees
+     - 60 to 396
+     - 679 to 1,096
+     - east
+   * - ``u_nod0_ram``
+     - as drawn
+     - 510 to 1,195
+     - 1,535 to 1,920
+     - south
+   * - ``u_bkt_ram``
+     - as drawn
+     - 1,235 to 1,920
+     - 1,535 to 1,920
+     - south
+   * - ``u_nod1_ram``
+     - turned 270 degrees
+     - 1,535 to 1,920
+     - 614 to 1,299
+     - west
+   * - ``u_nxt_ram``
+     - turned 270 degrees
+     - 1,584 to 1,920
+     - 337 to 574
+     - west
+   * - ``u_fre_ram``
+     - turned 270 degrees
+     - 1,584 to 1,920
+     - 60 to 297
+     - west
+
+The west band (``u_cfg_ram``, ``u_crd_ram``) stops below the north band, and
+the east band starts 236 um below ``u_bkt_ram``, so every pin edge faces
+logic. Macros stand at least 40 um apart. Each macro has a 10 um halo free of
+cells, and a channel of 40 um between two macros is kept free of cells over
+its whole width because no pin faces it. Each macro's output registers and
+BIST pipeline registers are placed along its pin edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Channel
+     - Width
+     - Use
+   * - ``u_crd_ram`` to ``u_cfg_ram``
+     - 40 um
+     - routing only
+   * - ``u_cfg_ram`` to ``u_nod0_ram``
+     - 114 um
+     - logic at ``u_cfg_ram``'s pins
+   * - ``u_nod0_ram`` to ``u_bkt_ram``
+     - 40 um
+     - routing only
+   * - ``u_nod1_ram`` to ``u_bkt_ram`` (east channel, y 1,299 to 1,535)
+     - 236 um
+     - ``u_spi`` and ``u_bkt_ram``'s east pins
+   * - ``u_nxt_ram`` to ``u_nod1_ram``
+     - 40 um
+     - routing only
+   * - ``u_fre_ram`` to ``u_nxt_ram``
+     - 40 um
+     - routing only
+   * - west strip, x 0 to 60, and south strip, y 0 to 60
+     - 60 um
+     - link I/O registers at their pins and the ``clk_link`` branches
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Region
+     - Units
+   * - south-west corner, below ``u_crd_ram``
+     - ``u_lnk_rx``, ``u_lnk_tx``, ``u_ixt``, link sides of the FIFOs
+   * - beside the west band
+     - ``u_pol``
+   * - north-east interior, under ``u_bkt_ram`` and beside ``u_nod1_ram``
+     - ``u_enq``, ``u_deq``
+   * - east channel
+     - ``u_spi``, at the SPI pins
+   * - centre
+     - ``u_dsel``, ``u_ptmr``, ``u_tbase``, ``u_mbist``
+   * - centre south
+     - ``u_regs``, ``u_cnt``
+
+
+Power grid
+==========
+
+The core's grid has Metal1 rails under the cell rows and TopMetal1 straps over
+the whole core. Every macro brings ``VDD!``, ``VDDARRAY!`` and ``VSS!`` out as
+Metal4 stripes along its height.
+
+* Over the two macros as drawn (``u_nod0_ram``, ``u_bkt_ram``) the stripes run
+  north and south, so horizontal Metal5 straps cross them and are joined up to
+  TopMetal1.
+* Over the five turned macros the stripes run east and west, so vertical
+  TopMetal1 straps cross them and reach them through stacked vias. At least
+  one VDD strap lies inside each macro's narrow ``VDD!`` band at its pin edge.
+
+The core's supply pins are on TopMetal1. At the chip level a core ring on
+TopMetal1 and TopMetal2 is fed from the twelve core supply pads (three on each
+edge), and TopMetal2 straps join the core's TopMetal1 pins. Every pair of
+TopMetal2 lines, in the ring and straps too, keeps 5 um of spacing where one
+is wider than 5 um and they run side by side for more than 50 um (TM2.bR).
+Signals use Metal1 to Metal5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - IR drop budget
+     - Value
+   * - Limit at 1.25 times peak power
+     - 2.0%
+   * - Same limit at the peak workload's own power, 2.0 / 1.25
+     - 1.6%
+   * - Inside the core
+     - 1.1%
+   * - Chip level, pads and ring to the core's pins
+     - 0.5%
+
+The drops of the two levels add, so each level is analyzed against its own
+share with the workload run's activity. Supply current density stays under
+70% of the technology's DC limit at 1.25 times peak power. Strap widths and
+pitch are set in the grid script and sized at the first power analysis,
+because no power figure exists before synthesis.
+
+
+Clock trees
+===========
+
+The ``clk_core`` tree starts at the north pad and balances the flops. The
+SRAM clock pins (functional and BIST) are fed to arrive about 0.5 ns before
+their output registers. This adds 0.5 ns to every read path and eases hold at
+the macro inputs.
+
+The ``clk_link`` tree starts at the pad near the south-west corner, with one
+branch along each I/O strip, and aims at 3.0 ns of insertion from the pad
+against the specification's limit of 3.5 ns. The ``spi_sck`` tree is local to
+``u_spi`` in the east channel. The clock muxes sit at the roots of the
+``clk_link`` and ``spi_sck`` trees.
+
+
+Timing budgets
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 50 32
+
+   * - Path
+     - Derivation
+     - Budget
+   * - SRAM read
+     - 10 ns less 0.3 ns uncertainty, less 7.6 ns x 1.05 derate (7.98 ns),
+       less about 0.4 ns setup of the output register on the macro's slow
+       edge
+     - about 1.3 ns for wire and skew, plus the 0.5 ns early SRAM clock
+   * - Link input
+     - 20 ns less the 13 ns input delay
+     - 7 ns at the pins for pad, tree and logic
+   * - Link input hold
+     - Data can arrive 2 ns after the edge, the capture clock up to 3.5 ns
+       after it, so delay is added on the inputs
+     - taken from the 7 ns
+   * - Link output
+     - 20 ns less the 8 ns output delay, less 3.0 ns insertion, less 3.9 ns
+       pad into 8 pF, less 0.6 ns uncertainty
+     - 12 ns at the pins, 4.5 ns for clock-to-output and wire
+   * - SPI
+     - 40% of the period each way, on half-cycle paths
+     - 10% of the period, 10 ns at 10 MHz
+   * - Crossings
+     - ``set_max_delay`` of one ``clk_core`` period with
+       ``-ignore_clock_latency`` and no hold check
+     - 10 ns
+
+The crossings carry Gray pointers, toggles and synchronized levels only. The
+10 ns bound keeps the skew among the bits of one pointer under a capture
+period, so a synchronizer never sees two bits of it change at once.
+
+The link outputs use ``sg13g2_IOPadOut30mA``, which drives 8 pF in 3.9 ns at
+the slow corner. Its Liberty capacitance limit (2.6 pF) lies below the board
+load, so its pad pins are listed as macro pins held to the range of their
+tables.
+
+
+Test
+====
+
+Scan replaces every flop. The chains are stitched by location after the first
+global placement into eight balanced chains, chain *i* from ``dsc_data[i]`` to
+``gnt_data[i]``, shifting at 25 MHz. Lockup latches are inserted where a chain
+crosses between branches of the clock tree, and ``scan_en`` gets a buffer
+tree. No chain ends on the first stage of a synchronizer.
+
+Spare-cell groups (NAND2, NOR2, inverter, MUX2, buffer and flop, about ten
+cells) are placed on a square grid of 200 um over the standard-cell area. No
+point of that area is farther than half the grid's diagonal (141 um) from a
+grid point, so every flop has a group within 150 um. About 60 grid points
+fall outside the macros, so the groups' size is raised until the spare cells
+make up at least 2% of instances. A grid point that lands on a macro or its
+halo moves to the nearest free row, so the distance to every flop is measured
+on the placed design. Decap fills at least 5% of standard-cell
+area and is placed before detailed routing. Fill cells carry no decap. Hold
+buffers stay under 8% of cell area.
+
+
+Verification
+============
+
+The interface specification and a reference model come before the RTL. The
+chip testbench is self-checking and written from the interface specification
+independently of the RTL. It compares every return word with the reference
+model and checks that every descriptor is answered once for each destination
+port, or flushed. Its runs together take less than 40 s in the simulator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - Content
+   * - ``test=workload``
+     - Both links saturated and all eight ports granting back to back. Prints
+       ``FIGURE dsc_cycles`` and ``FIGURE gnt_cycles`` (core cycles per
+       descriptor accepted and per word sent, over whole words) and gives the
+       activity for power. Keeps the reset value of ``PRESCALE``.
+   * - ``test=conformance``
+     - Credit, BAG, jitter cap, length limits, the sweep under saturation,
+       never-written VLs, with ``PRESCALE`` lowered.
+   * - ``test=order``
+     - Deadline order, late frames, the horizon, arrival order within a
+       bucket, enqueue against refresh on one port.
+   * - ``test=reset``
+     - Each reset alone and together, in mid-traffic, at its minimum length,
+       from a random start state, in each cycle of a crossing, and with an
+       access in the first cycle after it ends. Core reset in each multicast
+       slot and with descriptors waiting.
+   * - ``test=ixt``
+     - Interconnect test with a board model injecting faults, on RTL and on
+       the final netlist.
+   * - ``test=mbist``
+     - MBIST followed by traffic, on RTL and on the final netlist.
+
+The RTL carries assertions on the admission bound (12 cycles), the grant bound
+(10 cycles), node conservation, one word per slot and the memory enables
+around every change of the BIST enable. Scripts of the project add a scan
+shift simulation through every chain and a four-state simulation in which no
+control output is unknown after reset.
+
+The project measures these targets itself: utilization, link clock insertion,
+skew at port registers, current density and IR drop at 1.25 times peak power
+(summed over the levels), hold-buffer area, decap, spare cells and their
+distance to flops, TopMetal2 spacing, clock-tree slew where the constraints
+limit it, flat timing across the levels, and the MBIST and interconnect-test
+simulations on the final netlist.
