@@ -1,0 +1,16 @@
+module clk_mux (
+  input  logic clk_func,
+  input  logic clk_test,
+  input  logic test_mode,
+  output logic clk_out
+);
+
+  // a kit cell, so synthesis keeps exactly one mux at the root of the tree
+  sg13g2_mux2_2 u_mux (
+    .A0(clk_func),
+    .A1(clk_test),
+    .S (test_mode),
+    .X (clk_out)
+  );
+
+endmodule
