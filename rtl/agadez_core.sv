@@ -501,16 +501,303 @@ module agadez_core
 
   // queue engine
   // ENGINE-BEGIN
-  // The queue engine's units (u_tbase, u_pol, u_enq, u_flst, u_dsel, u_deq,
-  // u_ptmr) are instantiated here. Boundary signals declared above:
-  //   descriptor fifo read side   dsc_word, dsc_empty, dsc_pop
-  //   grant fifo write side       gnt_word, gnt_full, gnt_push
-  //   discard fifo write side     dis_word, dis_full, dis_push
-  //   link hold handshake         link_hold (out, core domain), link_held (in, link domain)
-  //   registers                   soft_rst, init_full, init_busy, prescale, granularity,
-  //                               vl_req, vl_we, vl_addr, vl_wdata, vl_ack, vl_rdata, nodes_free
-  //   counters                    events
-  //   memories                    the functional ports of the seven wrappers above
+  logic [2:0]                      phase;
+  logic [15:0]                     now_us;
+  logic [ABS_BITS-1:0]             cur_bucket;
+  logic                            engine_run;
+  logic                            engine_enable;
+  logic                            init_we;
+  logic                            init_cfg;
+  logic [9:0]                      init_addr;
+  logic                            drain;
+  logic                            flush;
+  logic                            police;
+  logic [VL_BITS-1:0]              police_vl;
+  logic [10:0]                     police_length;
+  logic [3:0]                      verdict;
+  logic [NPORTS-1:0][ABS_BITS-1:0] origin;
+  logic                            hold;
+  logic [2:0]                      hold_port;
+  logic [2:0]                      query_port;
+  logic [BUCKET_BITS-1:0]          query_bucket;
+  logic                            query_bit;
+  logic                            set_valid;
+  logic [2:0]                      set_port;
+  logic [BUCKET_BITS-1:0]          set_bucket;
+  logic                            clr_valid;
+  logic [2:0]                      clr_port;
+  logic [BUCKET_BITS-1:0]          clr_bucket;
+  logic                            search_req;
+  logic [2:0]                      search_port;
+  logic                            search_found;
+  logic [BUCKET_BITS-1:0]          search_bucket;
+  logic                            node_valid;
+  logic [NODE_BITS-1:0]            node_id;
+  logic                            take;
+  logic                            ret_valid;
+  logic [NODE_BITS-1:0]            ret_node;
+  logic [10:0]                     free_count;
+  logic                            link;
+  logic [2:0]                      link_port;
+  logic [NODE_BITS-1:0]            link_node;
+  logic [BUCKET_BITS-1:0]          link_bucket;
+  logic [15:0]                     link_handle;
+  logic [VL_BITS-1:0]              link_vl;
+  logic [7:0]                      link_dest;
+  logic [10:0]                     link_length;
+  logic                            link_append;
+  logic [NODE_BITS-1:0]            link_tail;
+  logic [NPORTS-1:0]               port_idle;
+  logic [NPORTS-1:0]               port_start;
+  logic [10:0]                     start_length;
+  logic [EV_FLUSH:0]               admission_events;
+  logic [NPORTS-1:0]               grant_events;
+
+  assign events = {grant_events, admission_events};
+
+  eng_ctl u_eng_ctl (
+    .clk      (clk_core),
+    .rst_n    (rst_core_n),
+    .soft_rst (soft_rst),
+    .init_full(init_full),
+    .link_held(link_held),
+    .dsc_empty(dsc_empty),
+    .dis_full (dis_full),
+    .run      (engine_run),
+    .enable   (engine_enable),
+    .init_busy(init_busy),
+    .init_we  (init_we),
+    .init_cfg (init_cfg),
+    .init_addr(init_addr),
+    .drain    (drain),
+    .flush    (flush),
+    .link_hold(link_hold)
+  );
+
+  tbase u_tbase (
+    .clk        (clk_core),
+    .rst_n      (rst_core_n),
+    .prescale   (prescale),
+    .granularity(granularity),
+    .phase      (phase),
+    .now_us     (now_us),
+    .cur_bucket (cur_bucket)
+  );
+
+  pol u_pol (
+    .clk          (clk_core),
+    .rst_n        (rst_core_n),
+    .soft_rst     (soft_rst),
+    .phase        (phase),
+    .now_us       (now_us),
+    .enable       (engine_enable),
+    .init_we      (init_we),
+    .init_cfg     (init_cfg),
+    .init_addr    (init_addr),
+    .police       (police),
+    .police_vl    (police_vl),
+    .police_length(police_length),
+    .verdict      (verdict),
+    .vl_req       (vl_req),
+    .vl_we        (vl_we),
+    .vl_addr      (vl_addr),
+    .vl_wdata     (vl_wdata),
+    .vl_ack       (vl_ack),
+    .vl_rdata     (vl_rdata),
+    .cfg_men      (cfg_men),
+    .cfg_wen      (cfg_wen),
+    .cfg_ren      (cfg_ren),
+    .cfg_addr     (cfg_addr),
+    .cfg_din      (cfg_din),
+    .cfg_q        (cfg_q),
+    .crd_men      (crd_men),
+    .crd_wen      (crd_wen),
+    .crd_ren      (crd_ren),
+    .crd_addr     (crd_addr),
+    .crd_din      (crd_din),
+    .crd_q        (crd_q)
+  );
+
+  enq u_enq (
+    .clk          (clk_core),
+    .rst_n        (rst_core_n),
+    .soft_rst     (soft_rst),
+    .phase        (phase),
+    .run          (engine_run),
+    .drain        (drain),
+    .flush        (flush),
+    .dsc_word     (dsc_word),
+    .dsc_empty    (dsc_empty),
+    .dsc_pop      (dsc_pop),
+    .dis_word     (dis_word),
+    .dis_push     (dis_push),
+    .dis_full     (dis_full),
+    .now_us       (now_us),
+    .cur_bucket   (cur_bucket),
+    .granularity  (granularity),
+    .police       (police),
+    .police_vl    (police_vl),
+    .police_length(police_length),
+    .cfg_q        (cfg_q),
+    .verdict      (verdict),
+    .origin       (origin),
+    .hold         (hold),
+    .hold_port    (hold_port),
+    .query_port   (query_port),
+    .query_bucket (query_bucket),
+    .query_bit    (query_bit),
+    .set_valid    (set_valid),
+    .set_port     (set_port),
+    .set_bucket   (set_bucket),
+    .node_valid   (node_valid),
+    .node_id      (node_id),
+    .take         (take),
+    .nod0a_men    (nod0a_men),
+    .nod0a_wen    (nod0a_wen),
+    .nod0a_ren    (nod0a_ren),
+    .nod0a_addr   (nod0a_addr),
+    .nod0a_din    (nod0a_din),
+    .nod1a_men    (nod1a_men),
+    .nod1a_wen    (nod1a_wen),
+    .nod1a_ren    (nod1a_ren),
+    .nod1a_addr   (nod1a_addr),
+    .nod1a_din    (nod1a_din),
+    .bkta_men     (bkta_men),
+    .bkta_wen     (bkta_wen),
+    .bkta_ren     (bkta_ren),
+    .bkta_addr    (bkta_addr),
+    .bkta_din     (bkta_din),
+    .bkta_bm      (bkta_bm),
+    .bkta_q       (bkta_q),
+    .link         (link),
+    .link_port    (link_port),
+    .link_node    (link_node),
+    .link_bucket  (link_bucket),
+    .link_handle  (link_handle),
+    .link_vl      (link_vl),
+    .link_dest    (link_dest),
+    .link_length  (link_length),
+    .link_append  (link_append),
+    .link_tail    (link_tail),
+    .events       (admission_events)
+  );
+
+  flst u_flst (
+    .clk       (clk_core),
+    .rst_n     (rst_core_n),
+    .soft_rst  (soft_rst),
+    .phase     (phase),
+    .enable    (engine_enable),
+    .init_we   (init_we),
+    .init_addr (init_addr),
+    .take      (take),
+    .node_valid(node_valid),
+    .node_id   (node_id),
+    .ret_valid (ret_valid),
+    .ret_node  (ret_node),
+    .free_count(free_count),
+    .nodes_free(nodes_free),
+    .fre_men   (fre_men),
+    .fre_wen   (fre_wen),
+    .fre_ren   (fre_ren),
+    .fre_addr  (fre_addr),
+    .fre_din   (fre_din),
+    .fre_q     (fre_q)
+  );
+
+  dsel u_dsel (
+    .clk          (clk_core),
+    .rst_n        (rst_core_n),
+    .soft_rst     (soft_rst),
+    .cur_bucket   (cur_bucket),
+    .set_valid    (set_valid),
+    .set_port     (set_port),
+    .set_bucket   (set_bucket),
+    .clr_valid    (clr_valid),
+    .clr_port     (clr_port),
+    .clr_bucket   (clr_bucket),
+    .hold         (hold),
+    .hold_port    (hold_port),
+    .query_port   (query_port),
+    .query_bucket (query_bucket),
+    .query_bit    (query_bit),
+    .search_req   (search_req),
+    .search_port  (search_port),
+    .search_found (search_found),
+    .search_bucket(search_bucket),
+    .origin       (origin)
+  );
+
+  deq u_deq (
+    .clk          (clk_core),
+    .rst_n        (rst_core_n),
+    .soft_rst     (soft_rst),
+    .phase        (phase),
+    .run          (engine_run),
+    .link         (link),
+    .link_port    (link_port),
+    .link_node    (link_node),
+    .link_bucket  (link_bucket),
+    .link_handle  (link_handle),
+    .link_vl      (link_vl),
+    .link_dest    (link_dest),
+    .link_length  (link_length),
+    .link_append  (link_append),
+    .link_tail    (link_tail),
+    .origin       (origin),
+    .search_req   (search_req),
+    .search_port  (search_port),
+    .search_found (search_found),
+    .search_bucket(search_bucket),
+    .clr_valid    (clr_valid),
+    .clr_port     (clr_port),
+    .clr_bucket   (clr_bucket),
+    .ret_valid    (ret_valid),
+    .ret_node     (ret_node),
+    .port_idle    (port_idle),
+    .port_start   (port_start),
+    .start_length (start_length),
+    .gnt_word     (gnt_word),
+    .gnt_push     (gnt_push),
+    .gnt_full     (gnt_full),
+    .nod0b_men    (nod0b_men),
+    .nod0b_wen    (nod0b_wen),
+    .nod0b_ren    (nod0b_ren),
+    .nod0b_addr   (nod0b_addr),
+    .nod0b_din    (nod0b_din),
+    .nod0b_q      (nod0b_q),
+    .nod1b_men    (nod1b_men),
+    .nod1b_wen    (nod1b_wen),
+    .nod1b_ren    (nod1b_ren),
+    .nod1b_addr   (nod1b_addr),
+    .nod1b_din    (nod1b_din),
+    .nod1b_q      (nod1b_q),
+    .bktb_men     (bktb_men),
+    .bktb_wen     (bktb_wen),
+    .bktb_ren     (bktb_ren),
+    .bktb_addr    (bktb_addr),
+    .bktb_din     (bktb_din),
+    .bktb_bm      (bktb_bm),
+    .bktb_q       (bktb_q),
+    .nxt_men      (nxt_men),
+    .nxt_wen      (nxt_wen),
+    .nxt_ren      (nxt_ren),
+    .nxt_addr     (nxt_addr),
+    .nxt_din      (nxt_din),
+    .nxt_q        (nxt_q),
+    .free_count   (free_count),
+    .take         (take),
+    .grant_events (grant_events)
+  );
+
+  ptmr u_ptmr (
+    .clk     (clk_core),
+    .rst_n   (rst_core_n),
+    .soft_rst(soft_rst),
+    .start   (port_start),
+    .length  (start_length),
+    .idle    (port_idle)
+  );
   // ENGINE-END
 
 endmodule

@@ -61,4 +61,34 @@ package agadez_pkg;
   localparam int EV_GRANT0 = 10;
   localparam int NEVENTS = EV_GRANT0 + NPORTS;
 
+  // queue engine
+  localparam int ABS_BITS = 20;
+  localparam int BUCKET_GROUP = 16;
+  localparam logic [1:0] HOL_EMPTY = 2'd0;
+  localparam logic [1:0] HOL_VALID = 2'd1;
+  localparam logic [1:0] HOL_STALE = 2'd2;
+  localparam int BKT_TAIL_LSB = 16;
+  localparam logic [31:0] BKT_HEAD_MASK = 32'h0000_03ff;
+  localparam logic [31:0] BKT_TAIL_MASK = 32'h03ff_0000;
+  localparam logic [17:0] CREDIT_FULL = 18'h3ffff;
+
+  function automatic logic [63:0] return_word(
+    input logic [1:0]  kind,
+    input logic [3:0]  reason,
+    input logic [2:0]  port,
+    input logic [15:0] handle,
+    input logic [9:0]  vl,
+    input logic [7:0]  dest
+  );
+    logic [63:0] word;
+    word = '0;
+    word[RET_HANDLE_LSB +: 16] = handle;
+    word[RET_PORT_LSB +: 3] = port;
+    word[RET_REASON_LSB +: 4] = reason;
+    word[RET_KIND_LSB +: 2] = kind;
+    word[RET_VL_LSB +: 10] = vl;
+    word[RET_DEST_LSB +: 8] = dest;
+    return word;
+  endfunction
+
 endpackage

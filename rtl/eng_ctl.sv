@@ -1,0 +1,138 @@
+module eng_ctl
+  import agadez_pkg::*;
+(
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic       soft_rst,
+  input  logic       init_full,
+  input  logic       link_held,
+  input  logic       dsc_empty,
+  input  logic       dis_full,
+
+  output logic       run,
+  output logic       enable,
+  output logic       init_busy,
+  output logic       init_we,
+  output logic       init_cfg,
+  output logic [9:0] init_addr,
+  output logic       drain,
+  output logic       flush,
+  output logic       link_hold
+);
+
+  typedef enum logic [2:0] {
+    HELD,
+    GAP,
+    CLEAR,
+    SETTLE,
+    FLUSH,
+    RUN
+  } state_t;
+
+  state_t      state;
+  logic        full;
+  logic        after_core_reset;
+  logic        first_q;
+  logic        hold_want;
+  logic [9:0]  count;
+  logic        held;
+
+  sync2 #(.WIDTH(1)) u_held_sync (
+    .clk  (clk),
+    .rst_n(rst_n),
+    .d    (link_held),
+    .q    (held)
+  );
+
+  // after rst_n the link stays held through a full initialization, with no flush
+  // Every later hold ends with one flush word, and lnk_rx counts one flush for each hold
+  // that it enters after the first. A new hold is raised only once held has fallen, so
+  // the receiver sees every hold, and a core reset inside a hold extends it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= GAP;
+      full <= 1'b1;
+      after_core_reset <= 1'b0;
+      first_q <= 1'b1;
+      hold_want <= 1'b1;
+      count <= '0;
+      link_hold <= 1'b1;
+      flush <= 1'b0;
+    end else begin
+      flush <= 1'b0;
+      if (hold_want && !link_hold && !held) begin
+        link_hold <= 1'b1;
+      end
+      if (soft_rst) begin
+        state <= HELD;
+        hold_want <= 1'b1;
+        if (!first_q) begin
+          after_core_reset <= 1'b1;
+        end
+        count <= '0;
+      end else begin
+        case (state)
+          HELD: begin
+            full <= init_full;
+            state <= GAP;
+          end
+
+          // one idle cycle for the memory enables after the bist enable falls
+          GAP: begin
+            count <= count + 10'd1;
+            if (count[0]) begin
+              count <= '0;
+              state <= CLEAR;
+            end
+          end
+
+          CLEAR: begin
+            count <= count + 10'd1;
+            if (count == 10'd1023) begin
+              count <= '0;
+              state <= SETTLE;
+            end
+          end
+
+          // two frames for the first free-list prefetch
+          SETTLE: begin
+            count <= count + 10'd1;
+            if (count == 10'd15) begin
+              count <= '0;
+              if (after_core_reset) begin
+                state <= FLUSH;
+              end else begin
+                state <= RUN;
+                link_hold <= 1'b0;
+                hold_want <= 1'b0;
+                first_q <= 1'b0;
+              end
+            end
+          end
+
+          FLUSH: begin
+            if (link_hold && held && dsc_empty && !dis_full) begin
+              flush <= 1'b1;
+              link_hold <= 1'b0;
+              hold_want <= 1'b0;
+              after_core_reset <= 1'b0;
+              state <= RUN;
+            end
+          end
+
+          default: begin
+          end
+        endcase
+      end
+    end
+  end
+
+  assign init_we = state == CLEAR;
+  assign init_cfg = full;
+  assign init_addr = count;
+  assign run = state == RUN;
+  assign enable = state == SETTLE || state == FLUSH || state == RUN;
+  assign init_busy = state != RUN || flush;
+  assign drain = after_core_reset;
+
+endmodule
