@@ -1,0 +1,6 @@
+set sdc_mode mbist
+set sdc_dir [file dirname [info script]]
+source [file join $sdc_dir clocks.tcl]
+source [file join $sdc_dir chip_control.tcl]
+source [file join $sdc_dir chip_link.tcl]
+source [file join $sdc_dir chip_spi.tcl]

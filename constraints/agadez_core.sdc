@@ -1,0 +1,7 @@
+set sdc_mode func
+set sdc_dir [file dirname [info script]]
+source [file join $sdc_dir clocks.tcl]
+source [file join $sdc_dir core_control.tcl]
+source [file join $sdc_dir core_link.tcl]
+source [file join $sdc_dir core_spi.tcl]
+source [file join $sdc_dir core_crossings.tcl]
