@@ -1,0 +1,22 @@
+# synthesis
+SYNTH ?= gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_THREADS ?= 8
+DONT_USE_SYNTH := sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 \
+  sg13g2_sdf* sg13g2_dl* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
+SDC_HELPER_DIR := /opt/signoff
+
+# layout
+PNR ?= laypnr
+PNR_THREADS ?= 8
+PNR_RUN = $(PNR) -threads $(PNR_THREADS) -no_splash -exit
+
+# pictures come from the open tool, which cannot read the router's own database
+PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash
+
+# equivalence
+REF_WRITER ?= gatesyn ref
+EQCHECK ?= eqcheck
+EQCHECK_THREADS ?= 8
+EQCHECK_WALL_S ?= 3600
+EQCHECK_RUN = tools/eqcheck.sh
