@@ -1,0 +1,115 @@
+CHIP_BUILD := build/chip
+CHIP_RESULTS := $(CHIP_BUILD)/results
+CHIP_REPORTS := $(CHIP_BUILD)/reports
+CHIP_LOGS := $(CHIP_BUILD)/logs
+CHIP_THREADS ?= 4
+
+# kit views; the bond pad comes with the flow's IHP platform
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+CHIP_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CHIP_KIT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+CHIP_BONDPAD_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef
+CHIP_BONDPAD_GDS := $(FLOW_HOME)/platforms/ihp-sg13g2/gds/bondpad_70x70.gds
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+KLAYOUT ?= klayout
+
+# the hardened core, or a stand-in of its size and pins until its views exist
+ifneq ($(wildcard build/core/agadez_core.lef),)
+CHIP_CORE_LEF := build/core/agadez_core.lef
+CHIP_CORE_GDS := build/core/agadez_core.gds
+CHIP_CORE_LIBS := $(wildcard build/core/agadez_core*slow*.lib)
+else
+CHIP_CORE_LEF := $(CHIP_BUILD)/stub/agadez_core.lef
+CHIP_CORE_GDS := $(CHIP_BUILD)/stub/agadez_core.gds
+CHIP_CORE_LIBS :=
+endif
+CHIP_NETLIST ?= $(firstword $(wildcard $(CHIP_BUILD)/synth.v) rtl/agadez_chip.sv)
+
+export CHIP_KIT CHIP_BONDPAD_LEF CHIP_CORE_LEF CHIP_CORE_LIBS CHIP_NETLIST CHIP_RESULTS CHIP_REPORTS
+
+CHIP_LEFS := $(CHIP_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(CHIP_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $(CHIP_KIT)/sg13g2_io/lef/sg13g2_io.lef $(CHIP_BONDPAD_LEF) $(CHIP_CORE_LEF)
+CHIP_GDS_LIBS := $(CHIP_KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(CHIP_KIT)/sg13g2_io/gds/sg13g2_io.gds \
+  $(CHIP_BONDPAD_GDS) $(CHIP_CORE_GDS)
+CHIP_SETUP := flow/chip/setup.tcl flow/chip/chip.mk
+
+# the kit's scripts find their PCells through these
+CHIP_KIT_ENV := PDK_ROOT=$(PDK_ROOT) PDK=ihp-sg13g2 KLAYOUT_PATH=$(CHIP_KIT_TECH)
+
+chip_layout = @mkdir -p $(CHIP_LOGS) $(CHIP_REPORTS) && echo "chip: $(1)" && \
+  /usr/bin/time -f "$(1): %e s, %M kB" $(PNR) -threads $(CHIP_THREADS) -no_splash -exit $(2) \
+  > $(CHIP_LOGS)/$(1).log 2>&1 || (tail -30 $(CHIP_LOGS)/$(1).log; exit 1)
+
+chip_step = @mkdir -p $(CHIP_LOGS) && echo "chip: $(1)" && \
+  /usr/bin/time -f "$(1): %e s, %M kB" $(2) > $(CHIP_LOGS)/$(1).log 2>&1 \
+  || (tail -30 $(CHIP_LOGS)/$(1).log; exit 1)
+
+.PHONY: chip-floorplan chip-route chip-gds chip-fill chip-stub clean-chip
+
+$(CHIP_BUILD)/stub/agadez_core.lef $(CHIP_BUILD)/stub/agadez_core.gds &: flow/chip/core_stub.py
+	$(KLAYOUT_PYTHON) flow/chip/core_stub.py --out $(CHIP_BUILD)/stub
+
+chip-stub: $(CHIP_BUILD)/stub/agadez_core.lef
+
+# floorplan: pad ring, block, core ring and straps
+$(CHIP_RESULTS)/1_floorplan.odb: flow/chip/floorplan.tcl flow/chip/padring.tcl $(CHIP_SETUP) $(CHIP_CORE_LEF) $(CHIP_NETLIST)
+	@mkdir -p $(CHIP_RESULTS)
+	$(call chip_layout,1_floorplan,flow/chip/floorplan.tcl)
+
+$(CHIP_RESULTS)/2_pdn.odb: $(CHIP_RESULTS)/1_floorplan.odb flow/chip/pdn.tcl
+	$(call chip_layout,2_pdn,flow/chip/pdn.tcl)
+
+$(CHIP_REPORTS)/floorplan.png: $(CHIP_RESULTS)/2_pdn.odb flow/chip/picture.tcl
+	PICTURE_DEF=$(CHIP_RESULTS)/2_pdn.def PICTURE_PNG=$(abspath $@) $(PICTURE_RUN) -exit flow/chip/picture.tcl \
+	  > $(CHIP_LOGS)/floorplan_picture.log 2>&1
+
+chip-floorplan: $(CHIP_RESULTS)/2_pdn.odb $(CHIP_REPORTS)/floorplan.png
+
+# signal routing, pad to block
+$(CHIP_RESULTS)/3_route.odb: $(CHIP_RESULTS)/2_pdn.odb flow/chip/route.tcl
+	$(call chip_layout,3_route,flow/chip/route.tcl)
+	@grep -h "violations\|Found" $(CHIP_LOGS)/3_route.log
+
+$(CHIP_BUILD)/final.def: $(CHIP_RESULTS)/3_route.odb
+	cp $(CHIP_RESULTS)/3_route.def $@
+
+$(CHIP_REPORTS)/padlist.txt: $(CHIP_BUILD)/final.def scripts/padlist.tcl
+	$(call chip_layout,padlist,scripts/padlist.tcl)
+	@head -5 $@
+
+chip-route: $(CHIP_BUILD)/final.def $(CHIP_REPORTS)/padlist.txt
+
+# layout: the cells' own layouts under the routed die, and the seal ring flat in the top cell
+$(CHIP_RESULTS)/sealring.gds: $(CHIP_BUILD)/final.def
+	$(call chip_step,sealring,env $(CHIP_KIT_ENV) $(KLAYOUT) -n sg13g2 -zz \
+	  -r $(CHIP_KIT_TECH)/tech/scripts/sealring.py \
+	  -rd width=$$(awk '/^DIEAREA/ {print $$7 / 1000}' $<) -rd height=$$(awk '/^DIEAREA/ {print $$8 / 1000}' $<) \
+	  -rd output=$(abspath $@))
+
+$(CHIP_RESULTS)/4_sealed.gds: $(CHIP_BUILD)/final.def $(CHIP_RESULTS)/sealring.gds flow/chip/gds.py $(CHIP_GDS_LIBS)
+	$(call chip_step,merge,$(KLAYOUT_PYTHON) flow/chip/gds.py --def $< --map $(CHIP_KIT_TECH)/tech/sg13g2.map \
+	  --lef $(CHIP_LEFS) --gds $(CHIP_GDS_LIBS) --flat $(CHIP_RESULTS)/sealring.gds --top agadez_chip --out $@)
+
+$(CHIP_REPORTS)/tm2_spacing.txt: $(CHIP_RESULTS)/4_sealed.gds scripts/check_tm2_spacing.py
+	$(KLAYOUT_PYTHON) scripts/check_tm2_spacing.py $< --top agadez_chip > $@ || (cat $@; exit 1)
+	@tail -1 $@
+
+chip-gds: $(CHIP_RESULTS)/4_sealed.gds $(CHIP_REPORTS)/tm2_spacing.txt
+
+# fill: the kit's metal fill, then Activ and GatPoly in tiles of our own
+$(CHIP_RESULTS)/5_metal_fill.gds: $(CHIP_RESULTS)/4_sealed.gds
+	$(call chip_step,metal_fill,env $(CHIP_KIT_ENV) $(KLAYOUT) -n sg13g2 -zz \
+	  -r $(CHIP_KIT_TECH)/tech/scripts/filler.py -rd no_activ -rd output_file=$(abspath $@) $(abspath $<))
+
+$(CHIP_BUILD)/final.gds: $(CHIP_RESULTS)/5_metal_fill.gds flow/chip/fill.py
+	$(call chip_step,front_fill,$(KLAYOUT_PYTHON) flow/chip/fill.py --gds $< --before $(CHIP_RESULTS)/4_sealed.gds \
+	  --top agadez_chip --out $@)
+
+$(CHIP_REPORTS)/die.png: $(CHIP_BUILD)/final.gds flow/chip/die_picture.py
+	$(call chip_step,die_picture,$(KLAYOUT) -zz -r flow/chip/die_picture.py -rd gds=$< -rd png=$(abspath $@))
+
+chip-fill: $(CHIP_BUILD)/final.gds $(CHIP_REPORTS)/die.png
+
+clean-chip:
+	rm -rf $(CHIP_BUILD)

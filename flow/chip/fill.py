@@ -1,0 +1,79 @@
+import argparse
+
+import klayout.db as kdb
+
+# Activ and GatPoly filler datatypes of the kit's layer map
+ACTIV_FILL = (1, 22)
+POLY_FILL = (5, 22)
+
+# one tile: two 3.4 um Activ squares 1.6 um apart, then a 5 x 1.4 um GatPoly
+# bar 1.1 um clear of them on either side (AFil.c, GFil.d)
+TILE_X = 15.6
+TILE_Y = 5.0
+ACTIV_BOXES = [(0.0, 0.0, 3.4, 3.4), (5.0, 0.0, 8.4, 3.4)]
+POLY_BOXES = [(9.5, 1.0, 14.5, 2.4)]
+
+# the seal ring reaches 36.4 um in from the die edge
+SEAL_BAND = 40.0
+CELL_CLEARANCE = 2.0
+# bond pad openings keep 11.2 um from Activ (Pad.d1R)
+BONDPAD_CLEARANCE = 12.0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--gds", required=True)
+    parser.add_argument("--before", required=True, help="the layout before metal fill, whose cells stay cells")
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    layout = kdb.Layout()
+    layout.read(args.gds)
+    top = layout.cell(args.top)
+
+    def um(value):
+        return int(round(value / layout.dbu))
+
+    # free area: inside the seal ring and outside every cell, so only the
+    # channel and the margins get front-end fill; the block fills itself
+    die = top.bbox()
+    free = kdb.Region(die.enlarged(-um(SEAL_BAND), -um(SEAL_BAND)))
+    cells = kdb.Region()
+    bondpads = kdb.Region()
+    for inst in top.each_inst():
+        if inst.cell.name.startswith("bondpad"):
+            bondpads.insert(inst.bbox())
+        else:
+            cells.insert(inst.bbox())
+    free -= cells.sized(um(CELL_CLEARANCE))
+    free -= bondpads.sized(um(BONDPAD_CLEARANCE))
+
+    tile = layout.create_cell("agadez_chip_front_fill")
+    design_cells = set()
+    before = kdb.Layout()
+    before.read(args.before)
+    for cell in before.each_cell():
+        design_cells.add(cell.name)
+    for box in ACTIV_BOXES:
+        tile.shapes(layout.layer(*ACTIV_FILL)).insert(kdb.DBox(*box))
+    for box in POLY_BOXES:
+        tile.shapes(layout.layer(*POLY_FILL)).insert(kdb.DBox(*box))
+    tile_box = kdb.Box(0, 0, um(TILE_X), um(TILE_Y))
+    top.fill_region(free, tile.cell_index(), tile_box, kdb.Point(0, 0))
+
+    # fill belongs in the top cell as plain shapes, the metal fill's cells too
+    for inst in list(top.each_inst()):
+        if inst.cell.name not in design_cells:
+            inst.flatten()
+    layout.cleanup()
+
+    layout.write(args.out)
+    activ = kdb.Region(top.shapes(layout.layer(*ACTIV_FILL)))
+    poly = kdb.Region(top.shapes(layout.layer(*POLY_FILL)))
+    print(f"free area {free.area() * layout.dbu ** 2 / 1e6:.3f} mm2")
+    print(f"Activ fill {activ.area() * layout.dbu ** 2 / 1e6:.3f} mm2, GatPoly fill {poly.area() * layout.dbu ** 2 / 1e6:.3f} mm2")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,115 @@
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/setup.tcl
+
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+foreach lib $::env(CHIP_CORE_LIBS) {
+  read_liberty $lib
+}
+read_verilog $::env(CHIP_NETLIST)
+link_design agadez_chip
+
+source $flow_dir/padring.tcl
+
+# die from the core block outward
+set block [ord::get_db_block]
+set core_master [[ord::get_db] findMaster agadez_core]
+set core_width [ord::dbu_to_microns [$core_master getWidth]]
+set core_height [ord::dbu_to_microns [$core_master getHeight]]
+set channel 60.0
+set pad_height 180.0
+set bondpad_size 70.0
+# keeps the bond pad openings 25 um clear of the seal ring (Pad.dR)
+set seal_margin 60.0
+set ring_offset [expr {$seal_margin + $bondpad_size}]
+set pad_inner [expr {$ring_offset + $pad_height}]
+set core_x [expr {$pad_inner + $channel}]
+set die_width [expr {$core_width + 2 * $core_x}]
+set die_height [expr {$core_height + 2 * $core_x}]
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_x $core_x [expr {$die_width - $core_x}] [expr {$die_height - $core_x}]]
+
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1
+make_tracks TopMetal2
+
+# core block
+place_inst -name u_core -origin [list $core_x $core_x] -orientation R0 -status FIRM
+
+# pad ring
+add_global_connection -net VDD -pin_pattern {^vdd$} -power
+add_global_connection -net VSS -pin_pattern {^vss$} -ground
+add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
+add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
+add_global_connection -net VDD -inst_pattern {^u_core$} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {^u_core$} -pin_pattern {^VSS$} -ground
+
+make_io_sites -horizontal_site sg13g2_ioSite -vertical_site sg13g2_ioSite \
+  -corner_site sg13g2_cornerSite -offset $ring_offset
+
+set pad_width 80
+set edge_low [expr {int($pad_inner)}]
+set edge_high [expr {int($die_width - $pad_inner)}]
+
+# places pads evenly between two positions, on the 1 um pad site grid
+proc spread {row insts low high} {
+  set count [llength $insts]
+  set pitch [expr {($high - $low) / $count}]
+  set start [expr {$low + ($high - $low - $pitch * $count + $pitch - $::pad_width) / 2}]
+  foreach inst $insts {
+    place_pad -row $row -location $start $inst
+    incr start $pitch
+  }
+}
+
+spread IO_WEST [dict get $edge_pads west] $edge_low $edge_high
+spread IO_SOUTH [dict get $edge_pads south] $edge_low $edge_high
+spread IO_NORTH [dict get $edge_pads north] $edge_low $edge_high
+
+# the east signal pads face the core's SPI pins, the supply pads share the rest
+set spi_low 1e9
+set spi_high -1e9
+foreach iterm [[$block findInst u_core] getITerms] {
+  set name [[$iterm getMTerm] getName]
+  if {[string match spi_* $name] || $name == "irq"} {
+    set box [$iterm getBBox]
+    set spi_low [expr {min($spi_low, [ord::dbu_to_microns [$box yMin]])}]
+    set spi_high [expr {max($spi_high, [ord::dbu_to_microns [$box yMax]])}]
+  }
+}
+set east [dict get $edge_pads east]
+set signal_index {}
+set index 0
+foreach name [dict get $ring_order east] {
+  if {![dict exists $supply_masters $name]} {
+    lappend signal_index $index
+  }
+  incr index
+}
+set first [lindex $signal_index 0]
+set last [lindex $signal_index end]
+set group_pitch [expr {$pad_width + 1}]
+set group_width [expr {$group_pitch * ($last - $first + 1)}]
+set group_low [expr {int(($spi_low + $spi_high) / 2 - $group_width / 2.0)}]
+spread IO_EAST [lrange $east 0 [expr {$first - 1}]] $edge_low $group_low
+spread IO_EAST [lrange $east $first $last] $group_low [expr {$group_low + $group_width}]
+spread IO_EAST [lrange $east [expr {$last + 1}] end] [expr {$group_low + $group_width}] $edge_high
+
+place_corners sg13g2_Corner
+place_io_fill -row IO_NORTH sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200
+place_io_fill -row IO_SOUTH sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200
+place_io_fill -row IO_EAST sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200
+place_io_fill -row IO_WEST sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200
+connect_by_abutment
+place_bondpad -bond bondpad_70x70 -offset [list 5.0 -$bondpad_size] [concat {*}[dict values $edge_pads]]
+remove_io_rows
+
+# rows only in the channel
+cut_rows -halo_width_x 2 -halo_width_y 2
+global_connect
+
+write_db $::env(CHIP_RESULTS)/1_floorplan.odb
+write_def $::env(CHIP_RESULTS)/1_floorplan.def

@@ -1,0 +1,57 @@
+source [file join [file dirname [file normalize [info script]]] .. lib.tcl]
+
+# outline
+set core_utilization 0.53
+set growth_after_synthesis 1.15
+set site_name CoreSite
+set row_height 3.78
+set site_width 0.48
+set core_margin 30.24
+set manufacturing_grid 0.005
+
+# macros: orientation and the edge that the pins face after turning
+set macro_plan {
+  u_cfg_ram  R90  east
+  u_crd_ram  R90  east
+  u_nod0_ram R0   south
+  u_bkt_ram  R0   south
+  u_nod1_ram R270 west
+  u_nxt_ram  R270 west
+  u_fre_ram  R270 west
+}
+set macro_gap 40.0
+set io_strip 60.0
+set halo_pin_edge 5.0
+set halo_other_edges 10.0
+
+# ports by core edge, in pin order from the south-west corner
+set port_edges {
+  left   {clk_link dsc_data[0] dsc_data[1] dsc_data[2] dsc_data[3] dsc_data[4] dsc_data[5] dsc_data[6]
+          dsc_data[7] dsc_data[8] dsc_data[9] dsc_data[10] dsc_data[11] dsc_data[12] dsc_data[13]
+          dsc_data[14] dsc_data[15] dsc_valid dsc_ready}
+  bottom {gnt_data[0] gnt_data[1] gnt_data[2] gnt_data[3] gnt_data[4] gnt_data[5] gnt_data[6]
+          gnt_data[7] gnt_data[8] gnt_data[9] gnt_data[10] gnt_data[11] gnt_data[12] gnt_data[13]
+          gnt_data[14] gnt_data[15] gnt_valid gnt_ready}
+  top    {clk_core rst_n test_mode scan_en}
+  right  {spi_sck spi_cs_n spi_mosi spi_miso spi_miso_oe irq}
+}
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal4
+
+# routing
+set signal_layers Metal1-Metal5
+set top_signal_layer Metal5
+
+# scan
+set scan_chain_count 8
+set scan_in_port dsc_data
+set scan_out_wrapper u_scan_out_mux
+set scan_enable_port scan_en
+set lockup_master sg13g2_dllrq_1
+set tie_high_master sg13g2_tiehi
+set scan_twins {
+  sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
