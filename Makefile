@@ -103,3 +103,11 @@ equivalence: $(CORE_BUILD)/4_place.odb
 
 clean-core:
 	rm -rf $(CORE_BUILD)
+
+# protocol models, outside CI
+include model/murphi/model.mk
+
+# continuous integration, the README's test command
+.PHONY: ci
+ci:
+	scripts/ci.sh
