@@ -1,0 +1,26 @@
+Runs
+====
+
+One row for each run of the core that decided something. WNS and TNS are setup figures at the slow corner (1.08 V, 125 C) with 5% derates, in func mode; overflow is the global router's total; area is the standard-cell area without buffers unless the row says otherwise. The record of each run stands beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - router DRC
+     - cell area (mm²)
+   * - ``r01_first_placement``
+     - 31bc7e0
+     - global placement, trial global route
+     - +0.52 (ideal clocks, scan data pins left out)
+     - 0
+     - not run
+     - 78
+     - not run
+     - 0.553 (32,572 cells)
