@@ -26,8 +26,10 @@ Left out: beat-level link timing, credit and deadline values, port timers, and t
 Queue of one port
 -----------------
 
-``model/murphi/queue.m`` steps one port's queue cycle by cycle through the 8-cycle frame. It holds the bucket entries (head and tail), the next pointers, the bitmap, the node's bucket, the free nodes, the admission slot with its phases (node taken at phase 0, bucket entry and bitmap read at phase 5, next pointer, entry, bitmap and head-of-line register written at phase 7), the head-of-line register with its empty, valid and stale states, and the unlink and refresh path on bucket port B. It has three nodes and two buckets, and four nodes and three buckets as a second run. A descriptor may start in any frame and the port may go idle in any cycle in which its register is valid and the previous refresh has finished, which the port's busy time of at least 672 cycles guarantees.
+``model/murphi/queue.m`` steps one port's queue cycle by cycle through the 8-cycle frame with the phases of the pipeline document. It holds the bucket entries (head and tail), the next pointers, the bitmap, the node's bucket, the free nodes and the nodes on their way back to the free list, the admission slot (node taken in phase 4, bucket entry read in phase 5, bitmap bit read in phase 6, entry, bitmap and head-of-line register written in phase 7, the old tail's next pointer written in phase 0 of the next frame), the head-of-line register with its empty, valid and stale states, and the unlink and refresh path on bucket port B (entry and next pointer read in phase 1, an emptied bucket's bit cleared in phase 3, the head written in phase 4, the search in phase 4, the register written in phase 6, the found bucket's head read in phase 1 of the next frame). It runs with three nodes and two buckets, and again with four nodes and three buckets. A descriptor may start in any frame and the port may go idle in any cycle in which its register is valid and the previous refresh has finished, which the port's busy time guarantees.
 
-It checks that every node is free, queued or in admission exactly once, that every bucket list ends at its tail, that a grant is always the head of the earliest non-empty bucket, and that an idle port's register holds that head. The phases of the unlink path are constants of the model. The unlink's read of the bucket entry and next pointer and its write of the entry must both fall in phases 0 to 4, outside admission's read-to-write window of phases 5 to 7. With the read in phase 6 the model loses a node that admission appends to the bucket being emptied, and with the write in phase 6 a node is lost in the same way. The pipeline document gives the phases that the RTL uses, and they must keep to this rule.
+It checks that every node is free, returning, queued, in admission or in the unlink exactly once, that every bucket list ends at its tail, that a grant is always the head of the earliest non-empty bucket, that an idle port's register holds that head, that the single-port next-pointer macro is never read and written in one cycle, and that the two ports of the bucket macro never reach one entry in one cycle. The phases of the unlink path are constants of the model. Its reads must fall in phases 1 to 4: in phase 0 the next-pointer macro is busy with admission's write of the frame before, and in phases 5 to 7 admission owns the bucket entry. Moving the unlink's read to phase 0 or 5, or its head write to phase 7, makes the model fail.
+
+A first version of the model used an earlier schedule (unlink read in phase 0, next pointer written in phase 7). Rerun on the pipeline's own phases, it passes (4,168 states; 90,245 with four nodes and three buckets).
 
 Left out: the bucket origin and index wrap, the horizon clamp, several ports (ports share no bucket entry, only the unlink engine's time), and node contents other than the bucket.

@@ -3,12 +3,21 @@
 const
   NN: 3;
   NB: 2;
-  -- unlink on bucket port B: entry and next-pointer read, entry write
-  UNLINK_READ: 0;
-  UNLINK_WRITE: 3;
+  -- admission: node taken, bucket entry read, bitmap bit read, writes; next pointer in the next frame
+  NODE_TAKE: 4;
+  ENTRY_READ: 5;
+  BIT_READ: 6;
+  ENTRY_WRITE: 7;
+  NEXT_WRITE: 0;
+  -- unlink on bucket port B: entry and next-pointer read, bit clear and node return, head write
+  UNLINK_READ: 1;
+  UNLINK_DECIDE: 3;
+  UNLINK_WRITE: 4;
   -- search of the bitmaps and the head-of-line write
   SEARCH: 4;
   REFRESH_WRITE: 6;
+  -- a returned node is free again from the prefetch of the next frame
+  PREFETCH: 7;
 
 type
   node_t: 0..NN-1;
@@ -27,13 +36,18 @@ var
   next: array[node_t] of node_t;
   node_bucket: array[node_t] of bucket_t;
   free: array[node_t] of boolean;
+  returned: array[node_t] of boolean;
 
   -- admission slot
   adm_active: boolean;
+  adm_has_node: boolean;
   adm_node: node_t;
   adm_bucket: bucket_t;
   adm_old_valid: boolean;
   adm_old_tail: node_t;
+  next_pending: boolean;
+  next_from: node_t;
+  next_to: node_t;
 
   -- head-of-line register
   hol: hol_t;
@@ -47,10 +61,20 @@ var
   read_head: node_t;
   read_tail: node_t;
   read_next: node_t;
+  last: boolean;
   found: boolean;
   found_bucket: bucket_t;
   candidate: node_t;
   candidate_bucket: bucket_t;
+
+-- the next pointer, counting the one that waits for its write in phase 0
+function next_of(n: node_t): node_t;
+begin
+  if next_pending & next_from = n then
+    return next_to;
+  endif;
+  return next[n];
+end;
 
 function first_bucket(): bucket_t;
 begin
@@ -80,7 +104,7 @@ begin
           if walk = tail[b] then
             done := true;
           else
-            walk := next[walk];
+            walk := next_of(walk);
           endif;
         endif;
       endfor;
@@ -95,7 +119,7 @@ begin
   walk := head[b];
   for step: 0..NN-1 do
     if walk = tail[b] then return true; endif;
-    walk := next[walk];
+    walk := next_of(walk);
   endfor;
   return false;
 end;
@@ -112,8 +136,13 @@ begin
   undefine node_bucket;
   for n: node_t do
     free[n] := true;
+    returned[n] := false;
   endfor;
   adm_active := false;
+  adm_has_node := false;
+  next_pending := false;
+  undefine next_from;
+  undefine next_to;
   undefine adm_node;
   undefine adm_bucket;
   adm_old_valid := false;
@@ -127,6 +156,7 @@ begin
   undefine read_head;
   undefine read_tail;
   undefine read_next;
+  last := false;
   found := false;
   undefine found_bucket;
   undefine candidate;
@@ -139,11 +169,25 @@ ruleset start: boolean; bucket: bucket_t; idle: boolean do
     (start | bucket = 0) & (phase = 0 | !start) & (!idle | (hol = Valid & unlink = Idle))
   ==>
   var taken: boolean;
+  var next_written: boolean;
   begin
     -- reads of this cycle see the memories before its writes
+    next_written := false;
 
-    -- unlink reads
+    -- next pointer of the old tail, for the slot of the frame before
+    if next_pending & phase = NEXT_WRITE then
+      next_written := true;
+      next[next_from] := next_to;
+      next_pending := false;
+      undefine next_from;
+      undefine next_to;
+    endif;
+
+    -- unlink reads on bucket port B and the next-pointer macro
     if unlink = Unlink & phase = UNLINK_READ then
+      assert !next_written "next-pointer macro read and written in one cycle";
+      assert !(adm_active & (phase = ENTRY_READ | phase = ENTRY_WRITE)) | adm_bucket != granted_bucket
+        "bucket entry accessed on both ports in one cycle";
       read_head := head[granted_bucket];
       read_tail := tail[granted_bucket];
       if granted != tail[granted_bucket] then
@@ -156,22 +200,24 @@ ruleset start: boolean; bucket: bucket_t; idle: boolean do
       unlink := Refresh;
     endif;
 
-    -- admission read of the bucket entry
-    if adm_active & phase = 5 then
-      node_bucket[adm_node] := adm_bucket;
-      adm_old_valid := bitmap[adm_bucket];
-      if bitmap[adm_bucket] then
-        adm_old_tail := tail[adm_bucket];
-      endif;
-    endif;
-
-    -- unlink write
-    if unlink = UnlinkWrite & phase = UNLINK_WRITE then
+    -- unlink decision: the bit of an emptied bucket is cleared, else the head is written a cycle later
+    if unlink = UnlinkWrite & phase = UNLINK_DECIDE then
       assert read_head = granted "granted node is not its bucket's head";
-      if read_tail = granted then
+      last := read_tail = granted;
+      if last then
         bitmap[granted_bucket] := false;
         undefine head[granted_bucket];
         undefine tail[granted_bucket];
+      endif;
+    endif;
+    -- the granted node leaves its list with the head write, and then goes back to the free list
+    if unlink = UnlinkWrite & phase = UNLINK_WRITE then
+      assert !(adm_active & (phase = ENTRY_READ | phase = ENTRY_WRITE)) | adm_bucket != granted_bucket
+        "bucket entry accessed on both ports in one cycle";
+      returned[granted] := true;
+      undefine next[granted];
+      undefine node_bucket[granted];
+      if last then
         unlink := Search;
       else
         head[granted_bucket] := read_next;
@@ -179,9 +225,7 @@ ruleset start: boolean; bucket: bucket_t; idle: boolean do
         candidate_bucket := granted_bucket;
         unlink := Refresh;
       endif;
-      free[granted] := true;
-      undefine next[granted];
-      undefine node_bucket[granted];
+      last := false;
       undefine read_head;
       undefine read_tail;
       undefine read_next;
@@ -220,10 +264,48 @@ ruleset start: boolean; bucket: bucket_t; idle: boolean do
       undefine granted_bucket;
     endif;
 
-    -- admission writes: old tail's next, bucket entry, bitmap, head-of-line register
-    if adm_active & phase = 7 then
+    -- admission takes the prefetched node
+    if adm_active & phase = NODE_TAKE then
+      taken := false;
+      for n: node_t do
+        if free[n] & !taken then
+          free[n] := false;
+          adm_node := n;
+          taken := true;
+        endif;
+      endfor;
+      if taken then
+        adm_has_node := true;
+      else
+        -- no node: the slot ends with a discard
+        adm_active := false;
+        undefine adm_bucket;
+      endif;
+    endif;
+
+    -- admission reads the bucket entry, then the bitmap bit
+    if adm_active & phase = ENTRY_READ then
+      node_bucket[adm_node] := adm_bucket;
+      -- an empty bucket's entry holds old data, which the bit read discards
+      if bitmap[adm_bucket] then
+        adm_old_tail := tail[adm_bucket];
+      endif;
+    endif;
+    if adm_active & phase = BIT_READ then
+      adm_old_valid := bitmap[adm_bucket];
+      if !bitmap[adm_bucket] then
+        undefine adm_old_tail;
+      else
+        assert !isundefined(adm_old_tail) "bucket filled between its entry read and its bit read";
+      endif;
+    endif;
+
+    -- admission writes: bucket entry, bitmap, head-of-line register; next pointer in the next frame
+    if adm_active & phase = ENTRY_WRITE then
       if adm_old_valid then
-        next[adm_old_tail] := adm_node;
+        next_pending := true;
+        next_from := adm_old_tail;
+        next_to := adm_node;
       else
         head[adm_bucket] := adm_node;
       endif;
@@ -235,26 +317,27 @@ ruleset start: boolean; bucket: bucket_t; idle: boolean do
         hol_bucket := adm_bucket;
       endif;
       adm_active := false;
+      adm_has_node := false;
       undefine adm_node;
       undefine adm_bucket;
       adm_old_valid := false;
       undefine adm_old_tail;
     endif;
 
-    -- a new descriptor takes the prefetched node
-    if start then
-      taken := false;
+    -- returned nodes reach the prefetch
+    if phase = PREFETCH then
       for n: node_t do
-        if free[n] & !taken then
-          free[n] := false;
-          adm_node := n;
-          taken := true;
+        if returned[n] then
+          returned[n] := false;
+          free[n] := true;
         endif;
       endfor;
-      if taken then
-        adm_active := true;
-        adm_bucket := bucket;
-      endif;
+    endif;
+
+    -- a new descriptor starts its slot
+    if start then
+      adm_active := true;
+      adm_bucket := bucket;
     endif;
 
     -- the port goes idle and grants its head-of-line frame
@@ -276,9 +359,11 @@ ruleset start: boolean; bucket: bucket_t; idle: boolean do
 endruleset;
 
 -- a granted node stays on its list until the unlink writes its bucket entry
-invariant "every node is free, queued or in admission"
+invariant "every node is free, returning, queued, in admission or in the unlink"
   forall n: node_t do
-    (free[n] ? 1 : 0) + (listed(n) ? 1 : 0) + ((adm_active & adm_node = n) ? 1 : 0) = 1
+    (free[n] ? 1 : 0) + (returned[n] ? 1 : 0) + (listed(n) ? 1 : 0) +
+    ((adm_active & adm_has_node & adm_node = n) ? 1 : 0) +
+    ((unlink = UnlinkWrite & last & granted = n) ? 1 : 0) = 1
   endforall;
 
 invariant "every bucket list ends at its tail"
