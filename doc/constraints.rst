@@ -83,20 +83,23 @@ The chip's pins are timed against the clock at its pin, with the clock
 propagated through the input pad and the core's tree. Every input is driven by
 ``sg13g2_buf_4`` and every output drives 8 pF.
 
-=======================================  ========  =========  =========  ==========  ==========
-pins                                     clock     in max ns  in min ns  out max ns  out min ns
-=======================================  ========  =========  =========  ==========  ==========
-dsc_data, dsc_valid, gnt_ready           clk_link  13.0       2.0
-dsc_ready, gnt_data, gnt_valid           clk_link                        8.0         0.0
-spi_cs_n, spi_mosi                       spi_sck   40.0       0.0
-spi_miso                                 spi_sck                         40.0        0.0
-all but clocks and static pins (shift)   clk_core  10.0       2.0        10.0        0.0
-=======================================  ========  =========  =========  ==========  ==========
+=======================================  ==============  =========  =========  ==========  ==========
+pins                                     clock           in max ns  in min ns  out max ns  out min ns
+=======================================  ==============  =========  =========  ==========  ==========
+dsc_data, dsc_valid, gnt_ready           clk_link        13.0       2.0
+dsc_ready, gnt_data, gnt_valid           clk_link                              8.0         0.0
+spi_cs_n, spi_mosi                       spi_sck, fall   40.0       0.0
+spi_miso                                 spi_sck                               40.0        0.0
+all but clocks and static pins (shift)   clk_core        10.0       2.0        10.0        0.0
+=======================================  ==============  =========  =========  ==========  ==========
 
-The host samples spi_miso on the rising edge of spi_sck, and the core
-launches it from a falling-edge flop. The output delay is therefore given
-against the rising edge, and the check covers the half period from the
-falling edge to the next rising edge.
+The host launches spi_cs_n and spi_mosi on the falling edge of spi_sck, so
+their input delays count from that edge (``-clock_fall``). The 40 ns then
+leave 10 ns before the rising edge that samples them. The host samples
+spi_miso on the rising edge, and the core launches it from a falling-edge
+flop. The output delay is therefore given against the rising edge, and the
+check covers the half period from the falling edge to the next rising edge.
+In shift mode the budgets are a quarter of the 40 ns period each way.
 
 Core port budgets
 =================
@@ -135,8 +138,8 @@ link in max       13.0 + 1.116 - 0.375 + 0.05             13.8
 link in min       2.0 - 0.10 - 0.05                       1.8
 link out max      8.0 + 4.36 + 0.471 + 0.05               12.9
 link out min      kept at the pin's value                 0.0
-SPI in max        40.0 + 1.116 - 0.375 + 0.05             40.8
-SPI in min        0.0 - 0.10 - 0.05                       -0.2
+SPI in max        40.0 + 1.116 - 0.375 + 0.05, from fall  40.8
+SPI in min        0.0 - 0.10 - 0.05, from fall            -0.2
 SPI out max       40.0 + 4.38 + 0.471 + 0.05              44.9
 SPI out min       kept at the pin's value                 0.0
 shift in max      10.0 + 1.116 - 0.375 + 0.05             10.8
@@ -157,9 +160,13 @@ The clk_link tree is planned at 3.0 ns from the pad, which is about 2.5 ns
 from the core's port. The link inputs then leave 20 + 2.5 - 0.6 - 13.8 =
 8.1 ns at the core for logic and for the delay that hold needs. A minimum of
 1.8 ns against that latency needs about 0.9 ns of delay on each link input,
-taken from the same window. spi_cs_n also clears the SPI
-flops asynchronously, so its minimum of -0.2 ns sets a removal check that the
-flow must repair with delay on that reset net.
+taken from the same window.
+
+The SPI input budgets count from the falling edge, as at the pins, so the
+rising-edge flops have half a period of margin on the hold of spi_mosi and on
+the removal of the clear from spi_cs_n. spi_cs_n also clears the spi_miso
+flop, which is clocked on the falling edge, so a removal check against that
+same edge remains.
 
 Exceptions
 ==========
@@ -207,11 +214,18 @@ link_hold                           clk_core               clk_link        level
 link_held                           clk_link               clk_core        level into ``u_eng_ctl/u_held_sync``
 ixt_done                            clk_link               clk_core        level into ``u_regs/u_ixt_sync``
 interconnect test results           clk_link               clk_core        held once ixt_done is set
-SPI request toggle                  spi_sck                clk_core        level into ``u_regs/u_req_sync``
+SPI request level                   spi_sck                clk_core        level into ``u_regs/u_req_sync``
 SPI command fields                  spi_sck                clk_core        held until the next request
-SPI acknowledge toggle              clk_core               spi_sck         level into ``u_spi/u_ack_sync``
+SPI acknowledge level               clk_core               spi_sck         level into ``u_spi/u_ack_sync``
 SPI read data                       clk_core               spi_sck         held until the next request
 ==================================  =====================  ==============  ===================================
+
+The SPI request and acknowledge are the levels of a four-phase handshake,
+although the RTL names their signals ``req_toggle`` and ``ack_toggle``. The
+request rises at the frame's last command edge and is cleared by spi_cs_n,
+and the acknowledge rises when the core has carried out the access and falls
+after the request has fallen. The acknowledge gates the load of the read data
+on the SPI side.
 
 On the synthesized netlist of the current RTL, every path between two of the
 clocks ended on one of these exceptions, and no hold path between two clocks
@@ -231,6 +245,8 @@ modes. The following were not run:
   the clock tree (with ``clock_tree_built`` set),
 * any of the chip's files, which need the chip's netlist and the core's
   timing views,
+* the SPI input delays counted from the falling edge, which were changed
+  after the early check,
 * slack at any corner, so the budgets above are not yet shown to close,
 * whether the core's timing view carries an arc for rst_n and irq, without
   which the chip's set_max_delay on them matches nothing.

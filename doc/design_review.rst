@@ -167,3 +167,187 @@ eight grants when the FIFOs have room, the SRAM read path and SRAM input hold
 at the slow corner, the link input window with hold delay, the link output
 with a 30 mA pad, the SPI turnaround, and discards when nodes run out during
 a multicast.
+
+
+Review of the changed plan
+==========================
+
+The changed plan was reviewed again against the requirements by working
+concrete cases, this time through the interface specification, the pipeline,
+the integration notes, the timing constraints and the protocol models as well.
+The Status column gives where each finding was fixed. It does not mean that
+the covering run has passed since.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 32 28 20 8
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - D1
+     - high
+     - A core reset during the power-up initialization, and a second core
+       reset written just after the first had ended, gave the receiver the
+       same ``link_hold`` waveform as a plain power-up or a single hold,
+       because the link domain can miss a low pulse of 10 to 20 ns.
+       ``dsc_ready`` then rose before the last flush had been sent, and that
+       flush freed the next descriptor, which was answered later.
+     - ``eng_ctl`` raises ``link_hold`` again only after it has seen
+       ``link_held`` low (a four-phase handshake). The first hold after
+       ``rst_n`` ends without a flush, even when a core reset or MBIST is
+       requested during it, and ``lnk_rx`` counts one flush for each later
+       hold.
+     - ``test=reset``: core reset during the power-up initialization, two
+       core resets back to back. The return-word model.
+     - fixed in RTL
+   * - D2
+     - medium
+     - The FPGA paused a descriptor word after its first beat, and the word
+       reached the descriptor FIFO after ``soft_rst`` had fallen. The FIFO
+       was said to be drained only while ``soft_rst`` was high, so the flush
+       was never loaded and the link stayed held.
+     - None in the RTL, which already drops a word finished under a hold in
+       the link domain, raises ``held`` two quiet link cycles after its last
+       FIFO write, and drains from the start of the core reset until the
+       flush is loaded. The interface and pipeline now say so, and that a
+       paused word delays the end of the core reset.
+     - ``test=reset``
+     - fixed in the documents
+   * - D3
+     - medium
+     - The interface promised one grant every 8 core cycles, but a port is
+       granted at most once per (length + 20) x 8 cycles, so eight ports get
+       at most eight grants in 160 cycles. ``gnt_cycles`` was defined both as
+       grants and as words.
+     - The grant link carries one return word (grant, discard or flush)
+       every 8 cycles at full rate, and the port timers bound the grants.
+       ``gnt_cycles`` is core cycles per word sent on the grant link.
+     - ``test=workload`` (``FIGURE gnt_cycles``)
+     - fixed in the documents
+   * - D4
+     - medium
+     - ``gnt_ready`` held low for about 1,000 cycles delayed the grant of a
+       2,047-byte frame, and the port's next two short grants both arrived
+       before that frame had ended. An FPGA that holds one early grant per
+       port lost one of them, and its buffer leaked.
+     - No RTL change. The integration notes bound the early grants pending
+       for one port by 1 + floor(*D* / *T*), with *T* = 160 cycles. Without
+       stalls *D* is under about 80 cycles, so one suffices, and it stays so
+       while the stalls during one grant's wait total less than about 80
+       cycles.
+     - Integration notes, no test.
+     - fixed in the documents
+   * - D5
+     - medium
+     - The SPI input delays counted from the rising edge, so a 20 ns
+       ``spi_mosi`` path passed with about 37 ns of slack although mode 0
+       leaves 10 ns, and the flow was asked for hold and removal delay that
+       the interface does not need.
+     - ``set_input_delay -clock_fall`` at both levels. The budgets keep
+       their values and count from the falling edge, which leaves 10 ns
+       before the rising edge.
+     - The sign-off's timing of the SPI inputs.
+     - fixed in the constraints
+   * - D6
+     - medium
+     - The queue model still checked the old phases (unlink read in phase 0,
+       next pointer written in phase 7). Its rule allowed an unlink read in
+       phase 0, which collides with admission's next-pointer write on the
+       single-port macro and loses a node.
+     - The queue model steps the pipeline's phases and checks collisions on
+       the single-port and two-port macros. An unlink read in phase 0 or 5
+       makes it fail.
+     - ``make model``
+     - fixed in the model
+   * - D7
+     - low
+     - The register tables ended a core reset when its initialization was
+       complete, the Resets section when the flush entered the discard FIFO.
+       With the discard FIFO full behind a stopped grant link, a second core
+       reset between the two gave one flush by one reading and two by the
+       other.
+     - ``CTRL.CORE_RESET``, ``STATUS.INIT_BUSY`` (for core reset and MBIST)
+       and ``IRQ_STATUS.INIT_DONE`` all use the cycle in which the flush
+       enters the discard FIFO, in which the RTL's ``init_busy`` falls.
+     - ``test=reset``
+     - fixed in the documents
+   * - D8
+     - low
+     - The interface described the SPI request as a level cleared by
+       ``spi_cs_n``, the constraints as a pair of toggles. The Resets table
+       left out the request flop that ``spi_cs_n`` clears.
+     - Both documents speak of a request level and an acknowledge level (a
+       four-phase handshake), although the RTL names the signals
+       ``req_toggle`` and ``ack_toggle``. The request flop is listed under
+       the SPI frame reset.
+     - None (naming).
+     - fixed in the documents
+   * - D9
+     - low
+     - The interface gave shift mode the link delays (13 and 2 ns in, 8 ns
+       out), the constraints 10 and 2 ns in and 10 ns out.
+     - The interface gives the specification's limits, 10 ns max and 2 ns
+       min in and 10 ns max out at 40 ns, a quarter of the period each way.
+     - The sign-off's shift-mode timing.
+     - fixed in the documents
+   * - D10
+     - low
+     - The plan's link-output budget took 3.9 ns for the pad into 8 pF
+       instead of the 4.36 ns measured for the constraints, and left 4.5 ns
+       for clock-to-output and wire.
+     - 20 - 8 - 3.0 - 4.36 - 0.6 = 4.04 ns for clock-to-output and wire.
+     - The sign-off's port budgets.
+     - fixed in the documents
+   * - D11
+     - low
+     - The pipeline and integration notes relied on a port time of at least
+       672 cycles (64 bytes), but a VL can accept length 0, which gives
+       (0 + 20) x 8 = 160 cycles.
+     - Figure and reasoning corrected to 160 cycles. The unlink engine's
+       worst case of about 136 cycles for eight jobs still fits.
+     - ``test=order``
+     - fixed in the documents
+   * - D12
+     - low
+     - The 20-bit bucket numbers wrap every 67.1 s at the reset values. Read
+       literally, an origin of 2^20 - 2 is not behind a current bucket of 0,
+       so a new frame was filed late and lost its deadline order until the
+       port emptied.
+     - The RTL compares origins and buckets by their 20-bit difference taken
+       as a signed number, and the pipeline and interface now say so.
+     - None yet. The wrap after 67 s is not simulated.
+     - open
+   * - D13
+     - low
+     - With the elapsed time taken at the sweep's read and the stamp at its
+       write one frame later, up to 8 ticks were lost at ``PRESCALE`` 1, and
+       a frame exactly one BAG after the previous one was dropped with
+       reason 4.
+     - None in the RTL, which stamps the sweep's write with the time that it
+       used for the elapsed time. The documents say so, and the stamp age
+       is bounded by about 8,204 ticks, inside 16,384.
+     - ``test=conformance``
+     - fixed in the documents
+   * - D14
+     - low
+     - The interface held ``gnt_valid`` low during memory initialization,
+       although words already in the grant and discard FIFOs are sent during
+       a core reset's initialization.
+     - ``gnt_valid`` is held low only during ``rst_n`` and the interconnect
+       test.
+     - ``test=reset``
+     - fixed in the documents
+
+Cases worked without a fault: the next-pointer write in phase 0 against the
+unlink's read in phase 1, an append and an unlink on one bucket in the same
+frame and in consecutive frames, the reuse of a freed node, the separation of
+the two ports of the bucket and node macros, refresh against enqueue and a
+grant on the same edge, the sweep's cancel, the field widths, the admission
+and grant bounds, the unlink engine at the 160-cycle port time, the
+discard-room check and the flush against the first slot after a reset, the
+initialization and MBIST lengths, the interconnect test's timing, the SPI
+request level, the core port budgets, the pad ring and the free list.

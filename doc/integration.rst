@@ -72,15 +72,39 @@ Early grants
 ------------
 
 A port's timer in the part starts when the port's grant enters the grant FIFO,
-while the FPGA starts the frame when the grant arrives over the link. Up to
-eight grants can wait in the grant FIFO, and the link carries one word every
-four ``clk_link`` cycles, so a grant can leave the part up to 64 core cycles
-after it entered, plus the FIFO crossing, and later while ``gnt_ready`` is held
-low. The next grant for the same port can therefore arrive before the port's
-previous frame has ended. The FPGA must hold one such early grant for each
-port and start its frame when the previous frame ends. A second early grant for
-one port cannot occur, because a port's timer runs for at least 672 core
-cycles (a 64-byte frame).
+while the FPGA starts the frame when the grant arrives over the link. The next
+grant for the same port can therefore arrive before the port's previous frame
+has ended. The FPGA must hold such early grants for each port and start each
+frame when the previous one ends.
+
+Let *D* be the longest time from a grant's entry into the grant FIFO to the
+acceptance of its last beat at the pins, and *T* the shortest port time,
+(0 + 20) x 8 = 160 core cycles for a frame of length 0. At most
+1 + floor(*D* / *T*) early grants can then be pending for one port. Without
+``gnt_ready`` stalls a grant waits behind at most eight words at 8 core cycles
+each, and with its own word and the FIFO crossing *D* stays under about 80
+core cycles. One early grant per port then suffices.
+
+Every cycle in which ``gnt_ready`` is low while a grant waits adds to *D*. An
+FPGA that holds one early grant per port must keep *D* below 160 core cycles,
+so the stalls during one grant's wait must total less than about 80 core
+cycles (40 ``clk_link`` cycles). An FPGA that stalls longer must hold
+1 + floor(*D* / 160) early grants per port for its own longest *D*.
+
+Core resets
+-----------
+
+A flush word ends every frame that is outstanding at the FPGA when it
+arrives, and the FPGA frees all their buffers. Words that were already in the
+grant and discard FIFOs when the core reset began still arrive before the
+flush, during the part's initialization. Two core resets in a row can send
+two flush words, and ``dsc_ready`` stays low until both have been accepted.
+The power-up initialization after ``rst_n`` ends without a flush word, also
+when a core reset is written during it.
+
+A descriptor word that the FPGA has started must be finished. A pause of the
+FPGA in the middle of it delays the end of a core reset for as long as the
+pause lasts.
 
 
 Interconnect test

@@ -26,10 +26,11 @@ The chip's pins and the core's ports carry the same names. The core has one
 port more, ``spi_miso_oe``, which drives the enable of the ``spi_miso`` pad.
 Link timing is given at the pins against the rising edge of ``clk_link``, with
 an 8 pF board load on every link output. The SPI input and output delays are
-40% of the ``spi_sck`` period. In mode 0 the host launches ``spi_mosi`` on
-the falling edge and samples ``spi_miso`` on the rising edge, so the part has
-the remaining 10% of the period (10 ns at 10 MHz) on each of these
-half-cycle paths.
+40% of the ``spi_sck`` period. In mode 0 the host launches ``spi_cs_n`` and
+``spi_mosi`` on the falling edge, so their input delays count from that edge,
+and it samples ``spi_miso`` on the rising edge. The part therefore has the
+remaining 10% of the period (10 ns at 10 MHz) on each of these half-cycle
+paths.
 
 .. list-table::
    :header-rows: 1
@@ -107,14 +108,15 @@ half-cycle paths.
      - in
      - east
      - ``spi_sck``
-     - Chip select, active low. Input delay 40% of the period. Its rising
-       edge clears the SPI shift register asynchronously.
+     - Chip select, active low. Input delay 40% of the period after the
+       falling edge. Its rising edge clears the SPI frame logic
+       asynchronously (see `Resets`_).
    * - ``spi_mosi``
      - in
      - east
      - ``spi_sck``
      - Serial data in, sampled on the rising edge. Input delay 40% of the
-       period.
+       period after the falling edge.
    * - ``spi_miso``
      - out
      - east
@@ -137,8 +139,10 @@ half-cycle paths.
 The minimum output delay of the link outputs (the FPGA's hold requirement) is
 not stated by the board. The constraints take it as 0 ns, so a link output
 never changes before the ``clk_link`` edge that follows its launch edge
-reaches the pin. In shift mode the scan inputs and outputs use the link
-input and output delays against the 25 MHz ``clk_core``.
+reaches the pin. In shift mode every pin other than the clocks and the static
+pins has an input delay of 10 ns max and 2 ns min and an output delay of
+10 ns max against the 25 MHz ``clk_core`` (40 ns), a quarter of the period
+each way.
 
 The ring has 46 signal pads and 24 supply pads (six each of VDD, VSS, IOVDD
 and IOVSS), three core and three I/O supply pads on each edge.
@@ -199,9 +203,11 @@ once a core reset has been requested the part still accepts the rest of a word
 already started. The FPGA must therefore finish every descriptor word that it
 has started.
 
-``dsc_ready`` and ``gnt_valid`` are low while the logic behind them is in
-reset, in memory initialization or in the interconnect test, except for the
-test's own walk on these lines (see `Interconnect test`_).
+``dsc_ready`` is low during ``rst_n``, the interconnect test, memory
+initialization and a core reset. ``gnt_valid`` is held low only during
+``rst_n`` and the interconnect test, so words already in the grant and discard
+FIFOs are still sent during a core reset and its initialization. The test's
+own walk on these lines is the exception (see `Interconnect test`_).
 
 
 Words
@@ -362,10 +368,13 @@ current stamp, so the first frame of a VL always conforms.
 
 A sweep refreshes one VL in every 8-cycle frame, in ascending VL order, and
 visits every VL once in 8,192 core cycles. It adds the elapsed time to the
-account, saturating at 2^18 - 1, and restamps. The cap is applied only at
-admission. Because the saturation value lies above every cap, the sweep never
-changes a verdict, and it keeps every stamp less than 8,192 ticks old at any
-``PRESCALE``, inside the 16,384-tick wrap.
+account, saturating at 2^18 - 1, and writes as the new stamp the same time
+from which it computed the elapsed time, so no tick is lost although the write
+follows the read by one 8-cycle frame. The cap is applied only at admission.
+Because the saturation value lies above every cap, the sweep never changes a
+verdict. It keeps every stamp at most about 8,204 ticks old when it is read,
+at any ``PRESCALE`` (8,192 between visits plus the delayed write), inside the
+16,384-tick wrap.
 
 Deadlines and buckets
 ---------------------
@@ -398,6 +407,12 @@ follows.
      - *o* + 127
      - ``EV_HORIZON``
 
+Bucket numbers, the origin and the current bucket are absolute 20-bit
+values, which wrap every 2^20 buckets (67.1 s at the reset values). Every
+comparison between them takes their 20-bit difference as a signed number, so
+*d* < *o* means that *d* - *o* is negative, and the order holds across the
+wrap.
+
 A port grants from its earliest non-empty bucket, searched from the origin
 upward and wrapping once. Within a bucket, frames are granted in arrival
 order. The cycle in which the origin moves is given in *Pipeline and memory
@@ -418,7 +433,9 @@ cycles. This holds from the cycle in which the port goes idle, and for a port
 already idle, from the cycle in which the frame's bucket bit is set. If all
 eight ports go idle in one cycle, the eighth grant enters the FIFO in the
 ninth cycle. When the grant FIFO is full (``gnt_ready`` held low by the
-FPGA), a grant waits, and its port's timer starts when it enters.
+FPGA), a grant waits, and its port's timer starts when it enters. A port is
+therefore granted at most once in every (length + 20) x 8 core cycles, which
+is 160 cycles for the shortest frame (length 0).
 
 The grant FIFO and the discard FIFO are separate, each eight words deep. At
 every word boundary the link sends a waiting grant before a waiting discard,
@@ -429,10 +446,15 @@ Throughput and latency
 ======================
 
 At the links' full rate (four beats at 50 MHz, 8 core cycles a word) the part
-admits one unicast descriptor and issues one grant every 8 core cycles. A
-multicast descriptor with *n* destination ports takes *n* slots, 8 *n*
-cycles. The workload run of the testbench measures both rates as
-``FIGURE dsc_cycles`` and ``FIGURE gnt_cycles``.
+admits one unicast descriptor every 8 core cycles, and the grant link carries
+one return word (grant, discard or flush) every 8 core cycles. A multicast
+descriptor with *n* destination ports takes *n* slots, 8 *n* cycles. The
+grants themselves are bounded by the port timers (`Grants`_), so eight ports
+receive at most eight grants in 160 cycles, or one in 84 cycles on average
+with 64-byte frames. The rest of a saturated link's words are discards. The
+workload run of the testbench measures the two link rates as
+``FIGURE dsc_cycles`` (core cycles per descriptor accepted) and
+``FIGURE gnt_cycles`` (core cycles per word sent on the grant link).
 
 Two latencies are bounded, and checked by assertions in the RTL:
 
@@ -564,8 +586,10 @@ Unlisted fields read 0.
    * - ``CTRL``
      - 0
      - CORE_RESET
-     - Write 1 to start a core reset. Reads 1 from the write until the
-       memory initialization that ends the core reset is complete.
+     - Write 1 to start a core reset. Reads 1 from the write until the cycle
+       in which the flush word that ends the core reset enters the discard
+       FIFO, or for one written during the power-up initialization until
+       that initialization ends (see `Core reset`_).
    * - ``CTRL``
      - 1
      - MBIST_START
@@ -574,8 +598,10 @@ Unlisted fields read 0.
    * - ``STATUS``
      - 0
      - INIT_BUSY
-     - Memory initialization in progress. 1 after ``rst_n`` until the
-       power-up initialization ends.
+     - Memory initialization in progress. 1 from ``rst_n`` until the
+       power-up initialization ends, and from the start of a later core
+       reset or MBIST until the cycle in which its flush word enters the
+       discard FIFO.
    * - ``STATUS``
      - 1
      - MBIST_BUSY
@@ -616,8 +642,8 @@ write with both bits set starts MBIST, which includes a core reset.
      - Set when
    * - 0
      - INIT_DONE
-     - Any memory initialization ends (after ``rst_n``, a core reset or
-       MBIST).
+     - The power-up initialization ends, or the flush word of a core reset or
+       MBIST enters the discard FIFO.
    * - 1
      - MBIST_DONE
      - MBIST ends.
@@ -783,17 +809,19 @@ low for the whole frame.
 The host samples read data bit 31 on rising edge 33 and bit 0 on rising
 edge 64. The part drives each data bit from the falling edge before the
 rising edge on which it is sampled. ``spi_miso`` is 0 at every other time
-that ``spi_cs_n`` is low. The request is raised at rising edge 56 for a
+that ``spi_cs_n`` is low. The request level is raised at rising edge 56 for a
 write and at rising edge 24 for a read, and crosses into ``clk_core``. The
-read data is loaded for shifting at rising edge 32, which leaves eight SPI
-periods for the read (80 core cycles at 10 MHz). A read returns the
-register's value in one core cycle of that window.
+core answers with an acknowledge level once it has carried out the access,
+and drops it after the request level has fallen. The read data is loaded for
+shifting at rising edge 32 if the acknowledge level has arrived by then,
+which leaves eight SPI periods for the read (80 core cycles at 10 MHz). A
+read returns the register's value in one core cycle of that window.
 
 A frame with any other opcode is ignored and ``spi_miso`` stays 0. A frame cut
 short by ``spi_cs_n`` rising early does nothing. Rising edges after the last
-bit of a frame and before ``spi_cs_n`` rises are ignored. The request is a
-level that ``spi_cs_n`` clears, so ``spi_cs_n`` must stay low for at least
-50 ns after the frame's last rising edge to let the core see it. Between
+bit of a frame and before ``spi_cs_n`` rises are ignored. ``spi_cs_n`` clears
+the request level, so it must stay low for at least 50 ns after the frame's
+last rising edge to let the core see the request. Between
 frames ``spi_cs_n`` must stay high for at least 100 ns, and the first rising
 edge of ``spi_sck`` must follow the falling edge of ``spi_cs_n`` by at least
 half a period.
@@ -823,7 +851,8 @@ Resets
      - Self-timed (below).
    * - SPI frame reset
      - ``spi_cs_n`` high
-     - The SPI shift register.
+     - The SPI shift registers and bit count, the request level flop and the
+       acknowledge synchronizer.
      - 100 ns.
 
 Chip reset
@@ -849,17 +878,22 @@ order:
 #. Admission stops at once, and a slot in progress is abandoned. A word that
    entered the grant or discard FIFO before the core reset began is still
    sent, and no other word of the frames in the core is.
-#. The part finishes receiving a descriptor word in progress, then holds
-   ``dsc_ready`` low.
-#. Every descriptor waiting in the descriptor FIFO, including the one just
-   finished, is dropped without a word. The flush covers them.
+#. The part finishes receiving a descriptor word in progress and drops it in
+   the link domain, without writing it into the descriptor FIFO. It then
+   holds ``dsc_ready`` low and reports the link as held two ``clk_link``
+   cycles without a beat in flight after its last write into the FIFO.
+#. Every descriptor waiting in the descriptor FIFO is dropped without a word.
+   The FIFO is drained from the start of the core reset until the flush word
+   is loaded, so a word written just before the hold took effect is dropped
+   too. The flush covers them.
 #. The free list and the credit state are initialized (`Memory
    initialization`_).
 #. Once the receiver holds the link and the descriptor FIFO is empty, one
    flush word enters the discard FIFO behind every older discard, and the
    hold is released. Grants go first in any case, so the flush follows every
    older return word. ``CTRL.CORE_RESET`` and ``STATUS.INIT_BUSY`` read 1
-   until this cycle, in which ``IRQ_STATUS.INIT_DONE`` is set.
+   until this cycle, in which ``IRQ_STATUS.INIT_DONE`` is set. The core
+   reset ends in this cycle.
 #. ``dsc_ready`` rises again only after the flush word's last beat has been
    accepted by the FPGA.
 
@@ -867,23 +901,33 @@ The register file holds the reset for 64 core cycles (640 ns) after the
 ``CTRL`` write, longer than two ``clk_link`` cycles plus the synchronizer
 depth, and the flush waits for the hold of step 2, so no transfer is accepted
 while the logic behind it is in reset. The length is set by the part, not by
-the host. A core reset written before the power-up initialization has ended
-also ends with a flush word. Every frame is therefore either answered or
+the host. Note that a descriptor word that the FPGA pauses in mid-transfer
+delays the hold of step 2, and with it the flush and the end of the core
+reset, for as long as the pause lasts. Every frame is either answered or
 flushed, never both, and no frame accepted after a flush is answered before
 that flush has left the part.
+
+A core reset or MBIST written during the power-up initialization restarts
+that initialization and ends with it, without a flush word. The link has not
+yet opened then, so no frame can be outstanding.
 
 A second core reset written before the first has ended (``CTRL.CORE_RESET``
 still 1) restarts the 64-cycle hold and the initialization, and one flush word
 ends both. A core reset written after the first has ended sends a flush word
-of its own, even if the first flush has not yet left the part. The receiver
-counts the flush words it waits for, and ``dsc_ready`` rises only after the
-last beat of the last one has been accepted.
+of its own, even if the first flush has not yet left the part. The hold is a
+four-phase handshake. The core raises it again only after it has seen the
+receiver drop its held signal for the previous hold, so the receiver sees
+every hold. A core reset written just after another has ended therefore waits
+for the receiver to drop held, then holds the link and sends its own flush.
+The receiver counts one flush word for each hold after the first one after
+``rst_n``, and ``dsc_ready`` rises only after the last beat of the last
+counted flush has been accepted and the hold has been released.
 
 SPI frame reset
 ---------------
 
-``spi_cs_n`` high clears the SPI shift register asynchronously and abandons a
-frame in progress. It must be high for at least 100 ns between frames.
+``spi_cs_n`` high clears the SPI frame logic asynchronously, including the
+request level, and abandons a frame in progress. It must be high for at least 100 ns between frames.
 
 Memory initialization
 ---------------------
@@ -896,9 +940,11 @@ cycles follow for the first free-node prefetch, so an initialization takes
 1,042 core cycles (10.42 us at 100 MHz).
 
 After ``rst_n``, ``STATUS.INIT_BUSY`` clears 1,042 cycles after the core's
-reset synchronizer releases. After a core reset or MBIST it clears when the
-flush word enters the discard FIFO. That is 1,043 cycles after the core reset
-ends at the earliest, and later if the receiver's hold, the drain of the
+reset synchronizer releases, or 1,042 cycles after the end of the 64-cycle
+hold of a core reset written during that time. After any other core reset or
+MBIST it clears when the flush word enters the discard FIFO. That is 1,043
+cycles after the 64-cycle hold ends at the earliest, and later if the
+receiver's hold (delayed by a paused descriptor word), the drain of the
 descriptor FIFO or a full discard FIFO delays the flush.
 
 .. list-table::
@@ -986,8 +1032,9 @@ turn. The first pass covers the single-port macros and the A ports, the
 second the B ports. The data background is all zeros or all ones, following
 the March elements. From the ``CTRL`` write, MBIST ends within 25,000 core
 cycles (250 us), including the 64-cycle hold. A full initialization
-follows, then the flush word, as after any core reset. The host must rewrite
-the VL table after MBIST.
+follows, then the flush word, as after any core reset (none for an MBIST
+written during the power-up initialization). The host must rewrite the VL
+table after MBIST.
 
 .. list-table::
    :header-rows: 1
@@ -1091,8 +1138,11 @@ follows.
      - The grants are sent before the flush.
    * - Two core resets in a row
      - One flush word if the second starts before the first has ended,
-       otherwise two. ``dsc_ready`` rises after the last flush has been
-       accepted.
+       otherwise two. The second hold starts only after the receiver has
+       dropped held for the first. ``dsc_ready`` rises after the last flush
+       has been accepted.
+   * - Core reset or MBIST during the power-up initialization
+     - The initialization restarts, and no flush word is sent.
    * - VL command during a core reset, MBIST or initialization
      - It waits with BUSY at 1 and runs when the initialization's memory
        writes end.

@@ -19,9 +19,11 @@ The model found one fault in the first version of the reset sequence. With a sin
    descriptor h1 (mask 11), admission, discard h1 port 0 queued,
    second flush sent, discard h1 port 0 sent   -> word for a frame that is not outstanding
 
-The receiver therefore counts the flush words that it waits for, one for each hold that it enters, and raises ``dsc_ready`` only when the count is zero and the hold is released. The count needs four bits for the 8-word discard FIFO. Setting ``HOLD_HANDSHAKE`` to false gives the sequence without the hold handshake, in which descriptors still in the FIFO or accepted during the reset are answered after the flush. That counterexample is the case of a core reset with descriptors waiting, listed in the design review.
+The receiver therefore counts the flush words that it waits for, one for each hold that it enters after the first one after ``rst_n``, and raises ``dsc_ready`` only when the count is zero and the hold is released. The first hold covers the power-up initialization, including a core reset written during it, and sends no flush because the link has not yet opened. The count needs four bits for the 8-word discard FIFO. Setting ``HOLD_HANDSHAKE`` to false gives the sequence without the hold handshake, in which descriptors still in the FIFO or accepted during the reset are answered after the flush. That counterexample is the case of a core reset with descriptors waiting, listed in the design review.
 
-Left out: beat-level link timing, credit and deadline values, port timers, and the synchronizer delays of the hold handshake, which are modelled as a free interleaving of the reset, receiver and transmitter steps.
+The model starts after the power-up initialization, and a core reset begins in it only while the core runs, so a core reset written during another's hold, which only extends that hold, is not modelled. It interleaves the hold handshake freely, with the receiver taking every hold as one step of its own. A hold pulse so short that the link domain misses it therefore cannot occur in the model. The RTL excludes it by the four-phase rule (``link_hold`` rises again only after ``link_held`` has been seen low), not by anything that the model checks.
+
+Left out: beat-level link timing, credit and deadline values, port timers, the power-up hold, and the synchronizer delays of the hold handshake, which are modelled as a free interleaving of the reset, receiver and transmitter steps.
 
 Queue of one port
 -----------------

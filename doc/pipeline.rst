@@ -69,12 +69,15 @@ Credit (``u_crd_ram``)
    * - 7
      - sweep
      - write
-     - the VL read in phase 5 of the frame before, saturated and restamped
+     - the VL read in phase 5 of the frame before, saturated and stamped with
+       the time of that read
 
 The sweep visits one VL a frame, so every stamp is rewritten at least every
 8,192 cycles. Its data is usable only in phase 7, one cycle too late for a
 write in the same frame, so the sweep writes in phase 7 of the following
-frame.
+frame. The elapsed time and the new stamp both use the time base of the
+phase 7 in which the data is taken, so the frame between read and write loses
+no tick.
 
 Nodes (``u_nod0_ram``, ``u_nod1_ram``)
 --------------------------------------
@@ -318,9 +321,11 @@ phase 0.
      - Bucket entry of the found bucket read, its head's node read, and the
        candidate offered in phase 6.
 
-A job therefore takes one or two frames. A port is busy for at least 672
-cycles after its grant, so eight jobs finish long before any port can be
-granted again.
+A job therefore takes one or two frames. A port is busy for at least
+(0 + 20) x 8 = 160 cycles after its grant (length 0). In the worst case the
+job of port 7 waits behind seven two-frame jobs and ends about 136 cycles
+after its grant, so every job has ended before its port can be granted
+again.
 
 Head-of-line register update
 ----------------------------
@@ -371,7 +376,14 @@ Each port's origin is an absolute bucket number of 20 bits. The current
 bucket is a counter in ``u_tbase`` that steps whenever the microsecond time
 crosses a multiple of 2^g. In every cycle a port's origin takes the current
 bucket when the port's bitmap is empty, or steps by one when it is behind the
-current bucket and its own bucket is empty. It does not move while the
+current bucket and its own bucket is empty.
+
+The 20-bit numbers wrap every 2^20 buckets, 67.1 s at the reset values, so
+they are compared by their 20-bit difference taken as a signed number. The
+origin is behind the current bucket when the current bucket minus the origin
+is positive (``dsel``). In admission a slot is late when its deadline bucket
+minus the origin is negative, and past the horizon when that difference is
+128 or more (``enq``). It does not move while the
 port's admission slot is in cycles 4 to 7, so the bucket placed in cycle 4
 cannot fall behind it before its bit is set.
 
@@ -393,16 +405,36 @@ Initialization and resets
    * - core reset or MBIST
      - While ``soft_rst`` is high, admission, queues, bitmaps, head-of-line
        registers, free list, port timers, the sweep and all memory enables
-       are cleared, ``link_hold`` rises and the descriptor FIFO is drained
-       without words. The same initialization follows, with the VL table
-       written only when ``init_full`` is high (after MBIST). Once
-       ``link_held`` (through ``sync2``) is high, the descriptor FIFO is
-       empty and the discard FIFO has room, the flush word is loaded,
-       ``link_hold`` falls and admission starts. The flush enters the
-       discard FIFO in the next cycle, in which ``init_busy`` falls.
+       are cleared. ``link_hold`` rises as soon as ``link_held`` (through
+       ``sync2``) has been seen low. The descriptor FIFO is drained without
+       words from the start of the core reset until the flush is loaded. The
+       same initialization follows, with the VL table written only when
+       ``init_full`` is high (after MBIST). Once ``link_held`` is high, the
+       descriptor FIFO is empty and the discard FIFO has room, the flush
+       word is loaded, ``link_hold`` falls and admission starts. The flush
+       enters the discard FIFO in the next cycle, in which ``init_busy``
+       falls.
+   * - core reset or MBIST during the power-up initialization
+     - The sequence after ``rst_n`` restarts under the hold that began with
+       the reset, and ends without a flush word, because the link has not
+       opened and no frame can be outstanding.
 
 A grant or discard word that has not entered its FIFO when ``soft_rst``
 rises is dropped, and the flush covers its frame.
+
+``lnk_rx`` finishes a descriptor word in progress under a hold and drops it
+in the link domain, without writing it into the FIFO. It raises ``link_held``
+two quiet ``clk_link`` cycles after its last FIFO write, so the write pointer
+reaches the core before the held level does, and the drain removes the word.
+A word that the FPGA pauses in mid-transfer delays ``link_held``, and with it
+the flush and the end of the core reset, for as long as the pause lasts.
+
+``link_hold`` and ``link_held`` form a four-phase handshake. ``eng_ctl``
+raises the hold again only after it has seen ``link_held`` low, so the
+receiver sees every hold, even for a core reset written just after another
+has ended. ``lnk_rx`` counts one flush word for each hold after the first
+one after ``rst_n``, and keeps ``dsc_ready`` low until every counted flush
+has been accepted and the hold has been released.
 
 Collisions
 ==========

@@ -578,9 +578,9 @@ Timing budgets
        after it, so delay is added on the inputs
      - taken from the 7 ns
    * - Link output
-     - 20 ns less the 8 ns output delay, less 3.0 ns insertion, less 3.9 ns
+     - 20 ns less the 8 ns output delay, less 3.0 ns insertion, less 4.36 ns
        pad into 8 pF, less 0.6 ns uncertainty
-     - 12 ns at the pins, 4.5 ns for clock-to-output and wire
+     - 12 ns at the pins, 4.04 ns for clock-to-output and wire
    * - SPI
      - 40% of the period each way, on half-cycle paths
      - 10% of the period, 10 ns at 10 MHz
@@ -593,8 +593,9 @@ The crossings carry Gray pointers, toggles and synchronized levels only. The
 10 ns bound keeps the skew among the bits of one pointer under a capture
 period, so a synchronizer never sees two bits of it change at once.
 
-The link outputs use ``sg13g2_IOPadOut30mA``, which drives 8 pF in 3.9 ns at
-the slow corner. Its Liberty capacitance limit (2.6 pF) lies below the board
+The link outputs use ``sg13g2_IOPadOut30mA``, which drives 8 pF in 4.36 ns at
+the slow corner with a 0.64 ns input slew and the 5% derate, as measured for
+*Timing constraints*. Its Liberty capacitance limit (2.6 pF) lies below the board
 load, so its pad pins are listed as macro pins held to the range of their
 tables.
 
@@ -637,20 +638,27 @@ port, or flushed. Its runs together take less than 40 s in the simulator.
      - Content
    * - ``test=workload``
      - Both links saturated and all eight ports granting back to back. Prints
-       ``FIGURE dsc_cycles`` and ``FIGURE gnt_cycles`` (core cycles per
-       descriptor accepted and per word sent, over whole words) and gives the
-       activity for power. Keeps the reset value of ``PRESCALE``.
+       ``FIGURE dsc_cycles`` (core cycles per descriptor accepted) and
+       ``FIGURE gnt_cycles`` (core cycles per word sent on the grant link,
+       whether grant, discard or flush), both over whole words, and gives the
+       activity for power. A saturated grant link carries one word every 8
+       cycles, most of them discards, because the port timers bound the
+       grants. Keeps the reset value of ``PRESCALE``.
    * - ``test=conformance``
      - Credit, BAG, jitter cap, length limits, the sweep under saturation,
-       never-written VLs, with ``PRESCALE`` lowered.
+       frames exactly one BAG apart across sweep visits, never-written VLs,
+       with ``PRESCALE`` lowered.
    * - ``test=order``
      - Deadline order, late frames, the horizon, arrival order within a
-       bucket, enqueue against refresh on one port.
+       bucket, enqueue against refresh on one port, frames of length 0 at the
+       shortest port time.
    * - ``test=reset``
      - Each reset alone and together, in mid-traffic, at its minimum length,
        from a random start state, in each cycle of a crossing, and with an
        access in the first cycle after it ends. Core reset in each multicast
-       slot and with descriptors waiting.
+       slot, with descriptors waiting, with a descriptor word paused in
+       mid-transfer, with words waiting behind a stopped grant link, during
+       the power-up initialization, and two core resets back to back.
    * - ``test=ixt``
      - Interconnect test with a board model injecting faults, on RTL and on
        the final netlist.
