@@ -1,0 +1,21 @@
+source [file join [file dirname [file normalize [info script]]] own_flat.tcl]
+
+set notes [read_flat agadez_chip]
+
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+if {![string is double -strict $setup] || ![string is double -strict $hold]} {
+  verdict FAIL "no slack found (setup '$setup', hold '$hold')"
+}
+file mkdir build/own/flat_timing
+report_checks -path_delay max -group_path_count 10 -digits 3 > build/own/flat_timing/${mode}_${corner}_setup.txt
+report_checks -path_delay min -group_path_count 10 -digits 3 > build/own/flat_timing/${mode}_${corner}_hold.txt
+
+set text [format "setup %.3f ns, hold %.3f ns" $setup $hold]
+if {$setup < 0 || $hold < 0} {
+  append text ", negative slack"
+}
+if {$notes ne ""} {
+  append text " ($notes)"
+}
+verdict [expr {$setup >= 0 && $hold >= 0 ? "PASS" : "FAIL"}] $text
