@@ -9,6 +9,7 @@ module ram_1p #(
   input  logic [DATA_BITS-1:0] din,
   input  logic [DATA_BITS-1:0] bm,
   output logic [DATA_BITS-1:0] q,
+  input  logic                 scan_en,
   input  logic                 bist_en,
   input  logic                 bist_men,
   input  logic                 bist_wen,
@@ -45,8 +46,10 @@ module ram_1p #(
   logic macro_men;
   logic macro_bist_men;
 
-  assign func_open = !(bist_en || bist_en_q || bist_en_q2);
-  assign bist_open = bist_en && bist_en_q && bist_en_q2;
+  // Scan shift breaks the stage relation that the guard relies on, so both sides stay shut
+  // while scan_en is high.
+  assign func_open = !(bist_en || bist_en_q || bist_en_q2 || scan_en);
+  assign bist_open = bist_en && bist_en_q && bist_en_q2 && !scan_en;
   assign macro_men = men && func_open;
   assign macro_bist_men = bist_men_q && bist_open;
 

@@ -16,6 +16,7 @@ module ram_2p #(
   input  logic [DATA_BITS-1:0] b_din,
   input  logic [DATA_BITS-1:0] b_bm,
   output logic [DATA_BITS-1:0] b_q,
+  input  logic                 scan_en,
   input  logic                 bist_en,
   input  logic                 bist_a_men,
   input  logic                 bist_a_wen,
@@ -60,8 +61,10 @@ module ram_2p #(
   logic macro_bist_a_men;
   logic macro_bist_b_men;
 
-  assign func_open = !(bist_en || bist_en_q || bist_en_q2);
-  assign bist_open = bist_en && bist_en_q && bist_en_q2;
+  // Scan shift breaks the stage relation that the guard relies on, so both sides stay shut
+  // while scan_en is high.
+  assign func_open = !(bist_en || bist_en_q || bist_en_q2 || scan_en);
+  assign bist_open = bist_en && bist_en_q && bist_en_q2 && !scan_en;
   assign macro_a_men = a_men && func_open;
   assign macro_b_men = b_men && func_open;
   assign macro_bist_a_men = bist_a_men_q && bist_open;
