@@ -12,3 +12,11 @@ set_input_delay -clock spi_sck -clock_fall -min -0.2 $spi_inputs
 # spi_miso leaves a falling-edge flop, so its check runs over the half period to the next rising edge
 set_output_delay -clock spi_sck -max 44.9 $spi_outputs
 set_output_delay -clock spi_sck -min 0.0 $spi_outputs
+
+# spi_cs_n to the miso enable
+# The enable follows spi_cs_n through one inverter, and the host samples spi_miso no earlier than
+# the first rising edge of a read's data phase, 32 clocks after spi_cs_n falls. The half-period
+# budgets of the two pins do not apply to this feedthrough, so it is bounded like an asynchronous
+# input instead.
+set_max_delay 10.0 -from [get_ports spi_cs_n] -to [get_ports spi_miso_oe]
+set_false_path -hold -from [get_ports spi_cs_n] -to [get_ports spi_miso_oe]
