@@ -41,7 +41,7 @@ Checks
      - ``own_clock_insertion.tcl``
      - over 3.5 ns in any session
    * - ``port_skew``
-     - 2% of the period or 300 ps of the mean, whichever is larger
+     - 3% of the period or 500 ps of the mean, whichever is larger (the rule for a design with macros)
      - Offset of each register at the link ports from the mean arrival of its
        clock, per clock, in every mode at every corner.
      - ``own_port_skew.tcl``

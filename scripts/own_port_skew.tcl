@@ -25,7 +25,8 @@ set status PASS
 foreach clock [get_clocks *] {
   set name [get_name $clock]
   set period [get_property $clock period]
-  set bar [expr {max(0.02 * $period, 0.3)}]
+  # the core holds macros, so the wider of the sign-off's two skew rules applies
+  set bar [expr {max(0.03 * $period, 0.5)}]
   set arrivals [dict create]
   set shared 0
   foreach pin [all_registers -clock $name -clock_pins] {
