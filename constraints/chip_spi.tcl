@@ -14,9 +14,8 @@ set_output_delay -clock spi_sck -max 40.0 $spi_outputs
 set_output_delay -clock spi_sck -min 0.0 $spi_outputs
 
 # spi_cs_n to the miso enable
-# The enable follows spi_cs_n through one inverter, and the host samples spi_miso no earlier than
-# the first rising edge of a read's data phase, 32 clocks after spi_cs_n falls. The half-period
-# budgets of the two pins do not apply to this feedthrough, so it is bounded like an asynchronous
-# input instead.
-set_max_delay 10.0 -from [get_ports spi_cs_n] -to [get_ports spi_miso]
-set_false_path -hold -from [get_ports spi_cs_n] -to [get_ports spi_miso]
+# The enable follows spi_cs_n through one inverter, a feedthrough that no pair of half-period pin
+# budgets can hold. The host samples spi_miso only in a read's data phase, at least 32 clocks
+# after spi_cs_n falls, and not after spi_cs_n rises, so no sampling edge depends on this path.
+# The testbench's SPI host asserts that window on every frame.
+set_false_path -from [get_ports spi_cs_n] -to [get_ports spi_miso]

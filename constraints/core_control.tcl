@@ -22,6 +22,10 @@ if {$sdc_mode eq "shift"} {
   set_disable_timing -from A1 -to X [get_cells u_link_clk_mux/u_mux]
   # same for the spi clock mux, which passes spi_sck while test_mode is low
   set_disable_timing -from A1 -to X [get_cells u_spi_clk_mux/u_mux]
+
+  # The kit's Liberty has no condition on the scan enable, so the scan data pins keep their checks
+  # although scan_en is held at 0 here and no scan data is captured. Shift mode times these paths.
+  set_false_path -to [get_pins -hierarchical */SCD]
 }
 
 # reset
