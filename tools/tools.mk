@@ -20,3 +20,17 @@ EQCHECK ?= eqcheck
 EQCHECK_THREADS ?= 8
 EQCHECK_WALL_S ?= 3600
 EQCHECK_RUN = tools/eqcheck.sh
+
+# options of the router's own, appended to the commands of the layout scripts
+CTS_ARGS ?= -max_skew 0.2
+REPAIR_DESIGN_ARGS ?= -case_ports
+GRT_ARGS ?=
+DRT_ARGS ?=
+
+# simulation: four states, cells from the kit's models with their timing left out
+SIM ?= poppy
+SIM_THREADS ?= 4
+SIM_RUN = $(SIM) sim --threads $(SIM_THREADS)
+SIM_TOP = --top
+SIM_GATE_FLAGS = -nospecify
+SIM_INCLUDE = -I
