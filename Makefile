@@ -9,28 +9,43 @@ LOGS := $(CORE_BUILD)/logs
 # kit views
 PDK_ROOT ?= /opt/pdk
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+# The technology LEF is the flow platform's, whose via rules the sign-off reads the DEF with.
+TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 CELL_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 STD_LIB_SLOW := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 MACROS := RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_1024x32_c2_bm_bist \
   RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_1024x16_c2_bm_bist
 MACRO_LEFS := $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
 MACRO_LIBS_SLOW := $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+STD_LIB_FAST := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+STD_LIB_TYP := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+MACRO_LIBS_FAST := $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
+MACRO_LIBS_TYP := $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
+CELL_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+MACRO_GDS := $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/gds/$(macro).gds)
+LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 
 # design inputs
 RTL_FILES ?= rtl/agadez_pkg.sv $(filter-out rtl/agadez_pkg.sv rtl/agadez_chip.sv,$(sort $(wildcard rtl/*.sv)))
 SDC_FILE ?= $(firstword $(wildcard constraints/agadez_core.sdc) $(SCRATCH)/agadez_core.sdc)
+SDC_PARTS := $(sort $(wildcard constraints/agadez_core*.sdc constraints/clocks.tcl constraints/core_*.tcl))
+
+# the GDS is streamed and merged by KLayout
+GDS_RUN = klayout -zz
 
 # layout settings that come from outside the scripts
 CORE_SIDE_UM ?=
 
 export DESIGN_TOP CORE_BUILD SCRATCH TECH_LEF CELL_LEF STD_LIB_SLOW MACRO_LEFS MACRO_LIBS_SLOW
+export STD_LIB_FAST STD_LIB_TYP MACRO_LIBS_FAST MACRO_LIBS_TYP CELL_GDS MACRO_GDS LAYER_MAP
+export CTS_ARGS GRT_ARGS DRT_ARGS REPAIR_DESIGN_ARGS
 export RTL_FILES SDC_FILE SDC_HELPER_DIR SYNTH_THREADS DONT_USE_SYNTH CORE_SIDE_UM
 
 KIT_VIEWS := $(TECH_LEF) $(CELL_LEF) $(STD_LIB_SLOW) $(MACRO_LEFS) $(MACRO_LIBS_SLOW)
-FLOW_COMMON := flow/lib.tcl flow/core/setup.tcl tools/tools.mk Makefile
+CORNER_VIEWS := $(STD_LIB_FAST) $(STD_LIB_TYP) $(MACRO_LIBS_FAST) $(MACRO_LIBS_TYP)
+FLOW_COMMON := flow/lib.tcl flow/core/setup.tcl tools/tools.mk Makefile $(SDC_PARTS)
 
-.PHONY: all synth floorplan place cts route gds ci-flow check-floorplan equivalence clean-core FORCE
+.PHONY: all synth floorplan place cts route eco gds views ci-flow check-floorplan equivalence clean-core FORCE
 all: place
 
 # stamps: a stage reruns only when the hash of its inputs changes
@@ -49,8 +64,26 @@ $(STAMPS)/grid.sum: $(CORE_BUILD)/2_scan_swap.odb FORCE
 	@scripts/stamp.sh $@ "" $(STAMPS)/scan_swap.sum $(FLOW_COMMON) flow/core/pdn.tcl scripts/picture.tcl
 
 $(STAMPS)/place.sum: $(CORE_BUILD)/3_grid.odb FORCE
-	@scripts/stamp.sh $@ "" $(STAMPS)/grid.sum $(FLOW_COMMON) flow/core/scan.tcl flow/core/place.tcl \
+	@scripts/stamp.sh $@ "$(REPAIR_DESIGN_ARGS)" $(STAMPS)/grid.sum $(FLOW_COMMON) flow/core/scan.tcl flow/core/place.tcl \
 	  scripts/picture.tcl
+
+$(STAMPS)/cts.sum: $(CORE_BUILD)/4_place.odb FORCE
+	@scripts/stamp.sh $@ "$(CTS_ARGS)" $(STAMPS)/place.sum $(FLOW_COMMON) flow/core/scan.tcl \
+	  flow/core/finish.tcl flow/core/reports.tcl flow/core/cts.tcl $(CORNER_VIEWS)
+
+$(STAMPS)/route.sum: $(CORE_BUILD)/5_cts.odb FORCE
+	@scripts/stamp.sh $@ "$(GRT_ARGS) $(DRT_ARGS)" $(STAMPS)/cts.sum $(FLOW_COMMON) flow/core/scan.tcl \
+	  flow/core/finish.tcl flow/core/reports.tcl flow/core/route.tcl
+
+$(STAMPS)/eco.sum: $(CORE_BUILD)/6_route.odb FORCE
+	@scripts/stamp.sh $@ "$(DRT_ARGS)" $(STAMPS)/route.sum $(FLOW_COMMON) flow/core/scan.tcl \
+	  flow/core/finish.tcl flow/core/reports.tcl flow/core/eco.tcl scripts/picture.tcl
+
+$(STAMPS)/gds.sum: $(CORE_BUILD)/final.def FORCE
+	@scripts/stamp.sh $@ "" $(STAMPS)/eco.sum scripts/gds.py $(CELL_GDS) $(MACRO_GDS) $(LAYER_MAP)
+
+$(STAMPS)/views.sum: $(CORE_BUILD)/final.odb FORCE
+	@scripts/stamp.sh $@ "" $(STAMPS)/eco.sum $(FLOW_COMMON) flow/core/views.tcl
 
 # synthesis
 $(CORE_BUILD)/synth.v: $(STAMPS)/synth.sum
@@ -86,9 +119,41 @@ $(CORE_BUILD)/4_place.odb: $(STAMPS)/place.sum
 floorplan: $(CORE_BUILD)/3_grid.odb
 place: $(CORE_BUILD)/4_place.odb
 
-cts route gds:
-	@echo "$@: not written yet" >&2
-	@exit 1
+$(CORE_BUILD)/5_cts.odb: $(STAMPS)/cts.sum
+	$(call run_layout,5_cts,flow/core/cts.tcl)
+	@cat $(CORE_BUILD)/reports/cts_timing_summary.txt
+
+$(CORE_BUILD)/6_route.odb: $(STAMPS)/route.sum
+	$(call run_layout,6_route,flow/core/route.tcl)
+	@cat $(CORE_BUILD)/reports/route_timing_summary.txt
+
+# the last repairs on the routed layout, then the final database, DEF, netlist and picture
+$(CORE_BUILD)/final.odb $(CORE_BUILD)/final.def &: $(STAMPS)/eco.sum
+	$(call run_layout,7_eco,flow/core/eco.tcl)
+	@cat $(CORE_BUILD)/reports/eco_timing_summary.txt
+	PICTURE_STAGE=final $(PICTURE_RUN) -exit scripts/picture.tcl > $(LOGS)/final_picture.log 2>&1 \
+	  || (tail -20 $(LOGS)/final_picture.log; exit 1)
+
+$(CORE_BUILD)/final.gds: $(STAMPS)/gds.sum
+	@mkdir -p $(LOGS)
+	$(GDS_RUN) -rd def_file=$(CORE_BUILD)/final.def -rd out=$@ -rd tech_lef=$(TECH_LEF) \
+	  -rd lefs="$(CELL_LEF) $(MACRO_LEFS)" -rd gds="$(CELL_GDS) $(MACRO_GDS)" -rd layer_map=$(LAYER_MAP) \
+	  -r scripts/gds.py > $(LOGS)/final_gds.log 2>&1 || (tail -20 $(LOGS)/final_gds.log; exit 1)
+
+# hand-off views, one session for each corner
+run_view = echo "views: $(1)" && VIEW_CORNER=$(1) /usr/bin/time -f "views_$(1): %e s, %M kB" \
+  $(PNR_RUN) flow/core/views.tcl > $(LOGS)/views_$(1).log 2>&1 || (tail -40 $(LOGS)/views_$(1).log; exit 1)
+VIEW_CORNERS := slow typ fast
+$(STAMPS)/views.done: $(STAMPS)/views.sum
+	@mkdir -p $(CORE_BUILD)/views
+	$(foreach corner,$(VIEW_CORNERS),$(call run_view,$(corner)) &&) true
+	@touch $@
+
+cts: $(CORE_BUILD)/5_cts.odb
+route: $(CORE_BUILD)/6_route.odb
+eco: $(CORE_BUILD)/final.odb
+gds: $(CORE_BUILD)/final.gds
+views: $(STAMPS)/views.done $(CORE_BUILD)/final.gds
 
 # checks through global placement
 check-floorplan: $(CORE_BUILD)/4_place.odb

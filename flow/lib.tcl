@@ -3,22 +3,34 @@ set build_dir $::env(CORE_BUILD)
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
-proc read_views {} {
+# the slow corner alone, or several: a corner's libraries come from STD_LIB_<CORNER> and MACRO_LIBS_<CORNER>
+proc read_views {{corners slow}} {
   read_lef $::env(TECH_LEF)
   read_lef $::env(CELL_LEF)
   foreach lef $::env(MACRO_LEFS) {
     read_lef $lef
   }
-  read_liberty $::env(STD_LIB_SLOW)
-  foreach lib $::env(MACRO_LIBS_SLOW) {
-    read_liberty $lib
+  foreach corner $corners {
+    foreach lib [corner_libs $corner] {
+      read_liberty $lib
+    }
   }
+  set ::view_corners $corners
 }
 
-proc load_stage {stage} {
-  read_views
+proc corner_libs {corner} {
+  set key [string toupper $corner]
+  return [concat $::env(STD_LIB_$key) $::env(MACRO_LIBS_$key)]
+}
+
+proc load_stage {stage {corners slow}} {
+  read_views $corners
   read_db $::build_dir/$stage.odb
-  read_timing_setup
+  if {[llength $corners] > 1} {
+    read_modes
+  } else {
+    read_timing_setup
+  }
 }
 
 proc save_stage {stage} {
@@ -33,6 +45,37 @@ proc read_timing_setup {} {
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
   set_timing_derate -early 0.95
   set_timing_derate -late 1.05
+}
+
+# every mode at every corner read, so that repairs see hold in shift mode and at the fast corner
+set mode_names {func shift mbist}
+proc mode_sdc {mode} {
+  if {$mode eq "func"} {
+    return $::env(SDC_FILE)
+  }
+  return "[file rootname $::env(SDC_FILE)]_$mode.sdc"
+}
+
+proc read_modes {} {
+  foreach mode $::mode_names {
+    read_sdc -mode $mode [mode_sdc $mode]
+  }
+  set ::scene_names {}
+  foreach mode $::mode_names {
+    foreach corner $::view_corners {
+      define_scene ${mode}_$corner -mode $mode -liberty [corner_libs $corner]
+      lappend ::scene_names ${mode}_$corner
+    }
+  }
+  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+}
+
+# after the tree the constraints turn the clocks propagated and move the port budgets with it
+proc read_modes_again {} {
+  set ::clock_tree_built 1
+  foreach mode $::mode_names {
+    read_sdc -mode $mode [mode_sdc $mode]
+  }
 }
 
 proc block {} {

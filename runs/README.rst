@@ -24,3 +24,12 @@ One row for each run of the core that decided something. WNS and TNS are setup f
      - 78
      - not run
      - 0.553 (32,572 cells)
+   * - ``r02_first_gds``
+     - not committed yet
+     - routed, ECO round, GDS and views
+     - +1.708 on clk_core (extracted, propagated clocks); -79.85 on the ``spi_cs_n`` to ``spi_miso_oe`` bound alone
+     - -79.85 (that path alone)
+     - +0.058 (fast corner, clk_core)
+     - 861 (router's total congestion; no overflow stopped it)
+     - 0
+     - 0.766 (46,252 instances, buffers, tree, hold cells and spares included)

@@ -1,0 +1,176 @@
+source [file join [file dirname [file normalize [info script]]] setup.tcl]
+source $flow_dir/core/scan.tcl
+source $flow_dir/core/finish.tcl
+source $flow_dir/core/reports.tcl
+
+load_stage 4_place {slow fast}
+set_routing_layers -signal Metal2-$top_signal_layer
+
+# spares join the placement before the tree, so their flops get clock like any other
+place_spares
+detailed_placement
+global_connect
+
+# The SRAM clock pins leave the net while the tree is built and are joined to an earlier point of
+# it afterwards, so that they are clocked ahead of their output registers.
+set sram_clock_pins [dict create]
+foreach {wrapper orientation pin_edge} $macro_plan {
+  set macro [wrapper_macro $wrapper]
+  foreach iterm [$macro getITerms] {
+    set pin_name [[$iterm getMTerm] getName]
+    if {[string match *CLK $pin_name] && [$iterm getNet] ne "NULL"} {
+      dict lappend sram_clock_pins $wrapper $pin_name
+      $iterm disconnect
+    }
+  }
+}
+
+# The link and SPI trees start at their clock muxes and are built on their own. Without the net list
+# the builder follows clk_core through the muxes' test inputs and gives both the core's 2 ns latency.
+set clock_roots [list [get_nets -of_objects [get_ports clk_core]]]
+foreach mux {u_link_clk_mux u_spi_clk_mux} {
+  lappend clock_roots [get_nets -of_objects [get_pins $mux/u_mux/X]]
+}
+
+# clock trees: leaves of 8 at most, which the fanout limit needs
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+clock_tree_synthesis -clk_nets $clock_roots -buf_list $clock_buffers -root_buf sg13g2_buf_16 \
+  -sink_clustering_size 8 -sink_clustering_max_diameter 60 {*}$::env(CTS_ARGS)
+report_cts -out_file $report_dir/cts.txt
+
+# the trees' buffers, each with its output net, from a clock port down
+proc tree_nets {port} {
+  set nets [list [port_net $port]]
+  set found {}
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![string match {sg13g2_buf_*} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [pin_net $inst X]
+      if {$output ne "NULL"} {
+        lappend found [list $inst $output]
+        lappend nets $output
+      }
+    }
+  }
+  return $found
+}
+
+proc pin_arrival {pin} {
+  return [get_property [get_pins $pin] arrival_max]
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [pin_arrival $pin]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+proc wrapper_flop_clocks {wrapper} {
+  set pins {}
+  foreach inst [[block] getInsts] {
+    if {[regexp "^${wrapper}\[^A-Za-z0-9_\]" [$inst getName]] && [string match {sg13g2_*df*} [[$inst getMaster] getName]]} {
+      lappend pins [$inst getName]/CLK
+    }
+  }
+  return $pins
+}
+
+read_modes_again
+estimate_parasitics -placement
+
+# Each macro's clock pins hang on a buffer at the macro, driven from the tree net whose arrival is
+# closest to 0.5 ns before the wrapper's registers. Wire to a far net costs about 0.3 ns a mm.
+set sram_lead 0.5
+set tap_buffer_delay 0.15
+set wire_delay_per_um 0.0003
+set candidates [tree_nets clk_core]
+set sram_report [open $report_dir/cts_sram_clock.txt w]
+puts $sram_report [format "%-11s %8s %8s %8s %8s" wrapper flops_ns target_ns sram_ns lead_ns]
+foreach wrapper [dict keys $sram_clock_pins] {
+  set macro [wrapper_macro $wrapper]
+  set flops [mean_arrival [wrapper_flop_clocks $wrapper]]
+  set target [expr {$flops - $sram_lead}]
+  set pins [dict get $sram_clock_pins $wrapper]
+  set first [$macro findITerm [lindex $pins 0]]
+  lassign [$first getAvgXY] found pin_x pin_y
+
+  set best_net NULL
+  set best_cost 1e9
+  foreach candidate $candidates {
+    lassign $candidate driver net
+    if {[llength [$net getITerms]] > 8} {
+      continue
+    }
+    lassign [$driver getLocation] x y
+    set distance [um [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+    set arrival [expr {[pin_arrival [$driver getName]/X] + $tap_buffer_delay + $wire_delay_per_um * $distance}]
+    set cost [expr {abs($arrival - $target)}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best_net $net
+    }
+  }
+  if {$best_net eq "NULL"} {
+    error "cts: no tree net to clock $wrapper from"
+  }
+  set load_pins {}
+  foreach pin $pins {
+    [$macro findITerm $pin] connect $best_net
+    lappend load_pins [$macro getName]/$pin
+  }
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $load_pins] -buffer_name sram_clock_$wrapper \
+    -net_name sram_clock_$wrapper -location [list [um $pin_x] [um [expr {$pin_y}]]]
+  estimate_parasitics -placement
+  set sram [mean_arrival $load_pins]
+  puts $sram_report [format "%-11s %8.3f %8.3f %8.3f %8.3f" $wrapper $flops $target $sram [expr {$flops - $sram}]]
+}
+close $sram_report
+detailed_placement
+estimate_parasitics -placement
+report_stage_timing cts_before_repair
+
+# Hold into the SRAMs needs margin, and hold repair must not eat the setup slack of the read paths.
+set cells_before [dict create]
+foreach inst [[block] getInsts] {
+  dict set cells_before [$inst getName] 1
+}
+repair_timing -setup -setup_margin 0.2
+set cells_after_setup [dict create]
+foreach inst [[block] getInsts] {
+  dict set cells_after_setup [$inst getName] 1
+}
+repair_timing -hold -hold_margin 0.1
+set hold_area 0.0
+set hold_count 0
+foreach inst [[block] getInsts] {
+  if {![dict exists $cells_after_setup [$inst getName]]} {
+    set master [$inst getMaster]
+    set hold_area [expr {$hold_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    incr hold_count
+  }
+}
+detailed_placement
+global_connect
+check_placement -verbose
+check_spares $report_dir/spares.txt
+save_stage 5_cts
+
+estimate_parasitics -placement
+set area_report [open $report_dir/cts_hold_buffers.txt w]
+puts $area_report [format "hold_cells %d" $hold_count]
+puts $area_report [format "hold_area_um2 %.1f" $hold_area]
+puts $area_report [format "logic_area_um2 %.1f" [logic_cell_area]]
+puts $area_report [format "hold_pct %.2f" [expr {100 * $hold_area / [logic_cell_area]}]]
+close $area_report
+report_stage_timing cts
+report_clock_trees cts
