@@ -2,7 +2,9 @@ source [file join [file dirname [file normalize [info script]]] .. lib.tcl]
 
 # outline
 set core_utilization 0.53
-set growth_after_synthesis 1.15
+# The routed core of run r02 held 1.31 times the synthesized cell area (scan, trees, repair,
+# port buffers and spares), so the outline is sized for that and not for the first estimate.
+set growth_after_synthesis 1.31
 set site_name CoreSite
 set row_height 3.78
 set site_width 0.48
