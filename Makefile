@@ -169,6 +169,9 @@ equivalence: $(CORE_BUILD)/4_place.odb
 clean-core:
 	rm -rf $(CORE_BUILD)
 
+# own checks of the targets that the sign-off does not measure
+include mk/signoff.mk
+
 # protocol models, outside CI
 include model/murphi/model.mk
 
