@@ -179,3 +179,10 @@ include model/murphi/model.mk
 .PHONY: ci
 ci:
 	scripts/ci.sh
+
+# the README's picture of the routed core, committed with this rule as its generator
+.PHONY: readme-picture
+readme-picture: $(CORE_BUILD)/final.odb
+	mkdir -p doc/images
+	PICTURE_STAGE=final PICTURE_OUT=doc/images/core_routed.png $(PICTURE_RUN) -exit scripts/picture.tcl \
+	  > $(LOGS)/readme_picture.log 2>&1 || (tail -20 $(LOGS)/readme_picture.log; exit 1)

@@ -8,6 +8,15 @@ foreach lef $::env(MACRO_LEFS) {
 }
 read_def $build_dir/$stage.def
 
+# the small picture of the README: about 500 pixels across the die
+if {[info exists ::env(PICTURE_OUT)]} {
+  save_image -resolution 4.0 $::env(PICTURE_OUT)
+  if {![file exists $::env(PICTURE_OUT)]} {
+    error "no picture written"
+  }
+  exit
+}
+
 save_image -resolution 1.0 $build_dir/reports/$stage.png
 if {![file exists $build_dir/reports/$stage.png]} {
   error "no picture written"
