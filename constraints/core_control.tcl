@@ -24,8 +24,10 @@ if {$sdc_mode eq "shift"} {
   set_disable_timing -from A1 -to X [get_cells u_spi_clk_mux/u_mux]
 
   # The kit's Liberty has no condition on the scan enable, so the scan data pins keep their checks
-  # although scan_en is held at 0 here and no scan data is captured. Shift mode times these paths.
-  set_false_path -to [get_pins -hierarchical */SCD]
+  # although scan_en is held at 0 here and no scan data is captured. The check arcs are disabled on
+  # the scan flops rather than cut by a false path, which would also remove the bound of the chains'
+  # steps between clock domains. Shift mode times these paths.
+  set_disable_timing -from CLK -to SCD [get_lib_cells {*/sg13g2_sdfrbpq_1 */sg13g2_sdfrbpq_2}]
 }
 
 # reset

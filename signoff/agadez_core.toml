@@ -15,6 +15,28 @@ name = "RM_IHPSG13_1P_1024x16_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
 
+# the pads' Liberty at each corner, for the testbench, which runs the core inside the die's pads
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# scan, added after synthesis
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+stage = "layout"
+reason = "scan flops, the eight chains, their lockup latches and the scan-out muxes' chain inputs are added by the layout flow after synthesis; functional mode holds scan_en and test_mode at 0"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain steps between clock-tree branches or clock domains"
+
 # modes and the core's own port budgets, derived in the timing constraints document
 [[mode]]
 name = "func"
