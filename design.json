@@ -59,7 +59,8 @@
    "tb/agadez_tb.sv"
   ],
   "inc": [
-   "tb"
+   "tb",
+   "tb/models"
   ],
   "seconds": 40,
   "plusargs": [
@@ -71,6 +72,7 @@
    "+test=reset",
    "+test=ixt",
    "+test=mbist",
+   "+test=mbist +stuck_ram=u_nxt_ram +stuck_addr=341 +stuck_bit=3 +stuck_value=1",
    "+test=spi"
   ],
   "timescale": "1ns/1ps"

@@ -59,7 +59,8 @@
    "tb/agadez_tb.sv"
   ],
   "inc": [
-   "tb"
+   "tb",
+   "tb/models"
   ],
   "instance": "dut.u_core",
   "seconds": 40,
@@ -72,6 +73,7 @@
    "+test=reset",
    "+test=ixt",
    "+test=mbist",
+   "+test=mbist +stuck_ram=u_nxt_ram +stuck_addr=341 +stuck_bit=3 +stuck_value=1",
    "+test=spi"
   ],
   "timescale": "1ns/1ps"

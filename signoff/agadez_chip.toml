@@ -25,12 +25,22 @@ gds = "build/core/final.gds"
 lib = { slow = "build/core/views/agadez_core_slow.lib", typical = "build/core/views/agadez_core_typ.lib", fast = "build/core/views/agadez_core_fast.lib" }
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_1024x64_c2_bm_bist.sv"]
 [[macro]]
 name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_1024x32_c2_bm_bist.sv"]
 [[macro]]
 name = "RM_IHPSG13_1P_1024x16_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_1024x16_c2_bm_bist.sv"]
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_2P_1024x32_c2_bm_bist.sv"]
+
+# the workload run's steady window gives the activity
+[power]
+workload = "test=workload"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
 
 [[mode]]
 name = "func"

@@ -8,12 +8,16 @@ gds = "build/core/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_1024x64_c2_bm_bist.sv"]
 [[macro]]
 name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_1024x32_c2_bm_bist.sv"]
 [[macro]]
 name = "RM_IHPSG13_1P_1024x16_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_1024x16_c2_bm_bist.sv"]
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_2P_1024x32_c2_bm_bist.sv"]
 
 # the pads' Liberty at each corner, for the testbench, which runs the core inside the die's pads
 [[corner]]
@@ -38,6 +42,12 @@ names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain steps between clock-tree branches or clock domains"
 
 # modes and the core's own port budgets, derived in the timing constraints document
+# the workload run's steady window gives the activity
+[power]
+workload = "test=workload"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/agadez_core.sdc"]
