@@ -29,7 +29,9 @@
   "rtl/tbase.sv",
   "rtl/agadez_chip.sv"
  ],
- "inc": [],
+ "inc": [
+  "tb/models"
+ ],
  "clocks": [
   {
    "port": "clk_core",

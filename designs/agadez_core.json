@@ -28,7 +28,9 @@
   "rtl/sync2.sv",
   "rtl/tbase.sv"
  ],
- "inc": [],
+ "inc": [
+  "tb/models"
+ ],
  "clocks": [
   {
    "port": "clk_core",
