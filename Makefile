@@ -45,7 +45,7 @@ KIT_VIEWS := $(TECH_LEF) $(CELL_LEF) $(STD_LIB_SLOW) $(MACRO_LEFS) $(MACRO_LIBS_
 CORNER_VIEWS := $(STD_LIB_FAST) $(STD_LIB_TYP) $(MACRO_LIBS_FAST) $(MACRO_LIBS_TYP)
 FLOW_COMMON := flow/lib.tcl flow/core/setup.tcl tools/tools.mk Makefile $(SDC_PARTS)
 
-.PHONY: all synth floorplan place cts route eco gds views ci-flow check-floorplan equivalence clean-core FORCE
+.PHONY: all synth floorplan place cts route eco gds views ci-flow check-floorplan scan-steps equivalence clean-core FORCE
 all: place
 
 # stamps: a stage reruns only when the hash of its inputs changes
@@ -161,6 +161,12 @@ check-floorplan: $(CORE_BUILD)/4_place.odb
 
 ci-flow: place check-floorplan
 
+# shift-mode hold of every scan chain step after the tree, at the slow and fast corners
+scan-steps: $(CORE_BUILD)/final.odb
+	$(foreach corner,slow fast,STEP_CORNER=$(corner) $(PNR_RUN) scripts/scan_steps.tcl \
+	  > $(LOGS)/scan_steps_$(corner).log 2>&1 || (tail -20 $(LOGS)/scan_steps_$(corner).log; exit 1);)
+	@cat $(CORE_BUILD)/reports/scan_steps_slow.txt $(CORE_BUILD)/reports/scan_steps_fast.txt
+
 # equivalence of the last netlist of the flow with the RTL
 equivalence: $(CORE_BUILD)/4_place.odb
 	REF_WRITER="$(REF_WRITER)" EQCHECK="$(EQCHECK)" EQCHECK_THREADS=$(EQCHECK_THREADS) \
@@ -186,3 +192,17 @@ readme-picture: $(CORE_BUILD)/final.odb
 	mkdir -p doc/images
 	PICTURE_STAGE=final PICTURE_OUT=doc/images/core_routed.png $(PICTURE_RUN) -exit scripts/picture.tcl \
 	  > $(LOGS)/readme_picture.log 2>&1 || (tail -20 $(LOGS)/readme_picture.log; exit 1)
+
+# the die's netlist for its early constraint check: pads around the core's black box
+CHIP_BUILD := build/chip
+IO_LIB_SLOW := $(KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+export CHIP_BUILD IO_LIB_SLOW
+
+.PHONY: chip-synth chip-early
+chip-synth: $(CHIP_BUILD)/synth.v
+$(CHIP_BUILD)/synth.v: rtl/agadez_chip.sv rtl/agadez_core.sv rtl/agadez_pkg.sv $(SYNTH_CHIP_SCRIPT) tools/tools.mk
+	@mkdir -p $(CHIP_BUILD)/logs
+	$(SYNTH) $(SYNTH_CHIP_SCRIPT) > $(CHIP_BUILD)/logs/synth.log 2>&1 || (tail -30 $(CHIP_BUILD)/logs/synth.log; exit 1)
+
+chip-early: $(CHIP_BUILD)/synth.v
+	signoff run signoff/agadez_chip.toml --early $(CHIP_BUILD)/synth.v --out build/signoff/ci-chip-early -j 8
