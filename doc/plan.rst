@@ -446,7 +446,11 @@ the east band starts 236 um below ``u_bkt_ram``, so every pin edge faces
 logic. Macros stand at least 40 um apart. Each macro has a 10 um halo free of
 cells, and a channel of 40 um between two macros is kept free of cells over
 its whole width because no pin faces it. Each macro's output registers and
-BIST pipeline registers are placed along its pin edge.
+BIST pipeline registers are placed along its pin edge, with the rest of their
+wrapper, in a band six rows (22.68 um) deep that starts 5 um from that edge.
+At placement every macro output must load its pin with at most 85% of its
+Liberty limit (64 fF at the slow corner), because the sign-off extracts about
+12% more capacitance than the placement estimate and routing adds detours.
 
 .. list-table::
    :header-rows: 1

@@ -33,3 +33,21 @@ One row for each run of the core that decided something. WNS and TNS are setup f
      - 861 (router's total congestion; no overflow stopped it)
      - 0
      - 0.766 (46,252 instances, buffers, tree, hold cells and spares included)
+   * - ``r03_first_signoff``
+     - not recorded
+     - routed, ECO round, GDS and views; first whole sign-off
+     - +0.171 (``spi_miso`` output); +1.130 on clk_core
+     - 0
+     - +0.051 (fast corner)
+     - not read
+     - 0
+     - 0.762 (sign-off's placed cell area, no fill or decap)
+   * - ``r03_first_signoff``, wrapper bands
+     - not committed yet
+     - rebuilt from the floorplan; ``--only`` runs
+     - +0.086 (``spi_miso`` output); +1.821 on clk_core
+     - 0
+     - +0.052 (fast corner)
+     - not read
+     - 0
+     - not read

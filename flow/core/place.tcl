@@ -9,13 +9,38 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 set place_density 0.6
 
+# Each memory wrapper's cells, its output and BIST pipeline registers among them, stay in a band
+# along its macro's pin edge. Timing-driven placement alone left some of them several hundred um
+# from the macro, and a macro output then drove more than its 64 fF limit at the slow corner.
+set pin_band_depth 22.68
+foreach {wrapper orientation pin_edge} $macro_plan {
+  set box [[wrapper_macro $wrapper] getBBox]
+  set near [dbu $halo_pin_edge]
+  set far [dbu [expr {$halo_pin_edge + $pin_band_depth}]]
+  switch $pin_edge {
+    south {set band [list [$box xMin] [expr {[$box yMin] - $far}] [$box xMax] [expr {[$box yMin] - $near}]]}
+    north {set band [list [$box xMin] [expr {[$box yMax] + $near}] [$box xMax] [expr {[$box yMax] + $far}]]}
+    east {set band [list [expr {[$box xMax] + $near}] [$box yMin] [expr {[$box xMax] + $far}] [$box yMax]]}
+    west {set band [list [expr {[$box xMin] - $far}] [$box yMin] [expr {[$box xMin] - $near}] [$box yMax]]}
+  }
+  set region [odb::dbRegion_create [block] ${wrapper}_pin_band]
+  odb::dbBox_create $region {*}$band
+  set group [odb::dbGroup_create $region ${wrapper}_pin_band]
+  foreach inst [[block] getInsts] {
+    if {[regexp "^${wrapper}\[^A-Za-z0-9_\]" [$inst getName]] && [[$inst getMaster] getType] ne "BLOCK"} {
+      $group addInst $inst
+    }
+  }
+  puts "place: [llength [$group getInsts]] cells of $wrapper along its $pin_edge pin edge"
+}
+
 # u_spi stays in the east channel at its pins: spi_miso has about 2 ns of its half period for the
 # tree, flop and wire, and timing-driven placement alone pulled the unit 1.3 mm west to u_regs.
 set south_macro [[wrapper_macro u_nod1_ram] getBBox]
 set north_macro [[wrapper_macro u_bkt_ram] getBBox]
 set spi_region [odb::dbRegion_create [block] spi_channel]
 odb::dbBox_create $spi_region [$south_macro xMin] [expr {[$south_macro yMax] + [dbu $halo_other_edges]}] \
-  [[[block] getCoreArea] xMax] [expr {[$north_macro yMin] - [dbu $halo_pin_edge]}]
+  [[[block] getCoreArea] xMax] [expr {[$north_macro yMin] - [dbu [expr {$halo_pin_edge + $pin_band_depth}]]}]
 set spi_group [odb::dbGroup_create $spi_region spi_channel]
 foreach inst [[block] getInsts] {
   if {[regexp {^u_spi(_rst|_clk_mux)?[^A-Za-z0-9_]} [$inst getName]]} {
@@ -37,6 +62,48 @@ repair_timing -setup
 detailed_placement
 global_connect
 check_placement -verbose
+
+# The sign-off extracts about a tenth more capacitance than these estimates, so every macro output
+# must load its pin with at most 85% of the Liberty limit here. The check runs before the stage is
+# saved, so that a miss leaves no database behind for the next stage.
+estimate_parasitics -placement
+set output_limits [dict create]
+foreach lib $::env(MACRO_LIBS_SLOW) {
+  set file [open $lib]
+  set text [read $file]
+  close $file
+  regexp {cell\s*\(\s*"?(\w+)"?\s*\)} $text -> macro_name
+  foreach {match bus limit} [regexp -all -inline {bus\s*\(\s*"?(\w+)"?\s*\)\s*\{[^{}]*?max_capacitance\s*:\s*([0-9.]+)} $text] {
+    dict set output_limits $macro_name/$bus $limit
+  }
+}
+set output_share 0.85
+set output_report [open $report_dir/place_macro_outputs.txt w]
+puts $output_report [format "%-40s %8s %8s" pin load_ff limit_ff]
+set output_misses 0
+foreach macro [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {
+  set macro_name [get_property $macro ref_name]
+  foreach pin [get_pins -of_objects $macro -filter "direction == output"] {
+    set net [get_nets -quiet -of_objects $pin]
+    set key $macro_name/[regsub {\[\d+\]$} [get_property $pin name] ""]
+    if {$net eq "" || ![dict exists $output_limits $key]} {
+      continue
+    }
+    set load [expr {1e15 * [$net capacitance [sta::cmd_corner] max]}]
+    set limit [expr {1e3 * [dict get $output_limits $key]}]
+    puts $output_report [format "%-40s %8.2f %8.2f" [get_full_name $pin] $load $limit]
+    if {$load > $output_share * $limit} {
+      puts [format "place: %s loads %.2f fF, over %.0f%% of %.1f fF" [get_full_name $pin] $load \
+        [expr {100 * $output_share}] $limit]
+      incr output_misses
+    }
+  }
+}
+close $output_report
+if {$output_misses > 0} {
+  error "place: $output_misses macro outputs load their pins over [expr {round(100 * $output_share)}]% of the limit"
+}
+
 save_stage 4_place
 
 # reports at the slow corner
