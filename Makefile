@@ -206,3 +206,10 @@ $(CHIP_BUILD)/synth.v: rtl/agadez_chip.sv rtl/agadez_core.sv rtl/agadez_pkg.sv $
 
 chip-early: $(CHIP_BUILD)/synth.v
 	signoff run signoff/agadez_chip.toml --early $(CHIP_BUILD)/synth.v --out build/signoff/ci-chip-early -j 8
+
+# every level from the RTL to GDS, then the sign-off command and the own checks
+.PHONY: signoff
+signoff:
+	$(MAKE) gds views
+	$(MAKE) chip-fill
+	scripts/signoff_all.sh
