@@ -75,9 +75,13 @@ module lnk_rx (
       beats_q <= '0;
     end else if (take) begin
       beat_q <= beat_q + 2'd1;
-      if (beat_q != 2'd3) begin
-        beats_q[beat_q*16 +: 16] <= data_q;
-      end
+      case (beat_q)
+        2'd0: beats_q[15:0] <= data_q;
+        2'd1: beats_q[31:16] <= data_q;
+        2'd2: beats_q[47:32] <= data_q;
+        default: begin
+        end
+      endcase
     end
   end
 
