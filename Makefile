@@ -1,4 +1,5 @@
 include tools/tools.mk
+include flow/chip/chip.mk
 
 DESIGN_TOP := agadez_core
 CORE_BUILD := build/core
@@ -194,7 +195,7 @@ readme-picture: $(CORE_BUILD)/final.odb
 	  > $(LOGS)/readme_picture.log 2>&1 || (tail -20 $(LOGS)/readme_picture.log; exit 1)
 
 # the die's netlist for its early constraint check: pads around the core's black box
-CHIP_BUILD := build/chip
+CHIP_BUILD ?= build/chip
 IO_LIB_SLOW := $(KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
 export CHIP_BUILD IO_LIB_SLOW
 

@@ -15,10 +15,10 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 KLAYOUT ?= klayout
 
 # the hardened core, or a stand-in of its size and pins until its views exist
-ifneq ($(wildcard build/core/agadez_core.lef),)
-CHIP_CORE_LEF := build/core/agadez_core.lef
-CHIP_CORE_GDS := build/core/agadez_core.gds
-CHIP_CORE_LIBS := $(wildcard build/core/agadez_core*slow*.lib)
+ifneq ($(wildcard build/core/views/agadez_core.lef),)
+CHIP_CORE_LEF := build/core/views/agadez_core.lef
+CHIP_CORE_GDS := build/core/final.gds
+CHIP_CORE_LIBS := build/core/views/agadez_core_slow.lib
 else
 CHIP_CORE_LEF := $(CHIP_BUILD)/stub/agadez_core.lef
 CHIP_CORE_GDS := $(CHIP_BUILD)/stub/agadez_core.gds
@@ -37,8 +37,10 @@ CHIP_SETUP := flow/chip/setup.tcl flow/chip/chip.mk
 # the kit's scripts find their PCells through these
 CHIP_KIT_ENV := PDK_ROOT=$(PDK_ROOT) PDK=ihp-sg13g2 KLAYOUT_PATH=$(CHIP_KIT_TECH)
 
+$(CHIP_BUILD)/%: PNR_THREADS = $(CHIP_THREADS)
+
 chip_layout = @mkdir -p $(CHIP_LOGS) $(CHIP_REPORTS) && echo "chip: $(1)" && \
-  /usr/bin/time -f "$(1): %e s, %M kB" $(PNR) -threads $(CHIP_THREADS) -no_splash -exit $(2) \
+  /usr/bin/time -f "$(1): %e s, %M kB" $(PNR_RUN) $(2) \
   > $(CHIP_LOGS)/$(1).log 2>&1 || (tail -30 $(CHIP_LOGS)/$(1).log; exit 1)
 
 chip_step = @mkdir -p $(CHIP_LOGS) && echo "chip: $(1)" && \
@@ -109,7 +111,11 @@ $(CHIP_BUILD)/final.gds: $(CHIP_RESULTS)/5_metal_fill.gds flow/chip/fill.py
 $(CHIP_REPORTS)/die.png: $(CHIP_BUILD)/final.gds flow/chip/die_picture.py
 	$(call chip_step,die_picture,$(KLAYOUT) -zz -r flow/chip/die_picture.py -rd gds=$< -rd png=$(abspath $@))
 
-chip-fill: $(CHIP_BUILD)/final.gds $(CHIP_REPORTS)/die.png
+$(CHIP_REPORTS)/tm2_spacing_filled.txt: $(CHIP_BUILD)/final.gds scripts/check_tm2_spacing.py
+	$(KLAYOUT_PYTHON) scripts/check_tm2_spacing.py $< --top agadez_chip > $@ || (cat $@; exit 1)
+	@tail -1 $@
+
+chip-fill: $(CHIP_BUILD)/final.gds $(CHIP_REPORTS)/die.png $(CHIP_REPORTS)/tm2_spacing_filled.txt
 
 clean-chip:
 	rm -rf $(CHIP_BUILD)

@@ -3,7 +3,7 @@ import pathlib
 
 import klayout.db as kdb
 
-# stand-in for the core's abstract until the hardened block exists
+# planned outline, pins and supply straps of the core
 SIZE = 1920.0
 PIN_DEPTH = 1.0
 PIN_WIDTH = 0.3

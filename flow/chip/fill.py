@@ -5,6 +5,8 @@ import klayout.db as kdb
 # Activ and GatPoly filler datatypes of the kit's layer map
 ACTIV_FILL = (1, 22)
 POLY_FILL = (5, 22)
+ACTIV = (1, 0)
+EDGE_SEAL = (39, 0)
 
 # one tile: two 3.4 um Activ squares 1.6 um apart, then a 5 x 1.4 um GatPoly
 # bar 1.1 um clear of them on either side (AFil.c, GFil.d)
@@ -37,24 +39,33 @@ def main():
 
     # free area: inside the seal ring and outside every cell, so only the
     # channel and the margins get front-end fill; the block fills itself
-    die = top.bbox()
-    free = kdb.Region(die.enlarged(-um(SEAL_BAND), -um(SEAL_BAND)))
-    cells = kdb.Region()
-    bondpads = kdb.Region()
-    for inst in top.each_inst():
-        if inst.cell.name.startswith("bondpad"):
-            bondpads.insert(inst.bbox())
-        else:
-            cells.insert(inst.bbox())
-    free -= cells.sized(um(CELL_CLEARANCE))
-    free -= bondpads.sized(um(BONDPAD_CLEARANCE))
-
-    tile = layout.create_cell("agadez_chip_front_fill")
     design_cells = set()
     before = kdb.Layout()
     before.read(args.before)
     for cell in before.each_cell():
         design_cells.add(cell.name)
+
+    die = top.bbox()
+    free = kdb.Region(die.enlarged(-um(SEAL_BAND), -um(SEAL_BAND)))
+    cells = kdb.Region()
+    bondpads = kdb.Region()
+    for inst in top.each_inst():
+        if inst.cell.name not in design_cells:
+            continue
+        if inst.cell.name.startswith("bondpad"):
+            bondpads.insert(inst.bbox())
+        else:
+            cells.insert(inst.bbox())
+    free -= cells.sized(um(CELL_CLEARANCE))
+
+    # the seal ring's stepped corners reach past the band
+    for layer in (ACTIV, EDGE_SEAL):
+        index = layout.find_layer(*layer)
+        if index is not None:
+            free -= kdb.Region(top.shapes(index)).sized(um(CELL_CLEARANCE))
+    free -= bondpads.sized(um(BONDPAD_CLEARANCE))
+
+    tile = layout.create_cell("agadez_chip_front_fill")
     for box in ACTIV_BOXES:
         tile.shapes(layout.layer(*ACTIV_FILL)).insert(kdb.DBox(*box))
     for box in POLY_BOXES:
@@ -62,10 +73,13 @@ def main():
     tile_box = kdb.Box(0, 0, um(TILE_X), um(TILE_Y))
     top.fill_region(free, tile.cell_index(), tile_box, kdb.Point(0, 0))
 
-    # fill belongs in the top cell as plain shapes, the metal fill's cells too
+    # fill belongs in the top cell as plain shapes, the metal fill's cells too;
+    # without the change bracket every flatten updates the whole layout
+    layout.start_changes()
     for inst in list(top.each_inst()):
         if inst.cell.name not in design_cells:
             inst.flatten()
+    layout.end_changes()
     layout.cleanup()
 
     layout.write(args.out)

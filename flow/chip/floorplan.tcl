@@ -54,10 +54,17 @@ set pad_width 80
 set edge_low [expr {int($pad_inner)}]
 set edge_high [expr {int($die_width - $pad_inner)}]
 
-# places pads evenly between two positions, on the 1 um pad site grid
+# places pads evenly between two positions, on the 1 um pad site grid, with
+# room for at least a 1 um filler beside each
 proc spread {row insts low high} {
   set count [llength $insts]
+  if {$count == 0} {
+    return
+  }
   set pitch [expr {($high - $low) / $count}]
+  if {$pitch < $::pad_width + 1} {
+    utl::error CHIP 5 "$count pads with fillers between them do not fit between $low and $high um on $row"
+  }
   set start [expr {$low + ($high - $low - $pitch * $count + $pitch - $::pad_width) / 2}]
   foreach inst $insts {
     place_pad -row $row -location $start $inst
@@ -107,7 +114,7 @@ connect_by_abutment
 place_bondpad -bond bondpad_70x70 -offset [list 5.0 -$bondpad_size] [concat {*}[dict values $edge_pads]]
 remove_io_rows
 
-# rows only in the channel
+# the block covers every row
 cut_rows -halo_width_x 2 -halo_width_y 2
 global_connect
 

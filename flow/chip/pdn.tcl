@@ -59,42 +59,47 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}] x0 y0 x1 y1
   if {$x1 <= $area_xmin} {
-    lassign [list west $x1 [expr {$area_xmin - $x1}] $y0 $y1] edge inner gap along_low along_high
+    lassign [list west $x1 [expr {$area_xmin - $x1}] $y0] edge inner gap along_low
   } elseif {$x0 >= $area_xmax} {
-    lassign [list east $x0 [expr {$x0 - $area_xmax}] $y0 $y1] edge inner gap along_low along_high
+    lassign [list east $x0 [expr {$x0 - $area_xmax}] $y0] edge inner gap along_low
   } elseif {$y1 <= $area_ymin} {
-    lassign [list south $y1 [expr {$area_ymin - $y1}] $x0 $x1] edge inner gap along_low along_high
+    lassign [list south $y1 [expr {$area_ymin - $y1}] $x0] edge inner gap along_low
   } else {
-    lassign [list north $y0 [expr {$y0 - $area_ymax}] $x0 $x1] edge inner gap along_low along_high
+    lassign [list north $y0 [expr {$y0 - $area_ymax}] $x0] edge inner gap along_low
   }
   set pad_inner($edge) $inner
-  set along_low [expr {$along_low + 7.5}]
-  set along_high [expr {$along_high - 7.5}]
   set vdd_ring [list [expr {$gap - $vdd_ring_inner - $ring_width}] [expr {$gap - $vdd_ring_inner}]]
   set vss_ring [list [expr {$gap - $vss_ring_inner - $ring_width}] [expr {$gap - $vss_ring_inner}]]
   set upright [expr {$edge == "west" || $edge == "east"}]
 
-  # VDD lands on the pad's TopMetal2 pin, 23.5 to 38.5 um deep in the pad; VSS
-  # on the pad's innermost rail (TopMetal1, 2 to 20 um deep) and crosses the
-  # VDD ring on the layer that the ring does not use on that edge
-  set vias {}
-  if {$net == "VDD"} {
-    set layer TopMetal2
-    set strap [box_of $edge -38.5 [lindex $vdd_ring 1] $along_low $along_high]
-    if {$upright} {
-      lappend vias [box_of $edge {*}$vdd_ring $along_low $along_high]
+  # two straps of 28 um with 9 um between them, since a line wider than
+  # 30 um would need slits (Slt.c)
+  foreach {part_low part_high} {7.5 35.5 44.5 72.5} {
+    set low [expr {$along_low + $part_low}]
+    set high [expr {$along_low + $part_high}]
+
+    # VDD lands on the pad's TopMetal2 pin, 23.5 to 38.5 um deep in the pad;
+    # VSS on the pad's innermost rail (TopMetal1, 2 to 20 um deep) and crosses
+    # the VDD ring on the layer that the ring does not use on that edge
+    set vias {}
+    if {$net == "VDD"} {
+      set layer TopMetal2
+      set strap [box_of $edge -38.5 [lindex $vdd_ring 1] $low $high]
+      if {$upright} {
+        lappend vias [box_of $edge {*}$vdd_ring $low $high]
+      }
+    } elseif {$upright} {
+      set layer TopMetal2
+      set strap [box_of $edge -20.0 [lindex $vss_ring 1] $low $high]
+      lappend vias [box_of $edge -20.0 -2.0 $low $high]
+      lappend vias [box_of $edge {*}$vss_ring $low $high]
+    } else {
+      set layer TopMetal1
+      set strap [box_of $edge -20.0 [lindex $vss_ring 1] $low $high]
+      lappend vias [box_of $edge {*}$vss_ring $low $high]
     }
-  } elseif {$upright} {
-    set layer TopMetal2
-    set strap [box_of $edge -20.0 [lindex $vss_ring 1] $along_low $along_high]
-    lappend vias [box_of $edge -20.0 -2.0 $along_low $along_high]
-    lappend vias [box_of $edge {*}$vss_ring $along_low $along_high]
-  } else {
-    set layer TopMetal1
-    set strap [box_of $edge -20.0 [lindex $vss_ring 1] $along_low $along_high]
-    lappend vias [box_of $edge {*}$vss_ring $along_low $along_high]
+    lappend pad_straps [list $net $layer $strap $vias $upright]
   }
-  lappend pad_straps [list $net $layer $strap $vias $upright]
 }
 
 # keep the block straps clear of the west and east pad straps, which share TopMetal2
