@@ -308,10 +308,9 @@ Core size
 ---------
 
 The core is square at 53% utilization, counting standard cells without fill,
-decap and tap cells, and the macros. The cell area is an estimate of
-0.60 mm² for about 32,000 cells after scan, clock tree and repair (about
-19 um² a cell) until the first synthesis gives a count. The outline is fixed
-at RTL freeze.
+decap and tap cells, and the macros. Before the first synthesis the cell
+area was estimated at 0.60 mm², which gave a side of about 1,920 um. The
+outline was fixed at RTL freeze (commit 2daf58f) from the measured areas.
 
 .. list-table::
    :header-rows: 1
@@ -321,14 +320,24 @@ at RTL freeze.
      - Value
    * - Macro area
      - 1.356 mm²
-   * - Cell area (estimate)
-     - 0.60 mm²
-   * - Core area, (1.356 + 0.60) / 0.53
-     - 3.69 mm²
-   * - Core side
-     - 1,920 um
-   * - Utilization at 1,920 um
-     - 53.1%
+   * - Synthesized cell area with buffers (33,588 cells without buffers)
+     - 0.583 mm²
+   * - Growth from synthesis to the routed core, measured in run r02
+     - 1.31
+   * - Side for 53%, sqrt((1.356 + 1.31 x 0.583) / 0.53)
+     - 2,000.2 um
+   * - Core side, a whole number of 30.24 um steps (66)
+     - 1,995.84 um
+   * - Core area
+     - 3.983 mm²
+   * - Block with its 30.24 um ring margin on each side
+     - 2,056.32 um
+   * - Routed utilization (runs r03 and r05)
+     - 53.2%
+
+The growth covers scan, the clock trees, timing repair, port buffers and the
+spare cells. The 30.24 um step holds a whole number of rows (3.78 um) and
+sites (0.48 um).
 
 Die size
 --------
