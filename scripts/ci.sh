@@ -24,7 +24,7 @@ step() {
 
 # the sign-off's verdict line must be one of those that let work land
 
-step core-function signoff run signoff/agadez_core.toml --only lock,design,bench,mutants --out build/signoff/ci-core-function -j 8
+step core-function signoff run signoff/agadez_core.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-core-function -j 8
 step chip-function signoff run signoff/agadez_chip.toml --only lock,design,bench --out build/signoff/ci-chip-function -j 8
 step core-flow make ci-flow
 step core-equivalence make equivalence
