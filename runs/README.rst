@@ -25,7 +25,7 @@ One row for each run of the core that decided something. WNS and TNS are setup f
      - not run
      - 0.553 (32,572 cells)
    * - ``r02_first_gds``
-     - not committed yet
+     - 64ece0e
      - routed, ECO round, GDS and views
      - +1.708 on clk_core (extracted, propagated clocks); -79.85 on the ``spi_cs_n`` to ``spi_miso_oe`` bound alone
      - -79.85 (that path alone)
@@ -34,7 +34,7 @@ One row for each run of the core that decided something. WNS and TNS are setup f
      - 0
      - 0.766 (46,252 instances, buffers, tree, hold cells and spares included)
    * - ``r03_first_signoff``
-     - not recorded
+     - 8ea4907
      - routed, ECO round, GDS and views; first whole sign-off
      - +0.171 (``spi_miso`` output); +1.130 on clk_core
      - 0
@@ -43,7 +43,7 @@ One row for each run of the core that decided something. WNS and TNS are setup f
      - 0
      - 0.762 (sign-off's placed cell area, no fill or decap)
    * - ``r03_first_signoff``, wrapper bands
-     - not committed yet
+     - d78190a
      - rebuilt from the floorplan; ``--only`` runs
      - +0.086 (``spi_miso`` output); +1.821 on clk_core
      - 0
@@ -51,3 +51,12 @@ One row for each run of the core that decided something. WNS and TNS are setup f
      - not read
      - 0
      - not read
+   * - ``r04_bench_signoff``
+     - d78190a
+     - whole sign-off with the testbench passing
+     - +0.086 (``spi_miso`` output, slow corner); +1.27 at the fast corner
+     - 0
+     - +0.052 (fast corner)
+     - not read
+     - 0
+     - 0.762
