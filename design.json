@@ -75,7 +75,9 @@
    "+test=ixt",
    "+test=mbist",
    "+test=mbist +stuck_ram=u_nxt_ram +stuck_addr=341 +stuck_bit=3 +stuck_value=1",
-   "+test=spi"
+   "+test=spi",
+   "+test=churn",
+   "+test=capture"
   ],
   "timescale": "1ns/1ps"
  },
