@@ -33,6 +33,7 @@ SDC_PARTS := $(sort $(wildcard constraints/agadez_core*.sdc constraints/clocks.t
 
 # the GDS is streamed and merged by KLayout
 GDS_RUN = klayout -zz
+FILL_THREADS ?= 8
 
 # layout settings that come from outside the scripts
 CORE_SIDE_UM ?=
@@ -81,7 +82,7 @@ $(STAMPS)/eco.sum: $(CORE_BUILD)/6_route.odb FORCE
 	  flow/core/finish.tcl flow/core/reports.tcl flow/core/eco.tcl scripts/picture.tcl
 
 $(STAMPS)/gds.sum: $(CORE_BUILD)/final.def FORCE
-	@scripts/stamp.sh $@ "" $(STAMPS)/eco.sum scripts/gds.py $(CELL_GDS) $(MACRO_GDS) $(LAYER_MAP)
+	@scripts/stamp.sh $@ "" $(STAMPS)/eco.sum scripts/gds.py scripts/fill.py $(CELL_GDS) $(MACRO_GDS) $(LAYER_MAP)
 
 $(STAMPS)/views.sum: $(CORE_BUILD)/final.odb FORCE
 	@scripts/stamp.sh $@ "" $(STAMPS)/eco.sum $(FLOW_COMMON) flow/core/views.tcl
@@ -135,11 +136,16 @@ $(CORE_BUILD)/final.odb $(CORE_BUILD)/final.def &: $(STAMPS)/eco.sum
 	PICTURE_STAGE=final $(PICTURE_RUN) -exit scripts/picture.tcl > $(LOGS)/final_picture.log 2>&1 \
 	  || (tail -20 $(LOGS)/final_picture.log; exit 1)
 
+# the block's front-end and metal fill goes into its own top cell, since the
+# die may put no device layer over it
 $(CORE_BUILD)/final.gds: $(STAMPS)/gds.sum
 	@mkdir -p $(LOGS)
-	$(GDS_RUN) -rd def_file=$(CORE_BUILD)/final.def -rd out=$@ -rd tech_lef=$(TECH_LEF) \
+	$(GDS_RUN) -rd def_file=$(CORE_BUILD)/final.def -rd out=$(CORE_BUILD)/unfilled.gds -rd tech_lef=$(TECH_LEF) \
 	  -rd lefs="$(CELL_LEF) $(MACRO_LEFS)" -rd gds="$(CELL_GDS) $(MACRO_GDS)" -rd layer_map=$(LAYER_MAP) \
 	  -r scripts/gds.py > $(LOGS)/final_gds.log 2>&1 || (tail -20 $(LOGS)/final_gds.log; exit 1)
+	$(KLAYOUT_PYTHON) scripts/fill.py --gds $(CORE_BUILD)/unfilled.gds --top $(DESIGN_TOP) --out $@ \
+	  --threads $(FILL_THREADS) > $(LOGS)/fill.log 2>&1 || (tail -20 $(LOGS)/fill.log; exit 1)
+	@tail -8 $(LOGS)/fill.log
 
 # hand-off views, one session for each corner
 run_view = echo "views: $(1)" && VIEW_CORNER=$(1) /usr/bin/time -f "views_$(1): %e s, %M kB" \
