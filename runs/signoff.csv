@@ -1,0 +1,18 @@
+name,figure,value
+agadez_core,bench_dsc_cycles,8
+agadez_core,bench_gnt_cycles,8
+agadez_core,bench_window_end_ns,853887
+agadez_core,bench_window_start_ns,543887
+agadez_core,cell_area_um2,764574
+agadez_core,core_area_um2,3.98338e+06
+agadez_core,die_area_um2,4.22845e+06
+agadez_core,excepted_endpoints,1674
+agadez_core,exceptions,50
+agadez_core,hold_slack_ns,0.070697
+agadez_core,max_delays_ns,10
+agadez_core,period_ns,10
+agadez_core,power_mw,38.3926
+agadez_core,setup_slack_ns,0.190152
+agadez_core,synth_cells,36372
+agadez_core,timed_endpoints,35548
+agadez_core,wire_length_um,2.81853e+06
