@@ -60,3 +60,12 @@ One row for each run of the core that decided something. WNS and TNS are setup f
      - not read
      - 0
      - 0.762
+   * - ``r06_freeze_signoff``
+     - e0382cc
+     - RTL freeze, fill in the core's GDS; whole sign-off, 28 checks passed
+     - +0.190 (all modes and corners)
+     - 0
+     - +0.071
+     - not read
+     - 0
+     - 0.765
