@@ -55,21 +55,39 @@ The die grows outwards from the core. Every figure below is per side.
      - 60 um
    * - Pad cell
      - 180 um
-   * - Bond pad
-     - 70 um
+   * - Bond pad: 7 um of TopMetal2 exit from the pad cell, then the 70 um pad
+     - 77 um
    * - Margin: seal ring 36.4 um, 25 um from the seal ring to the bond pad
        opening (Pad.dR), less the opening's 2.1 um inset
      - 60 um
    * - Total
-     - 370 um
+     - 377 um
 
-With the core at its planned 1,920 um the die is 1,920 + 2 x 370 = 2,660 um
-square. The pad rows between the corner cells are then 2,660 - 2 x 130 -
+With the core at its planned 1,920 um the die is 1,920 + 2 x 377 = 2,674 um
+square. The pad rows between the corner cells are then 2,674 - 2 x 137 -
 2 x 180 = 2,040 um long. The west row, the fullest, needs 25 x 80 = 2,000 um,
 so the core and channel set the die and the west row has 40 um for fillers.
 The scripts take the core's size from its abstract, so a core that grows by
-2d moves every pad row outwards by d. The hardened core's first abstract is
-2,056.32 um square, which gives a die of 2,796.32 um.
+2d moves every pad row outwards by d. The hardened core's abstract is
+2,056.32 um square, which gives a die of 2,810.32 um.
+
+The bond pad ``agadez_bondpad`` is drawn by ``flow/chip/bondpad.py``. It
+holds TopMetal2 alone, so no TopVia2 lies under its opening (Pad.kR). Its
+7 um exit (Pad.fR) puts the opening 6.0 + 7 + 2.1 = 15.1 um from the Activ
+guard ring that every pad cell has 6 um inside its outer edge, against the
+11.2 um of Pad.d1R. With the flow platform's ``bondpad_70x70`` abutting the
+pad cell that distance was 8.1 um, and the die was 14 um smaller.
+
+No signal may lie above Metal5, so each signal port of the die is a
+60 x 4 um Metal5 strip in the bond pad's exit, joined to the pad's
+TopMetal2 through TopMetal1 by TopVia1 and TopVia2 arrays outside the
+opening. ``flow/chip/floorplan.tcl`` moves every signal port there from the
+TopMetal2 pad. The die's flow reads the flow platform's technology LEF, as
+the core's does, because the sign-off reads the layout with it and the
+grid's generated vias must name its via rules. ``make chip-route`` also
+writes ``build/chip/final.odb``, the routed DEF read with every LEF of the
+die in the open tool, so that the sign-off finds the views of the pad,
+corner, filler and bond pad cells in the database.
 
 
 Ring order
@@ -174,75 +192,124 @@ Signals, antennas and fill
 ==========================
 
 The 47 pad-to-core nets are routed on Metal2 to Metal5 under the ring.
-The chip level has no standard-cell rows, because the core covers the
-core area and the channel holds the ring, so antenna diodes would need rows
-added in the channel.
+While they are routed, blockages on Metal1 to Metal5 keep them out of the
+core except for an 8 um band along its edge, where the core has no fill.
 
-Metal fill comes from the kit's ``filler.py`` on Metal1 to TopMetal2, over
-the whole die inside the seal ring. Activ and GatPoly fill is placed by
-``flow/chip/fill.py`` in tiles of two 3.4 um Activ squares and one
-5 x 1.4 um GatPoly bar, outside every cell, 12 um clear of the bond pads
-(Pad.d1R) and inside the seal ring. All fill is flattened into the top cell.
+The router reads the core through ``build/chip/core/agadez_core.lef``,
+which ``flow/chip/core_view.py`` writes from the core's abstract. The
+abstract merges and bloats the core's wires into obstruction strips, and
+where a strip runs over a pin the router can't reach that pin without a
+spacing fault (one such fault on Metal4 at ``u_core/gnt_data[0]``). The
+kit's DRC deck found no spacing fault there in the merged layout. The copy
+cuts each obstruction back by 0.25 um around every signal pin that it
+overlaps (99 pin shapes) and leaves the rest as it is. A cut of 0.5 um let
+the router come within 0.21 um of the core's own wires at four pins (M3.b
+and M4.b in the sign-off's DRC), and the cut of 0.25 um still leaves one
+such place on Metal3 at the east pins, at 2433.0, 1722.5 um.
+
+Antenna diodes
+--------------
+
+The pad's LEF gives its ``p2c`` pin no diffusion area, so the antenna check
+counts only the core's gate area on the nets from input pads to core
+inputs, and the long west nets break the cumulative ratio of 200. Every
+core input on the west edge (18 pins) therefore has an ``sg13g2_antennanp``
+in the channel, in the row nearest its pin. The rows are placed by
+``flow/chip/floorplan.tcl`` only where the west pins are, from 1 um to 44 um
+west of the core, so that they cross both ring sides. Their Metal1 rails
+are drawn by the grid generator and take via stacks up to the rings'
+TopMetal1 sides where they cross them, VSS on the inner ring and VDD on the
+outer one.
+
+Fill
+----
+
+The core brings Activ, GatPoly and Metal1 to Metal5 fill in its own top
+cell (``scripts/fill.py``, in the core's GDS step), because the die may put
+no device layer over a cell. The tiles of every fill script are shown below.
+Each shape keeps 0.5 um from its tile's edges, so fill keeps 1 um to fill
+across tiles, and the smaller tiles fill what the larger ones leave.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Tile
+     - Shapes
+   * - 16 x 5.5 um
+     - two 4.5 um Activ squares, one 4 x 4.5 um GatPoly square
+   * - 6 x 3 um
+     - one 2 um Activ square, one 2 um GatPoly square
+   * - 2.4 um
+     - one 1.4 um Activ square
+   * - metal
+     - squares of 2.6, 1.4 and 1 um at 0.8, 0.6 and 0.5 um spacing, 0.5 um
+       from any metal of the layer
+
+Front-end fill keeps 1.2 um from every cell and macro outline in the core
+(AFil.d, GFil.d and GFil.e ask 1.1 um from wells and implants) and 2 um at
+the die. Metal fill stays 8 um inside the core's outline and leaves the
+memories' area free below Metal5. At the die, the kit's ``filler.py`` adds
+metal fill on Metal1 to TopMetal2 inside the seal ring wherever room is
+left, and ``flow/chip/fill.py`` places front-end fill outside every cell,
+12 um clear of the bond pads (Pad.d1R) and inside the seal ring. Die fill
+is flattened into the top cell.
 
 
 Results
 =======
 
-Figures of ``make chip-fill`` with the core's stand-in abstract and with the
-hardened core's first abstract and layout:
+Figures of ``make chip-fill`` with the hardened core, before and after the
+bond pad, the core's own fill, the diodes and the cut-back abstract. The
+router and antenna figures are from the flow's log, the density figures
+from the kit's deck in density-only mode (``run_drc.py --density_only``) on
+``build/chip/final.gds``.
 
 .. list-table::
    :header-rows: 1
    :widths: 52 24 24
 
    * - Quantity
-     - Stand-in core
-     - Hardened core
+     - Before
+     - After
    * - Die
-     - 2,660 um
      - 2,796.32 um
+     - 2,810.32 um
    * - Signal wire
-     - 5,441 um
      - 31,641 um
+     - 31,640 um
    * - Router violations
-     - 0
      - 1 (Metal4 spacing at ``u_core/gnt_data[0]``)
-   * - Antenna violations (technology LEF rules)
      - 0
+   * - Antenna violations (technology LEF rules)
      - 12
+     - 0
    * - TopMetal2 wide-line spacing violations, filled layout
      - 0
      - 0
+   * - Activ, global (AFil.g, at least 35%)
+     - 33.6%
+     - 37.3%
+   * - GatPoly, global (GFil.g, at least 15%)
+     - 14.1%
+     - 16.2%
+   * - Metal1 to Metal5 windows of 800 um under 25% (M1Fil.h to M5Fil.h)
+     - 4, 5, 5, 6 and 5
+     - 0
+   * - Metal1 to Metal5, global
+     - 39.6, 39.0, 44.8, 45.2 and 44.3%
+     - 45.1, 41.0, 47.9, 49.4 and 51.9%
 
 The hardened core brings its 19 west pins within 76 um of each other near
 its south-west corner, so the west nets run up to 1.9 mm along the channel.
-The 12 antenna violations are all on nets from an input pad's ``p2c`` pin to
-a core input. The pad's LEF gives that pin no diffusion area, so the check
-does not count the pad's own driver, which joins the net on Metal2.
+Without the diodes, the check of the routed DEF in OpenROAD still flagged 3
+of those nets (``clk_link``, ``dsc_data[4]`` and ``dsc_data[5]``, a
+cumulative ratio of up to 293 on Metal4).
 
-The kit's DRC deck (main and extra rules, density included) on the
-stand-in's filled layout flagged the rules below and no others.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 12 66
-
-   * - Rule
-     - Markers
-     - Cause
-   * - Pad.fR
-     - 974
-     - exit metal of ``bondpad_70x70`` abutting its pad cell
-   * - Pad.kR
-     - 576
-     - TopVia2 under the opening inside ``bondpad_70x70``
-   * - Pad.d1R
-     - 108
-     - bond pad opening within 11.2 um of Activ in the pad cells
-   * - metal1_pin_Offgrid
-     - 216
-     - Metal1 pin shapes inside ``sg13g2_IOPadOut30mA``
-   * - AFil.g, AFil.g2, GFil.g
-     - 35
-     - Activ (17.1%) and GatPoly (1.3%) density, since the stand-in holds no
-       devices
+The kit's DRC deck on the filled die with the flow platform's bond pad
+flagged Pad.fR, Pad.kR, Pad.d1R and metal1_pin_Offgrid besides the density
+rules. The own bond pad removes the cause of the first three. The last one
+lies inside the kit's ``sg13g2_IOPadOut30mA``, of which three Metal1 pin
+shapes are off the 5 nm grid (the first at 2.427, 13.781 um in the cell).
+The kit's deck flags it in that cell alone, read from the kit's own GDS
+(12 markers), so it is a fault of the kit's files and not of the layout.

@@ -102,7 +102,7 @@ own-clock_slew:
 # supply of both levels at 1.25 times the workload's power, from the sign-off's ir reports
 OWN_CORE_LEFS = $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
 OWN_CHIP_LEFS = $(or $(CHIP_LEFS),$(TECH_LEF) $(CELL_LEF) $(KIT)/sg13g2_io/lef/sg13g2_io.lef \
-  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef build/core/agadez_core.lef)
+  build/chip/bondpad/agadez_bondpad.lef build/chip/core/agadez_core.lef)
 own_shapes = OWN_LAYOUT=$(1) OWN_LEFS="$(2)" OWN_SHAPES=$(3) $(PNR_RUN) scripts/own_supply_shapes.tcl
 
 own-ir_drop:

@@ -4,9 +4,9 @@ import time
 
 import klayout.db as kdb
 
-# Activ and GatPoly in one tile, every shape 0.5 um in from the tile's edges,
-# so fill shapes keep 1 um apart across tiles (AFil.b, GFil.c); the smaller
-# tiles take what the larger ones leave
+# Activ and GatPoly side by side in each tile, every shape 0.5 um in from the
+# tile's edges, so fill keeps 1 um to fill across tiles (AFil.b, GFil.c). The
+# smaller tiles take what the larger ones leave.
 FRONT_PASSES = [
     ((16.0, 5.5), {(1, 22): [(0.5, 0.5, 5.0, 5.0), (6.0, 0.5, 10.5, 5.0)], (5, 22): [(11.5, 0.5, 15.5, 5.0)]}),
     ((6.0, 3.0), {(1, 22): [(0.5, 0.5, 2.5, 2.5)], (5, 22): [(3.5, 0.5, 5.5, 2.5)]}),
@@ -26,7 +26,7 @@ METAL_CLEARANCE = 0.5
 # the memories are dense enough below Metal5 and stay as the kit drew them
 MACRO_CLEARANCE = 1.0
 MACRO_LAYERS = [8, 10, 30, 50]
-# the die's wires reach the pins across this band along the outline; its
+# the die's wires reach the pins across this band along the outline, and its
 # router keeps out of the rest
 METAL_MARGIN = 8.0
 STRIPS = 4

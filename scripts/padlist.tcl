@@ -15,7 +15,7 @@ set bonds {}
 set pads {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {$master == "bondpad_70x70"} {
+  if {$master == "agadez_bondpad"} {
     lappend bonds $inst
   } elseif {[string match sg13g2_IOPad* $master]} {
     lappend pads $inst

@@ -4,6 +4,7 @@ design = "design.json"
 [files]
 synth = "build/chip/synth.v"
 def = "build/chip/final.def"
+odb = "build/chip/final.odb"
 gds = "build/chip/final.gds"
 
 # the pads' Liberty beside the kit's cells at each corner
@@ -20,7 +21,7 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 # the hardened core and the memories inside it
 [[macro]]
 name = "agadez_core"
-lef = "build/core/views/agadez_core.lef"
+lef = "build/chip/core/agadez_core.lef"
 gds = "build/core/final.gds"
 lib = { slow = "build/core/views/agadez_core_slow.lib", typical = "build/core/views/agadez_core_typ.lib", fast = "build/core/views/agadez_core_fast.lib" }
 [[macro]]

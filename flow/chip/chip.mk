@@ -4,19 +4,22 @@ CHIP_REPORTS := $(CHIP_BUILD)/reports
 CHIP_LOGS := $(CHIP_BUILD)/logs
 CHIP_THREADS ?= 4
 
-# kit views; the bond pad comes with the flow's IHP platform
+# kit views, and a bond pad of our own with its exit metal
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 CHIP_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CHIP_KIT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
-CHIP_BONDPAD_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef
-CHIP_BONDPAD_GDS := $(FLOW_HOME)/platforms/ihp-sg13g2/gds/bondpad_70x70.gds
+# the sign-off reads the DEF with the flow platform's technology LEF, so the
+# grid's generated vias must name its via rules
+CHIP_TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+CHIP_BONDPAD_LEF := $(CHIP_BUILD)/bondpad/agadez_bondpad.lef
+CHIP_BONDPAD_GDS := $(CHIP_BUILD)/bondpad/agadez_bondpad.gds
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 KLAYOUT ?= klayout
 
 # the hardened core, or a stand-in of its size and pins until its views exist
 ifneq ($(wildcard build/core/views/agadez_core.lef),)
-CHIP_CORE_LEF := build/core/views/agadez_core.lef
+CHIP_CORE_LEF := $(CHIP_BUILD)/core/agadez_core.lef
 CHIP_CORE_GDS := build/core/final.gds
 CHIP_CORE_LIBS := build/core/views/agadez_core_slow.lib
 else
@@ -26,9 +29,9 @@ CHIP_CORE_LIBS :=
 endif
 CHIP_NETLIST ?= $(firstword $(wildcard $(CHIP_BUILD)/synth.v) rtl/agadez_chip.sv)
 
-export CHIP_KIT CHIP_BONDPAD_LEF CHIP_CORE_LEF CHIP_CORE_LIBS CHIP_NETLIST CHIP_RESULTS CHIP_REPORTS
+export CHIP_KIT CHIP_TECH_LEF CHIP_BONDPAD_LEF CHIP_CORE_LEF CHIP_CORE_LIBS CHIP_NETLIST CHIP_RESULTS CHIP_REPORTS
 
-CHIP_LEFS := $(CHIP_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(CHIP_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+CHIP_LEFS := $(CHIP_TECH_LEF) $(CHIP_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
   $(CHIP_KIT)/sg13g2_io/lef/sg13g2_io.lef $(CHIP_BONDPAD_LEF) $(CHIP_CORE_LEF)
 CHIP_GDS_LIBS := $(CHIP_KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(CHIP_KIT)/sg13g2_io/gds/sg13g2_io.gds \
   $(CHIP_BONDPAD_GDS) $(CHIP_CORE_GDS)
@@ -54,8 +57,17 @@ $(CHIP_BUILD)/stub/agadez_core.lef $(CHIP_BUILD)/stub/agadez_core.gds &: flow/ch
 
 chip-stub: $(CHIP_BUILD)/stub/agadez_core.lef
 
+$(CHIP_BUILD)/bondpad/agadez_bondpad.lef $(CHIP_BUILD)/bondpad/agadez_bondpad.gds &: flow/chip/bondpad.py
+	$(KLAYOUT_PYTHON) flow/chip/bondpad.py --out $(CHIP_BUILD)/bondpad
+
+# the die's router reads the block's abstract with its obstructions cut back at the pins
+$(CHIP_BUILD)/core/agadez_core.lef: build/core/views/agadez_core.lef flow/chip/core_view.py
+	@mkdir -p $(dir $@)
+	$(KLAYOUT_PYTHON) flow/chip/core_view.py --lef $< --out $@
+
 # floorplan: pad ring, block, core ring and straps
-$(CHIP_RESULTS)/1_floorplan.odb: flow/chip/floorplan.tcl flow/chip/padring.tcl $(CHIP_SETUP) $(CHIP_CORE_LEF) $(CHIP_NETLIST)
+$(CHIP_RESULTS)/1_floorplan.odb: flow/chip/floorplan.tcl flow/chip/padring.tcl $(CHIP_SETUP) $(CHIP_CORE_LEF) $(CHIP_NETLIST) \
+  $(CHIP_BONDPAD_LEF)
 	@mkdir -p $(CHIP_RESULTS)
 	$(call chip_layout,1_floorplan,flow/chip/floorplan.tcl)
 
@@ -80,7 +92,13 @@ $(CHIP_REPORTS)/padlist.txt: $(CHIP_BUILD)/final.def scripts/padlist.tcl
 	$(call chip_layout,padlist,scripts/padlist.tcl)
 	@head -5 $@
 
-chip-route: $(CHIP_BUILD)/final.def $(CHIP_REPORTS)/padlist.txt
+# the routed die in a database of the open tool, which holds the pads' and
+# bond pads' views for the sign-off
+$(CHIP_BUILD)/final.odb: $(CHIP_BUILD)/final.def flow/chip/odb.tcl
+	$(call chip_step,odb,env CHIP_LEFS="$(CHIP_LEFS)" CHIP_BUILD=$(CHIP_BUILD) openroad -no_init -no_splash \
+	  -exit flow/chip/odb.tcl)
+
+chip-route: $(CHIP_BUILD)/final.def $(CHIP_BUILD)/final.odb $(CHIP_REPORTS)/padlist.txt
 
 # layout: the cells' own layouts under the routed die, and the seal ring flat in the top cell
 $(CHIP_RESULTS)/sealring.gds: $(CHIP_BUILD)/final.def
@@ -99,7 +117,8 @@ $(CHIP_REPORTS)/tm2_spacing.txt: $(CHIP_RESULTS)/4_sealed.gds scripts/check_tm2_
 
 chip-gds: $(CHIP_RESULTS)/4_sealed.gds $(CHIP_REPORTS)/tm2_spacing.txt
 
-# fill: the kit's metal fill, then Activ and GatPoly in tiles of our own
+# fill: the kit's metal fill, then Activ and GatPoly in tiles of our own; the
+# block brings its own fill of every layer
 $(CHIP_RESULTS)/5_metal_fill.gds: $(CHIP_RESULTS)/4_sealed.gds
 	$(call chip_step,metal_fill,env $(CHIP_KIT_ENV) $(KLAYOUT) -n sg13g2 -zz \
 	  -r $(CHIP_KIT_TECH)/tech/scripts/filler.py -rd no_activ -rd output_file=$(abspath $@) $(abspath $<))
@@ -115,7 +134,7 @@ $(CHIP_REPORTS)/tm2_spacing_filled.txt: $(CHIP_BUILD)/final.gds scripts/check_tm
 	$(KLAYOUT_PYTHON) scripts/check_tm2_spacing.py $< --top agadez_chip > $@ || (cat $@; exit 1)
 	@tail -1 $@
 
-chip-fill: $(CHIP_BUILD)/final.gds $(CHIP_REPORTS)/die.png $(CHIP_REPORTS)/tm2_spacing_filled.txt
+chip-fill: $(CHIP_BUILD)/final.gds $(CHIP_BUILD)/final.odb $(CHIP_REPORTS)/die.png $(CHIP_REPORTS)/tm2_spacing_filled.txt
 
 clean-chip:
 	rm -rf $(CHIP_BUILD)

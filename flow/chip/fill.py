@@ -8,12 +8,12 @@ POLY_FILL = (5, 22)
 ACTIV = (1, 0)
 EDGE_SEAL = (39, 0)
 
-# one tile: two 3.4 um Activ squares 1.6 um apart, then a 5 x 1.4 um GatPoly
-# bar 1.1 um clear of them on either side (AFil.c, GFil.d)
-TILE_X = 15.6
-TILE_Y = 5.0
-ACTIV_BOXES = [(0.0, 0.0, 3.4, 3.4), (5.0, 0.0, 8.4, 3.4)]
-POLY_BOXES = [(9.5, 1.0, 14.5, 2.4)]
+# the block's own tiles (scripts/fill.py), the larger first
+FRONT_PASSES = [
+    ((16.0, 5.5), {ACTIV_FILL: [(0.5, 0.5, 5.0, 5.0), (6.0, 0.5, 10.5, 5.0)], POLY_FILL: [(11.5, 0.5, 15.5, 5.0)]}),
+    ((6.0, 3.0), {ACTIV_FILL: [(0.5, 0.5, 2.5, 2.5)], POLY_FILL: [(3.5, 0.5, 5.5, 2.5)]}),
+    ((2.4, 2.4), {ACTIV_FILL: [(0.5, 0.5, 1.9, 1.9)]}),
+]
 
 # the seal ring reaches 36.4 um in from the die edge
 SEAL_BAND = 40.0
@@ -65,13 +65,18 @@ def main():
             free -= kdb.Region(top.shapes(index)).sized(um(CELL_CLEARANCE))
     free -= bondpads.sized(um(BONDPAD_CLEARANCE))
 
-    tile = layout.create_cell("agadez_chip_front_fill")
-    for box in ACTIV_BOXES:
-        tile.shapes(layout.layer(*ACTIV_FILL)).insert(kdb.DBox(*box))
-    for box in POLY_BOXES:
-        tile.shapes(layout.layer(*POLY_FILL)).insert(kdb.DBox(*box))
-    tile_box = kdb.Box(0, 0, um(TILE_X), um(TILE_Y))
-    top.fill_region(free, tile.cell_index(), tile_box, kdb.Point(0, 0))
+    free_area = free.area() * layout.dbu ** 2 / 1e6
+    for number, (pitch, shapes) in enumerate(FRONT_PASSES):
+        tile = layout.create_cell(f"agadez_chip_front_fill{number}")
+        for layer, boxes in shapes.items():
+            for box in boxes:
+                tile.shapes(layout.layer(*layer)).insert(kdb.DBox(*box))
+        # polygons that take no tile at all come back apart from the rest
+        parts = kdb.Region()
+        untouched = kdb.Region()
+        top.fill_region(free, tile.cell_index(), kdb.Box(0, 0, um(pitch[0]), um(pitch[1])),
+                        None, parts, kdb.Vector(0, 0), untouched)
+        free = parts + untouched
 
     # fill belongs in the top cell as plain shapes, the metal fill's cells too;
     # without the change bracket every flatten updates the whole layout
@@ -85,7 +90,7 @@ def main():
     layout.write(args.out)
     activ = kdb.Region(top.shapes(layout.layer(*ACTIV_FILL)))
     poly = kdb.Region(top.shapes(layout.layer(*POLY_FILL)))
-    print(f"free area {free.area() * layout.dbu ** 2 / 1e6:.3f} mm2")
+    print(f"free area {free_area:.3f} mm2")
     print(f"Activ fill {activ.area() * layout.dbu ** 2 / 1e6:.3f} mm2, GatPoly fill {poly.area() * layout.dbu ** 2 / 1e6:.3f} mm2")
 
 

@@ -18,10 +18,11 @@ set core_width [ord::dbu_to_microns [$core_master getWidth]]
 set core_height [ord::dbu_to_microns [$core_master getHeight]]
 set channel 60.0
 set pad_height 180.0
-set bondpad_size 70.0
+# a 70 um bond pad and 7 um of exit metal to the pad cell
+set bondpad_height 77.0
 # keeps the bond pad openings 25 um clear of the seal ring (Pad.dR)
 set seal_margin 60.0
-set ring_offset [expr {$seal_margin + $bondpad_size}]
+set ring_offset [expr {$seal_margin + $bondpad_height}]
 set pad_inner [expr {$ring_offset + $pad_height}]
 set core_x [expr {$pad_inner + $channel}]
 set die_width [expr {$core_width + 2 * $core_x}]
@@ -111,11 +112,129 @@ place_io_fill -row IO_SOUTH sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler20
 place_io_fill -row IO_EAST sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200
 place_io_fill -row IO_WEST sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200
 connect_by_abutment
-place_bondpad -bond bondpad_70x70 -offset [list 5.0 -$bondpad_size] [concat {*}[dict values $edge_pads]]
+place_bondpad -bond agadez_bondpad -offset [list 5.0 -$bondpad_height] [concat {*}[dict values $edge_pads]]
 remove_io_rows
+
+# each signal port on the Metal5 strip in its bond pad's exit, on the side
+# that faces the pad cell (flow/chip/bondpad.py)
+set tech [ord::get_db_tech]
+set metal5 [$tech findLayer Metal5]
+set die_center [expr {[ord::microns_to_dbu $die_width] / 2}]
+set strip_low [ord::microns_to_dbu 71.0]
+set strip_high [ord::microns_to_dbu 75.0]
+set along_low [ord::microns_to_dbu 5.0]
+set along_high [ord::microns_to_dbu 65.0]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] != "agadez_bondpad"} {
+    continue
+  }
+  set net [[$inst findITerm pad] getNet]
+  if {$net == "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+    continue
+  }
+  set box [$inst getBBox]
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+  if {[$box getDX] < [$box getDY]} {
+    set rect [list [expr {$x0 + $along_low}] 0 [expr {$x0 + $along_high}] 0]
+    if {$y1 < $die_center} {
+      lset rect 1 [expr {$y0 + $strip_low}]
+      lset rect 3 [expr {$y0 + $strip_high}]
+    } else {
+      lset rect 1 [expr {$y1 - $strip_high}]
+      lset rect 3 [expr {$y1 - $strip_low}]
+    }
+  } else {
+    set rect [list 0 [expr {$y0 + $along_low}] 0 [expr {$y0 + $along_high}]]
+    if {$x1 < $die_center} {
+      lset rect 0 [expr {$x0 + $strip_low}]
+      lset rect 2 [expr {$x0 + $strip_high}]
+    } else {
+      lset rect 0 [expr {$x1 - $strip_high}]
+      lset rect 2 [expr {$x1 - $strip_low}]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    foreach pin [$bterm getBPins] {
+      odb::dbBPin_destroy $pin
+    }
+    set pin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $pin $metal5 {*}$rect
+    $pin setPlacementStatus FIRM
+  }
+}
 
 # the block covers every row
 cut_rows -halo_width_x 2 -halo_width_y 2
+
+# Antenna diodes: the pad's LEF gives its p2c pin no diffusion area, so each
+# block input on the west edge gets an sg13g2_antennanp in the channel. The
+# rows run from the block edge across both core rings, whose TopMetal1
+# segments take their rails.
+foreach lib [[ord::get_db] getLibs] {
+  if {[$lib findSite CoreSite] != "NULL"} {
+    set site [$lib findSite CoreSite]
+  }
+}
+set site_width [$site getWidth]
+set row_height [$site getHeight]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set core_inst [$block findInst u_core]
+set core_box [$core_inst getBBox]
+set row_right [expr {[$core_box xMin] - [ord::microns_to_dbu 1.0]}]
+set row_sites [expr {[ord::microns_to_dbu 43.0] / $site_width}]
+set row_left [expr {$row_right - $row_sites * $site_width}]
+set diode_sites [expr {[$diode_master getWidth] / $site_width}]
+
+set inputs {}
+foreach iterm [$core_inst getITerms] {
+  set mterm [$iterm getMTerm]
+  if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] != "INPUT" || [$iterm getNet] == "NULL"} {
+    continue
+  }
+  set box [$iterm getBBox]
+  if {[$box xMin] == [$core_box xMin]} {
+    lappend inputs [list [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+  }
+}
+if {[llength $inputs] == 0} {
+  utl::error CHIP 6 "no block input on the west edge"
+}
+set inputs [lsort -integer -index 0 $inputs]
+set low [expr {[lindex $inputs 0 0] - 2 * $row_height}]
+set high [expr {[lindex $inputs end 0] + 2 * $row_height}]
+set row_count [expr {($high - $low) / $row_height + 1}]
+for {set row 0} {$row < $row_count} {incr row} {
+  set orient [expr {$row % 2 ? "MX" : "R0"}]
+  odb::dbRow_create $block diode_row_$row $site $row_left [expr {$low + $row * $row_height}] $orient HORIZONTAL \
+    $row_sites $site_width
+}
+
+# each diode in the row nearest its pin, moving west where the row is taken
+set used {}
+foreach input $inputs {
+  lassign $input center iterm
+  set row [expr {int(round(($center - $low - $row_height / 2.0) / $row_height))}]
+  set slot 0
+  while {[dict exists $used $row,$slot]} {
+    incr slot
+  }
+  dict set used $row,$slot 1
+  set name u_antenna_[regsub -all {[\[\]]} [[$iterm getMTerm] getName] _]
+  set diode [odb::dbInst_create $block $diode_master $name]
+  set x [expr {$row_right - ($slot + 1) * $diode_sites * $site_width}]
+  $diode setOrient [expr {$row % 2 ? "MX" : "R0"}]
+  $diode setLocation $x [expr {$low + $row * $row_height}]
+  $diode setPlacementStatus FIRM
+  [$diode findITerm A] connect [$iterm getNet]
+  # global_connect leaves cells created here unconnected
+  foreach supply {VDD VSS} {
+    set pin [$diode findITerm $supply]
+    $pin connect [$block findNet $supply]
+    $pin setSpecial
+  }
+}
+puts "floorplan: [llength $inputs] antenna diodes in $row_count rows west of the block"
+
 global_connect
 
 write_db $::env(CHIP_RESULTS)/1_floorplan.odb

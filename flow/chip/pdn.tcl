@@ -128,6 +128,10 @@ add_pdn_stripe -grid chip -layer TopMetal2 -width $strap_width -spacing $strap_s
   -number_of_straps $strap_count -extend_to_core_ring
 add_pdn_connect -grid chip -layers {TopMetal1 TopMetal2}
 
+# rails of the diode rows, tied to the rings' TopMetal1 segments that they cross
+add_pdn_stripe -grid chip -layer Metal1 -width 0.44 -followpins
+add_pdn_connect -grid chip -layers {Metal1 TopMetal1}
+
 # the block's own TopMetal1 pins take vias from the straps above them
 define_pdn_grid -name block -macro -instances u_core -grid_over_pg_pins
 add_pdn_connect -grid block -layers {TopMetal1 TopMetal2}
