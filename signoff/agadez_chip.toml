@@ -24,6 +24,7 @@ name = "agadez_core"
 lef = "build/chip/core/agadez_core.lef"
 gds = "build/core/final.gds"
 lib = { slow = "build/core/views/agadez_core_slow.lib", typical = "build/core/views/agadez_core_typ.lib", fast = "build/core/views/agadez_core_fast.lib" }
+report = "build/signoff/agadez_core/report.json"
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 model = ["tb/models/RM_IHPSG13_1P_1024x64_c2_bm_bist.sv"]
@@ -70,3 +71,11 @@ load_ff = 8000
 [[timing.macro_pin]]
 name = ["u_pad_w_24_dsc_ready/pad", "u_pad_s_*_gnt_data_*/pad", "u_pad_s_22_gnt_valid/pad", "u_pad_e_03_spi_miso/pad", "u_pad_e_07_irq/pad"]
 reason = "output pads drive the 8 pF board load, above their Liberty capacitance limits (2.63 pF for sg13g2_IOPadOut30mA, 2.10 and 2.22 pF for the 16 mA pads); their delay tables reach 30, 15 and 10 pF"
+
+# the chip reset enters the core, which releases it through a synchronizer in each clock domain
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.rst_n"]
+modes = ["func", "mbist"]
+reason = "chip reset into the hardened core, which releases it by its own reset synchronizers u_core_rst_sync and u_link_rst_sync, and by spi_cs_n in the SPI domain; the core's own crossing check covers them"
