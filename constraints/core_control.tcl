@@ -16,19 +16,9 @@ if {$sdc_mode eq "shift"} {
   set_case_analysis 0 [get_ports test_mode]
   # scan_en is tied low on the board in operation and in memory test
   set_case_analysis 0 [get_ports scan_en]
-
-  # The timer does not apply case analysis when it collects the clocks that reach a register, so
-  # the clk_core arcs of the clock muxes, which test_mode turns off here, are disabled by name.
-  set_disable_timing -from A1 -to X [get_cells u_link_clk_mux/u_mux]
-  # same for the spi clock mux, which passes spi_sck while test_mode is low
-  set_disable_timing -from A1 -to X [get_cells u_spi_clk_mux/u_mux]
-
-  # The kit's Liberty has no condition on the scan enable, so the scan data pins keep their checks
-  # although scan_en is held at 0 here and no scan data is captured. The check arcs are disabled on
-  # the scan flops rather than cut by a false path, which would also remove the bound of the chains'
-  # steps between clock domains. Shift mode times these paths.
-  set_disable_timing -from CLK -to SCD [get_lib_cells {*/sg13g2_sdfrbpq_1 */sg13g2_sdfrbpq_2}]
 }
+# clock muxes, scan flops and bist enable, on the core's own cells
+source [file join $sdc_dir core_cells.tcl]
 
 # reset
 if {$sdc_mode ne "shift"} {

@@ -25,7 +25,8 @@ file                               contents
 ``agadez_chip_mbist.sdc``          chip, mode mbist
 ``agadez_chip_shift.sdc``          chip, mode shift
 ``clocks.tcl``                     clocks, uncertainty, derates and fanout, both levels
-``core_control.tcl``               test pins, clock muxes, rst_n and irq of the core
+``core_control.tcl``               test pins, rst_n and irq of the core, and ``core_cells.tcl``
+``core_cells.tcl``                 clock mux arcs, scan data checks and BIST enable of the core
 ``core_link.tcl``                  descriptor and grant links of the core
 ``core_spi.tcl``                   SPI port of the core
 ``core_scan.tcl``                  scan shift budgets of the core
@@ -174,6 +175,13 @@ Exceptions
 Every exception has its reason in a comment above it. The exceptions of the
 core apply to the flat netlist's leaf pins, with the hierarchy joined by
 ``/``.
+
+``core_cells.tcl`` and ``core_crossings.tcl`` name the core's cells and pins
+after the variable ``core_prefix``, which is empty unless set. The chip's flat
+timing sets it to ``u_core/`` and reads, after the chip's file, those of the
+two that the core's file of the same mode sources, so the core's exceptions
+hold on its instance too. The scan data arcs are disabled on the scan flop
+cells of the library, which in the chip are all inside the core.
 
 ===============================================  ===========  ===================================================
 exception                                        modes        reason

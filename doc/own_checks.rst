@@ -101,8 +101,9 @@ Checks
      - a run without ``BENCH PASS`` or with a non-zero exit
    * - ``flat_timing``
      - no negative slack
-     - Worst setup and hold slack of the flat chip, in every mode at every
-       corner.
+     - Worst setup and hold slack of the flat chip, with the chip's
+       constraints and the core's own exceptions on ``u_core``, in every
+       mode at every corner.
      - ``own_flat_timing.tcl``
      - any negative slack
 

@@ -71,6 +71,41 @@ proc read_flat {top} {
   return [join $notes ", "]
 }
 
+# the constraint files that a file sources, itself first, in the order read
+proc sourced_files {path} {
+  need $path
+  set file [open $path]
+  set text [read $file]
+  close $file
+  set files [list $path]
+  foreach {line name} [regexp -all -inline -line {^\s*source \[file join \$sdc_dir (\S+)\]} $text] {
+    lappend files {*}[sourced_files [file join [file dirname $path] $name]]
+  }
+  return $files
+}
+
+# The core's own exceptions on its instance: those of the parts that hold them which the core's
+# file of the same mode sources, read after the chip's constraints with the core's cells and pins
+# under u_core.
+proc read_core_exceptions {} {
+  set parts {}
+  foreach path [sourced_files [mode_sdc agadez_core $::mode]] {
+    if {[file tail $path] in {core_cells.tcl core_crossings.tcl}} {
+      lappend parts $path
+    }
+  }
+  if {$parts eq ""} {
+    verdict FAIL "no exception parts sourced by [mode_sdc agadez_core $::mode]"
+  }
+  set ::sdc_mode $::mode
+  set ::sdc_dir constraints
+  set ::core_prefix u_core/
+  foreach part $parts {
+    uplevel #0 [list source $part]
+  }
+  return $parts
+}
+
 proc has_clock {name} {
   return [expr {[llength [get_clocks -quiet $name]] > 0}]
 }

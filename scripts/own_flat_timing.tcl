@@ -1,6 +1,7 @@
 source [file join [file dirname [file normalize [info script]]] own_flat.tcl]
 
 set notes [read_flat agadez_chip]
+read_core_exceptions
 
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
