@@ -69,3 +69,12 @@ One row for each run of the core that decided something. WNS and TNS are setup f
      - not read
      - 0
      - 0.765
+   * - ``r07_core_pass``
+     - ea9514a
+     - whole sign-off of the core: SIGNOFF PASS, 29 checks
+     - +0.190 (all modes and corners)
+     - 0
+     - +0.071
+     - not read
+     - 0
+     - 0.765
