@@ -78,3 +78,12 @@ One row for each run of the core that decided something. WNS and TNS are setup f
      - not read
      - 0
      - 0.765
+   * - ``r08_chip_signoff``
+     - 1fc59bf
+     - whole sign-off of the die: 27 checks passed, drc and slack open
+     - -0.238 (``spi_miso`` at the pin, slow corner)
+     - -0.476 (that path, func and mbist)
+     - +0.558
+     - not read
+     - 0
+     - pads and 18 diodes

@@ -1,4 +1,21 @@
 name,figure,value
+agadez_chip,bench_dsc_cycles,8
+agadez_chip,bench_gnt_cycles,8
+agadez_chip,bench_window_end_ns,853887
+agadez_chip,bench_window_start_ns,543887
+agadez_chip,cell_area_um2,97.9776
+agadez_chip,core_area_um2,3714.08
+agadez_chip,die_area_um2,7.8979e+06
+agadez_chip,excepted_endpoints,14
+agadez_chip,exceptions,12
+agadez_chip,hold_slack_ns,0.557627
+agadez_chip,max_delays_ns,10
+agadez_chip,period_ns,10
+agadez_chip,power_mw,59.2445
+agadez_chip,setup_slack_ns,-0.238138
+agadez_chip,synth_cells,46
+agadez_chip,timed_endpoints,86
+agadez_chip,wire_length_um,31617.9
 agadez_core,bench_dsc_cycles,8
 agadez_core,bench_gnt_cycles,8
 agadez_core,bench_window_end_ns,853887
