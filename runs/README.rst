@@ -82,7 +82,7 @@ One row for each run of the core that decided something. WNS and TNS are setup f
      - 1fc59bf
      - whole sign-off of the die: 27 checks passed, drc and slack open
      - -0.238 (``spi_miso`` at the pin, slow corner)
-     - -0.476 (that path, func and mbist)
+     - -0.238 (one endpoint, in func and in mbist)
      - +0.558
      - not read
      - 0

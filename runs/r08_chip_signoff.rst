@@ -7,9 +7,9 @@ The die's second whole run (``signoff run signoff/agadez_chip.toml -j 12 --recor
 
    OPEN  slack        46 of 48 items passed, 51 s
            fail output_setup/func/slow_1p08V_125C: -0.23814 ns (at least 0), u_core/spi_miso to spi_miso
-   PASS  mutants      2 of 2 items passed
+   PASS  mutants      2 of 2 items passed, 529 s
    PASS  ir           2 of 2 items passed, 370 s
-   PASS  lvs          ...
+   PASS  lvs          26 of 26 items passed, 367 s
    OPEN  drc          3 of 4 items passed, 1261 s
            fail rule/M3.b: 1 of '5.17. M3.b: Min. Metal3 space or notch: 0.21 um.' at (2433.00, 1722.47) in agadez_chip
    PASS  goals        2 of 2 items passed
