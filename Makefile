@@ -184,6 +184,7 @@ clean-core:
 
 # own checks of the targets that the sign-off does not measure
 include mk/signoff.mk
+include mk/handoff.mk
 
 # protocol models, outside CI
 include model/murphi/model.mk

@@ -31,7 +31,8 @@ reset sequence added finding S1.
      - ``test=conformance``: saturated link for more than 16,384 ticks with
        ``PRESCALE`` lowered and BAGs of 32 to 128 ms, every conforming frame
        admitted.
-     - planned
+     - passed in r07 and r08 (bench and gate-level runs of
+       ``test=conformance``)
    * - R2
      - high
      - Two paths wrote a port's head-of-line register. After a grant of a
@@ -46,7 +47,7 @@ reset sequence added finding S1.
      - ``test=order``: an enqueue to an earlier bucket inside a port's
        refresh window, grants checked in deadline order, ``NODES_FREE``
        back at 1024. Node-conservation assertion in the RTL.
-     - planned
+     - passed in r07 and r08 (``test=order``)
    * - R3
      - high
      - Grants and discards used one outbound FIFO. At peak load (84 words
@@ -58,7 +59,8 @@ reset sequence added finding S1.
        (*Integration notes*).
      - ``test=workload`` with the grant-latency assertion, including all
        eight ports going idle together while discards saturate the link.
-     - planned
+     - passed in r07 and r08 (``test=workload`` with the grant-latency
+       assertion)
    * - R4
      - high
      - A link reset from a register cleared the beat counters in mid-word and
@@ -69,7 +71,7 @@ reset sequence added finding S1.
        FPGA ignores the handshake lines during it.
      - ``test=reset``: ``rst_n`` in mid-traffic, first word after it
        checked. ``test=ixt``: the test after ``rst_n``.
-     - planned
+     - passed in r07 and r08 (``test=reset``, ``test=ixt``)
    * - R5
      - high
      - A core reset in the third slot of a four-port multicast left the
@@ -82,7 +84,7 @@ reset sequence added finding S1.
      - ``test=reset``: core reset in each slot of a multicast and in
        mid-traffic, words counted against the reference model, flush
        included.
-     - planned
+     - passed in r07 and r08 (``test=reset``)
    * - R6
      - high
      - A wired-OR short between a line that the part drives and one that the
@@ -96,7 +98,8 @@ reset sequence added finding S1.
      - ``test=ixt``: a board model injecting stuck-at-0, stuck-at-1, an open,
        a short within one direction and a short across directions, each
        diagnosed, on RTL and on the final netlist.
-     - planned
+     - passed in r07 and r08 on RTL and final netlists (``test=ixt``), and in
+       the own check on r07
    * - R7
      - high
      - After MBIST the free list returned node 0 again and again while flops
@@ -111,7 +114,8 @@ reset sequence added finding S1.
      - ``test=mbist``: MBIST followed by traffic. ``test=conformance``: a
        frame on a never-written VL gets reason 1. Assertion on the memory
        enables.
-     - planned
+     - passed in r07 and r08 (``test=mbist``, ``test=conformance``), and in
+       the own check on r07
    * - R8
      - high
      - Turned macros bring their Metal4 supply stripes out east and west, so
@@ -122,7 +126,7 @@ reset sequence added finding S1.
        the two macros as drawn.
      - Flow check: the supply check at the first placement and the early
        sign-off run, then LVS.
-     - planned
+     - passed in r07 (grid 7 of 7, LVS 13 of 13)
    * - R9
      - high
      - The north band (1,411 um) lay between the west and east bands in a
@@ -134,7 +138,8 @@ reset sequence added finding S1.
        ``u_bkt_ram``. Die about 2.55 mm.
      - Flow check: the floorplan check in CI (positions, orientation, pin
        edges facing logic, channels) and the first placement picture.
-     - planned
+     - floorplan check passed (0 failures) on the layout before the rebuild at
+       RTL freeze, not rerun since; placement and macros checks of r07 passed
    * - R10
      - medium
      - Every output pad's Liberty capacitance limit (0.66 to 2.63 pF) lies
@@ -143,7 +148,8 @@ reset sequence added finding S1.
      - ``sg13g2_IOPadOut30mA`` (3.9 ns into 8 pF at the slow corner), its pad
        pins listed as macro pins held to the range of their tables.
      - Flow check: the chip-level electrical and timing checks of sign-off.
-     - planned
+     - passed for the link outputs in r08 (electrical 28 of 28, link budgets
+       met); ``spi_miso`` open
    * - S1
      - high
      - A core reset with descriptors waiting in ``u_dsc_fifo``. They were
@@ -157,7 +163,7 @@ reset sequence added finding S1.
        flush's last beat is accepted.
      - ``test=reset``: core reset with descriptors waiting and in each cycle
        of the hold handshake, words counted against the reference model.
-     - planned
+     - passed in r07 and r08 (``test=reset``)
 
 Cases worked without a fault: the pad count (46 signal and 24 supply pads) and
 the west edge's length, the macro area and a core of about 1,920 um at 53%,
@@ -203,7 +209,7 @@ the covering run has passed since.
        hold.
      - ``test=reset``: core reset during the power-up initialization, two
        core resets back to back. The return-word model.
-     - fixed in RTL
+     - fixed in RTL; passed in r07 and r08 (``test=reset``)
    * - D2
      - medium
      - The FPGA paused a descriptor word after its first beat, and the word
@@ -216,7 +222,7 @@ the covering run has passed since.
        flush is loaded. The interface and pipeline now say so, and that a
        paused word delays the end of the core reset.
      - ``test=reset``
-     - fixed in the documents
+     - fixed in the documents; passed in r07 and r08 (``test=reset``)
    * - D3
      - medium
      - The interface promised one grant every 8 core cycles, but a port is
@@ -227,7 +233,7 @@ the covering run has passed since.
        every 8 cycles at full rate, and the port timers bound the grants.
        ``gnt_cycles`` is core cycles per word sent on the grant link.
      - ``test=workload`` (``FIGURE gnt_cycles``)
-     - fixed in the documents
+     - fixed in the documents; passed in r07 and r08 (``gnt_cycles`` 8)
    * - D4
      - medium
      - ``gnt_ready`` held low for about 1,000 cycles delayed the grant of a
@@ -240,7 +246,7 @@ the covering run has passed since.
        while the stalls during one grant's wait total less than about 80
        cycles.
      - Integration notes, no test.
-     - fixed in the documents
+     - fixed in the documents; no run covers it
    * - D5
      - medium
      - The SPI input delays counted from the rising edge, so a 20 ns
@@ -251,7 +257,7 @@ the covering run has passed since.
        their values and count from the falling edge, which leaves 10 ns
        before the rising edge.
      - The sign-off's timing of the SPI inputs.
-     - fixed in the constraints
+     - fixed in the constraints; SPI input timing passed in r07 and r08
    * - D6
      - medium
      - The queue model still checked the old phases (unlink read in phase 0,
@@ -262,7 +268,7 @@ the covering run has passed since.
        the single-port and two-port macros. An unlink read in phase 0 or 5
        makes it fail.
      - ``make model``
-     - fixed in the model
+     - fixed in the model; ``make model`` passes (*Protocol models*)
    * - D7
      - low
      - The register tables ended a core reset when its initialization was
@@ -274,7 +280,7 @@ the covering run has passed since.
        and ``IRQ_STATUS.INIT_DONE`` all use the cycle in which the flush
        enters the discard FIFO, in which the RTL's ``init_busy`` falls.
      - ``test=reset``
-     - fixed in the documents
+     - fixed in the documents; passed in r07 and r08 (``test=reset``)
    * - D8
      - low
      - The interface described the SPI request as a level cleared by
@@ -285,7 +291,7 @@ the covering run has passed since.
        ``req_toggle`` and ``ack_toggle``. The request flop is listed under
        the SPI frame reset.
      - None (naming).
-     - fixed in the documents
+     - fixed in the documents; no run covers it
    * - D9
      - low
      - The interface gave shift mode the link delays (13 and 2 ns in, 8 ns
@@ -293,7 +299,7 @@ the covering run has passed since.
      - The interface gives the specification's limits, 10 ns max and 2 ns
        min in and 10 ns max out at 40 ns, a quarter of the period each way.
      - The sign-off's shift-mode timing.
-     - fixed in the documents
+     - fixed in the documents; shift-mode timing passed in r07 and r08
    * - D10
      - low
      - The plan's link-output budget took 3.9 ns for the pad into 8 pF
@@ -301,7 +307,8 @@ the covering run has passed since.
        for clock-to-output and wire.
      - 20 - 8 - 3.0 - 4.36 - 0.6 = 4.04 ns for clock-to-output and wire.
      - The sign-off's port budgets.
-     - fixed in the documents
+     - fixed in the documents; core port budgets passed in r07, link outputs
+       at the pins in r08
    * - D11
      - low
      - The pipeline and integration notes relied on a port time of at least
@@ -310,7 +317,7 @@ the covering run has passed since.
      - Figure and reasoning corrected to 160 cycles. The unlink engine's
        worst case of about 136 cycles for eight jobs still fits.
      - ``test=order``
-     - fixed in the documents
+     - fixed in the documents; passed in r07 and r08 (``test=order``)
    * - D12
      - low
      - The 20-bit bucket numbers wrap every 67.1 s at the reset values. Read
@@ -320,7 +327,7 @@ the covering run has passed since.
      - The RTL compares origins and buckets by their 20-bit difference taken
        as a signed number, and the pipeline and interface now say so.
      - None yet. The wrap after 67 s is not simulated.
-     - open
+     - open; no run covers it
    * - D13
      - low
      - With the elapsed time taken at the sweep's read and the stamp at its
@@ -331,7 +338,7 @@ the covering run has passed since.
        used for the elapsed time. The documents say so, and the stamp age
        is bounded by about 8,204 ticks, inside 16,384.
      - ``test=conformance``
-     - fixed in the documents
+     - fixed in the documents; passed in r07 and r08 (``test=conformance``)
    * - D14
      - low
      - The interface held ``gnt_valid`` low during memory initialization,
@@ -340,7 +347,7 @@ the covering run has passed since.
      - ``gnt_valid`` is held low only during ``rst_n`` and the interconnect
        test.
      - ``test=reset``
-     - fixed in the documents
+     - fixed in the documents; passed in r07 and r08 (``test=reset``)
 
 Cases worked without a fault: the next-pointer write in phase 0 against the
 unlink's read in phase 1, an append and an unlink on one bucket in the same

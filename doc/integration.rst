@@ -5,34 +5,38 @@ Integration notes
 Agadez-TM sits on the switch board next to the FPGA that holds the MACs and
 frame memory. The two parts share the board's link clock (``clk_link``,
 50 MHz, system-synchronous) and the chip reset (``rst_n``), and they are joined
-by the descriptor link (FPGA to part) and the grant link (part to FPGA). These
-notes give what the board and the FPGA must provide beyond the pin timing and
-the link protocol of the interface specification.
+by the descriptor link (FPGA to part) and the grant link (part to FPGA). A
+host reaches the registers over SPI. These notes give what the board, the
+FPGA, the host and the tester must provide. The pins, words and registers
+are defined in *Agadez-TM interface specification*, the budgets in *Timing
+constraints* and the pads in *Pad ring and die*. These notes repeat a limit
+only where a board or FPGA rule follows from it.
 
 
-Board
-=====
+Supplies and pads
+=================
 
-Clock and reset
----------------
+The core runs from VDD and the pad ring from IOVDD, each with its own ground
+(VSS, IOVSS). Each edge of the die has three core and three I/O supply pads,
+so every rail has six pads (*Pad ring and die*, section "Ring order").
 
-``clk_link`` reaches the part and the FPGA with matched delay, because every
-link path is timed against the same edge at both ends. ``rst_n`` resets the
-part and the FPGA together, and it must be released synchronously to
-``clk_link``, within the input window that the specification gives for the
-link inputs. Both ends then agree on the first ``clk_link`` edge after the
-release, which starts the interconnect test and the beat count of both links.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
 
-Pull-ups and static pins
-------------------------
+   * - Rail
+     - Nominal
+     - Range timed at sign-off
+   * - VDD
+     - 1.20 V
+     - 1.08 V (slow corner, 125 C) to 1.32 V (fast corner, -40 C)
+   * - IOVDD
+     - 3.3 V
+     - 3.0 V (slow corner) to 3.6 V (fast corner)
 
-The pad cells have no pull-up or pull-down. The board must pull up the 18
-lines that the part receives from the FPGA (``dsc_data[15:0]``, ``dsc_valid``
-and ``gnt_ready``) to the I/O supply, so that an open line reads 1 at the part
-during the interconnect test. The pull-ups must be weak enough for the FPGA to
-drive a valid low against them. ``test_mode`` and ``scan_en`` must be held low
-on the board in normal operation, and ``spi_miso`` is high impedance while
-``spi_cs_n`` is high.
+No order between the two supplies is set by the design, and none has been
+checked against the kit's I/O cells. ``rst_n`` must be held low until both
+supplies are within range and ``clk_core`` and ``clk_link`` are running.
 
 .. list-table:: Pad cells
    :header-rows: 1
@@ -49,6 +53,113 @@ on the board in normal operation, and ``spi_miso`` is high impedance while
    * - ``irq``
      - ``sg13g2_IOPadOut16mA``
 
+The pad cells have no pull-up or pull-down. The board must pull up the 18
+lines that the part receives from the FPGA (``dsc_data[15:0]``, ``dsc_valid``
+and ``gnt_ready``) to IOVDD, so that an open line reads 1 at the part during
+the interconnect test. The pull-ups must be weak enough for the FPGA to drive
+a valid low against them. ``test_mode`` and ``scan_en`` must be tied low on
+the board in operation, and ``spi_miso`` is high impedance while ``spi_cs_n``
+is high.
+
+The package pins follow the bonding order of *Pad ring and die*, section
+"Pad list". Pin 1 is ``dsc_ready`` at the north end of the west edge, and the
+numbers run counterclockwise seen from above: pins 1 to 25 on the west edge,
+26 to 49 on the south edge, 50 to 60 on the east edge and 61 to 70 on the
+north edge, ending at its west end.
+
+
+Power-up
+========
+
+The part starts only from ``rst_n``. Its release starts the interconnect test
+in the link domain and a full memory initialization in the core, and the
+descriptor link opens when both have ended.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 50
+
+   * - Step
+     - Event
+     - Rule or time
+   * - 1
+     - Supplies up, ``clk_core`` (100 MHz) and ``clk_link`` (50 MHz)
+       running, ``rst_n`` low, ``test_mode`` and ``scan_en`` low.
+     - ``rst_n`` low for at least 80 ns with both clocks running.
+   * - 2
+     - ``rst_n`` rises, released synchronously to ``clk_link``.
+     - Within the input window of the link inputs, so that the part and the
+       FPGA agree on the first ``clk_link`` edge after it (cycle 0).
+   * - 3
+     - Interconnect test, cycles 4 to 147 of ``clk_link``.
+     - 2.96 us. The FPGA walks its lines in steps 18 to 35 (`Interconnect
+       test`_).
+   * - 4
+     - ``STATUS.IXT_DONE`` and ``IRQ_STATUS.IXT_DONE`` set in cycle 148,
+       ``IRQ_STATUS.IXT_FAULT`` too if a fault was found. Both links start
+       their protocol.
+     - The results stay in ``IXT_STUCK0``, ``IXT_STUCK1`` and ``IXT_SHORT``
+       until the next ``rst_n``.
+   * - 5
+     - Memory initialization ends, ``STATUS.INIT_BUSY`` clears and
+       ``IRQ_STATUS.INIT_DONE`` is set.
+     - 1,042 core cycles (10.42 us) after the core's reset synchronizer
+       releases. No flush word follows.
+   * - 6
+     - ``dsc_ready`` rises.
+     - Only after both the test and the initialization have ended.
+   * - 7
+     - The host writes the VL table over SPI.
+     - Every VL is disabled after ``rst_n``, so every frame gets a discard
+       with reason 1 until its VL is written.
+
+SPI frames are accepted from the release of ``rst_n``. A VL command given
+before the initialization has ended waits with ``VL_CMD.BUSY`` at 1. The host
+can read ``STATUS`` to see the test and initialization state, and enable
+``IRQ_STATUS.IXT_DONE``, ``IXT_FAULT`` and ``INIT_DONE`` in ``IRQ_ENABLE`` to
+be told by ``irq``.
+
+``rst_n`` also resets the FPGA, so both ends of each link start their beat
+counts together. The link domain has no other reset, and a reset of one end
+alone would put the two ends out of step on the four-beat framing.
+
+
+Link timing at the pins
+=======================
+
+Every link path is timed against the rising edge of ``clk_link`` at the pins,
+so ``clk_link`` must reach the part and the FPGA with matched delay. The
+budgets below are the specification's (*Agadez-TM interface specification*,
+section "Pins and ports").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 34
+
+   * - Pins
+     - Max (ns)
+     - Min (ns)
+     - Board condition
+   * - ``dsc_data[15:0]``, ``dsc_valid``, ``gnt_ready`` (input delay)
+     - 13.0
+     - 2.0
+     - pulled up to IOVDD
+   * - ``dsc_ready``, ``gnt_data[15:0]``, ``gnt_valid`` (output delay)
+     - 8.0
+     - 0.0
+     - 8 pF load
+
+The FPGA's outputs must reach the part's pins between 2 and 13 ns after the
+``clk_link`` edge there, and the board and the FPGA together may take at most
+8 ns of setup before the next edge for the part's outputs. A link output never
+changes before the ``clk_link`` edge that follows its launch edge reaches the
+pin, so the FPGA's hold requirement at the pins must be 0 ns or less. The
+board's load on each link output must not exceed 8 pF.
+
+Run r08 met every link budget at the die's pins in func and mbist mode at
+the three corners. The least margins, with the core timed by its own timing
+views, are listed under `Figures of the final run`_.
+
 
 Link operation
 ==============
@@ -63,10 +174,45 @@ may be on the pins. It keeps ``dsc_ready`` high while the descriptor FIFO has
 room, and lowers it as soon as those beats together with one more could
 complete a word that the FIFO might not take. With the FIFO full, ``dsc_ready``
 can therefore be low for a cycle inside a word, and the FPGA must hold the
-beat until it is taken, as the protocol requires.
+beat until it is taken, as the protocol requires. A descriptor word that the
+FPGA has started must be finished.
 
 The part samples ``gnt_ready`` at its pin and presents the next beat in the
 following cycle. The FPGA can change ``gnt_ready`` in any cycle.
+
+Return words
+------------
+
+The FPGA receives one return word for each frame and destination port, as
+grant (kind 1), discard (kind 2) or flush (kind 3), in the layout of
+*Agadez-TM interface specification*, section "Return word". It must follow
+these rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Word
+     - FPGA rule
+   * - grant
+     - Start the frame on the port in bits 18:16, but not before the port's
+       previous frame has ended (`Early grants`_).
+   * - discard, ``dest`` not 0
+     - Count the word against the frame's ``dest`` mask like a grant, and
+       transmit nothing on that port. Reasons 3, 4 and 5 give such words.
+   * - discard, ``dest`` 0
+     - End the frame at once and free its buffer. Reasons 1 and 2 give one
+       such word on port 0.
+   * - flush
+     - End every frame still outstanding and free their buffers.
+   * - any word
+     - Free a frame's buffer once one word for each port in ``dest`` has
+       arrived, or a flush.
+
+At each word boundary the part sends a waiting grant before a waiting
+discard, and a word that has started is never interrupted. The grant and
+discard FIFOs hold eight words each, and a full discard FIFO backs up the
+descriptor link rather than losing a word.
 
 Early grants
 ------------
@@ -91,20 +237,19 @@ so the stalls during one grant's wait must total less than about 80 core
 cycles (40 ``clk_link`` cycles). An FPGA that stalls longer must hold
 1 + floor(*D* / 160) early grants per port for its own longest *D*.
 
-Core resets
------------
+Core resets and flush words
+---------------------------
 
-A flush word ends every frame that is outstanding at the FPGA when it
-arrives, and the FPGA frees all their buffers. Words that were already in the
-grant and discard FIFOs when the core reset began still arrive before the
-flush, during the part's initialization. Two core resets in a row can send
-two flush words, and ``dsc_ready`` stays low until both have been accepted.
-The power-up initialization after ``rst_n`` ends without a flush word, also
-when a core reset is written during it.
+A core reset (``CTRL.CORE_RESET``, and every MBIST) ends with one flush word.
+The flush ends every frame that is outstanding at the FPGA when it arrives.
+Words that were already in the grant and discard FIFOs when the core reset
+began still arrive before the flush, during the part's initialization. Two
+core resets in a row can send two flush words, and ``dsc_ready`` stays low
+until both have been accepted. The power-up initialization after ``rst_n``
+ends without a flush word, also when a core reset is written during it.
 
-A descriptor word that the FPGA has started must be finished. A pause of the
-FPGA in the middle of it delays the end of a core reset for as long as the
-pause lasts.
+A pause of the FPGA in the middle of a descriptor word delays the end of a
+core reset for as long as the pause lasts.
 
 
 Interconnect test
@@ -179,10 +324,10 @@ Expected levels and results
 On a fault-free board the part reads received line *j* high only in step
 18 + *j* (in the bit order of the ``IXT`` registers), and the FPGA reads the
 part's driven line *i* high only in step *i*. The part reports its results in
-``IXT_STUCK0``, ``IXT_STUCK1`` and ``IXT_SHORT`` by the rules of the interface
-specification. The FPGA should diagnose its own 18 received lines by the same
-rules, with the steps of the two walks exchanged. The table shows how each
-kind of board fault is reported at the part.
+``IXT_STUCK0``, ``IXT_STUCK1`` and ``IXT_SHORT`` by the rules of
+*Agadez-TM interface specification*, section "Interconnect test", and sets
+``STATUS.IXT_PASS`` when all three are 0. The FPGA should diagnose its own 18
+received lines by the same rules, with the steps of the two walks exchanged.
 
 .. list-table::
    :header-rows: 1
@@ -208,377 +353,193 @@ not separate an open that lies between a driver and a short (the case of that
 section's conclusion 4). Such a line reads another line's step but not its
 own, and it is reported only in ``IXT_SHORT``.
 
+The link protocol starts in cycle 148 whether or not a fault was found.
 
-Pads
+
+SPI
+===
+
+The host uses SPI mode 0 (clock idle low, data changed on the falling edge
+and sampled on the rising edge), most significant bit first, at up to
+10 MHz. The frames are given in *Agadez-TM interface specification*, section
+"SPI frame".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Host rule
+     - Limit
+   * - ``spi_cs_n`` and ``spi_mosi`` launched after the falling edge of
+       ``spi_sck``
+     - valid at the pins at most 40% of the period after it
+   * - ``spi_miso`` sampled on the rising edge
+     - the part leaves 40% of the period before that edge
+   * - ``spi_sck`` while ``spi_cs_n`` is high
+     - low
+   * - first rising edge after ``spi_cs_n`` falls
+     - at least half a period
+   * - ``spi_cs_n`` low after the frame's last rising edge
+     - at least 50 ns
+   * - ``spi_cs_n`` high between frames
+     - at least 100 ns
+
+A read returns the value of one core cycle in the turnaround, and the data is
+loaded for shifting at rising edge 32 if the core has answered by then, which
+leaves eight SPI periods (80 core cycles at 10 MHz). A frame cut short by
+``spi_cs_n`` rising does nothing.
+
+In run r08 ``spi_miso`` misses its 40% output budget at the die's pin by
+0.238 ns at the slow corner in func and mbist mode, and it meets the budget at
+the typical and fast corners. This miss is open in the sign-off's pending list.
+A host at 10 MHz that samples ``spi_miso`` with the full 40% of the period
+before its edge can therefore fail at the slow corner until it is fixed.
+
+``spi_miso`` is driven only while ``spi_cs_n`` is low. Its release after
+``spi_cs_n`` rises is a feedthrough from the ``spi_cs_n`` pad through one
+inverter to the tri-state pad's enable, which the constraints leave untimed
+(*Timing constraints*, section "Exceptions"). Another device on the same
+``spi_miso`` line must not drive it until the part has released it.
+
+.. list-table:: ``spi_cs_n`` rising to ``spi_miso`` released, at the pins
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Corner
+     - Time (ns)
+     - Source
+   * - slow (1.08 V, 125 C)
+     - to be filled from the final run's timing report
+     -
+   * - typical (1.20 V, 25 C)
+     - to be filled from the final run's timing report
+     -
+   * - fast (1.32 V, -40 C)
+     - to be filled from the final run's timing report
+     -
+
+
+Test
 ====
 
-The ring has 70 pads: 46 signal pads and 24 supply pads, with three core and
-three I/O supply pads on every edge. The four corner cells are placed by the
-layout flow and carry no bond pad. Positions count from 00 at the south end of
-the west and east edges and at the west end of the north and south edges. The
-pad instance of each position is named ``u_pad_<edge>_<position>_<signal>``,
-with the edge as ``w``, ``s``, ``e`` or ``n``, a bus bit written as
-``dsc_data_3``, and a supply pad named by its rail (``u_pad_w_01_vdd``).
+``test_mode`` and ``scan_en`` select the mode (*Agadez-TM interface
+specification*, section "Clocks and modes"). On the board both are tied low,
+which is func mode, and MBIST runs in func mode under a register command.
 
-Bond pads are numbered counterclockwise, seen from above, starting at the north
-end of the west edge.
+Scan
+----
 
-.. list-table:: Pad list in bonding order
+.. list-table::
    :header-rows: 1
-   :widths: 10 12 14 30 34
+   :widths: 30 70
 
-   * - Pin
-     - Edge
-     - Position
-     - Signal
-     - Pad cell
-   * - 1
-     - west
-     - 24
-     - ``dsc_ready``
-     - ``sg13g2_IOPadOut30mA``
-   * - 2
-     - west
-     - 23
-     - ``dsc_valid``
-     - ``sg13g2_IOPadIn``
-   * - 3
-     - west
-     - 22
-     - ``dsc_data[15]``
-     - ``sg13g2_IOPadIn``
-   * - 4
-     - west
-     - 21
-     - IOVDD
-     - ``sg13g2_IOPadIOVdd``
-   * - 5
-     - west
-     - 20
-     - ``dsc_data[14]``
-     - ``sg13g2_IOPadIn``
-   * - 6
-     - west
-     - 19
-     - ``dsc_data[13]``
-     - ``sg13g2_IOPadIn``
-   * - 7
-     - west
-     - 18
-     - ``dsc_data[12]``
-     - ``sg13g2_IOPadIn``
-   * - 8
-     - west
-     - 17
-     - VDD
-     - ``sg13g2_IOPadVdd``
-   * - 9
-     - west
-     - 16
-     - ``dsc_data[11]``
-     - ``sg13g2_IOPadIn``
-   * - 10
-     - west
-     - 15
-     - ``dsc_data[10]``
-     - ``sg13g2_IOPadIn``
-   * - 11
-     - west
-     - 14
-     - ``dsc_data[9]``
-     - ``sg13g2_IOPadIn``
-   * - 12
-     - west
-     - 13
-     - IOVSS
-     - ``sg13g2_IOPadIOVss``
-   * - 13
-     - west
-     - 12
-     - ``dsc_data[8]``
-     - ``sg13g2_IOPadIn``
-   * - 14
-     - west
-     - 11
-     - ``dsc_data[7]``
-     - ``sg13g2_IOPadIn``
-   * - 15
-     - west
-     - 10
-     - ``dsc_data[6]``
-     - ``sg13g2_IOPadIn``
-   * - 16
-     - west
-     - 09
-     - VSS
-     - ``sg13g2_IOPadVss``
-   * - 17
-     - west
-     - 08
-     - ``dsc_data[5]``
-     - ``sg13g2_IOPadIn``
-   * - 18
-     - west
-     - 07
-     - ``dsc_data[4]``
-     - ``sg13g2_IOPadIn``
-   * - 19
-     - west
-     - 06
-     - ``dsc_data[3]``
-     - ``sg13g2_IOPadIn``
-   * - 20
-     - west
-     - 05
-     - IOVDD
-     - ``sg13g2_IOPadIOVdd``
-   * - 21
-     - west
-     - 04
-     - ``dsc_data[2]``
-     - ``sg13g2_IOPadIn``
-   * - 22
-     - west
-     - 03
-     - ``dsc_data[1]``
-     - ``sg13g2_IOPadIn``
-   * - 23
-     - west
-     - 02
-     - ``dsc_data[0]``
-     - ``sg13g2_IOPadIn``
-   * - 24
-     - west
-     - 01
-     - VDD
-     - ``sg13g2_IOPadVdd``
-   * - 25
-     - west
-     - 00
-     - ``clk_link``
-     - ``sg13g2_IOPadIn``
-   * - 26
-     - south
-     - 00
-     - IOVSS
-     - ``sg13g2_IOPadIOVss``
-   * - 27
-     - south
-     - 01
-     - ``gnt_data[0]``
-     - ``sg13g2_IOPadOut30mA``
-   * - 28
-     - south
-     - 02
-     - ``gnt_data[1]``
-     - ``sg13g2_IOPadOut30mA``
-   * - 29
-     - south
-     - 03
-     - ``gnt_data[2]``
-     - ``sg13g2_IOPadOut30mA``
-   * - 30
-     - south
-     - 04
-     - VSS
-     - ``sg13g2_IOPadVss``
-   * - 31
-     - south
-     - 05
-     - ``gnt_data[3]``
-     - ``sg13g2_IOPadOut30mA``
-   * - 32
-     - south
-     - 06
-     - ``gnt_data[4]``
-     - ``sg13g2_IOPadOut30mA``
-   * - 33
-     - south
-     - 07
-     - ``gnt_data[5]``
-     - ``sg13g2_IOPadOut30mA``
-   * - 34
-     - south
-     - 08
-     - IOVDD
-     - ``sg13g2_IOPadIOVdd``
-   * - 35
-     - south
-     - 09
-     - ``gnt_data[6]``
-     - ``sg13g2_IOPadOut30mA``
-   * - 36
-     - south
-     - 10
-     - ``gnt_data[7]``
-     - ``sg13g2_IOPadOut30mA``
-   * - 37
-     - south
-     - 11
-     - ``gnt_data[8]``
-     - ``sg13g2_IOPadOut30mA``
-   * - 38
-     - south
-     - 12
-     - VDD
-     - ``sg13g2_IOPadVdd``
-   * - 39
-     - south
-     - 13
-     - ``gnt_data[9]``
-     - ``sg13g2_IOPadOut30mA``
-   * - 40
-     - south
-     - 14
-     - ``gnt_data[10]``
-     - ``sg13g2_IOPadOut30mA``
-   * - 41
-     - south
-     - 15
-     - ``gnt_data[11]``
-     - ``sg13g2_IOPadOut30mA``
-   * - 42
-     - south
-     - 16
-     - IOVSS
-     - ``sg13g2_IOPadIOVss``
-   * - 43
-     - south
-     - 17
-     - ``gnt_data[12]``
-     - ``sg13g2_IOPadOut30mA``
-   * - 44
-     - south
-     - 18
-     - ``gnt_data[13]``
-     - ``sg13g2_IOPadOut30mA``
-   * - 45
-     - south
-     - 19
-     - ``gnt_data[14]``
-     - ``sg13g2_IOPadOut30mA``
-   * - 46
-     - south
-     - 20
-     - VSS
-     - ``sg13g2_IOPadVss``
-   * - 47
-     - south
-     - 21
-     - ``gnt_data[15]``
-     - ``sg13g2_IOPadOut30mA``
-   * - 48
-     - south
-     - 22
-     - ``gnt_valid``
-     - ``sg13g2_IOPadOut30mA``
-   * - 49
-     - south
-     - 23
-     - ``gnt_ready``
-     - ``sg13g2_IOPadIn``
-   * - 50
-     - east
-     - 00
-     - VSS
-     - ``sg13g2_IOPadVss``
-   * - 51
-     - east
-     - 01
-     - IOVSS
-     - ``sg13g2_IOPadIOVss``
-   * - 52
-     - east
-     - 02
-     - VDD
-     - ``sg13g2_IOPadVdd``
-   * - 53
-     - east
-     - 03
-     - ``spi_miso``
-     - ``sg13g2_IOPadTriOut16mA``
-   * - 54
-     - east
-     - 04
-     - ``spi_mosi``
-     - ``sg13g2_IOPadIn``
-   * - 55
-     - east
-     - 05
-     - ``spi_sck``
-     - ``sg13g2_IOPadIn``
-   * - 56
-     - east
-     - 06
-     - ``spi_cs_n``
-     - ``sg13g2_IOPadIn``
-   * - 57
-     - east
-     - 07
-     - ``irq``
-     - ``sg13g2_IOPadOut16mA``
-   * - 58
-     - east
-     - 08
-     - IOVDD
-     - ``sg13g2_IOPadIOVdd``
-   * - 59
-     - east
-     - 09
-     - VSS
-     - ``sg13g2_IOPadVss``
-   * - 60
-     - east
-     - 10
-     - IOVSS
-     - ``sg13g2_IOPadIOVss``
-   * - 61
-     - north
-     - 09
-     - IOVDD
-     - ``sg13g2_IOPadIOVdd``
-   * - 62
-     - north
-     - 08
-     - VDD
-     - ``sg13g2_IOPadVdd``
-   * - 63
-     - north
-     - 07
-     - IOVSS
-     - ``sg13g2_IOPadIOVss``
-   * - 64
-     - north
-     - 06
-     - ``rst_n``
-     - ``sg13g2_IOPadIn``
-   * - 65
-     - north
-     - 05
-     - VSS
-     - ``sg13g2_IOPadVss``
-   * - 66
-     - north
-     - 04
-     - ``clk_core``
-     - ``sg13g2_IOPadIn``
-   * - 67
-     - north
-     - 03
-     - ``scan_en``
-     - ``sg13g2_IOPadIn``
-   * - 68
-     - north
-     - 02
-     - ``test_mode``
-     - ``sg13g2_IOPadIn``
-   * - 69
-     - north
-     - 01
-     - IOVDD
-     - ``sg13g2_IOPadIOVdd``
-   * - 70
-     - north
-     - 00
-     - VDD
-     - ``sg13g2_IOPadVdd``
+   * - Item
+     - Setting
+   * - ``test_mode``, ``scan_en``, ``rst_n``
+     - 1, 1, 1 while the chains shift
+   * - ``clk_core``
+     - 25 MHz (40 ns), the shift clock of every chain
+   * - ``clk_link``, ``spi_sck``
+     - held low, because the clock muxes pass ``clk_core``
+   * - chains
+     - eight, chain *i* in on ``dsc_data[i]`` and out on ``gnt_data[i]``
+       (*i* = 0 to 7)
+   * - tester budgets
+     - inputs 10 ns max and 2 ns min, outputs 10 ns max, against ``clk_core``
+   * - chain order
+     - ``build/core/reports/scan_chains.txt``, delivered with the core
+
+In test mode the reset synchronizers are bypassed and the clock muxes pass
+``clk_core``, so every flop shifts on the one clock. Chain 7 holds the two
+lockup latches, where it crosses between clock sources. The own scan shift check
+of run r07 shifted 256 random bits through each chain of the final netlist
+(801 to 802 cycles a chain) without error. Scan capture is the shift setting
+with ``scan_en`` at 0. It is not a timed mode of the constraints, and no
+capture pattern has been simulated beyond the testbench's test-mode run.
+
+Memory BIST
+-----------
+
+MBIST runs in func mode at the operating clocks (``clk_core`` at 100 MHz, and
+``clk_link`` running for the flush word). The host starts it and reads the
+results over SPI.
+
+#. Enable ``IRQ_STATUS.MBIST_DONE`` and ``MBIST_FAIL`` in ``IRQ_ENABLE``, if
+   ``irq`` is to report the end.
+#. Write 1 to ``CTRL.MBIST_START`` (bit 1 of 0x0004). MBIST runs under a held
+   core reset, and ``STATUS.MBIST_BUSY`` reads 1.
+#. Wait for ``STATUS.MBIST_BUSY`` to clear or for ``irq``. MBIST ends within
+   25,000 core cycles (250 us) of the ``CTRL`` write.
+#. Read ``STATUS.MBIST_DONE`` and ``MBIST_PASS``, ``MBIST_FAIL`` (one bit for
+   each of the seven macros) and ``MBIST_ADDR_m`` (the first failing address
+   of macro *m*).
+#. Wait for ``STATUS.INIT_BUSY`` to clear. A full initialization and one flush
+   word follow every MBIST, as after any core reset.
+#. Rewrite the VL table, which the initialization has cleared.
+
+The test is March C- with 10 operations per address over both ports of each
+two-port macro. The macro of each result bit is given in *Agadez-TM interface
+specification*, section "Memory BIST". The results stay until the next MBIST
+or ``rst_n``.
+
+.. list-table:: Result registers of the test procedures
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - Register
+     - Address
+     - Contents
+   * - ``STATUS``
+     - 0x0008
+     - INIT_BUSY, MBIST_BUSY, MBIST_DONE, MBIST_PASS, IXT_DONE, IXT_PASS
+   * - ``IRQ_STATUS``
+     - 0x0014
+     - INIT_DONE, MBIST_DONE, IXT_DONE, IXT_FAULT, MBIST_FAIL
+   * - ``IXT_STUCK0``, ``IXT_STUCK1``, ``IXT_SHORT``
+     - 0x0030 to 0x0038
+     - [17:0] one bit for each received line
+   * - ``MBIST_FAIL``
+     - 0x0040
+     - [6:0] one bit for each macro
+   * - ``MBIST_ADDR_m``
+     - 0x0044 + 4 *m*
+     - [9:0] first failing address of macro *m*
+
+
+Figures of the final run
+========================
+
+The final run's figures at the die's pins go in the right-hand column once
+that run has been made. The r08 column gives the whole die run r08, which
+timed the core by its own timing views and not flat. The project's flat
+timing of both levels on r07 and r08 finds ``spi_miso`` 0.334 ns short (func)
+at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Least slack at the pins, func mode
+     - r08 (slow / typical / fast, ns)
+     - final run
+   * - link input setup (``gnt_ready``)
+     - +1.628 / +3.402 / +4.394
+     - to be filled
+   * - link input hold (``dsc_data[3]``)
+     - +2.498 / +2.286 / +2.180
+     - to be filled
+   * - link output setup (``gnt_valid``)
+     - +1.891 / +5.619 / +7.614
+     - to be filled
+   * - link output hold (``gnt_data[1]``)
+     - +6.091 / +3.558 / +2.331
+     - to be filled
+   * - ``spi_mosi`` setup
+     - +3.024 / +4.525 / +5.359
+     - to be filled
+   * - ``spi_cs_n`` hold
+     - +1.421 / +0.862 / +0.558
+     - to be filled
+   * - ``spi_miso`` output setup
+     - -0.238 / +2.523 / +3.918
+     - to be filled

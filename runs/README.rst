@@ -39,7 +39,7 @@ One row for each run of the core that decided something. WNS and TNS are setup f
      - +0.171 (``spi_miso`` output); +1.130 on clk_core
      - 0
      - +0.051 (fast corner)
-     - not read
+     - not read: the layout was rebuilt from the floorplan for the wrapper bands, and its route log is gone
      - 0
      - 0.762 (sign-off's placed cell area, no fill or decap)
    * - ``r03_first_signoff``, wrapper bands
@@ -48,7 +48,7 @@ One row for each run of the core that decided something. WNS and TNS are setup f
      - +0.086 (``spi_miso`` output); +1.821 on clk_core
      - 0
      - +0.052 (fast corner)
-     - not read
+     - not read: the core was rebuilt from synthesis at RTL freeze, and the route log of this layout is gone
      - 0
      - not read
    * - ``r04_bench_signoff``
@@ -57,7 +57,7 @@ One row for each run of the core that decided something. WNS and TNS are setup f
      - +0.086 (``spi_miso`` output, slow corner); +1.27 at the fast corner
      - 0
      - +0.052 (fast corner)
-     - not read
+     - not read: the layout of the wrapper bands row, whose route log is gone
      - 0
      - 0.762
    * - ``r06_freeze_signoff``
@@ -66,7 +66,7 @@ One row for each run of the core that decided something. WNS and TNS are setup f
      - +0.190 (all modes and corners)
      - 0
      - +0.071
-     - not read
+     - 44 tracks on 43 edges after the global router's extra passes, 23 after the repair's reroute (the layout of r07, same route log)
      - 0
      - 0.765
    * - ``r07_core_pass``
@@ -75,15 +75,24 @@ One row for each run of the core that decided something. WNS and TNS are setup f
      - +0.190 (all modes and corners)
      - 0
      - +0.071
-     - not read
+     - 44 tracks on 43 edges after the global router's extra passes, 23 after the repair's reroute (route log of the layout that r07 read)
      - 0
      - 0.765
+   * - die's first whole run (``r08_chip_signoff``, first run)
+     - not recorded (a run of 04:30, before the die-closure commit ac9dd20)
+     - whole sign-off of the die: slack, drc, mutants, levels and record failed or open
+     - -0.237 (``spi_miso`` at the pin, slow corner)
+     - not recorded
+     - not recorded
+     - not read: the die was rebuilt before r08, and the route log of this layout is gone
+     - not recorded
+     - not recorded
    * - ``r08_chip_signoff``
      - 1fc59bf
      - whole sign-off of the die: 27 checks passed, drc and slack open
      - -0.238 (``spi_miso`` at the pin, slow corner)
      - -0.238 (one endpoint, in func and in mbist)
      - +0.558
-     - not read
+     - not reported: the die's global route writes no overflow figure to its log; the core's is that of r07
      - 0
      - pads and 18 diodes

@@ -1,0 +1,64 @@
+HANDOFF := build/handoff
+HANDOFF_PADLIST := $(CHIP_REPORTS)/padlist.txt
+
+# the layouts of both levels, built by their own rules
+HANDOFF_LAYOUTS := $(CORE_BUILD)/final.gds $(STAMPS)/views.done $(CHIP_BUILD)/final.gds $(CHIP_BUILD)/final.odb \
+  $(CHIP_REPORTS)/die.png $(HANDOFF_PADLIST)
+
+.PHONY: handoff handoff-package padlist-table doc-pictures run-excerpts
+
+# The die's rules take the core's views only if they exist when make starts, so the core is built
+# in a make of its own first, as for the sign-off.
+handoff:
+	$(MAKE) gds views
+	$(MAKE) chip-fill chip-route
+	$(MAKE) handoff-package
+
+# The sign-off's netlists, parasitics and verdicts and the own checks' maps come from make signoff,
+# which takes about an hour, so they are read from the last finished run and not rebuilt here.
+handoff-package: $(HANDOFF_LAYOUTS)
+	$(OWN_PYTHON) scripts/handoff_manifest.py --out $(HANDOFF) --core $(CORE_BUILD) --chip $(CHIP_BUILD) \
+	  --signoff $(OWN_SIGNOFF) --own $(OWN) --padlist $(HANDOFF_PADLIST)
+
+# pad list table in the pad ring document, from the routed die
+padlist-table: $(HANDOFF_PADLIST) scripts/padlist_table.py
+	$(OWN_PYTHON) scripts/padlist_table.py $(HANDOFF_PADLIST) doc/padring.rst build/chip/reports/padlist.txt
+
+# small pictures for the documents, committed with these rules as their generator
+DOC_IMAGES := doc/images
+DOC_PICTURE_BYTES := 307200
+DOC_MAPS := $(foreach kind,ir_drop current_density,$(foreach level,agadez_core agadez_chip,\
+  $(foreach rail,VDD VSS,$(DOC_IMAGES)/$(kind)_$(level)_$(rail).png)))
+DOC_PICTURES := $(DOC_MAPS) $(DOC_IMAGES)/spare_cells.png $(DOC_IMAGES)/die_routed.png
+DIE_PICTURE_FACTOR ?= 4
+
+doc_picture_size = test $$(stat -c %s $(1)) -le $(DOC_PICTURE_BYTES) \
+  || (echo "$(1): $$(stat -c %s $(1)) bytes, over the $(DOC_PICTURE_BYTES) allowed"; rm -f $(1); exit 1)
+
+$(DOC_IMAGES)/ir_drop_%.png: $(OWN)/ir_drop_%.png
+	cp $< $@
+	@$(call doc_picture_size,$@)
+
+$(DOC_IMAGES)/current_density_%.png: $(OWN)/current_density_%.png
+	cp $< $@
+	@$(call doc_picture_size,$@)
+
+$(DOC_IMAGES)/spare_cells.png: $(OWN)/spare_cells.tsv scripts/spare_map_farthest.py scripts/own_png.py
+	$(OWN_PYTHON) scripts/spare_map_farthest.py $< $@ 800
+	@$(call doc_picture_size,$@)
+
+$(DOC_IMAGES)/die_routed.png: $(CHIP_REPORTS)/die.png scripts/png_shrink.py
+	$(KLAYOUT_PYTHON) scripts/png_shrink.py $< $@ --factor $(DIE_PICTURE_FACTOR) --levels 16
+	@$(call doc_picture_size,$@)
+
+doc-pictures: $(DOC_PICTURES)
+
+# bench lines of the own MBIST and interconnect-test runs on the final netlist, without the simulator's
+# own messages
+RUN_EXCERPT := runs/excerpts/own_mbist_ixt.txt
+run-excerpts: $(RUN_EXCERPT)
+$(RUN_EXCERPT): $(OWN)/mbist_ixt.txt $(OWN)/mbist_ixt.mbist.log $(OWN)/mbist_ixt.ixt.log
+	{ echo "bench lines of the own check mbist_ixt, taken by make run-excerpts from build/own"; \
+	  for test in mbist ixt; do echo; echo "== $$test"; \
+	    grep -E '^(bench|model|sram model):|^BENCH ' $(OWN)/mbist_ixt.$$test.log || exit 1; done; \
+	  echo; echo "== verdict"; cat $(OWN)/mbist_ixt.txt; } > $@
