@@ -139,3 +139,97 @@ proc fail {message} {
   puts "FAIL: $message"
   incr ::failures
 }
+
+# Cells that the tools add on the SPI ports and on the SPI clock tree join the unit's channel
+# group. The legalizer keeps cells outside a group out of its region, which put the port buffers
+# and the tree's buffers on the channel's far edge, 400 um from the pins that they serve.
+proc join_spi_channel {} {
+  set group [[block] findGroup spi_channel]
+  if {$group eq "NULL"} {
+    return 0
+  }
+  set nets {}
+  foreach port $::spi_channel_ports {
+    set bterm [[block] findBTerm $port]
+    if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+      lappend nets [$bterm getNet]
+    }
+  }
+  set mux [unit_inst [lindex [split $::spi_clock_mux /] 0] [lindex [split $::spi_clock_mux /] 1]]
+  set tree {}
+  if {$mux ne "NULL"} {
+    set tree [list [[$mux findITerm X] getNet]]
+  }
+  set joined 0
+  set seen [dict create]
+  while {[llength $tree] > 0} {
+    set net [lindex $tree 0]
+    set tree [lrange $tree 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match {sg13g2_buf_*} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [$inst findITerm X]
+      if {$output ne "NULL"} {
+        lappend tree [$output getNet]
+      }
+    }
+  }
+  set added {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[$inst getGroup] ne "NULL" || ![regexp {^sg13g2_(buf|inv|antennanp)} $master]} {
+        continue
+      }
+      $group addInst $inst
+      lappend added $inst
+    }
+  }
+
+  # The tools left these cells where cells outside the group may stand, so each is moved to the
+  # middle of the pins that it connects, the tree's leaves before their drivers, and then legalized.
+  set region_box [lindex [[$group getRegion] getBoundaries] 0]
+  foreach inst [lreverse $added] {
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        if {[$other getInst] ne $inst} {
+          lassign [[$other getInst] getLocation] x y
+          lappend xs $x
+          lappend ys $y
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        lassign [$bterm getFirstPinLocation] found x y
+        if {$found} {
+          lappend xs $x
+          lappend ys $y
+        }
+      }
+    }
+    if {[llength $xs] == 0} {
+      continue
+    }
+    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    set x [expr {max([$region_box xMin], min($x, [$region_box xMax] - [[$inst getMaster] getWidth]))}]
+    set y [expr {max([$region_box yMin], min($y, [$region_box yMax] - [[$inst getMaster] getHeight]))}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  puts "spi channel: [llength $added] cells joined"
+  return [llength $added]
+}

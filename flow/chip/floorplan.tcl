@@ -24,7 +24,10 @@ set bondpad_height 77.0
 set seal_margin 60.0
 set ring_offset [expr {$seal_margin + $bondpad_height}]
 set pad_inner [expr {$ring_offset + $pad_height}]
-set core_x [expr {$pad_inner + $channel}]
+# the core's origin lies on the die's routing grid (0.48 um by 0.42 um), so that its pins sit on
+# the die's tracks and the die's wires meet them without a jog
+set grid_step 3.36
+set core_x [expr {floor(($pad_inner + $channel) / $grid_step) * $grid_step}]
 set die_width [expr {$core_width + 2 * $core_x}]
 set die_height [expr {$core_height + 2 * $core_x}]
 initialize_floorplan -site CoreSite \

@@ -22,7 +22,7 @@ set ring_order {
   }
   east {
     VSS IOVSS VDD
-    spi_miso spi_mosi spi_sck spi_cs_n irq
+    spi_miso spi_sck spi_mosi spi_cs_n irq
     IOVDD VSS IOVSS
   }
 }

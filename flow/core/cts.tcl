@@ -8,6 +8,7 @@ set_routing_layers -signal Metal2-$top_signal_layer
 
 # spares join the placement before the tree, so their flops get clock like any other
 place_spares
+join_spi_channel
 detailed_placement
 global_connect
 
@@ -135,6 +136,37 @@ foreach wrapper [dict keys $sram_clock_pins] {
   puts $sram_report [format "%-11s %8.3f %8.3f %8.3f %8.3f" $wrapper $flops $target $sram [expr {$flops - $sram}]]
 }
 close $sram_report
+
+# spi_miso launches on the falling edge and must reach the pin within a few ns of it, so its
+# register's clock inverter hangs on the SPI tree's root net, at the mux, and skips the tree. Its
+# data comes from registers on the other edge, half a period away, so the earlier clock costs
+# nothing on the paths into it.
+proc net_driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+set miso_flop [net_driver_inst [[[block] findBTerm spi_miso] getNet]]
+while {$miso_flop ne "NULL" && [regexp {^sg13g2_(buf|inv)_} [[$miso_flop getMaster] getName]]} {
+  set miso_flop [net_driver_inst [[$miso_flop findITerm A] getNet]]
+}
+if {$miso_flop eq "NULL" || ![[$miso_flop getMaster] isSequential]} {
+  error "cts: no register launches spi_miso through buffers alone"
+}
+set miso_clock_net [[$miso_flop findITerm CLK] getNet]
+set miso_clock_driver [net_driver_inst $miso_clock_net]
+set spi_root_net [[[unit_inst u_spi_clk_mux u_mux] findITerm X] getNet]
+if {$miso_clock_driver eq "NULL" || [llength [$miso_clock_net getITerms]] != 2} {
+  error "cts: the clock of [$miso_flop getName] has no inverter of its own"
+}
+set miso_clock_input [$miso_clock_driver findITerm A]
+$miso_clock_input disconnect
+$miso_clock_input connect $spi_root_net
+puts "cts: [$miso_clock_driver getName] of [$miso_flop getName] moved to [$spi_root_net getName]"
+join_spi_channel
 detailed_placement
 estimate_parasitics -placement
 report_stage_timing cts_before_repair
@@ -159,6 +191,7 @@ foreach inst [[block] getInsts] {
     incr hold_count
   }
 }
+join_spi_channel
 detailed_placement
 global_connect
 check_placement -verbose

@@ -55,6 +55,7 @@ if {$eco_round} {
   repair_design -slew_margin 10 -cap_margin 15
   repair_timing -setup -setup_margin 0.0
   repair_timing -hold -hold_margin 0.02
+  join_spi_channel
   detailed_placement
   global_connect
   global_route -end_incremental

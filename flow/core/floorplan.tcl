@@ -163,10 +163,37 @@ set pin_spans [dict create \
   right  [list $east_start $east_end]]
 
 foreach {edge ports} $port_edges {
+  if {[dict exists $pin_slots $edge]} {
+    continue
+  }
   lassign [dict get $pin_spans $edge] from to
   puts [format "floorplan: %-6s pins from %.1f to %.1f um" $edge $from $to]
   set_io_pin_constraint -pin_names $ports -region $edge:$from-$to
   set_io_pin_constraint -pin_names $ports -group -order
+}
+
+# one window a pin, at the pad pitch where the span allows it, centred on the span and clear of
+# the macros' keep-outs at its ends
+set pin_edge_clearance 8.0
+foreach {edge slots} $pin_slots {
+  lassign [dict get $pin_spans $edge] from to
+  set from [expr {$from + $pin_edge_clearance}]
+  set to [expr {$to - $pin_edge_clearance}]
+  set count [llength $slots]
+  set pitch [expr {min($pad_pitch, ($to - $from - 2 * $pin_pitch_in_slot) / ($count - 1))}]
+  set centre [expr {($from + $to) / 2.0}]
+  set index 0
+  foreach slot $slots {
+    set slot_position [expr {$centre + ($index - ($count - 1) / 2.0) * $pitch}]
+    set offset [expr {1 - [llength $slot]}]
+    foreach port $slot {
+      set position [expr {$slot_position + $offset * $pin_pitch_in_slot}]
+      puts [format "floorplan: %-6s pin %-12s at %.1f um" $edge $port $position]
+      set_io_pin_constraint -pin_names $port -region $edge:[expr {$position - 3.0}]-[expr {$position + 3.0}]
+      incr offset
+    }
+    incr index
+  }
 }
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 4
 

@@ -59,6 +59,7 @@ global_placement -incremental -timing_driven -density $place_density
 estimate_parasitics -placement
 repair_design {*}$::env(REPAIR_DESIGN_ARGS)
 repair_timing -setup
+join_spi_channel
 detailed_placement
 global_connect
 check_placement -verbose

@@ -22,6 +22,7 @@ global_route -congestion_report_file $report_dir/route_congestion.rpt -verbose {
 
 set antenna_diode sg13g2_antennanp
 repair_antennas $antenna_diode -ratio_margin 10
+join_spi_channel
 check_antennas -report_file $report_dir/route_antennas_global.txt
 
 estimate_parasitics -global_routing
@@ -34,6 +35,7 @@ if {$setup < 0 || $hold < 0} {
   global_route -start_incremental
   repair_timing -setup -setup_margin 0.05
   repair_timing -hold -hold_margin 0.05
+  join_spi_channel
   detailed_placement
   global_connect
   global_route -end_incremental

@@ -34,9 +34,22 @@ set port_edges {
   bottom {gnt_data[0] gnt_data[1] gnt_data[2] gnt_data[3] gnt_data[4] gnt_data[5] gnt_data[6]
           gnt_data[7] gnt_data[8] gnt_data[9] gnt_data[10] gnt_data[11] gnt_data[12] gnt_data[13]
           gnt_data[14] gnt_data[15] gnt_valid gnt_ready}
-  top    {clk_core rst_n test_mode scan_en}
-  right  {spi_sck spi_cs_n spi_mosi spi_miso spi_miso_oe irq}
+  top    {test_mode scan_en clk_core rst_n}
+  right  {spi_miso_oe spi_miso spi_sck spi_mosi spi_cs_n irq}
 }
+
+# The north and east pins are spread in the order of the pads that they face, one pad slot each.
+# The link pins stay in two clusters at the link logic in the south-west corner.
+set pin_slots {
+  top   {test_mode scan_en clk_core rst_n}
+  right {{spi_miso_oe spi_miso} spi_sck spi_mosi spi_cs_n irq}
+}
+set pad_pitch 81.0
+set pin_pitch_in_slot 4.2
+
+# the SPI unit and the cells on its ports and clock tree stay in the east channel
+set spi_channel_ports {spi_sck spi_cs_n spi_mosi spi_miso spi_miso_oe irq}
+set spi_clock_mux u_spi_clk_mux/u_mux
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal4
 
