@@ -4,7 +4,7 @@
 # mode is left out of the proof. eqcheck refuses paths through symbolic links and inputs in its
 # own folder, so it runs in the real build folder with its inputs in in/.
 set -e
-stage=${EQCHECK_STAGE:-4_place}
+stage=${EQUIV_STAGE:-4_place}
 work=$(realpath -m "$CORE_BUILD")/eqcheck
 in=$work/in
 rm -rf "$work"

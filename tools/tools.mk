@@ -20,6 +20,9 @@ EQCHECK ?= eqcheck
 EQCHECK_THREADS ?= 8
 EQCHECK_WALL_S ?= 3600
 EQCHECK_RUN = tools/eqcheck.sh
+# the Makefile's equivalence target runs this, with the stage in EQUIV_STAGE
+EQUIV_RUN = REF_WRITER="$(REF_WRITER)" EQCHECK="$(EQCHECK)" EQCHECK_THREADS=$(EQCHECK_THREADS) \
+  EQCHECK_WALL_S=$(EQCHECK_WALL_S) PNR_RUN="$(PNR_RUN)" $(EQCHECK_RUN)
 
 # options of the router's own, appended to the commands of the layout scripts
 CTS_ARGS ?= -max_skew 0.2
