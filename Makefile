@@ -176,8 +176,7 @@ scan-steps: $(CORE_BUILD)/final.odb
 
 # equivalence of the last netlist of the flow with the RTL
 equivalence: $(CORE_BUILD)/4_place.odb
-	REF_WRITER="$(REF_WRITER)" EQCHECK="$(EQCHECK)" EQCHECK_THREADS=$(EQCHECK_THREADS) \
-	  EQCHECK_WALL_S=$(EQCHECK_WALL_S) PNR_RUN="$(PNR_RUN)" $(EQCHECK_RUN)
+	$(EQUIV_RUN)
 
 clean-core:
 	rm -rf $(CORE_BUILD)

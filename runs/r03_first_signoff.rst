@@ -73,7 +73,7 @@ The register names of unpacked arrays paired once scan was held, so no ``[[retim
 no change to synthesis was needed.
 
 Two notes of the rtl check remain. In that check twelve bits of ``u_pol.crd_din`` rest on
-20,000 random cycles. The equivalence tool (``EQCHECK_STAGE=final make equivalence``) proved the
+20,000 random cycles. The equivalence tool (``EQUIV_STAGE=final make equivalence``, a later name of the same setting) proved the
 final netlist equal to the RTL with ``scan_en`` and ``test_mode`` at 0 (exit 0), and that proof
 covers those bits. ``now_us[15]`` has no partner because synthesis removes it, since no logic
 reads that bit.
