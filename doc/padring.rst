@@ -69,7 +69,7 @@ The die grows outwards from the core. Every figure below is per side.
        opening (Pad.dR), less the opening's 2.1 um inset
      - 60 um
    * - Total
-     - 377 um
+     - 377 um, less 0.68 um to put the core on the die's routing grid
 
 With the core at its planned 1,920 um the die is 1,920 + 2 x 377 = 2,674 um
 square. The pad rows between the corner cells are then 2,674 - 2 x 137 -
@@ -77,7 +77,10 @@ square. The pad rows between the corner cells are then 2,674 - 2 x 137 -
 so the core and channel set the die and the west row has 40 um for fillers.
 The scripts take the core's size from its abstract, so a core that grows by
 2d moves every pad row outwards by d. The hardened core's abstract is
-2,056.32 um square, which gives a die of 2,810.32 um.
+2,056.32 um square. The core's origin is rounded down to 376.32 um, a whole
+number of the die's routing pitches in both directions (0.48 um across and
+0.42 um along the rows), so that the core's pins lie on the die's tracks.
+That gives a die of 2,808.96 um.
 
 The bond pad ``agadez_bondpad`` is drawn by ``flow/chip/bondpad.py``. It
 holds TopMetal2 alone, so no TopVia2 lies under its opening (Pad.kR). Its
@@ -126,7 +129,7 @@ pads of each kind in name order.
      - VDD, IOVDD, ``test_mode``, ``scan_en``, ``clk_core``, VSS, ``rst_n``,
        IOVSS, VDD, IOVDD
    * - east
-     - VSS, IOVSS, VDD, ``spi_miso``, ``spi_mosi``, ``spi_sck``,
+     - VSS, IOVSS, VDD, ``spi_miso``, ``spi_sck``, ``spi_mosi``,
        ``spi_cs_n``, ``irq``, IOVDD, VSS, IOVSS
 
 The pads of each row are spread evenly on the 1 um pad site grid, which
@@ -727,8 +730,12 @@ kit's DRC deck found no spacing fault there in the merged layout. The copy
 cuts each obstruction back by 0.25 um around every signal pin that it
 overlaps (99 pin shapes) and leaves the rest as it is. A cut of 0.5 um let
 the router come within 0.21 um of the core's own wires at four pins (M3.b
-and M4.b in the sign-off's DRC), and the cut of 0.25 um still leaves one
-such place on Metal3 at the east pins, at 2433.0, 1722.5 um.
+and M4.b in the sign-off's DRC). With the cut of 0.25 um one such place was
+left on Metal3 at the east pins (run r08, at 2433.0, 1722.5 um). Its cause
+was the core's origin at 377 um, off the die's routing grid: the die's wire
+ran on a track 0.26 um below the core's pin and joined it with a jog, whose
+end stood 0.035 um from the core's own wire on the pin. With the core on the
+die's grid every die wire meets its pin on track.
 
 Antenna diodes
 --------------

@@ -509,6 +509,77 @@ Liberty limit (64 fF at the slow corner), because the sign-off extracts about
    * - centre south
      - ``u_regs``, ``u_cnt``
 
+Pins
+----
+
+The core's pins are in Metal3 on the west and east edges and in Metal4 on the
+north and south edges. The die's pads on each edge are listed in the pad ring
+document (*Pad ring and die*, Ring order).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Edge
+     - Pins, in order from the south-west corner
+     - Placement
+   * - west
+     - ``clk_link``, ``dsc_data[0]`` to ``dsc_data[15]``, ``dsc_valid``,
+       ``dsc_ready``
+     - one cluster at 20 um pitch from y = 60 um, at the link logic
+   * - south
+     - ``gnt_data[0]`` to ``gnt_data[15]``, ``gnt_valid``, ``gnt_ready``
+     - one cluster at 20 um pitch from x = 60 um, at the link logic
+   * - north
+     - ``test_mode``, ``scan_en``, ``clk_core``, ``rst_n``
+     - spread over the gap between ``u_cfg_ram`` and ``u_nod0_ram``, in the
+       order of their pads
+   * - east
+     - ``spi_miso_oe``, ``spi_miso``, ``spi_sck``, ``spi_mosi``,
+       ``spi_cs_n``, ``irq``
+     - one pad slot each over the east channel, in the order of their pads
+
+Each pin sits in the order of the pad that it faces. On the east edge the
+pins stand about 66 um apart, the most that the channel between
+``u_nod1_ram`` and ``u_bkt_ram`` allows, and the die centres its SPI pads on
+them, so every SPI wire on the die is under 100 um. The SPI pads are ordered
+``spi_miso``, ``spi_sck``, ``spi_mosi``, ``spi_cs_n``, ``irq``, so that the
+output and its clock are neighbours. The north pins are spread over the only
+gap in the north band. The north pads stand 217 um apart, so ``rst_n`` and
+``clk_core`` keep die wires of a few hundred um.
+
+The link pins stay in two clusters at the link logic in the south-west corner.
+Both links are timed at the pins against ``clk_link``, with 7 ns left on input
+and 12 ns on output for pad, tree and logic. Spread along the edges, each pin
+would need up to 1.6 mm of wire inside the core to its register, through the
+placement area of the link logic and ``u_pol``, where it would be buffered and
+would compete with the core's own routing. On the die the same distance runs
+in the empty channel between the pads and the core, as one unbuffered wire
+per pin, and the pads' delays into 8 pF dominate. The die's longest pad wire
+is therefore unchanged by the pin order:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Pad wire (routed length on the die)
+     - run r08 (pins clustered)
+     - after the pins were spread
+   * - longest, ``gnt_ready``
+     - 1,676 um
+     - 1,676 um
+   * - longest SPI, ``spi_miso``
+     - 227 um
+     - 93 um
+   * - ``spi_sck``
+     - 70 um
+     - 74 um
+   * - longest north, ``rst_n``
+     - 819 um
+     - 818 um
+
+The figures come from ``scripts/die_wire_lengths.py`` on the routed die.
+
 
 Power grid
 ==========
