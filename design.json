@@ -71,11 +71,11 @@
    "+test=order",
    "+test=multicast",
    "+test=backpressure",
-   "+test=reset",
-   "+test=ixt",
+   "+test=reset +seed=1 +verilator+rand+reset+2 +verilator+seed+11",
+   "+test=reset +seed=2 +verilator+rand+reset+2 +verilator+seed+12",
+   "+test=ixt+spi",
    "+test=mbist",
    "+test=mbist +stuck_ram=u_nxt_ram +stuck_addr=341 +stuck_bit=3 +stuck_value=1",
-   "+test=spi",
    "+test=churn",
    "+test=capture"
   ],

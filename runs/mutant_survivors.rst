@@ -1,0 +1,112 @@
+Surviving mutants
+=================
+
+Each mutant that survived a draw of the sign-off's mutant check is listed here, with the test
+that now catches it or the reason why no test at the pins can tell it apart. The draws were
+repeated on the testbench of this change with the RTL unchanged, at both levels
+(``signoff run signoff/agadez_chip.toml --only mutants`` and the same for the core). In those
+repeated draws the order run left out the port-timer check across a core reset, because that
+check fails on the present RTL and the mutant check needs every run to pass without a mutant.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - all drawn, caught
+     - control, caught
+   * - die, before
+     - 26 of 30
+     - 15 of 20
+   * - die, after
+     - 27 of 30
+     - 16 of 20
+   * - core, after
+     - 29 of 30
+     - 19 of 20
+
+Caught by new tests
+-------------------
+
+``rtl/scan_out_mux.sv:60``, ``scan_data[4]`` inverted at pin A1 of ``u_mux_4`` (die, 21)
+   The capture run now shifts zeros into every chain for 2,048 cycles, longer than any chain,
+   and then expects 0 on every scan output for 256 cycles. That holds on the RTL, where the
+   chain ends are tied low, and on the netlist with its chains stitched. The mutant drives
+   ``gnt_data[4]`` high and fails the capture run.
+
+``rtl/enq.sv:139``, ``start_new`` stuck at 1 as the condition of the arrival bucket (die, 103)
+   The order run sends an eight-port multicast behind a unicast on port 7, with a tick every
+   cycle and 1 us buckets. The multicast's deadline is 22 buckets before the unicast's, so its
+   last slot must be granted first. The mutant stamps each slot at its own start, files the
+   last slot about 56 buckets late and fails the order run.
+
+Not visible at the pins
+-----------------------
+
+``rtl/flst.sv:88``, ``phase == 3'd7`` stuck at 1 in the load of ``node_id`` (die, 1)
+   The prefetch register then also loads in the two cycles before phase 7 of a free-list
+   read. In those cycles it holds no valid node, and the free list's read data still shows the
+   previous read, so the register reloads the node that it already holds. Phase 7 loads the
+   right node in both cases. The multicast, backpressure and churn runs, which use every node,
+   pass with the mutant.
+
+``rtl/ram_1p.sv:30``, ``bist_ren_q`` of ``u_nxt_ram`` stuck at 1 (die, 14)
+   The read enable then also rises in the memory test's write cycles, so the macro's output
+   follows the written word. The test compares the output only after its read cycles. The
+   MBIST run with a cell of ``u_nxt_ram`` stuck at 1 (word 341, bit 3), and by hand at 0 and
+   at words 0 and 1023, reports the same macro and address with the mutant.
+
+``rtl/deq.sv:211``, core reset stuck at 0 for ``job_head`` (die, 24)
+   A core reset then leaves ``job_head`` set when it falls in the frame after an unlink that
+   emptied a bucket. The flag acts only together with ``job_active``, which the core reset
+   clears, and the next job start clears the flag in the cycle that sets ``job_active``. The
+   reset runs, which put core resets in traffic and in every slot of a multicast, pass with
+   the mutant.
+
+``rtl/enq.sv:115``, ``!dis_push`` stuck at 1 in the start of a follow-on slot (die, 97)
+   A slot's discard is pushed in phase 5, so a push in phase 0 can only be the flush word.
+   The flush ends a core reset, which has cleared the admission register, so no follow-on slot
+   is pending when it is pushed. The backpressure run's test of an eight-port multicast behind
+   five to nine discards, with the grant link stopped and no free node, gets all eight
+   discards once with the mutant.
+
+``rtl/regs.sv:350``, the read-data load stuck at 1 (die, 104)
+   The SPI read data then follows the addressed register in every core cycle instead of
+   being loaded once. The part takes it at rising edge 32, so the value returned is that of a
+   core cycle near the end of the turnaround, which the specification allows (SPI frame). No
+   register changes on a read. The SPI run and the counter reads under traffic pass with the
+   mutant.
+
+``rtl/ram_2p.sv:43``, ``bist_b_wen_q`` of ``u_bkt_ram`` stuck at 1 (die, 106)
+   Every read of the memory test on the B port then also writes the data background that the
+   read expects. The word read is the word written, and a cell fault of the memory model shows
+   on the A port, which is tested first. The MBIST run with a cell of ``u_bkt_ram`` stuck (word
+   341 bit 3 at 1, word 0 bit 0 at 0, word 1023 bit 31 at 1, run by hand) reports the same
+   macro and address with the mutant.
+
+``rtl/pol.sv:234``, ``phase == 3'd5`` stuck at 1 in the load of ``vl_rdata`` (die, 109)
+   The VL read data then loads in phases 3 and 4 as well as in phase 5 of a read command.
+   Phase 5 loads last and writes the same word as without the mutant, and the register file
+   takes the word only with the acknowledge after phase 5. The conformance run's VL reads under
+   traffic pass with the mutant.
+
+``rtl/flst.sv:115``, bit 7 of ``fre_addr`` inverted (core, 2)
+   The inversion applies to every access of the free list, so the initialization, the returns
+   and the refills all see the same permutation of addresses. The nodes come out in another
+   order, and no node number appears in a word. The backpressure run now starts from a fresh
+   free list, takes the first eight nodes and returns them, and then fills every node and
+   eight more. An inversion on the refill reads alone would hand out eight nodes that are
+   still queued there. The run passes with the mutant, which confirms that every access sees
+   the same permutation.
+
+``rtl/cnt.sv:30``, bit 20 of ``COUNT_6`` stuck at 0 (core, 94)
+   ``COUNT_6`` is ``EV_DROP_NO_NODE``. Each of its events is a discard word, and the grant link
+   carries one word every 8 core cycles, so 2^20 events take at least 8.4 million core cycles.
+   The testbench's ``+test=counter`` run keeps every node queued behind 2,047-byte frames and
+   feeds eight-port multicasts, and it checks ``COUNT_6`` exactly against the discards seen
+   at the pins. It passed with 1,048,720 events in 8,523,260 core cycles (85 ms), at 2.79 ms of
+   simulated time per second, in 30.6 s. Run by hand on the core's mutant build, it fails with
+   the mutant (``COUNT_6 reads 144 after 1048720 discards with reason 5``, in 82.6 s). The
+   twelve sign-off runs took 13.8 s and 22.0 s together in two runs on the same shared
+   machine, so the counter run would bring them to 44 s or more, over the 40 s allowed, and the
+   gate-level simulations and mutant runs repeat every run. It is therefore not one of the sign-off runs,
+   and the mutant stays a survivor of the sign-off's draw.
