@@ -427,15 +427,19 @@ Grants
 
 Each port has a timer. A port is busy for (length + 20) x 8 core cycles from
 the cycle in which its grant enters the grant FIFO, and is idle otherwise.
-After any reset every port is idle. When a port is idle and has a frame
-queued, its grant for the earliest frame enters the grant FIFO within 10 core
-cycles. This holds from the cycle in which the port goes idle, and for a port
-already idle, from the cycle in which the frame's bucket bit is set. If all
-eight ports go idle in one cycle, the eighth grant enters the FIFO in the
-ninth cycle. When the grant FIFO is full (``gnt_ready`` held low by the
-FPGA), a grant waits, and its port's timer starts when it enters. A port is
-therefore granted at most once in every (length + 20) x 8 core cycles, which
-is 160 cycles for the shortest frame (length 0).
+The timers are cleared only by ``rst_n``. A core reset, its initialization
+and MBIST leave them counting, so a port whose grant entered the grant FIFO
+before a core reset is not granted again until that grant's time has run out.
+A grant still outside the FIFO when the core reset begins starts no timer.
+When a port is idle and has a frame queued, its grant for the earliest frame
+enters the grant FIFO within 10 core cycles. This holds from the cycle in
+which the port goes idle, and for a port already idle, from the cycle in which
+the frame's bucket bit is set. If all eight ports go idle in one cycle, the
+eighth grant enters the FIFO in the ninth cycle. When the grant FIFO is full
+(``gnt_ready`` held low by the FPGA), a grant waits, and its port's timer
+starts when it enters. A port is therefore granted at most once in every
+(length + 20) x 8 core cycles, which is 160 cycles for the shortest frame
+(length 0).
 
 The grant FIFO and the discard FIFO are separate, each eight words deep. At
 every word boundary the link sends a waiting grant before a waiting discard,
@@ -845,9 +849,8 @@ Resets
      - 80 ns, with ``clk_core`` and ``clk_link`` running.
    * - core reset
      - ``CTRL.CORE_RESET``, and MBIST
-     - Admission, queues, bitmaps, head-of-line registers, free list, port
-       timers, credit state, and the descriptors waiting in the descriptor
-       FIFO.
+     - Admission, queues, bitmaps, head-of-line registers, free list,
+       credit state, and the descriptors waiting in the descriptor FIFO.
      - Self-timed (below).
    * - SPI frame reset
      - ``spi_cs_n`` high
@@ -871,9 +874,9 @@ initialization.
 Core reset
 ----------
 
-A core reset leaves the register file, the counters, the VL table and the
-FIFOs untouched, and the link domain keeps running. It proceeds in this
-order:
+A core reset leaves the register file, the counters, the VL table, the FIFOs
+and the port timers untouched, and the link domain keeps running. It proceeds
+in this order:
 
 #. Admission stops at once, and a slot in progress is abandoned. A word that
    entered the grant or discard FIFO before the core reset began is still

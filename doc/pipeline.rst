@@ -404,23 +404,27 @@ Initialization and resets
        starts and ``link_hold`` falls. No flush word is sent.
    * - core reset or MBIST
      - While ``soft_rst`` is high, admission, queues, bitmaps, head-of-line
-       registers, free list, port timers, the sweep and all memory enables
-       are cleared. ``link_hold`` rises as soon as ``link_held`` (through
-       ``sync2``) has been seen low. The descriptor FIFO is drained without
-       words from the start of the core reset until the flush is loaded. The
-       same initialization follows, with the VL table written only when
-       ``init_full`` is high (after MBIST). Once ``link_held`` is high, the
-       descriptor FIFO is empty and the discard FIFO has room, the flush
-       word is loaded, ``link_hold`` falls and admission starts. The flush
-       enters the discard FIFO in the next cycle, in which ``init_busy``
-       falls.
+       registers, free list, the sweep and all memory enables are cleared.
+       The port timers are reset by ``rst_n`` alone and keep counting. A
+       timer that runs out meanwhile starts nothing, because a grant needs
+       ``run`` and a valid head-of-line register, so no timer reaches a
+       macro during MBIST. ``link_hold`` rises as soon as ``link_held``
+       (through ``sync2``) has been seen low. The descriptor FIFO is drained
+       without words from the start of the core reset until the flush is
+       loaded. The same initialization follows, with the VL table written
+       only when ``init_full`` is high (after MBIST). Once ``link_held`` is
+       high, the descriptor FIFO is empty and the discard FIFO has room, the
+       flush word is loaded, ``link_hold`` falls and admission starts. The
+       flush enters the discard FIFO in the next cycle, in which
+       ``init_busy`` falls.
    * - core reset or MBIST during the power-up initialization
      - The sequence after ``rst_n`` restarts under the hold that began with
        the reset, and ends without a flush word, because the link has not
        opened and no frame can be outstanding.
 
 A grant or discard word that has not entered its FIFO when ``soft_rst``
-rises is dropped, and the flush covers its frame.
+rises is dropped, and the flush covers its frame. A dropped grant starts no
+timer.
 
 ``lnk_rx`` finishes a descriptor word in progress under a hold and drops it
 in the link domain, without writing it into the FIFO. It raises ``link_held``

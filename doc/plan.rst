@@ -229,7 +229,7 @@ Resets
        ``u_core_rst_sync`` and ``u_link_rst_sync``. Minimum 80 ns.
    * - core reset
      - ``CTRL.CORE_RESET``, MBIST
-     - Admission, queues, bitmaps, head-of-line registers, free list, timers,
+     - Admission, queues, bitmaps, head-of-line registers, free list,
        credit and the descriptor FIFO's contents. Ends with memory
        initialization and one flush word.
    * - SPI frame reset

@@ -798,12 +798,11 @@ module agadez_core
   );
 
   ptmr u_ptmr (
-    .clk     (clk_core),
-    .rst_n   (rst_core_n),
-    .soft_rst(soft_rst),
-    .start   (port_start),
-    .length  (start_length),
-    .idle    (port_idle)
+    .clk   (clk_core),
+    .rst_n (rst_core_n),
+    .start (port_start),
+    .length(start_length),
+    .idle  (port_idle)
   );
   // ENGINE-END
 

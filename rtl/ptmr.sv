@@ -3,24 +3,24 @@ module ptmr
 (
   input  logic              clk,
   input  logic              rst_n,
-  input  logic              soft_rst,
   input  logic [NPORTS-1:0] start,
   input  logic [10:0]       length,
   output logic [NPORTS-1:0] idle
 );
 
   // (length + 20) x 8 cycles of line time
-  logic [14:0] load;
+  logic [14:0]       load;
+  logic [NPORTS-1:0] counting;
 
   assign load = {12'(length) + 12'd20, 3'b000};
 
+  // Only rst_n clears a timer. A core reset and MBIST leave it counting, because the
+  // FPGA still sends the frame of a grant that entered the grant fifo before them.
   for (genvar p = 0; p < NPORTS; p++) begin : g_port
     logic [14:0] count;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        count <= '0;
-      end else if (soft_rst) begin
         count <= '0;
       end else if (start[p]) begin
         count <= load;
@@ -30,6 +30,11 @@ module ptmr
     end
 
     assign idle[p] = count == '0;
+    assign counting[p] = count > 15'd1;
   end
+
+  // A timer runs out only by counting down. The check stands outside the generate loop,
+  // because Verilator shares an assertion's sampled values between the loop's iterations.
+  assert property (@(posedge clk) disable iff (!rst_n) ($past(counting) & idle) == '0);
 
 endmodule
