@@ -62,3 +62,11 @@ $(RUN_EXCERPT): $(OWN)/mbist_ixt.txt $(OWN)/mbist_ixt.mbist.log $(OWN)/mbist_ixt
 	  for test in mbist ixt; do echo; echo "== $$test"; \
 	    grep -E '^(bench|model|sram model):|^BENCH ' $(OWN)/mbist_ixt.$$test.log || exit 1; done; \
 	  echo; echo "== verdict"; cat $(OWN)/mbist_ixt.txt; } > $@
+
+# time from spi_cs_n rising to spi_miso released, flat across both levels at each corner, for the
+# integration notes
+.PHONY: spi-release
+spi-release:
+	@$(call own_check,spi_release,OWN_CHIP_NETLIST=$(OWN_CHIP_NETLIST) scripts/own_timing.sh scripts/spi_release.tcl \
+	  func $(PNR_RUN))
+	@cat $(OWN)/spi_release.sessions
