@@ -1,11 +1,12 @@
 #!/usr/bin/env bash
-# runs the sign-off command on every level and then the project's own checks, and fails if any failed
+# runs the sign-off command on every level and then the project's own checks, and fails if any failed;
+# SIGNOFF_ARGS adds options to each run (--record after a change that moves the main figures)
 set -u
 cd "$(dirname "$0")/.."
 
 failed=0
 for level in agadez_core agadez_chip; do
-  if ! signoff run signoff/$level.toml -j 8; then
+  if ! signoff run signoff/$level.toml -j 8 ${SIGNOFF_ARGS:-}; then
     failed=1
   fi
 done
