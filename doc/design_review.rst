@@ -358,3 +358,89 @@ and grant bounds, the unlink engine at the 160-cycle port time, the
 discard-room check and the flush against the first slot after a reset, the
 initialization and MBIST lengths, the interconnect test's timing, the SPI
 request level, the core port budgets, the pad ring and the free list.
+
+
+Cases from a reading of the plan
+================================
+
+A reading of the plan and the requirements, which ran nothing, gave six more
+cases. Case 1 is finding S1 above. Each of the others got a directed test, run
+on the design as it stood, and case 4 was fixed in the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 32 28 20 8
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - C2
+     - high
+     - All eight ports are granted together and port 7's unlink waits
+       behind seven others, with its head-of-line register stale. An
+       enqueue of frame X for port 7 into a later bucket writes that
+       register, so an unlink that read the register would remove X and
+       leave the granted node N at the head of its bucket, to be granted
+       twice.
+     - None needed. ``u_deq`` keeps a per-port copy of the granted node and
+       bucket (``granted_node``, ``granted_bucket``), loaded at the grant,
+       and the unlink reads only the copy. A new grant of the port waits
+       until its unlink is done.
+     - ``test=multicast``: the eight ports expire together and X is swept
+       from -240 to +300 ns around that moment; grant order, one word for
+       each frame and ``NODES_FREE`` checked.
+     - already handled; passed (``--only bench`` on commit 81c9c78)
+   * - C3
+     - high
+     - ``gnt_ready`` is low, the discard FIFO is one word from full, the
+       free list is empty, and an eight-port multicast is admitted. Only one
+       of its eight discards has room, and the rest would be lost.
+     - None needed. Admission starts every slot, the later slots of a
+       multicast included, only when the discard FIFO has room for its
+       word and no other push is pending.
+     - ``test=backpressure``: the multicast behind 5 to 9 one-word discards
+       with the link stopped; eight reason-5 words arrive in each trial.
+     - already handled; passed (``--only bench`` on commit 81c9c78)
+   * - C4
+     - high
+     - Port 0 is granted a 1,518-byte frame, busy until cycle 12,304, and a
+       core reset at cycle 100 cleared its timer. The port was granted again
+       about 1,900 cycles after the first grant, while the FPGA still sent
+       the first frame.
+     - Only ``rst_n`` clears the port timers. A core reset, its
+       initialization and MBIST leave them counting. An assertion in
+       ``ptmr`` holds that a timer runs out only by counting down.
+     - ``test=order``: a 1,518-byte grant, a core reset about 100 cycles
+       later, 64-byte frames for the port; no grant before 12,304 cycles.
+     - fixed in RTL (commit 81c9c78); failed before the fix, passed after
+       (``--only bench``)
+   * - C5
+     - medium
+     - With the origin at the chosen bucket of a budget-0 frame, a time
+       tick between the bucket choice and the setting of its bit would move
+       the origin past the bucket, and the frame would rank last.
+     - None needed. ``u_dsel`` freezes the admitting port's origin from
+       cycle 4 to cycle 7 of the slot (``frozen`` while ``hold`` and
+       ``hold_port`` name the port), so the bit is set before the origin
+       can move, as *Pipeline and memory phases* (Origin) states.
+     - ``test=order``: the urgent frame's arrival swept over every core
+       cycle of the tick period at a prescaler of 9, and over 2,000 ns at
+       the reset prescaler; it is granted first in every trial.
+     - already handled; passed (``--only bench`` on commit 81c9c78)
+   * - C6
+     - medium
+     - The number of return words of a dropped multicast frame, and of a
+       frame on a VL with an empty mask, must follow one rule that the FPGA
+       can count.
+     - None needed. The interface's Discard reasons table gives it: one
+       word with ``dest`` 0 for reasons 1 and 2, one word for each
+       destination port with ``dest`` set to the mask for reasons 3 and 4,
+       and one word for the slot's port for reason 5. The FPGA frees a
+       frame once it holds one word for each port in ``dest``.
+     - ``test=conformance``: a nonconforming multicast on ports 0, 2 and 5,
+       length violations on a multicast, a disabled VL and an empty mask,
+       each word checked exactly.
+     - already handled; passed (``--only bench`` on commit 81c9c78)
