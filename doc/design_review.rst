@@ -444,3 +444,67 @@ on the design as it stood, and case 4 was fixed in the RTL.
        length violations on a multicast, a disabled VL and an empty mask,
        each word checked exactly.
      - already handled; passed (``--only bench`` on commit 81c9c78)
+
+
+Review of the port-timer, SPI-clock and pin changes
+===================================================
+
+The changes that followed the cases above (port timers kept through a core
+reset, the ``spi_miso`` register clocked from the SPI tree's root, the north
+and east pins spread to face their pads, the core on the die's routing grid)
+were reviewed against the requirements and the changed plan alone. Every
+finding was in the documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 32 28 20 8
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - E1
+     - medium
+     - The plan gave the half-cycle SPI paths 10% of the period (10 ns) and
+       left out the 3% setup uncertainty, so the ``spi_miso`` output has
+       7 ns, not 10. No SPI board load was stated.
+     - The plan and the interface give 7 ns and the 8 pF load on
+       ``spi_miso`` and ``irq``, and the plan derives the ``spi_miso`` path
+       step by step against it. The register's early clock and the
+       port-register skew allowance are stated under Clock trees.
+     - the die's slack check (``output_setup`` on ``spi_miso``)
+     - fixed in the documents; +0.380 ns in run r09 (``--only slack``)
+   * - E2
+     - medium
+     - Six east pins 66 um apart span 330 um, more than the 236 um east
+       channel of the plan's table, and two of them drive one pad.
+     - The plan's channel figure was the first estimate's. The core as
+       built has 305 um between ``u_nod1_ram`` and ``u_bkt_ram``. The plan
+       now gives that, and five pin slots 66.3 um apart (``spi_miso_oe`` beside
+       ``spi_miso``) facing five pads 81 um apart, each pin within 30 um of
+       its pad.
+     - the core's floorplan check; ``scripts/die_wire_lengths.py``
+     - fixed in the documents; SPI die wires 60 to 93 um in run r09
+   * - E3
+     - low
+     - The plan's die table still derived the die from the 1,920 um core
+       estimate (about 2,550 um), although the core block is 2,056.32 um
+       with its margin and the origin moved to 376.32 um.
+     - The table derives the die from the core block as built: a 59.32 um
+       channel that puts the origin on the die's grid, and a die of
+       2,808.96 um.
+     - the die's floorplan
+     - fixed in the documents
+
+Cases worked without a fault: a grant formed as the core reset begins, a
+grant already in the grant FIFO, a grant waiting behind a full grant FIFO,
+a core reset during MBIST and against the longest port time (16,536 cycles),
+nested and back-to-back core resets, a chip reset during a core reset, the
+FPGA's word count, the grant bound after a core reset and the timer's width;
+the paths into and out of the early-clocked ``spi_miso`` register in
+functional mode and in scan shift, the host's hold, the ``spi_cs_n`` release,
+mode 0's last bit and the SPI inputs; the grid arithmetic of the new origin,
+the pad counts per edge and rail, the new SPI pad order, the north pins and
+the link clusters.

@@ -25,12 +25,13 @@ Pins and ports
 The chip's pins and the core's ports carry the same names. The core has one
 port more, ``spi_miso_oe``, which drives the enable of the ``spi_miso`` pad.
 Link timing is given at the pins against the rising edge of ``clk_link``, with
-an 8 pF board load on every link output. The SPI input and output delays are
-40% of the ``spi_sck`` period. In mode 0 the host launches ``spi_cs_n`` and
+an 8 pF board load on every link output. ``spi_miso`` and ``irq`` are timed
+into the same 8 pF. The SPI input and output delays are 40% of the
+``spi_sck`` period. In mode 0 the host launches ``spi_cs_n`` and
 ``spi_mosi`` on the falling edge, so their input delays count from that edge,
 and it samples ``spi_miso`` on the rising edge. The part therefore has the
-remaining 10% of the period (10 ns at 10 MHz) on each of these half-cycle
-paths.
+remaining 10% of the period on each of these half-cycle paths, less the 3%
+setup uncertainty, so 7 ns at 10 MHz.
 
 .. list-table::
    :header-rows: 1

@@ -383,18 +383,26 @@ seal ring outside it. The west edge carries the most pads.
      - Value
    * - West pad row, 25 x 80 um
      - 2,000 um
-   * - Core plus ring and channel, 1,920 + 2 x 60 um
-     - 2,040 um
-   * - Inside of the pad ring, the larger of the two
-     - 2,040 um
-   * - Outer edge of the pad cells, 2,040 + 2 x 180 um
-     - 2,400 um
-   * - With bond pads, 2,400 + 2 x 70 um
-     - 2,540 um
-   * - Die with seal ring
-     - about 2,550 um
+   * - Core block with its 30.24 um margin, 1,995.84 + 2 x 30.24 um
+     - 2,056.32 um
+   * - Core block plus ring and channel, 2,056.32 + 2 x 59.32 um
+     - 2,174.96 um
+   * - Inside of the pad ring, the larger of that and the west row
+     - 2,174.96 um
+   * - Outer edge of the pad cells, 2,174.96 + 2 x 180 um
+     - 2,534.96 um
+   * - With bond pads and their exit metal, 2,534.96 + 2 x 77 um
+     - 2,688.96 um
+   * - Die with the 60 um seal ring margin
+     - 2,808.96 um
 
-The core, not the pads, sets the die, and the west row has 40 um to spare. The
+The core, not the pads, sets the die, and the west row has about 175 um to
+spare. The channel of 59.32 um is the planned 60 um rounded down, so that the
+core block's origin (60 + 77 + 180 + 59.32 = 376.32 um) is a whole number of
+the die's routing pitches, 0.48 um across and 0.42 um along the rows. The
+margin and the ring are derived in *Pad ring and die*, Die size. The first
+estimate, from a core of 1,920 um, was about 2,550 um, and left out the seal
+ring's margin. The
 descriptor pads start at the south-west corner with ``clk_link`` first and run
 north. The grant pads start at the same corner and run east. The SPI pads face
 the channel at the core's east edge.
@@ -477,8 +485,9 @@ Liberty limit (64 fF at the slow corner), because the sign-off extracts about
    * - ``u_nod0_ram`` to ``u_bkt_ram``
      - 40 um
      - routing only
-   * - ``u_nod1_ram`` to ``u_bkt_ram`` (east channel, y 1,299 to 1,535)
-     - 236 um
+   * - ``u_nod1_ram`` to ``u_bkt_ram`` (east channel, y 1,299 to 1,535 in
+       the estimate, 1,305 to 1,610 in the core as built)
+     - 236 um (estimate), 305 um as built
      - ``u_spi`` and ``u_bkt_ram``'s east pins
    * - ``u_nxt_ram`` to ``u_nod1_ram``
      - 40 um
@@ -537,12 +546,15 @@ document (*Pad ring and die*, Ring order).
    * - east
      - ``spi_miso_oe``, ``spi_miso``, ``spi_sck``, ``spi_mosi``,
        ``spi_cs_n``, ``irq``
-     - one pad slot each over the east channel, in the order of their pads
+     - one slot for each of the five pads over the east channel, with
+       ``spi_miso_oe`` 4.2 um below ``spi_miso``, in the order of their pads
 
 Each pin sits in the order of the pad that it faces. On the east edge the
-pins stand about 66 um apart, the most that the channel between
-``u_nod1_ram`` and ``u_bkt_ram`` allows, and the die centres its SPI pads on
-them, so every SPI wire on the die is under 100 um. The SPI pads are ordered
+five pin slots stand 66.3 um apart, the most that the 305 um channel between
+``u_nod1_ram`` and ``u_bkt_ram`` allows inside its keep-outs, and the die
+centres its five SPI pads, 81 um apart, on them. No pin then lies more than
+30 um along the edge from its pad, and every SPI wire on the die is under
+100 um. The SPI pads are ordered
 ``spi_miso``, ``spi_sck``, ``spi_mosi``, ``spi_cs_n``, ``irq``, so that the
 output and its clock are neighbours. The north pins are spread over the only
 gap in the north band. The north pads stand 217 um apart, so ``rst_n`` and
@@ -638,6 +650,15 @@ against the specification's limit of 3.5 ns. The ``spi_sck`` tree is local to
 ``u_spi`` in the east channel. The clock muxes sit at the roots of the
 ``clk_link`` and ``spi_sck`` trees.
 
+The ``spi_miso`` launch register takes its clock from the root of the
+``spi_sck`` tree, at the mux, and skips the tree's buffers, so it is clocked
+about 0.45 ns before the other SPI registers at the slow corner. Its data
+comes from registers on the rising edge, half a period away, in functional
+mode and in scan shift alike. The sign-off's clocks check allows the SPI port
+registers 2% of the 100 ns period around their mean arrival, and passes with
+this skew. In scan shift the mux passes ``clk_core`` from a branch of the core
+tree.
+
 
 Timing budgets
 ==============
@@ -666,8 +687,16 @@ Timing budgets
        pad into 8 pF, less 0.6 ns uncertainty
      - 12 ns at the pins, 4.04 ns for clock-to-output and wire
    * - SPI
-     - 40% of the period each way, on half-cycle paths
-     - 10% of the period, 10 ns at 10 MHz
+     - 40% of the period each way, on half-cycle paths, less the 3% setup
+       uncertainty
+     - 7% of the period, 7 ns at 10 MHz
+   * - ``spi_miso`` output
+     - The 7 ns from the falling edge at the ``spi_sck`` pin hold the input
+       pad (0.81 ns at the slow corner), the clock mux and the launch
+       register's inverter (0.58 ns at the register), clock-to-output and the
+       port buffer (0.70 ns), and the tri-state pad into the 8 pF board load
+       (4.29 ns), which the constraints give every output pin.
+     - 6.62 ns used, 0.38 ns left (run r09)
    * - Crossings
      - ``set_max_delay`` of one ``clk_core`` period with
        ``-ignore_clock_latency`` and no hold check
