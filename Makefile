@@ -214,9 +214,11 @@ $(CHIP_BUILD)/synth.v: rtl/agadez_chip.sv rtl/agadez_core.sv rtl/agadez_pkg.sv $
 chip-early: $(CHIP_BUILD)/synth.v
 	signoff run signoff/agadez_chip.toml --early $(CHIP_BUILD)/synth.v --out build/signoff/ci-chip-early -j 8
 
-# every level from the RTL to GDS, then the sign-off command and the own checks
+# every level from the RTL to GDS, then the sign-off command and the own checks; the die's rules
+# pick their netlist and the core's views when make starts, so each level is made in a call of its own
 .PHONY: signoff
 signoff:
 	$(MAKE) gds views
+	$(MAKE) chip-synth
 	$(MAKE) chip-fill
 	scripts/signoff_all.sh

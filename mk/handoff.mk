@@ -11,6 +11,7 @@ HANDOFF_LAYOUTS := $(CORE_BUILD)/final.gds $(STAMPS)/views.done $(CHIP_BUILD)/fi
 # in a make of its own first, as for the sign-off.
 handoff:
 	$(MAKE) gds views
+	$(MAKE) chip-synth
 	$(MAKE) chip-fill chip-route
 	$(MAKE) handoff-package
 
