@@ -96,3 +96,30 @@ One row for each run of the core that decided something. WNS and TNS are setup f
      - not reported: the die's global route writes no overflow figure to its log; the core's is that of r07
      - 0
      - pads and 18 diodes
+   * - ``r09_spi_channel``
+     - d34d392
+     - core and die rebuilt; ``--only`` runs of slack, clocks, electrical (both levels) and flat timing
+     - +0.783 (core, flow's final report); +0.380 at the die's pins (``spi_miso``)
+     - 0
+     - +0.056 (core, fast corner, flow's report)
+     - not read for this layout
+     - not run (the die's DRC run was stopped once the die was rebuilt)
+     - not read
+   * - ``r10_whole_signoff``
+     - 61f20f7
+     - whole sign-off of both levels and own checks: core SIGNOFF PASS, die open on one M4.b marker
+     - +0.803 (core); +0.384 at the die's pins
+     - 0
+     - +0.054 (core, fast corner); +0.434 at the die's pins
+     - 238 tracks on 222 gcell edges after the router's sixth extra pass, 5 after the repair's reroute; detailed routing clean
+     - core 0; die 1 (M4.b), 0 after commit b022039
+     - 0.763 (core, placed cells without fill or decap)
+   * - ``r11_clean_checkout``
+     - 5c84739
+     - whole run from a clean checkout: core SIGNOFF PASS, die failed for want of its synthesized netlist
+     - +0.803 (core); +0.382 at the die's pins
+     - 0
+     - +0.054 (core); +0.434 at the die's pins
+     - as r10 (the same core layout)
+     - 0 at both levels
+     - 0.763
