@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run of the core that decided something. WNS and TNS are setup figures at the slow corner (1.08 V, 125 C) with 5% derates, in func mode; overflow is the global router's total; area is the standard-cell area without buffers unless the row says otherwise. The record of each run stands beside this table.
+One row for each run of the core or the die that decided something. WNS and TNS are setup figures at the slow corner (1.08 V, 125 C) with 5% derates, in func mode; overflow is the global router's total; area is the standard-cell area without buffers unless the row says otherwise. The record of each run stands beside this table.
 
 .. list-table::
    :header-rows: 1
@@ -117,6 +117,15 @@ One row for each run of the core that decided something. WNS and TNS are setup f
    * - ``r11_clean_checkout``
      - 5c84739
      - whole run from a clean checkout: core SIGNOFF PASS, die failed for want of its synthesized netlist
+     - +0.803 (core); +0.382 at the die's pins
+     - 0
+     - +0.054 (core); +0.434 at the die's pins
+     - as r10 (the same core layout)
+     - 0 at both levels
+     - 0.763
+   * - ``r12_release_signoff``
+     - e5ef08a
+     - release run from a clean checkout: SIGNOFF PASS at both levels, every own check passed
      - +0.803 (core); +0.382 at the die's pins
      - 0
      - +0.054 (core); +0.434 at the die's pins

@@ -11,11 +11,11 @@ agadez_chip,exceptions,12
 agadez_chip,hold_slack_ns,0.434206
 agadez_chip,max_delays_ns,10
 agadez_chip,period_ns,10
-agadez_chip,power_mw,59.132
-agadez_chip,setup_slack_ns,0.383679
+agadez_chip,power_mw,59.1332
+agadez_chip,setup_slack_ns,0.38235
 agadez_chip,synth_cells,46
 agadez_chip,timed_endpoints,86
-agadez_chip,wire_length_um,31014.5
+agadez_chip,wire_length_um,31028.7
 agadez_core,bench_dsc_cycles,8
 agadez_core,bench_gnt_cycles,8
 agadez_core,bench_window_end_ns,853887
