@@ -392,7 +392,7 @@ on the design as it stood, and case 4 was fixed in the RTL.
      - ``test=multicast``: the eight ports expire together and X is swept
        from -240 to +300 ns around that moment; grant order, one word for
        each frame and ``NODES_FREE`` checked.
-     - already handled; passed (``--only bench`` on commit 81c9c78)
+     - already handled; passed in r12 (bench, both levels)
    * - C3
      - high
      - ``gnt_ready`` is low, the discard FIFO is one word from full, the
@@ -403,7 +403,7 @@ on the design as it stood, and case 4 was fixed in the RTL.
        word and no other push is pending.
      - ``test=backpressure``: the multicast behind 5 to 9 one-word discards
        with the link stopped; eight reason-5 words arrive in each trial.
-     - already handled; passed (``--only bench`` on commit 81c9c78)
+     - already handled; passed in r12 (bench, both levels)
    * - C4
      - high
      - Port 0 is granted a 1,518-byte frame, busy until cycle 12,304, and a
@@ -416,7 +416,7 @@ on the design as it stood, and case 4 was fixed in the RTL.
      - ``test=order``: a 1,518-byte grant, a core reset about 100 cycles
        later, 64-byte frames for the port; no grant before 12,304 cycles.
      - fixed in RTL (commit 81c9c78); failed before the fix, passed after
-       (``--only bench``)
+       and in r12 (bench, both levels)
    * - C5
      - medium
      - With the origin at the chosen bucket of a budget-0 frame, a time
@@ -429,7 +429,7 @@ on the design as it stood, and case 4 was fixed in the RTL.
      - ``test=order``: the urgent frame's arrival swept over every core
        cycle of the tick period at a prescaler of 9, and over 2,000 ns at
        the reset prescaler; it is granted first in every trial.
-     - already handled; passed (``--only bench`` on commit 81c9c78)
+     - already handled; passed in r12 (bench, both levels)
    * - C6
      - medium
      - The number of return words of a dropped multicast frame, and of a
@@ -443,7 +443,7 @@ on the design as it stood, and case 4 was fixed in the RTL.
      - ``test=conformance``: a nonconforming multicast on ports 0, 2 and 5,
        length violations on a multicast, a disabled VL and an empty mask,
        each word checked exactly.
-     - already handled; passed (``--only bench`` on commit 81c9c78)
+     - already handled; passed in r12 (bench, both levels)
 
 
 Review of the port-timer, SPI-clock and pin changes
@@ -475,7 +475,7 @@ finding was in the documents.
        step by step against it. The register's early clock and the
        port-register skew allowance are stated under Clock trees.
      - the die's slack check (``output_setup`` on ``spi_miso``)
-     - fixed in the documents; +0.380 ns in run r09 (``--only slack``)
+     - fixed in the documents; +0.382 ns in r12 (die slack)
    * - E2
      - medium
      - Six east pins 66 um apart span 330 um, more than the 236 um east
@@ -486,7 +486,7 @@ finding was in the documents.
        ``spi_miso``) facing five pads 81 um apart, each pin within 30 um of
        its pad.
      - the core's floorplan check; ``scripts/die_wire_lengths.py``
-     - fixed in the documents; SPI die wires 60 to 93 um in run r09
+     - fixed in the documents; SPI die wires 60 to 93 um in runs r09 to r12
    * - E3
      - low
      - The plan's die table still derived the die from the 1,920 um core
@@ -496,7 +496,7 @@ finding was in the documents.
        channel that puts the origin on the die's grid, and a die of
        2,808.96 um.
      - the die's floorplan
-     - fixed in the documents
+     - fixed in the documents; die of 2,808.96 um in r12
 
 Cases worked without a fault: a grant formed as the core reset begins, a
 grant already in the grant FIFO, a grant waiting behind a full grant FIFO,

@@ -11,19 +11,19 @@ its source and the rule that made it in ``build/handoff/MANIFEST.tsv``, under
 the git commit of the checkout (``SHA256SUMS`` holds the same hashes for
 ``sha256sum -c``).
 
-The core is signed off at its level by run r07 (SIGNOFF PASS, 29 checks). The
-die is not signed off. Its run r08 passed 27 checks, and ``spi_miso`` at the
-slow corner and one Metal3 spacing marker stay open (*Run records*, r08).
-The package of those two runs is therefore not a tape-out set.
+Both levels are signed off on commit e5ef08a by run r12, ``make signoff``
+from a clean checkout (SIGNOFF PASS for ``agadez_core`` and ``agadez_chip``,
+every own check passed, *Run records*, r12). The package of that run is the
+release 1.0 tape-out set.
 
 
 Making the package
 ==================
 
-``make handoff`` builds both layouts first, in two makes of their own (``make
-gds views`` for the core, then ``make chip-fill chip-route`` for the die,
-because the die's rules take the core's views only if they exist when make
-starts), and then makes ``handoff-package``, which writes the package from
+``make handoff`` builds both layouts first, in makes of their own (``make
+gds views`` for the core, ``make chip-synth`` for the die's netlist, then
+``make chip-fill chip-route`` for the die, because the die's rules take the
+core's views and the die's netlist only if they exist when make starts), and then makes ``handoff-package``, which writes the package from
 the layouts that are there. It does not run the sign-off,
 which takes about an hour: the netlists, parasitics and verdicts come from the
 copy that ``make own-checks`` takes of the last finished run
@@ -60,34 +60,34 @@ Paths are relative to ``build/handoff``. *LEVEL* is ``agadez_core`` or
    * - ``core/agadez_core.gds``
      - ``make gds``: the final DEF merged with the cells' and macros' GDS
        (``scripts/gds.py``), then the block's own fill (``scripts/fill.py``)
-     - DRC (main and extra rules) and LVS of run r07, both clean
+     - DRC (main and extra rules) and LVS of run r12, both clean
    * - ``core/agadez_core.def``
      - ``make eco``: the final layout (``flow/core/eco.tcl``)
-     - every check of run r07 reads it
+     - every check of run r12 reads it
    * - ``core/agadez_core.lef``
      - ``make views`` (``flow/core/views.tcl``)
-     - the die reads a copy with its obstructions cut back at the pins
-       (``flow/chip/core_view.py``), which the die's macros check of run r08
-       found equal to the layout and to the timing views
+     - the die reads a copy that covers every signal layer but for the pins
+       and their spacing (``flow/chip/core_view.py``), which the die's macros
+       check of run r12 found equal to the layout and to the timing views
    * - ``core/agadez_core_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - ``make views``, one session for each corner
-     - the die's timing in run r08 reads them, and its macros check found
+     - the die's timing in run r12 reads them, and its macros check found
        their pins equal to the abstract's
    * - ``core/agadez_core.v``
-     - the sign-off, from the final DEF (``layout/final.v`` of run r07)
+     - the sign-off, from the final DEF (``layout/final.v`` of run r12)
      - LVS, equivalence with the RTL (``scan_en`` and ``test_mode`` at 0) and
-       the gate-level runs of run r07
+       the gate-level runs of run r12
    * - ``core/spef/agadez_core_CORNER.spef``
-     - extracted by the sign-off in run r07
+     - extracted by the sign-off in run r12
      - its parasitics check: no loaded net without parasitics at any corner
    * - ``core/sdc/``
      - the committed constraints: ``agadez_core.sdc``,
        ``agadez_core_shift.sdc``, ``agadez_core_mbist.sdc`` and the parts
        that they source
-     - the sdc, constrained and exceptions checks of run r07
+     - the sdc, constrained and exceptions checks of run r12
    * - ``core/scan_chains.txt``
      - ``make place``: the order of the eight chains after stitching
-     - the own scan shift check on run r07
+     - the own scan shift check on run r12
 
 .. list-table:: Die
    :header-rows: 1
@@ -100,21 +100,21 @@ Paths are relative to ``build/handoff``. *LEVEL* is ``agadez_core`` or
      - ``make chip-fill``: the cells' layouts merged under the routed die
        with the seal ring (``flow/chip/gds.py``), the kit's metal fill and
        the front-end fill (``flow/chip/fill.py``)
-     - LVS, antenna and density of run r08 pass; DRC leaves one M3.b marker
-       at (2433.00, 1722.47) um
+     - DRC (main and extra rules), LVS, antenna and density of run r12, all
+       clean
    * - ``chip/agadez_chip.def``
      - ``make chip-route`` (``flow/chip/route.tcl``)
      - router and antenna checks of the flow, 0 violations
    * - ``chip/agadez_chip.v``
-     - the sign-off, from the die's database (``layout/final.v`` of run r08)
-     - LVS and the gate-level runs of run r08
+     - the sign-off, from the die's database (``layout/final.v`` of run r12)
+     - LVS and the gate-level runs of run r12
    * - ``chip/spef/agadez_chip_CORNER.spef``
-     - extracted by the sign-off in run r08
+     - extracted by the sign-off in run r12
      - its parasitics check: no loaded net without parasitics
    * - ``chip/sdc/``
      - the committed constraints: ``agadez_chip.sdc``,
        ``agadez_chip_shift.sdc``, ``agadez_chip_mbist.sdc`` and their parts
-     - the sdc, constrained and exceptions checks of run r08
+     - the sdc, constrained and exceptions checks of run r12
    * - ``chip/padlist.txt``
      - ``scripts/padlist.tcl`` on the routed die
      - 70 pads in bonding order, by the script itself and by
@@ -128,7 +128,7 @@ Paths are relative to ``build/handoff``. *LEVEL* is ``agadez_core`` or
      - Made by
      - Checked by
    * - ``reports/LEVEL_signoff.json``
-     - the sign-off's report of runs r07 and r08
+     - the sign-off's report of run r12
      - the input hashes in it, by ``make handoff``
    * - ``reports/own_checks.txt``
      - the verdict of each own check (``make own-checks``)
@@ -157,14 +157,6 @@ layout. ``build/core/views/agadez_core_CORNER.spef`` holds the flow's own
 extraction, from which the core's timing views were written. The package
 delivers the sign-off's extraction, which the sign-off timed.
 
-Two commits after the start of run r07 changed files of the core that no
-whole run of the core has judged since: the testbench (commit 7941891) and
-the arrangement of the core's exceptions in its constraint parts (commit
-ffb09cb). The bench, coverage and mutant checks passed on the new testbench
-in partial runs, and the core's early constraint check gave the same figures
-after the move (*Run records*, r07).
-
-
 Figures and their models
 ========================
 
@@ -183,63 +175,62 @@ kit gives Liberty views of each of the four macros at three corners: slow
      - Run
      - Model of the macros
    * - power of the saturated workload, core
-     - 38.4 mW
-     - r07
+     - 38.3 mW
+     - r12
      - **estimate**: typical corner only, from the kit's state-dependent
        power values of the macros, with activity from a run without cell
        delays
    * - power of the saturated workload, die with pads
-     - 59.2 mW
-     - r08
+     - 59.1 mW
+     - r12
      - **estimate**: as above, the pads' own current left out
    * - static IR drop at 1.25 times that power, both levels added
-     - 0.577% on VDD, 0.475% on VSS
-     - own check on r07 and r08
+     - 0.522% on VDD, 0.477% on VSS
+     - own check on r12
      - **estimate**: rests on the typical power above, and the macros draw
        their current at their pins, so the drop inside them is not seen
    * - current density at 1.25 times that power
-     - 34.0% of the allowed at worst
-     - own check on r07 and r08
+     - 31.3% of the allowed at worst
+     - own check on r12
      - **estimate**: rests on the typical power above, and the macros'
        own supply wiring is not analysed
    * - worst setup slack, every mode and corner
-     - +0.190 ns (core)
-     - r07
+     - +0.803 ns (core)
+     - r12
      - the kit's Liberty views of the macros at their own corner
    * - worst hold slack
-     - +0.071 ns (core, fast corner, at a BIST address pin of
-       ``u_nod0_ram``)
-     - r07
+     - +0.054 ns (core, fast corner)
+     - r12
      - **estimate**: the macros' fast view is at -55 C, the cells' at -40 C
    * - timing at the die's pins
-     - ``spi_miso`` -0.238 ns at the slow corner, every other path met
-     - r08
+     - every path met, least setup slack +0.382 ns (``spi_miso``, slow
+       corner)
+     - r12
      - the core by its own timing views, which hold the macros' views of
        the same corner (the fast one at -55 C)
    * - bench, gate-level runs, MBIST and interconnect test
      - pass
-     - r07, r08, own check on r07
+     - r12, own check on r12
      - **estimate** for anything inside a macro: the testbench's own
        behavioural macro models (``tb/models``), not the kit's
    * - scan shift through every chain
      - 8 chains of 801 to 802 cycles
-     - own check on r07
+     - own check on r12
      - the kit's behavioural macro models, which the chains do not pass
        through
    * - DRC and LVS
-     - clean (core), one M3.b marker (die)
-     - r07, r08
+     - clean at both levels
+     - r12
      - the macros as the kit's black boxes, not checked inside
 
-The throughput (8.000 core cycles a descriptor and a return word, runs r07
-and r08) rests on the testbench's macro models too.
+The throughput (8.000 core cycles a descriptor and a return word, run r12) rests on the testbench's macro models too.
 
 
 MBIST and interconnect test on the final netlist
 ================================================
 
 The own check ``mbist_ixt`` runs the chip testbench's ``+test=mbist`` and
-``+test=ixt`` (seed 1) with the core's final netlist from run r07 in place of
+``+test=ixt`` (seed 1) with the core's final netlist from run r12 in place of
 its RTL, inside the die's RTL with the kit's pad models, and with the
 testbench's own macro models. Both passed. Their bench lines are kept in
 ``runs/excerpts/own_mbist_ixt.txt`` (``make run-excerpts``), and the whole
@@ -274,7 +265,7 @@ logs go into the package.
      - ``bench: test mbist: 799 descriptors, 1164 words, 2 flushes``,
        ``BENCH PASS``
 
-The sign-off's own runs go further. In runs r07 (core) and r08 (die) its
+The sign-off's own runs go further. In run r12 (both levels) its
 bench ran ``test=ixt``, ``test=mbist`` and ``test=mbist`` with bit 3 of word
 341 of ``u_nxt_ram`` stuck at 1 (``stuck_ram=u_nxt_ram``, ``stuck_addr=341``,
 ``stuck_bit=3``, ``stuck_value=1``, for which the bench expects
@@ -288,7 +279,7 @@ Supply maps
 ===========
 
 The maps are those of the own checks ``ir_drop`` and ``current_density`` on
-the sign-off's supply reports of runs r07 (core) and r08 (die), at 1.25 times
+the sign-off's supply reports of run r12 (both levels), at 1.25 times
 the power of the saturated workload at the typical corner, and so are
 estimates as above. ``make doc-pictures`` copies them here. Each point is
 coloured by its share of the limit, from blue at 0 through green and yellow
@@ -377,7 +368,7 @@ Spare cells
    :width: 500
    :alt: the 101 spare groups with their 150 um reach over the core, and the farthest flop ringed
 
-   Spare groups of the core in run r07 (red, with their 150 um reach), the
+   Spare groups of the core in run r12 (red, with their 150 um reach), the
    macros in grey and the 6,416 flops in blue. The farthest flop is ringed
    in black and joined to its nearest group. Drawn by
    ``scripts/spare_map_farthest.py`` from the map data of the own check

@@ -156,7 +156,7 @@ changes before the ``clk_link`` edge that follows its launch edge reaches the
 pin, so the FPGA's hold requirement at the pins must be 0 ns or less. The
 board's load on each link output must not exceed 8 pF.
 
-Run r08 met every link budget at the die's pins in func and mbist mode at
+Run r12 met every link budget at the die's pins in func and mbist mode at
 the three corners. The least margins, with the core timed by its own timing
 views, are listed under `Figures of the final run`_.
 
@@ -389,11 +389,10 @@ loaded for shifting at rising edge 32 if the core has answered by then, which
 leaves eight SPI periods (80 core cycles at 10 MHz). A frame cut short by
 ``spi_cs_n`` rising does nothing.
 
-In run r08 ``spi_miso`` misses its 40% output budget at the die's pin by
-0.238 ns at the slow corner in func and mbist mode, and it meets the budget at
-the typical and fast corners. This miss is open in the sign-off's pending list.
-A host at 10 MHz that samples ``spi_miso`` with the full 40% of the period
-before its edge can therefore fail at the slow corner until it is fixed.
+``spi_miso`` meets its 40% output budget at the die's pin at every corner,
+with 0.38 ns to spare at the slow corner into 8 pF (run r12). A host at
+10 MHz may therefore sample it with the full 40% of the period before its
+rising edge.
 
 ``spi_miso`` is driven only while ``spi_cs_n`` is low. Its release after
 ``spi_cs_n`` rises is a feedthrough from the ``spi_cs_n`` pad through one
@@ -409,14 +408,19 @@ inverter to the tri-state pad's enable, which the constraints leave untimed
      - Time (ns)
      - Source
    * - slow (1.08 V, 125 C)
-     - to be filled from the final run's timing report
-     -
+     - 4.281
+     - run r12, ``make spi-release``
    * - typical (1.20 V, 25 C)
-     - to be filled from the final run's timing report
-     -
+     - 2.372
+     - run r12, ``make spi-release``
    * - fast (1.32 V, -40 C)
-     - to be filled from the final run's timing report
-     -
+     - 1.522
+     - run r12, ``make spi-release``
+
+The times are read flat across both levels with their extracted wiring
+(``scripts/spi_release.tcl``), from ``spi_cs_n`` rising at its pin through the
+input pad, the core and the tri-state pad's enable to ``spi_miso``, with the
+8 pF load on the pad.
 
 
 Test
@@ -452,7 +456,7 @@ Scan
 In test mode the reset synchronizers are bypassed and the clock muxes pass
 ``clk_core``, so every flop shifts on the one clock. Chain 7 holds the two
 lockup latches, where it crosses between clock sources. The own scan shift check
-of run r07 shifted 256 random bits through each chain of the final netlist
+of run r12 shifted 256 random bits through each chain of the final netlist
 (801 to 802 cycles a chain) without error. Scan capture is the shift setting
 with ``scan_en`` at 0. It is not a timed mode of the constraints, and no
 capture pattern has been simulated beyond the testbench's test-mode run.
@@ -509,11 +513,11 @@ or ``rst_n``.
 Figures of the final run
 ========================
 
-The final run's figures at the die's pins go in the right-hand column once
-that run has been made. The r08 column gives the whole die run r08, which
-timed the core by its own timing views and not flat. The project's flat
-timing of both levels on r07 and r08 finds ``spi_miso`` 0.334 ns short (func)
-at the slow corner.
+The r12 column gives the whole run r12, ``make signoff`` from a clean
+checkout of commit e5ef08a, which timed the core by its own timing views; the
+r08 column gives the die's run r08 before the SPI channel was closed. The
+project's flat timing of both levels in r12 meets every path (+0.369 ns setup
+at the slow corner in func mode, +0.036 ns hold at the fast corner).
 
 .. list-table::
    :header-rows: 1
@@ -521,25 +525,25 @@ at the slow corner.
 
    * - Least slack at the pins, func mode
      - r08 (slow / typical / fast, ns)
-     - final run
+     - r12 (slow / typical / fast, ns)
    * - link input setup (``gnt_ready``)
      - +1.628 / +3.402 / +4.394
-     - to be filled
-   * - link input hold (``dsc_data[3]``)
+     - +1.724 / +3.461 / +4.440
+   * - link input hold (``dsc_data[3]`` in r08, ``dsc_data[0]`` in r12)
      - +2.498 / +2.286 / +2.180
-     - to be filled
-   * - link output setup (``gnt_valid``)
+     - +2.339 / +2.184 / +2.115
+   * - link output setup (``gnt_valid`` in r08, ``dsc_ready`` in r12)
      - +1.891 / +5.619 / +7.614
-     - to be filled
-   * - link output hold (``gnt_data[1]``)
+     - +3.008 / +6.219 / +7.905
+   * - link output hold (``gnt_data[1]`` in r08, ``gnt_data[8]`` in r12)
      - +6.091 / +3.558 / +2.331
-     - to be filled
+     - +5.991 / +3.486 / +2.292
    * - ``spi_mosi`` setup
      - +3.024 / +4.525 / +5.359
-     - to be filled
+     - +4.683 / +5.556 / +6.053
    * - ``spi_cs_n`` hold
      - +1.421 / +0.862 / +0.558
-     - to be filled
+     - +1.084 / +0.667 / +0.434
    * - ``spi_miso`` output setup
      - -0.238 / +2.523 / +3.918
-     - to be filled
+     - +0.382 / +2.934 / +4.207

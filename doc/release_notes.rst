@@ -3,10 +3,32 @@ Release notes
 =============
 
 These notes list what changed in Agadez-TM after the RTL was frozen at commit
-2daf58f, up to commit 1b8e660, and why. No file of the RTL has changed since
-the freeze. The changes are in the die's flow, the core's layout, the
-constraints, the testbench, the sign-off configuration and the records. Each
-entry names the report, run, review or test that called for it.
+2daf58f, up to the release commit named in the README, and why. One RTL
+change was made after the freeze, to the port timers. The other changes are
+in the die's flow, the core's layout, the constraints, the testbench, the
+sign-off configuration and the records. Each entry names the report, run,
+review or test that called for it.
+
+
+RTL
+===
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - Commit
+     - Change
+     - Called for by
+   * - 81c9c78
+     - The port timers are cleared by ``rst_n`` alone and keep counting
+       through a core reset, its initialization and MBIST. ``u_ptmr`` no
+       longer takes ``soft_rst``, and an assertion holds that a timer runs
+       out only by counting down.
+     - Case 4 of a reading of the plan (*Design review*, C4). The directed
+       test in ``test=order`` failed before the change ("port 0 granted
+       again 1920 cycles after a 1518-byte grant across a core reset,
+       expected 12304") and passed after it.
 
 
 Layout
@@ -52,6 +74,25 @@ Layout
        Metal4 spacing fault at ``u_core/gnt_data[0]`` against the abstract's
        obstructions (*Pad ring and die*, sections "Signals, antennas and fill"
        and "Results").
+
+   * - d34d392
+     - The cells that the tools add on the SPI ports and on the SPI clock
+       tree join the SPI unit's placement group, starting at the middle of
+       the pins that they connect. The ``spi_miso`` register's clock comes
+       from the SPI tree's root. The core's north and east pins face their
+       pads, the die's SPI pads are ordered ``spi_miso``, ``spi_sck``,
+       ``spi_mosi``, ``spi_cs_n``, ``irq``, and the core's origin on the die
+       is 376.32 um, on the die's routing grid.
+     - Run r08: ``spi_miso`` 0.238 ns short at the die's pin and 0.334 ns in
+       the flat timing; one M3.b marker at the ``spi_sck`` pin. After the
+       change the slack at the die's pin is +0.380 ns and the flat timing
+       +0.366 ns (run r09).
+   * - b022039
+     - The die's router reads the core as covered on every signal layer but
+       for each pin and its spacing, so it meets every pin end-on on the
+       pin's own layer.
+     - The whole run on 61f20f7, whose die DRC found one M4.b marker where a
+       via of the die's wire landed on the ``rst_n`` pin inside the core.
 
 
 Constraints
@@ -104,6 +145,17 @@ Testbench
        change the die's draw caught 26 of 30 and 15 of 20, and the mutant
        check passed in run r08.
 
+   * - 9ffe0b3
+     - Directed tests of cases 2 to 6 of a reading of the plan, the resets
+       from two random start states (Verilator's random initialization,
+       seeds 11 and 12, with a start sample printed), the interconnect-test
+       and SPI runs in one run to free that slot, and a run of 2^20 events of
+       one counter outside the sign-off's bench (``make -f tb/bench.mk
+       bench-long``, about 30 s). The reference model keeps the port times
+       through a core reset and MBIST.
+     - The cases (*Design review*, C2 to C6), the plan's random start state,
+       and the surviving mutants of runs r07 and r08, which
+       ``runs/mutant_survivors.rst`` answers one by one.
 
 Sign-off configuration and CI
 =============================
@@ -135,6 +187,15 @@ Sign-off configuration and CI
        4,228,500 um² (the core's 1,995.84 um plus 30.24 um on each side).
      - The outline fixed at RTL freeze (commit 8be543a).
 
+   * - 6027a00
+     - ``make signoff`` passes ``SIGNOFF_ARGS`` to each sign-off run.
+     - The recorded figures, which a run with ``--record`` renews after a
+       change that moves them.
+   * - 61f20f7, 5c84739
+     - The pending rows of the ``spi_miso`` misses (slack at the die's pin,
+       flat timing) and of the die's DRC marker are removed.
+     - Runs r09 and the whole run on 61f20f7, in which nothing failed under
+       those rows any more.
 
 Records
 =======
@@ -142,22 +203,27 @@ Records
 The run records r04, r06, r07 and r08 were added with their verdict lines
 (commits 078dfc1, 728f6f8, 114c768, 38a40d5 and 8f8806b), and run r06 wrote
 the sign-off's recorded figures of the core to ``runs/signoff.csv`` (commit
-ea9514a). The steps table of the tools gained the die's steps, the own checks
+ea9514a). Runs r09 to r12 followed, and r12, from a clean checkout of the
+release commit, renewed the recorded figures of both levels. The steps table of the tools gained the die's steps, the own checks
 and the four-state bench (commit 457117c).
 
 
 Open at this release
 ====================
 
-* ``spi_miso`` misses its 40% output budget at the die's pin by 0.238 ns at
-  the slow corner (run r08), and by 0.334 ns in the flat timing of both
-  levels. The fix is an RTL change (a rising-edge launch a full period ahead
-  of the host's sample) or a shorter SPI tree to that flop.
-* One Metal3 spacing marker (M3.b) remains at (2433.00, 1722.47) um, where a
-  die wire meets a core pin on the east edge (run r08).
+Release 1.0 is signed off at both levels (run r12). These items stay open
+or are written down as weaknesses:
+
 * The kit's ``sg13g2_IOPadOut30mA`` carries off-grid Metal1 pin shapes that
-  the kit's deck flags in the cell alone and that the sign-off does not see.
-* Two mutants survive at the core level, and the die-level draw leaves 4 of
-  30 and 5 of 20, within the bars.
+  the kit's deck flags in the cell alone and that the sign-off, which takes
+  pads as black boxes, does not see (``kit_pad_offgrid`` in
+  ``signoff/pending``).
+* Two mutants survive at the core level (bit 7 of the free list's address,
+  bit 20 of one event counter), and the die-level draw leaves 3 of 30 and
+  4 of 20, within the bars (``runs/mutant_survivors.rst``). The long run
+  ``make -f tb/bench.mk bench-long`` catches the counter bit outside the
+  sign-off's bench.
+* Equivalence and the sign-off's RTL comparison hold ``scan_en`` and
+  ``test_mode`` at 0.
 * The wrap of the 20-bit bucket numbers after 67 s is reasoned, not
   simulated (*Design review*, D12).
