@@ -77,8 +77,14 @@ Checks
      - ``own_spare_cells.tcl``, ``own_spare_map.py``
      - under 2%, or any flop farther than 150 um
    * - ``clock_slew``
-     - the constraints' ``set_max_transition -clock_path``, if any
-     - Slew at every pin of every clock tree, in every mode at every corner.
+     - 0.595 ns at every pin of a clock path, the chip constraints'
+       ``set_max_transition -clock_path``
+     - Slew at every pin of every clock tree, pads included, in every mode at
+       every corner, flat across both levels. The limit is the tightest
+       clock-pin limit of any cell in the part, the SRAMs' ``A_CLK`` and
+       ``B_CLK`` (0.5952 ns), so no branch reaches a slew that one of its
+       sinks would not accept. Without a limit in the constraints the check
+       fails.
      - ``own_sdc_slew_limits.tcl``, ``own_clock_slew.tcl``
      - any pin over its clock's limit
    * - ``four_state``
@@ -291,6 +297,9 @@ DEF editors change a file in place, so they are run on a copy of the build.
    * - ``clock_slew``
      - ``clock_slew_limit.patch``: a 20 ps clock-path limit
      - ``over the clock-path limit``
+   * - ``clock_slew``
+     - the 0.595 ns line deleted from ``constraints/chip_control.tcl``
+     - ``no clock-path slew limit in the constraints``
    * - ``four_state``
      - ``unknown_irq.patch``: ``irq`` unknown during reset
      - ``with an unknown output``

@@ -1,5 +1,5 @@
-# Where no constraint file limits the slew on clock paths, the check passes here with that
-# reason and no session is started.
+# The limit comes from the constraints, and a check without one fails, since it would measure
+# nothing.
 proc finish {status text} {
   set file [open $::env(OWN_VERDICT) w]
   puts $file "$status $text"
@@ -41,7 +41,7 @@ foreach path $files {
 }
 
 if {[llength $limits] == 0} {
-  finish PASS "no clock-path slew limit in the constraints (set_max_transition -clock_path in none of [llength $files] files), so there is nothing to measure"
+  finish FAIL "no clock-path slew limit in the constraints (set_max_transition -clock_path in none of [llength $files] files)"
 }
 set out [open $::env(OWN_LIMITS) w]
 foreach limit $limits {
