@@ -5,20 +5,36 @@ HANDOFF_PADLIST := $(CHIP_REPORTS)/padlist.txt
 HANDOFF_LAYOUTS := $(CORE_BUILD)/final.gds $(STAMPS)/views.done $(CHIP_BUILD)/final.gds $(CHIP_BUILD)/final.odb \
   $(CHIP_REPORTS)/die.png $(HANDOFF_PADLIST)
 
-.PHONY: handoff handoff-package padlist-table doc-pictures run-excerpts
+.PHONY: handoff handoff-package handoff-1.0 handoff-package-1.0 padlist-table doc-pictures run-excerpts
 
-# The die's rules take the core's views only if they exist when make starts, so the core is built
-# in a make of its own first, as for the sign-off.
+# Release 1.1: release 1.0's layouts, then the metal-only change on them. The die's rules take the
+# core's views only if they exist when make starts, so the core is built in a make of its own first,
+# as for the sign-off.
 handoff:
 	$(MAKE) gds views
 	$(MAKE) chip-synth
 	$(MAKE) chip-fill chip-route
+	$(MAKE) eco-all
 	$(MAKE) handoff-package
 
 # The sign-off's netlists, parasitics and verdicts and the own checks' maps come from make signoff,
 # which takes about an hour, so they are read from the last finished run and not rebuilt here.
-handoff-package: $(HANDOFF_LAYOUTS)
-	$(OWN_PYTHON) scripts/handoff_manifest.py --out $(HANDOFF) --core $(CORE_BUILD) --chip $(CHIP_BUILD) \
+HANDOFF_ECO_LAYOUTS := $(ECO_CORE)/final.gds $(ECO_CORE)/views.done $(ECO_CHIP)/final.gds $(ECO_CHIP)/die.png \
+  $(ECO_CORE)/reports/scan_chains.txt $(CHIP_BUILD)/final.odb $(HANDOFF_PADLIST)
+handoff-package: $(HANDOFF_ECO_LAYOUTS)
+	$(OWN_PYTHON) scripts/handoff_manifest.py --release 1.1 --out $(HANDOFF) --core $(ECO_CORE) --chip $(CHIP_BUILD) \
+	  --chip-gds $(ECO_CHIP)/final.gds --die-png $(ECO_CHIP)/die.png --core-level agadez_core_eco \
+	  --chip-level agadez_chip_eco --signoff $(OWN_SIGNOFF) --own $(OWN) --padlist $(HANDOFF_PADLIST)
+
+# release 1.0 alone, from make signoff-1.0
+handoff-1.0:
+	$(MAKE) gds views
+	$(MAKE) chip-synth
+	$(MAKE) chip-fill chip-route
+	$(MAKE) handoff-package-1.0
+
+handoff-package-1.0: $(HANDOFF_LAYOUTS)
+	$(OWN_PYTHON) scripts/handoff_manifest.py --release 1.0 --out $(HANDOFF)-1.0 --core $(CORE_BUILD) --chip $(CHIP_BUILD) \
 	  --signoff $(OWN_SIGNOFF) --own $(OWN) --padlist $(HANDOFF_PADLIST)
 
 # pad list table in the pad ring document, from the routed die

@@ -5,8 +5,10 @@ OWN_CHECKS := utilization clock_insertion port_skew ir_drop current_density hold
 
 # inputs: the final layout and the sign-off's own output of each level
 OWN_SIGNOFF := $(OWN)/signoff
-OWN_CORE_OUT ?= $(OWN_SIGNOFF)/agadez_core
-OWN_CHIP_OUT ?= $(OWN_SIGNOFF)/agadez_chip
+OWN_CORE_LEVEL ?= agadez_core
+OWN_CHIP_LEVEL ?= agadez_chip
+OWN_CORE_OUT ?= $(OWN_SIGNOFF)/$(OWN_CORE_LEVEL)
+OWN_CHIP_OUT ?= $(OWN_SIGNOFF)/$(OWN_CHIP_LEVEL)
 OWN_CORE_DEF ?= build/core/final.def
 OWN_CORE_NETLIST ?= $(OWN_CORE_OUT)/layout/final.v
 OWN_CHIP_NETLIST ?= $(OWN_CHIP_OUT)/layout/final.v
@@ -29,7 +31,10 @@ OWN_SRAM_MODELS := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_b
   $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
   $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/verilog/$(macro).v)
 OWN_BENCH_SRAM_MODELS = $(sort $(wildcard tb/models/*.sv))
-OWN_BENCH_FILES := model/agadez_model.sv tb/agadez_tb.sv
+# the sources that the simulations take: this tree, or the patched copy of a change
+OWN_SRC ?= .
+OWN_RTL = $(addprefix $(OWN_SRC)/,$(RTL_FILES))
+OWN_BENCH_FILES = $(OWN_SRC)/model/agadez_model.sv $(OWN_SRC)/tb/agadez_tb.sv
 
 OWN_ENV = OWN_CORE_DEF=$(OWN_CORE_DEF) OWN_CORE_NETLIST=$(OWN_CORE_NETLIST) OWN_CORE_SPEF=$(OWN_CORE_SPEF) \
   OWN_CHIP_SPEF=$(OWN_CHIP_SPEF) OWN_PARASITICS=$(OWN_PARASITICS) OWN_CORNERS="$(OWN_CORNERS)" \
@@ -44,7 +49,7 @@ $(addprefix own-,$(OWN_CHECKS)): PNR_THREADS := 4
 # copy in place.
 OWN_SIGNOFF_PARTS := report.json layout/final.v layout/final.def parasitics ir
 own-snapshot:
-	@for level in agadez_core agadez_chip; do \
+	@for level in $(OWN_CORE_LEVEL) $(OWN_CHIP_LEVEL); do \
 	  from=build/signoff/$$level; to=$(OWN_SIGNOFF)/$$level; \
 	  if [ -f $$from/report.json ] && [ -f $$from/layout/final.v ]; then \
 	    rm -rf $$to && mkdir -p $$to/layout && \
@@ -121,10 +126,10 @@ own-current_density:
 own-four_state:
 	@$(call own_check,four_state,sh -c '\
 	  $(SIM_RUN) $(SIM_GATE_FLAGS) $(SIM_TOP) reset_x_tb $(OWN_CELL_MODELS) $(OWN_PAD_MODELS) $(OWN_SRAM_MODELS) \
-	    $(RTL_FILES) rtl/agadez_chip.sv tb/netlist/reset_x_tb.sv > $(OWN)/four_state_rtl.log 2>&1; \
+	    $(OWN_RTL) $(OWN_SRC)/rtl/agadez_chip.sv $(OWN_SRC)/tb/netlist/reset_x_tb.sv > $(OWN)/four_state_rtl.log 2>&1; \
 	  rtl=$$?; rtl_line=$$(grep "^verdict: " $(OWN)/four_state_rtl.log | tail -1); \
 	  $(SIM_RUN) $(SIM_GATE_FLAGS) $(SIM_TOP) reset_x_tb $(OWN_CELL_MODELS) $(OWN_PAD_MODELS) $(OWN_SRAM_MODELS) \
-	    $(OWN_CORE_NETLIST) rtl/agadez_chip.sv tb/netlist/reset_x_tb.sv > $(OWN)/four_state_netlist.log 2>&1; \
+	    $(OWN_CORE_NETLIST) $(OWN_SRC)/rtl/agadez_chip.sv $(OWN_SRC)/tb/netlist/reset_x_tb.sv > $(OWN)/four_state_netlist.log 2>&1; \
 	  netlist=$$?; netlist_line=$$(grep "^verdict: " $(OWN)/four_state_netlist.log | tail -1); \
 	  scripts/own_join.sh "RTL:$$rtl:$${rtl_line#verdict: }" "netlist:$$netlist:$${netlist_line#verdict: }"',\
 	  $(OWN_CORE_NETLIST))
@@ -136,5 +141,5 @@ own-scan_shift:
 
 own-mbist_ixt:
 	@$(call own_check,mbist_ixt,scripts/own_bench_runs.sh "mbist ixt" $(SIM_RUN) $(SIM_GATE_FLAGS) \
-	  $(SIM_TOP) agadez_tb $(SIM_INCLUDE)tb $(OWN_CELL_MODELS) $(OWN_PAD_MODELS) $(OWN_BENCH_SRAM_MODELS) $(OWN_CORE_NETLIST) \
-	  rtl/agadez_chip.sv $(OWN_BENCH_FILES),$(OWN_CORE_NETLIST) $(OWN_BENCH_FILES))
+	  $(SIM_TOP) agadez_tb $(SIM_INCLUDE)$(OWN_SRC)/tb $(OWN_CELL_MODELS) $(OWN_PAD_MODELS) $(OWN_BENCH_SRAM_MODELS) \
+	  $(OWN_CORE_NETLIST) $(OWN_SRC)/rtl/agadez_chip.sv $(OWN_BENCH_FILES),$(OWN_CORE_NETLIST) $(OWN_BENCH_FILES))

@@ -36,37 +36,46 @@ def git(*words):
 
 def deliverables(options):
     core, chip, signoff, own = options.core, options.chip, options.signoff, options.own
+    core_level, chip_level = options.core_level, options.chip_level
+    if options.release == "1.1":
+        layout_how = "make eco-layout: flow/core/metal_eco.tcl with eco/spares.tcl on release 1.0's routed core"
+        gds_how = "make eco-gds: scripts/gds.py and scripts/fill.py on the patched core"
+        chip_gds_how = ("make eco-chip: flow/chip/gds.py on release 1.0's routed die with the patched core, the kit's "
+                        "metal fill, flow/chip/fill.py")
+    else:
+        layout_how = "make eco: flow/core/eco.tcl, the final layout"
+        gds_how = ("make gds: scripts/gds.py merges the final DEF with the cells' and macros' GDS, scripts/fill.py "
+                   "adds the block's fill")
+        chip_gds_how = "make chip-fill: flow/chip/gds.py, the kit's seal ring and metal fill, flow/chip/fill.py"
     items = [
-        ("core/agadez_core.gds", f"{core}/final.gds",
-         "make gds: scripts/gds.py merges the final DEF with the cells' and macros' GDS, scripts/fill.py adds the block's fill"),
-        ("core/agadez_core.def", f"{core}/final.def", "make eco: flow/core/eco.tcl, the final layout"),
+        ("core/agadez_core.gds", f"{core}/final.gds", gds_how),
+        ("core/agadez_core.def", f"{core}/final.def", layout_how),
         ("core/agadez_core.lef", f"{core}/views/agadez_core.lef", "make views: flow/core/views.tcl"),
         ("core/scan_chains.txt", f"{core}/reports/scan_chains.txt",
          "make place: flow/core/place.tcl, the chains' order after stitching"),
-        ("core/agadez_core.v", f"{signoff}/agadez_core/layout/final.v",
+        ("core/agadez_core.v", f"{signoff}/{core_level}/layout/final.v",
          "make signoff: written by the sign-off command from the core's final DEF"),
     ]
     items += [(f"core/agadez_core_{corner}.lib", f"{core}/views/agadez_core_{corner}.lib",
                f"make views: flow/core/views.tcl at the {corner} corner") for corner in VIEW_CORNERS]
-    items += [(f"core/spef/agadez_core_{corner}.spef", f"{signoff}/agadez_core/parasitics/{corner}.spef",
+    items += [(f"core/spef/agadez_core_{corner}.spef", f"{signoff}/{core_level}/parasitics/{corner}.spef",
                "make signoff: extracted by the sign-off command") for corner in CORNERS]
     items += [(f"core/sdc/{name}", f"constraints/{name}", "committed constraints") for name in CORE_SDC]
     items += [
-        ("chip/agadez_chip.gds", f"{chip}/final.gds",
-         "make chip-fill: flow/chip/gds.py, the kit's seal ring and metal fill, flow/chip/fill.py"),
+        ("chip/agadez_chip.gds", options.chip_gds or f"{chip}/final.gds", chip_gds_how),
         ("chip/agadez_chip.def", f"{chip}/final.def", "make chip-route: flow/chip/route.tcl, the routed die"),
-        ("chip/agadez_chip.v", f"{signoff}/agadez_chip/layout/final.v",
+        ("chip/agadez_chip.v", f"{signoff}/{chip_level}/layout/final.v",
          "make signoff: written by the sign-off command from the die's final database"),
         ("chip/padlist.txt", options.padlist, "make chip-route: scripts/padlist.tcl on the routed die"),
     ]
-    items += [(f"chip/spef/agadez_chip_{corner}.spef", f"{signoff}/agadez_chip/parasitics/{corner}.spef",
+    items += [(f"chip/spef/agadez_chip_{corner}.spef", f"{signoff}/{chip_level}/parasitics/{corner}.spef",
                "make signoff: extracted by the sign-off command") for corner in CORNERS]
     items += [(f"chip/sdc/{name}", f"constraints/{name}", "committed constraints") for name in CHIP_SDC]
     items += [
-        ("reports/agadez_core_signoff.json", f"{signoff}/agadez_core/report.json", "make signoff: the core's verdict"),
-        ("reports/agadez_chip_signoff.json", f"{signoff}/agadez_chip/report.json", "make signoff: the die's verdict"),
+        ("reports/agadez_core_signoff.json", f"{signoff}/{core_level}/report.json", "make signoff: the core's verdict"),
+        ("reports/agadez_chip_signoff.json", f"{signoff}/{chip_level}/report.json", "make signoff: the die's verdict"),
         ("maps/spare_cells.png", f"{own}/spare_cells.png", "make own-spare_cells: scripts/own_spare_map.py"),
-        ("maps/die.png", f"{chip}/reports/die.png", "make chip-fill: flow/chip/die_picture.py"),
+        ("maps/die.png", options.die_png or f"{chip}/reports/die.png", "flow/chip/die_picture.py on the filled die"),
         ("simulations/mbist.log", f"{own}/mbist_ixt.mbist.log",
          "make own-mbist_ixt: the chip testbench's mbist run on the core's final netlist"),
         ("simulations/ixt.log", f"{own}/mbist_ixt.ixt.log",
@@ -99,6 +108,11 @@ def main():
     parser = argparse.ArgumentParser()
     for name in ("out", "core", "chip", "signoff", "own", "padlist"):
         parser.add_argument(f"--{name}", required=True)
+    parser.add_argument("--release", default="1.0")
+    parser.add_argument("--core-level", default="agadez_core")
+    parser.add_argument("--chip-level", default="agadez_chip")
+    parser.add_argument("--chip-gds", default="")
+    parser.add_argument("--die-png", default="")
     options = parser.parse_args()
 
     items = deliverables(options)
@@ -111,7 +125,7 @@ def main():
     # The sign-off must have judged exactly the layouts that go out. Its netlists and parasitics come
     # from the same finished run as its report, since the snapshot copies them together.
     problems, sources_changed, verdicts = [], [], []
-    for level in ("agadez_core", "agadez_chip"):
+    for level in (options.core_level, options.chip_level):
         report, inputs = report_inputs(level, f"{options.signoff}/{level}/report.json", options)
         if not inputs:
             problems.append(f"{level}: the sign-off's report lists no inputs")
@@ -158,7 +172,7 @@ def main():
 
     commit = git("rev-parse", "HEAD").strip()
     changes = [line for line in git("status", "--porcelain").splitlines() if line.strip()]
-    lines = ["# Agadez-TM hand-off, written by scripts/handoff_manifest.py (make handoff)",
+    lines = [f"# Agadez-TM release {options.release} hand-off, written by scripts/handoff_manifest.py (make handoff)",
              f"# commit {commit}" + (f", with {len(changes)} uncommitted changes in the checkout" if changes else ""),
              ]
     lines += [f"#   {change}" for change in changes]

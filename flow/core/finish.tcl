@@ -19,6 +19,21 @@ proc is_spare {inst} {
   return [string match {spare_*} [$inst getName]]
 }
 
+# a spare is free while no input but the clock has left its tie cell and no output has a net
+proc spare_free {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL"} {
+      return 0
+    }
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK" && $net ne "NULL" \
+        && ![string match {spare_*_net} [$net getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # logic area: no fill, decap or macros
 proc logic_cell_area {} {
   set area 0.0
@@ -176,7 +191,7 @@ proc check_spares {report_file} {
       continue
     }
     incr instances
-    if {[regexp {^spare_(\d+)_\d+$} [$inst getName] -> group]} {
+    if {[regexp {^spare_(\d+)_\d+$} [$inst getName] -> group] && [spare_free $inst]} {
       incr spares
       dict lappend groups $group [centre $inst]
     }
@@ -196,7 +211,7 @@ proc check_spares {report_file} {
   set worst 0.0
   set worst_flop none
   foreach inst [[block] getInsts] {
-    if {![string match {sg13g2_*df*} [[$inst getMaster] getName]] || [is_spare $inst]} {
+    if {![string match {sg13g2_*df*} [[$inst getMaster] getName]] || ([is_spare $inst] && [spare_free $inst])} {
       continue
     }
     lassign [centre $inst] fx fy
