@@ -75,10 +75,11 @@ eco-views: $(ECO_CORE)/views.done
 
 # the die of release 1.0, its routing untouched, around the patched core, then sealed and filled
 ECO_CHIP_GDS_LIBS = $(patsubst $(CHIP_CORE_GDS),$(ECO_CORE)/final.gds,$(CHIP_GDS_LIBS))
-$(ECO_CHIP)/4_sealed.gds: $(CHIP_BUILD)/final.def $(CHIP_RESULTS)/sealring.gds flow/chip/gds.py $(ECO_CORE)/final.gds
+$(ECO_CHIP)/4_sealed.gds: $(ECO_CHIP)/final.def $(ECO_CORE)/views.done $(CHIP_RESULTS)/sealring.gds flow/chip/gds.py \
+  $(ECO_CORE)/final.gds
 	@mkdir -p $(ECO_CHIP)/logs
-	$(KLAYOUT_PYTHON) flow/chip/gds.py --def $(CHIP_BUILD)/final.def --map $(CHIP_KIT_TECH)/tech/sg13g2.map \
-	  --lef $(CHIP_LEFS) --gds $(ECO_CHIP_GDS_LIBS) --flat $(CHIP_RESULTS)/sealring.gds --top agadez_chip --out $@ \
+	$(KLAYOUT_PYTHON) flow/chip/gds.py --def $(ECO_CHIP)/final.def --map $(CHIP_KIT_TECH)/tech/sg13g2.map \
+	  --lef $(ECO_CHIP_LEFS) --gds $(ECO_CHIP_GDS_LIBS) --flat $(CHIP_RESULTS)/sealring.gds --top agadez_chip --out $@ \
 	  > $(ECO_CHIP)/logs/merge.log 2>&1 || (tail -30 $(ECO_CHIP)/logs/merge.log; exit 1)
 
 $(ECO_CHIP)/5_metal_fill.gds: $(ECO_CHIP)/4_sealed.gds
@@ -94,6 +95,17 @@ $(ECO_CHIP)/tm2_spacing.txt: $(ECO_CHIP)/final.gds scripts/check_tm2_spacing.py
 	$(KLAYOUT_PYTHON) scripts/check_tm2_spacing.py $< --top agadez_chip > $@ || (cat $@; exit 1)
 	@tail -1 $@
 
+# the die's routed DEF of release 1.0, read again with the patched core's abstract into a database
+# of release 1.1 for the sign-off
+ECO_CHIP_LEFS = $(patsubst $(CHIP_CORE_LEF),$(ECO_CHIP)/core/agadez_core.lef,$(CHIP_LEFS))
+$(ECO_CHIP)/final.def: $(CHIP_BUILD)/final.def
+	@mkdir -p $(ECO_CHIP)
+	cp $< $@
+
+$(ECO_CHIP)/final.odb: $(ECO_CHIP)/final.def $(ECO_CORE)/views.done flow/chip/odb.tcl
+	env CHIP_LEFS="$(ECO_CHIP_LEFS)" CHIP_BUILD=$(ECO_CHIP) openroad -no_init -no_splash -exit flow/chip/odb.tcl \
+	  > $(ECO_CHIP)/logs/odb.log 2>&1 || (tail -30 $(ECO_CHIP)/logs/odb.log; exit 1)
+
 # the picture of the filled die, and the scan chains, which the patch leaves as they were
 $(ECO_CHIP)/die.png: $(ECO_CHIP)/final.gds flow/chip/die_picture.py
 	$(KLAYOUT) -zz -r flow/chip/die_picture.py -rd gds=$< -rd png=$(abspath $@) > $(ECO_CHIP)/logs/die_picture.log 2>&1 \
@@ -102,12 +114,15 @@ $(ECO_CHIP)/die.png: $(ECO_CHIP)/final.gds flow/chip/die_picture.py
 $(ECO_CORE)/reports/scan_chains.txt: $(ECO_CORE)/final.odb
 	cp $(CORE_BUILD)/reports/scan_chains.txt $@
 
-eco-chip: $(ECO_CORE)/views.done $(ECO_CHIP)/final.gds $(ECO_CHIP)/tm2_spacing.txt $(ECO_CHIP)/die.png \
+eco-chip: $(ECO_CORE)/views.done $(ECO_CHIP)/final.odb $(ECO_CHIP)/final.gds $(ECO_CHIP)/tm2_spacing.txt $(ECO_CHIP)/die.png \
   $(ECO_CORE)/reports/scan_chains.txt
 
-# the masks that differ from release 1.0, layer by layer on the filled die
+# the masks that differ from release 1.0, layer by layer on the filled die; the base layers (Activ,
+# GatPoly, Cont, the implants, the wells, thick oxide and salicide block) must not
+ECO_FROZEN_MASKS := 1,5,6,7,14,28,31,32,44,46
 $(ECO)/mask_xor.txt: $(CHIP_BUILD)/final.gds $(ECO_CHIP)/final.gds scripts/mask_xor.py
 	$(KLAYOUT_PYTHON) scripts/mask_xor.py --before $(CHIP_BUILD)/final.gds --after $(ECO_CHIP)/final.gds --top agadez_chip \
+	  --frozen $(ECO_FROZEN_MASKS) \
 	  --lyp $(CHIP_KIT_TECH)/tech/sg13g2.lyp --threads $(FILL_THREADS) --out $@
 	@cat $@
 

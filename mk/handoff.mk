@@ -20,7 +20,7 @@ handoff:
 # The sign-off's netlists, parasitics and verdicts and the own checks' maps come from make signoff,
 # which takes about an hour, so they are read from the last finished run and not rebuilt here.
 HANDOFF_ECO_LAYOUTS := $(ECO_CORE)/final.gds $(ECO_CORE)/views.done $(ECO_CHIP)/final.gds $(ECO_CHIP)/die.png \
-  $(ECO_CORE)/reports/scan_chains.txt $(CHIP_BUILD)/final.odb $(HANDOFF_PADLIST)
+  $(ECO_CORE)/reports/scan_chains.txt $(ECO_CHIP)/final.odb $(HANDOFF_PADLIST)
 handoff-package: $(HANDOFF_ECO_LAYOUTS)
 	$(OWN_PYTHON) scripts/handoff_manifest.py --release 1.1 --out $(HANDOFF) --core $(ECO_CORE) --chip $(CHIP_BUILD) \
 	  --chip-gds $(ECO_CHIP)/final.gds --die-png $(ECO_CHIP)/die.png --core-level agadez_core_eco \

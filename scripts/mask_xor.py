@@ -1,7 +1,8 @@
 """XOR of two filled GDS files, layer by layer, in tiles on several threads.
 
 Prints one row for each GDS layer and datatype found in either file, with the XOR area, and a
-summary by mask (GDS layer number). Exits 1 if either file lacks the top cell.
+summary by mask (GDS layer number). Exits 1 if either file lacks the top cell, or if a mask named
+by --frozen differs.
 """
 
 import argparse
@@ -37,6 +38,7 @@ def main():
     parser.add_argument("--lyp", default="")
     parser.add_argument("--threads", type=int, default=8)
     parser.add_argument("--tile-um", type=float, default=400.0)
+    parser.add_argument("--frozen", default="", help="GDS layer numbers that must not change, comma separated")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -71,7 +73,7 @@ def main():
             processor.input(f"{name}{number}", layout.cell(args.top).begin_shapes_rec(index))
         receivers[key] = AreaSum()
         processor.output(f"o{number}", receivers[key])
-        script.append(f"_output(o{number}, ((a{number} ^ b{number}) & _tile).area)")
+        script.append(f"_output(o{number}, (_tile ? ((a{number} ^ b{number}) & _tile) : (a{number} ^ b{number})).area)")
     processor.queue("; ".join(script))
     processor.execute("mask XOR")
 
@@ -93,6 +95,13 @@ def main():
         changed_names = [names.get((number, 0), str(number)).split(".")[0] for number in changed]
         report.write(f"masks_changed {len(changed)}: {' '.join(changed_names)}\n")
         report.write(f"masks_unchanged {len(same)}\n")
+        frozen = [int(number) for number in args.frozen.split(",") if number]
+        broken = [number for number in frozen if masks.get(number, 0.0) > 0]
+        if broken:
+            report.write(f"FAIL frozen masks changed: {' '.join(str(number) for number in broken)}\n")
+            return 1
+        if frozen:
+            report.write(f"PASS the {len(frozen)} frozen masks are unchanged: {' '.join(str(n) for n in frozen)}\n")
     return 0
 
 
