@@ -414,6 +414,15 @@ comparison between them takes their 20-bit difference as a signed number, so
 *d* < *o* means that *d* - *o* is negative, and the order holds across the
 wrap.
 
+The order therefore holds only while a port's origin lags the current bucket
+by less than 2^19 buckets minus the longest latency budget in buckets. That is
+4.59 ms at ``PRESCALE`` 1 and ``GRANULARITY`` 0 with a budget of 65,535 ticks,
+and 33.5 s at the reset values. The origin lags only while the port's earliest
+frame waits for its grant, so this bounds how long the grant link may stop a
+port (``gnt_ready`` low). Beyond it the order of that port's grants is not
+specified, but every frame still gets exactly one word, and the origin
+rejoins the current bucket when the port's queue empties.
+
 A port grants from its earliest non-empty bucket, searched from the origin
 upward and wrapping once. Within a bucket, frames are granted in arrival
 order. The cycle in which the origin moves is given in *Pipeline and memory
@@ -491,8 +500,9 @@ Writes to read-only registers and to read-only fields are ignored.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x41475A31
-     - Constant.
+     - 0x41475A32
+     - Constant, which tells the revisions apart: 0x41475A32 in release 1.1,
+       0x41475A31 in release 1.0 (see `Revisions`_).
    * - 0x0004
      - ``CTRL``
      - RW
@@ -618,7 +628,9 @@ Unlisted fields read 0.
    * - ``STATUS``
      - 3
      - MBIST_PASS
-     - The last MBIST found no fault. Valid when MBIST_DONE is 1.
+     - The last MBIST found no fault. Valid when MBIST_DONE is 1 and
+       MBIST_BUSY is 0. It reads 0 from the start of a later MBIST until that
+       MBIST ends, while MBIST_DONE stays 1.
    * - ``STATUS``
      - 4
      - IXT_DONE
@@ -913,12 +925,31 @@ that flush has left the part.
 
 A core reset or MBIST written during the power-up initialization restarts
 that initialization and ends with it, without a flush word. The link has not
-yet opened then, so no frame can be outstanding.
+yet opened then, so no frame can be outstanding. A write that reaches the
+register file in the last two core cycles before ``STATUS.INIT_BUSY`` falls
+comes too late for that and starts a core reset of its own, with a flush word,
+so the FPGA must take a flush word at any time after the power-up
+initialization.
 
-A second core reset written before the first has ended (``CTRL.CORE_RESET``
-still 1) restarts the 64-cycle hold and the initialization, and one flush word
-ends both. A core reset written after the first has ended sends a flush word
-of its own, even if the first flush has not yet left the part. The hold is a
+A second core reset written before the first has ended restarts the 64-cycle
+hold and the initialization, and one flush word ends both. The boundary is a
+core cycle. A ``CTRL`` write reaches the register file in the core cycle in
+which its command is decoded, and one that does so four or more core cycles
+before the first flush word enters the discard FIFO joins the first core
+reset. A later write, including one in the last three of those cycles, starts
+a core reset of its own, and the part sends two flush words, the first
+reset's and then the second's, even if the first has not yet left the part.
+Between the two, ``STATUS.INIT_BUSY`` can read 0 for up to two core cycles,
+and ``IRQ_STATUS.INIT_DONE`` is set for the first flush word only when the
+second write came in the last cycle before it. ``CTRL.CORE_RESET`` reads 1 from
+each write of bit 0 until the flush word that ends the last core reset enters
+the discard FIFO.
+
+The host cannot see that cycle, so a write made while a core reset, an MBIST
+or the initialization after either is in progress can give one or two flush
+words, and the FPGA must take either. A write made after both
+``CTRL`` and ``STATUS.INIT_BUSY`` have been read as 0 always gets a flush word
+of its own. The hold is a
 four-phase handshake. The core raises it again only after it has seen the
 receiver drop its held signal for the previous hold, so the receiver sees
 every hold. A core reset written just after another has ended therefore waits
@@ -1038,7 +1069,9 @@ the March elements. From the ``CTRL`` write, MBIST ends within 25,000 core
 cycles (250 us), including the 64-cycle hold. A full initialization
 follows, then the flush word, as after any core reset (none for an MBIST
 written during the power-up initialization). The host must rewrite the VL
-table after MBIST.
+table after MBIST, once ``STATUS.INIT_BUSY`` has fallen. A core reset that
+joins an MBIST's core reset restarts its full initialization, which clears
+again every VL entry written during the first attempt.
 
 .. list-table::
    :header-rows: 1
@@ -1141,10 +1174,13 @@ follows.
    * - Core reset with grants in the grant FIFO
      - The grants are sent before the flush.
    * - Two core resets in a row
-     - One flush word if the second starts before the first has ended,
-       otherwise two. The second hold starts only after the receiver has
-       dropped held for the first. ``dsc_ready`` rises after the last flush
-       has been accepted.
+     - One flush word if the second write reaches the register file four or
+       more core cycles before the first flush word enters the discard FIFO,
+       otherwise two (`Core reset`_). The second hold starts only after the
+       receiver has dropped held for the first. ``dsc_ready`` rises after the
+       last flush has been accepted. ``CTRL.CORE_RESET`` and
+       ``STATUS.INIT_BUSY`` read 1 until the last flush word enters the
+       discard FIFO.
    * - Core reset or MBIST during the power-up initialization
      - The initialization restarts, and no flush word is sent.
    * - VL command during a core reset, MBIST or initialization
@@ -1157,3 +1193,38 @@ follows.
    * - Full discard FIFO
      - Admission waits before taking the next descriptor or slot. The
        descriptor FIFO and then ``dsc_ready`` back up. No word is dropped.
+
+
+Revisions
+=========
+
+Release 1.1 is release 1.0 with a change in metal only, so both revisions
+have the same pins, timing budgets and package. ``ID`` tells them apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - Release
+     - ``ID``
+     - Behaviour that differs from this document
+   * - 1.1
+     - 0x41475A32
+     - None.
+   * - 1.0
+     - 0x41475A31
+     - A second ``CTRL`` write of 1 or 2 that reaches the register file two
+       or three core cycles before the first core reset's flush word would
+       enter the discard FIFO drops that flush word, while the receiver
+       still counts it. ``dsc_ready`` then stays low until ``rst_n``, and
+       later core resets do not clear it. The flush counter (``EV_FLUSH``)
+       counts the dropped word at two cycles and misses it at three. A
+       second write that reaches the register file one cycle before that
+       entry, or one cycle before the end of the power-up initialization,
+       has the flags that it sets cleared by that end: ``CTRL.CORE_RESET``
+       reads 0 through the whole second core reset, and a write of 2 is
+       followed by a partial initialization after its MBIST, which leaves
+       the VL table as the MBIST left it.
+
+On release 1.0 the host avoids all of these by writing ``CTRL`` only after it
+has read both ``CTRL`` and ``STATUS.INIT_BUSY`` as 0.
