@@ -99,10 +99,11 @@ $(ECO_CHIP)/tm2_spacing.txt: $(ECO_CHIP)/final.gds scripts/check_tm2_spacing.py
 # of release 1.1 for the sign-off
 ECO_CHIP_LEFS = $(patsubst $(CHIP_CORE_LEF),$(ECO_CHIP)/core/agadez_core.lef,$(CHIP_LEFS))
 $(ECO_CHIP)/final.def: $(CHIP_BUILD)/final.def
-	@mkdir -p $(ECO_CHIP)
+	@mkdir -p $(ECO_CHIP)/logs
 	cp $< $@
 
 $(ECO_CHIP)/final.odb: $(ECO_CHIP)/final.def $(ECO_CORE)/views.done flow/chip/odb.tcl
+	@mkdir -p $(ECO_CHIP)/logs
 	env CHIP_LEFS="$(ECO_CHIP_LEFS)" CHIP_BUILD=$(ECO_CHIP) openroad -no_init -no_splash -exit flow/chip/odb.tcl \
 	  > $(ECO_CHIP)/logs/odb.log 2>&1 || (tail -30 $(ECO_CHIP)/logs/odb.log; exit 1)
 
