@@ -19,11 +19,14 @@ handoff:
 
 # The sign-off's netlists, parasitics and verdicts and the own checks' maps come from make signoff,
 # which takes about an hour, so they are read from the last finished run and not rebuilt here.
-HANDOFF_ECO_LAYOUTS := $(ECO_CORE)/final.gds $(ECO_CORE)/views.done $(ECO_CHIP)/final.gds $(ECO_CHIP)/die.png \
-  $(ECO_CORE)/reports/scan_chains.txt $(ECO_CHIP)/final.odb $(HANDOFF_PADLIST)
+# eco/eco.mk's folders, named here since this file is read first
+HANDOFF_ECO_CORE := build/eco/core
+HANDOFF_ECO_CHIP := build/eco/chip
+HANDOFF_ECO_LAYOUTS := $(HANDOFF_ECO_CORE)/final.gds $(HANDOFF_ECO_CORE)/views.done $(HANDOFF_ECO_CHIP)/final.gds \
+  $(HANDOFF_ECO_CHIP)/die.png $(HANDOFF_ECO_CORE)/reports/scan_chains.txt $(HANDOFF_ECO_CHIP)/final.odb $(HANDOFF_PADLIST)
 handoff-package: $(HANDOFF_ECO_LAYOUTS)
-	$(OWN_PYTHON) scripts/handoff_manifest.py --release 1.1 --out $(HANDOFF) --core $(ECO_CORE) --chip $(CHIP_BUILD) \
-	  --chip-gds $(ECO_CHIP)/final.gds --die-png $(ECO_CHIP)/die.png --core-level agadez_core_eco \
+	$(OWN_PYTHON) scripts/handoff_manifest.py --release 1.1 --out $(HANDOFF) --core $(HANDOFF_ECO_CORE) --chip $(CHIP_BUILD) \
+	  --chip-gds $(HANDOFF_ECO_CHIP)/final.gds --die-png $(HANDOFF_ECO_CHIP)/die.png --core-level agadez_core_eco \
 	  --chip-level agadez_chip_eco --signoff $(OWN_SIGNOFF) --own $(OWN) --padlist $(HANDOFF_PADLIST)
 
 # release 1.0 alone, from make signoff-1.0

@@ -97,7 +97,7 @@ def report_inputs(level, report_path, options):
     for recorded, digest in sorted(report.get("inputs", {}).items()):
         path = recorded
         for prefix, place in places.items():
-            if recorded.startswith(prefix):
+            if recorded.startswith(prefix) and not os.path.isfile(recorded):
                 path = place + recorded[len(prefix):]
         state = "missing" if not os.path.isfile(path) else "same" if sha256(path) == digest else "changed"
         found.append((level, recorded, path, state))
