@@ -132,3 +132,21 @@ One row for each run of the core or the die that decided something. WNS and TNS 
      - as r10 (the same core layout)
      - 0 at both levels
      - 0.763
+   * - ``r13_reset_sweep``
+     - bf37850 (release 1.0's RTL), then 285febd to cd63593 (the patch)
+     - the reset sweep on release 1.0's RTL (fails, F1 and F2 reproduced); the metal-only patch on release 1.0's routed core, two whole sign-offs of the patched core and one stopped run of the die
+     - +0.803 (patched core)
+     - 0
+     - +0.054 (patched core, fast corner)
+     - not run again: the patch reroutes 41 nets on release 1.0's routing
+     - 0 (the patch's router), core DRC clean in the sign-off
+     - 0.763 (core, the same cells as release 1.0)
+   * - ``r14_release_1p1``
+     - fa4cb5b
+     - release 1.1: make signoff in a checkout built from empty; SIGNOFF PASS at both levels, every own check passed, the core's frozen check among them
+     - +0.803 (patched core); +0.382 at the die's pins
+     - 0
+     - +0.054 (patched core); +0.434 at the die's pins
+     - as r13 (the same patched layout)
+     - 0 at both levels
+     - 0.763
