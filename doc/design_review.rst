@@ -508,3 +508,155 @@ functional mode and in scan shift, the host's hold, the ``spi_cs_n`` release,
 mode 0's last bit and the SPI inputs; the grid arithmetic of the new origin,
 the pad counts per edge and rail, the new SPI pad order, the north pins and
 the link clusters.
+
+Review of release 1.1
+=====================
+
+A reading of the RTL against the interface specification at its limits, which
+ran nothing, found the defects F1 and F2 of release 1.0, and F3 beside them.
+The change that fixes them in metal (release 1.1) was then reviewed against
+the requirements and the changed documents alone, with the cases traced by
+hand through the RTL and the core side run in a small harness of the register
+file, the engine control and the admission unit. That review gave G1 to G8.
+Here *P* is the core cycle in which the first core reset's flush word is
+pushed into the discard FIFO, and *d* is the cycle in which the second
+``CTRL`` write is decoded, counted from *P*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 32 28 20 8
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - F1
+     - high
+     - A second ``CTRL`` write of 1 or 2 at *d* = -3 or -2 raises
+       ``soft_rst`` while the flush word is loaded or waiting in
+       ``u_enq``'s register, so it is dropped, while ``lnk_rx`` counts a
+       second hold. ``flush_due_q`` never returns to 0 and ``dsc_ready``
+       stays low until ``rst_n``.
+     - A flush is never dropped: ``u_enq`` loads it whatever ``soft_rst``
+       is and pushes it in the next cycle, and its counter strobe is kept.
+       The part then sends two flush words, which *Core reset* states.
+     - ``test=reset`` with ``+sweep``: the second write stepped one core
+       cycle at a time, of 1 over *d* = -20 to +20 and of 2 over -6 to +4
+       (the full -20 to +20 of 2 in ``make -f tb/bench.mk bench-long``),
+       against the return-word model at the pins.
+     - reproduced on release 1.0 in r13 (offsets -3 and -2, both values, both seeds); fixed in ``eco/rtl.patch``; the sweep passes on release 1.1, on RTL and both netlists in r14 (sign-off bench and gatesim)
+   * - F2
+     - low
+     - A second write at *d* = -1: the first reset's end (``init_done``)
+       clears ``core_reset_busy`` that the write has just set, and
+       ``CTRL.CORE_RESET`` reads 0 for the whole second core reset while
+       ``STATUS.INIT_BUSY`` reads 1.
+     - The end of an initialization leaves the flag set when the write that
+       set it came one or two cycles before (the reset hold is nonzero and
+       the command registers still hold the write).
+     - ``test=reset`` sweep, ``CTRL`` read over SPI during the second reset.
+     - reproduced on release 1.0 in r13 (offset -1); fixed in ``eco/rtl.patch``; passes on release 1.1 in r14
+   * - F3
+     - medium
+     - The same at *d* = -1 with a second write of 2 clears the
+       full-initialization flag, so the MBIST is followed by a partial
+       initialization and the VL table keeps the MBIST's patterns.
+     - As F2, on the full-initialization flag.
+     - ``test=reset`` sweep, VL entries read after the MBIST.
+     - seen by the probe on release 1.0 in r13 (a partial initialization at offset -1), not at the pins: the MBIST leaves every word 0, so the VL table reads 0 either way; fixed with F2
+   * - G1
+     - medium
+     - The first text of *Core reset* put the boundary at three cycles,
+       but a write at *d* = -3 gives two flush words.
+     - Four or more cycles before the entry join the first reset, and the
+       last three start a reset of their own.
+     - the ``test=reset`` sweep's flush-word count
+     - fixed in the documents
+   * - G2
+     - high
+     - The first form of the F3 fix kept the full-initialization flag set
+       whenever the hold counted at the end of an initialization. A plain
+       core reset written at *d* = -1 after an MBIST then did a full
+       initialization and cleared the VL table. At *d* = -3 and -2 the
+       flag survived in both forms and in release 1.0, because
+       ``soft_rst`` masks ``init_done`` there, and release 1.0 hung in
+       those cycles anyway (F1).
+     - Both flags are cleared at the end of an initialization, its flush
+       or the fall of ``INIT_BUSY``, which ``soft_rst`` does not mask,
+       unless the write one or two cycles before set that flag.
+     - ``test=reset`` with ``+sweep``: MBIST, a VL entry written during its
+       initialization, then a core reset swept over *d* = -8 to +3, the
+       entry read after (0 where the reset joined the MBIST's, as written
+       where it had a flush word of its own).
+     - fixed in ``eco/rtl.patch``; passes on release 1.1 in r14 and, run without the probe on release 1.0, fails at -3 to -1 (r13)
+   * - G3
+     - medium
+     - ``CTRL`` reads 0 through the whole initialization after an MBIST, so
+       a host that waits only for ``CTRL.CORE_RESET`` to read 0 can still
+       write inside the window, on release 1.0 too.
+     - The host reads both ``CTRL`` and ``STATUS.INIT_BUSY`` as 0 before it
+       writes, in *Core reset* and in *Revisions*.
+     - documents
+     - fixed in the documents
+   * - G4
+     - low
+     - Between two flush words ``STATUS.INIT_BUSY`` reads 0 for one or two
+       cycles, and ``INIT_DONE`` is set for the first flush word only at
+       *d* = -1.
+     - Stated in *Core reset*.
+     - documents
+     - fixed in the documents
+   * - G5
+     - low
+     - A write decoded in the last two cycles before ``INIT_BUSY`` falls
+       after ``rst_n`` gets a flush word, which the documents said never
+       happens, and release 1.0 shows F2 and F3 there too.
+     - Stated in *Core reset* and *Revisions*. The FPGA must take a flush
+       word at any time after the power-up initialization.
+     - documents
+     - fixed in the documents
+   * - G6
+     - low
+     - The first *Revisions* text said release 1.0 misses the dropped flush
+       in ``EV_FLUSH``. It counts it at *d* = -2 and misses it at -3.
+     - *Revisions* corrected.
+     - documents
+     - fixed in the documents
+   * - G7
+     - low
+     - The 2^19-bucket bound on the origin's lag left out the deadline
+       offset. With a budget of 65,535 ticks the order already fails at a
+       lag of 2^19 - 65,535 buckets (4.59 ms at ``PRESCALE`` 1 and
+       ``GRANULARITY`` 0).
+     - *Deadlines and buckets* gives the bound with the budget, and leaves
+       the order beyond it unspecified.
+     - documents (arithmetic from ``u_enq`` and ``u_dsel``, not simulated)
+     - fixed in the documents
+   * - G8
+     - none
+     - ``MBIST_PASS`` keeps the old result for 66 cycles after the ``CTRL``
+       write, which the host cannot see.
+     - None needed, since the validity rule covers it.
+     - none
+     - no fault
+   * - D1
+     - low
+     - Row D1 names "two core resets back to back" as covered by
+       ``test=reset``, and no such case was found in the testbench of
+       release 1.0.
+     - The case is in ``test=reset`` again, with the second write 585
+       cycles after the first.
+     - ``test=reset``
+     - the case is back in ``test=reset`` (the second write 585 cycles after the first, the closest that two SPI frames allow); passes on both releases (r13), and on release 1.1 in r14
+
+Cases worked without a fault: the kept flush never enters a full discard
+FIFO (the flush waits for room, and no other word is pushed in its cycle or
+the next); flush words equal the holds that the receiver counts after the
+first in every harness run of release 1.1; "every frame answered or flushed,
+never both"; a third write and ``rst_n``; the ``ID`` value and the 5.24 ms,
+33.5 s and 67.1 s figures. Not traced by the review: the link domain, real
+MBIST, and whether ``dsc_ready`` can rise between two flush words. The sweep
+checks that at the pins, and it never rose there, so that check has not been
+seen to fail.

@@ -11,10 +11,50 @@ its source and the rule that made it in ``build/handoff/MANIFEST.tsv``, under
 the git commit of the checkout (``SHA256SUMS`` holds the same hashes for
 ``sha256sum -c``).
 
-Both levels are signed off on commit e5ef08a by run r12, ``make signoff``
-from a clean checkout (SIGNOFF PASS for ``agadez_core`` and ``agadez_chip``,
-every own check passed, *Run records*, r12). The package of that run is the
-release 1.0 tape-out set.
+``make handoff`` writes the package of release 1.1, the metal-only change of
+release 1.0 (*Release notes*), from ``build/eco`` and the sign-off of
+``agadez_core_eco`` and ``agadez_chip_eco``; ``make handoff-1.0`` writes
+release 1.0's to ``build/handoff-1.0`` after ``make signoff-1.0``. Release 1.0
+is signed off on commit e5ef08a by run r12, and its package of that run is
+the release 1.0 tape-out set.
+
+Release 1.1 is signed off by run r14 (SIGNOFF PASS for ``agadez_core_eco``
+and ``agadez_chip_eco``, every own check passed), and ``make handoff`` in that
+checkout wrote its package of 51 files. The delivered file names are release
+1.0's, and *LEVEL*'s sign-off report is that of the configuration named above.
+
+Files that differ from release 1.0
+==================================
+
+The package of run r14 was compared file by file with release 1.0's package
+of run r12 by SHA-256.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Files
+     - Against release 1.0
+   * - ``core/agadez_core.gds``, ``.def``, ``.v``, the three Liberty views and
+       the three SPEF files
+     - Differ: the patch's spare cells, wires and metal fill.
+   * - ``core/agadez_core.lef``
+     - Differs in the shapes of its Metal obstructions. The die reads the
+       abstract made from it by ``flow/chip/core_view.py``, which equals
+       release 1.0's (``make eco-views`` compares them).
+   * - ``chip/agadez_chip.gds``
+     - Differs inside the core only: Metal2 to Metal5, Via1 to Via4 and
+       their fill (``make eco-masks``).
+   * - ``chip/spef/*.spef``
+     - Differ in their date line alone.
+   * - ``chip/sdc/chip_control.tcl``
+     - Differs: the clock-path transition limit of 0.595 ns.
+   * - reports, maps and the two simulation logs
+     - Differ: the runs of release 1.1.
+   * - ``chip/agadez_chip.def``, ``chip/agadez_chip.v``, ``chip/padlist.txt``,
+       ``core/scan_chains.txt``, every other constraint file, the die's IR
+       maps
+     - The same.
 
 
 Making the package
@@ -374,7 +414,7 @@ Spare cells
    ``scripts/spare_map_farthest.py`` from the map data of the own check
    ``spare_cells`` (``make doc-pictures``).
 
-The core holds 1,452 spare cells in 101 groups, 3.18% of its instances. The
+In release 1.1 the patch took 12 of them, and the own check of run r14 counts 1,443 spare cells (the gates that the patch left without a load among them) in 105 groups, 3.16% of 45,689 instances, with the farthest flop 139 um from a group. In release 1.0 the core holds 1,452 spare cells in 101 groups, 3.18% of its instances. The
 farthest flop, ``u_fre_ram/bist_addr_q[1]`` in the own check's verdict, lies
 at 1675.9, 213.6 um, 137.4 um from the group at 1676.2, 351.0 um, inside the
 150 um limit.

@@ -2,8 +2,73 @@
 Release notes
 =============
 
+Release 1.1
+===========
+
+Release 1.1 is release 1.0 with a change in metal only: every cell, fill cell
+and decap, and every base layer (Activ, GatPoly, contacts, implants and
+wells), is release 1.0's, and the new logic is made of spare cells rewired in
+Metal1 to Metal5. The RTL, testbench and layout scripts of release 1.0 stay in
+the tree as they were, so ``make`` rebuilds release 1.0's database. The
+changes of release 1.1 are patches in ``eco/``, which make applies to a copy,
+and a script on the routed core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Change
+     - What it does
+     - Called for by
+   * - ``eco/rtl.patch``, ``u_enq``
+     - A flush word is never dropped. A core reset that begins in the flush's
+       cycle or the next no longer clears it from the discard register, and
+       its counter strobe is kept. The part then sends two flush words where
+       release 1.0 lost one (*Core reset*).
+     - Defect F1 (*Design review*, "Review of release 1.1"), reproduced by the
+       ``test=reset`` sweep on release 1.0: ``dsc_ready`` never came back
+       after a second write at offsets -3 and -2.
+   * - ``eco/rtl.patch``, ``u_regs``
+     - ``CTRL.CORE_RESET`` and the full-initialization flag are cleared at
+       the end of an initialization (its flush, or the fall of
+       ``INIT_BUSY``), unless a ``CTRL`` write one or two cycles before set
+       them.
+     - Defect F2, reproduced by the sweep (``CTRL.CORE_RESET`` read 0 while
+       ``STATUS.INIT_BUSY`` read 1 at offset -1), F3 beside it (seen by the
+       sweep's probe, not at the pins), and finding G2 of the review of the
+       first fix.
+   * - ``eco/rtl.patch``, ``ID``
+     - ``ID`` reads 0x41475A32 (release 1.0: 0x41475A31).
+     - Telling the revisions apart (*Revisions*).
+   * - ``eco/spares.tcl``, ``flow/core/metal_eco.tcl``
+     - The patch in spare cells on release 1.0's routed core: each gate takes
+       the nearest free spare of its kind, only the touched nets are routed
+       again, and the metal fill is redone.
+     - The changes above, as a metal-only change.
+   * - ``eco/tb.patch``
+     - ``test=reset`` with ``+sweep`` (its seed-1 run) steps a second ``CTRL``
+       write of 1 over 20 core cycles either side of the first flush's
+       entry and of 2 over -6 to +4, and checks a core reset after MBIST
+       against the VL table. ``make -f tb/bench.mk bench-long`` sweeps a
+       write of 2 over -20 to +20. ``ID_VALUE`` is 0x41475A32.
+     - Reproducing F1 to F3 before the fix, and G2. The sign-off's bench
+       allows twelve runs and 40 s for all of them, so the sweeps ride on an
+       existing run and the long MBIST sweep runs outside it.
+   * - ``constraints/chip_control.tcl``
+     - A 0.595 ns limit on every clock-path transition, which the own check
+       ``clock_slew`` measures, and a check without a limit fails.
+     - The check passed with nothing to measure.
+   * - ``doc/interface.rst``
+     - The two-flush window, the boundary in cycles, the host's rule for
+       writing ``CTRL``, the origin's lag bound, ``MBIST_PASS`` during a
+       second MBIST, and *Revisions*.
+     - F1 to F3 and findings G1 and G3 to G7 of the review.
+
+Release 1.0
+===========
+
 These notes list what changed in Agadez-TM after the RTL was frozen at commit
-2daf58f, up to the release commit named in the README, and why. One RTL
+2daf58f, up to release 1.0 at commit e5ef08a, and why. One RTL
 change was made after the freeze, to the port timers. The other changes are
 in the die's flow, the core's layout, the constraints, the testbench, the
 sign-off configuration and the records. Each entry names the report, run,
@@ -11,7 +76,7 @@ review or test that called for it.
 
 
 RTL
-===
+---
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +97,7 @@ RTL
 
 
 Layout
-======
+------
 
 .. list-table::
    :header-rows: 1
@@ -96,7 +161,7 @@ Layout
 
 
 Constraints
-===========
+-----------
 
 .. list-table::
    :header-rows: 1
@@ -118,7 +183,7 @@ Constraints
 
 
 Testbench
-=========
+---------
 
 .. list-table::
    :header-rows: 1
@@ -158,7 +223,7 @@ Testbench
        ``runs/mutant_survivors.rst`` answers one by one.
 
 Sign-off configuration and CI
-=============================
+-----------------------------
 
 .. list-table::
    :header-rows: 1
@@ -198,7 +263,7 @@ Sign-off configuration and CI
        those rows any more.
 
 Records
-=======
+-------
 
 The run records r04, r06, r07 and r08 were added with their verdict lines
 (commits 078dfc1, 728f6f8, 114c768, 38a40d5 and 8f8806b), and run r06 wrote
@@ -209,7 +274,7 @@ and the four-state bench (commit 457117c).
 
 
 Open at this release
-====================
+--------------------
 
 Release 1.0 is signed off at both levels (run r12). These items stay open
 or are written down as weaknesses:
