@@ -70,6 +70,6 @@ The patch (``build/eco/core/reports/metal_eco.txt``) took 12 spares, each the ne
 
 The own spare check counts a cell as spare when its outputs drive nothing, so the gates that the patch left without a load count too, and its chained groups differ from the flow's by name. The own check ``clock_slew`` now measures the chip constraints' 0.595 ns clock-path limit: the worst pin is the board's edge at the ``spi_sck`` and ``clk_core`` pads, 0.531 ns at the slow corner, and 0 of 10,735 pins are over it.
 
-``make handoff`` then wrote the release 1.1 package (51 files) with two uncommitted fixes to its own scripts in the checkout, committed next as the hand-off fix; *Hand-off* lists the files that differ from release 1.0's package of r12. The release bars (``signoff run --release``) ran on both levels afterwards in the same checkout; their verdicts are in the README.
+``make handoff`` then wrote the release 1.1 package (51 files) with two uncommitted fixes to its own scripts in the checkout, committed next as the hand-off fix; *Hand-off* lists the files that differ from release 1.0's package of r12. The release bars (``signoff run --release``) ran on both levels afterwards in the same checkout: SIGNOFF PASS for the core with 31 checks (the record compared, and the kit's extra DRC rules left out at a release of over 10,000 cells, which r14 had run) and SIGNOFF PASS for the die with 31 checks (``runs/excerpts/r14_release_bars.txt``).
 
 Not run in r14: the long runs of ``tb/bench.mk`` on the patched copy (r13 ran them), and the sign-off of release 1.0 alone (``make signoff-1.0``), whose layouts are r12's.
