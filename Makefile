@@ -184,7 +184,6 @@ clean-core:
 # own checks of the targets that the sign-off does not measure
 include mk/signoff.mk
 include mk/handoff.mk
-include eco/eco.mk
 
 # protocol models, outside CI
 include model/murphi/model.mk
@@ -215,20 +214,10 @@ $(CHIP_BUILD)/synth.v: rtl/agadez_chip.sv rtl/agadez_core.sv rtl/agadez_pkg.sv $
 chip-early: $(CHIP_BUILD)/synth.v
 	signoff run signoff/agadez_chip.toml --early $(CHIP_BUILD)/synth.v --out build/signoff/ci-chip-early -j 8
 
-# Every level from the RTL to GDS: release 1.0's database, then release 1.1's metal-only change on
-# it, then the sign-off command and the own checks on release 1.1. The die's rules pick their
-# netlist and the core's views when make starts, so each step is made in a call of its own.
-.PHONY: signoff signoff-1.0
+# Every level from the RTL to GDS, then the sign-off command and the own checks. The die's rules
+# pick their netlist and the core's views when make starts, so each step is made in a call of its own.
+.PHONY: signoff
 signoff:
-	$(MAKE) gds views
-	$(MAKE) chip-synth
-	$(MAKE) chip-fill
-	$(MAKE) eco-all
-	$(MAKE) eco-masks
-	$(MAKE) signoff-eco
-
-# release 1.0 alone, as it was signed off
-signoff-1.0:
 	$(MAKE) gds views
 	$(MAKE) chip-synth
 	$(MAKE) chip-fill

@@ -71,7 +71,7 @@
    "+test=order",
    "+test=multicast",
    "+test=backpressure",
-   "+test=reset +seed=1 +verilator+rand+reset+2 +verilator+seed+11",
+   "+test=reset +seed=1 +verilator+rand+reset+2 +verilator+seed+11 +sweep",
    "+test=reset +seed=2 +verilator+rand+reset+2 +verilator+seed+12",
    "+test=ixt+spi",
    "+test=mbist",

@@ -5,39 +5,21 @@ HANDOFF_PADLIST := $(CHIP_REPORTS)/padlist.txt
 HANDOFF_LAYOUTS := $(CORE_BUILD)/final.gds $(STAMPS)/views.done $(CHIP_BUILD)/final.gds $(CHIP_BUILD)/final.odb \
   $(CHIP_REPORTS)/die.png $(HANDOFF_PADLIST)
 
-.PHONY: handoff handoff-package handoff-1.0 handoff-package-1.0 padlist-table doc-pictures run-excerpts
+.PHONY: handoff handoff-package padlist-table doc-pictures run-excerpts
 
-# Release 1.1: release 1.0's layouts, then the metal-only change on them. The die's rules take the
-# core's views only if they exist when make starts, so the core is built in a make of its own first,
-# as for the sign-off.
+# The die's rules take the core's views only if they exist when make starts, so the core is built in
+# a make of its own first, as for the sign-off. The sign-off's netlists, parasitics and verdicts and the
+# own checks' maps come from make signoff, which takes about an hour, so they are read from the last
+# finished run and not rebuilt here.
+HANDOFF_RELEASE := 1.2
 handoff:
 	$(MAKE) gds views
 	$(MAKE) chip-synth
 	$(MAKE) chip-fill chip-route
-	$(MAKE) eco-all
 	$(MAKE) handoff-package
 
-# The sign-off's netlists, parasitics and verdicts and the own checks' maps come from make signoff,
-# which takes about an hour, so they are read from the last finished run and not rebuilt here.
-# eco/eco.mk's folders, named here since this file is read first
-HANDOFF_ECO_CORE := build/eco/core
-HANDOFF_ECO_CHIP := build/eco/chip
-HANDOFF_ECO_LAYOUTS := $(HANDOFF_ECO_CORE)/final.gds $(HANDOFF_ECO_CORE)/views.done $(HANDOFF_ECO_CHIP)/final.gds \
-  $(HANDOFF_ECO_CHIP)/die.png $(HANDOFF_ECO_CORE)/reports/scan_chains.txt $(HANDOFF_ECO_CHIP)/final.odb $(HANDOFF_PADLIST)
-handoff-package: $(HANDOFF_ECO_LAYOUTS)
-	$(OWN_PYTHON) scripts/handoff_manifest.py --release 1.1 --out $(HANDOFF) --core $(HANDOFF_ECO_CORE) --chip $(CHIP_BUILD) \
-	  --chip-gds $(HANDOFF_ECO_CHIP)/final.gds --die-png $(HANDOFF_ECO_CHIP)/die.png --core-level agadez_core_eco \
-	  --chip-level agadez_chip_eco --signoff $(OWN_SIGNOFF) --own $(OWN) --padlist $(HANDOFF_PADLIST)
-
-# release 1.0 alone, from make signoff-1.0
-handoff-1.0:
-	$(MAKE) gds views
-	$(MAKE) chip-synth
-	$(MAKE) chip-fill chip-route
-	$(MAKE) handoff-package-1.0
-
-handoff-package-1.0: $(HANDOFF_LAYOUTS)
-	$(OWN_PYTHON) scripts/handoff_manifest.py --release 1.0 --out $(HANDOFF)-1.0 --core $(CORE_BUILD) --chip $(CHIP_BUILD) \
+handoff-package: $(HANDOFF_LAYOUTS)
+	$(OWN_PYTHON) scripts/handoff_manifest.py --release $(HANDOFF_RELEASE) --out $(HANDOFF) --core $(CORE_BUILD) --chip $(CHIP_BUILD) \
 	  --signoff $(OWN_SIGNOFF) --own $(OWN) --padlist $(HANDOFF_PADLIST)
 
 # pad list table in the pad ring document, from the routed die

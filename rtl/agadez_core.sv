@@ -228,6 +228,7 @@ module agadez_core
 
   logic                soft_rst;
   logic                init_full;
+  logic                flush;
   logic                init_busy;
   logic [7:0]          prescale;
   logic [3:0]          granularity;
@@ -262,6 +263,7 @@ module agadez_core
     .soft_rst      (soft_rst),
     .init_full     (init_full),
     .init_busy     (init_busy),
+    .init_flush    (flush),
     .prescale      (prescale),
     .granularity   (granularity),
     .vl_req        (vl_req),
@@ -517,7 +519,6 @@ module agadez_core
   logic                            init_cfg;
   logic [9:0]                      init_addr;
   logic                            drain;
-  logic                            flush;
   logic                            police;
   logic [VL_BITS-1:0]              police_vl;
   logic [10:0]                     police_length;

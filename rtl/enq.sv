@@ -320,18 +320,26 @@ module enq
   end
 
   // discard and flush words, pushed in phase 5
-  // a word still in this register when a core reset begins is dropped, and the flush covers its frame
+  // A discard still in this register when a core reset begins is dropped, and the flush covers its
+  // frame. A flush is never dropped, since the receiver has already counted its hold: a core reset
+  // that begins in the flush's cycle or the next one still lets it out.
+  logic flush_q;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dis_ready <= 1'b0;
-    end else if (soft_rst) begin
-      dis_ready <= 1'b0;
+      flush_q <= 1'b0;
     end else begin
-      dis_ready <= flush || (slot && phase == 3'd4 && !admit);
+      flush_q <= flush;
+      if (soft_rst) begin
+        dis_ready <= flush;
+      end else begin
+        dis_ready <= flush || (slot && phase == 3'd4 && !admit);
+      end
     end
   end
 
-  assign dis_push = dis_ready && !soft_rst;
+  assign dis_push = dis_ready && (!soft_rst || flush_q);
 
   always_ff @(posedge clk) begin
     if (flush) begin
@@ -367,6 +375,7 @@ module enq
       events <= '0;
     end else if (soft_rst) begin
       events <= '0;
+      events[EV_FLUSH] <= flush;
     end else begin
       events <= events_next;
     end

@@ -13,6 +13,7 @@ module regs
   output logic               soft_rst,
   output logic               init_full,
   input  logic               init_busy,
+  input  logic               init_flush,
   output logic [7:0]         prescale,
   output logic [3:0]         granularity,
   output logic               vl_req,
@@ -57,7 +58,7 @@ module regs
   localparam logic [4:0] MBIST_ADDR_WORD = 5'd17;
   localparam logic [8:0] COUNT_PAGE = 9'h002;
 
-  localparam logic [31:0] ID_VALUE = 32'h41475A31;
+  localparam logic [31:0] ID_VALUE = 32'h41475A32;
   localparam logic [6:0] STRETCH_CYCLES = 7'd64;
 
   // irq bits
@@ -190,12 +191,17 @@ module regs
   logic       mbist_finished;
   logic       init_busy_q;
   logic       init_done;
+  logic       init_end;
 
   assign mbist_finished = mbist_launched && !mbist_start && !mbist_busy;
 
   // An initialization counts as finished only with soft_rst low in this and the previous
   // cycle, so one cut short by a new core reset raises no INIT_DONE.
   assign init_done = init_busy_q && !init_busy && !soft_rst && !soft_rst_q;
+
+  // An initialization ends with its flush word, or without one after rst_n. A core reset that
+  // begins in the same cycle hides its INIT_DONE but not its end.
+  assign init_end = init_flush || (init_busy_q && !init_busy);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -219,15 +225,18 @@ module regs
         stretch <= stretch - 7'd1;
       end
 
+      // An initialization that ends one or two cycles after a CTRL write belongs to the core reset
+      // before that write. The hold is nonzero at such an end only, and the command registers
+      // still hold the write, so the flags that the write has just set stay set.
       if (write_ctrl && cmd_wdata[0]) begin
         core_reset_busy <= 1'b1;
-      end else if (init_done) begin
+      end else if (init_end && (stretch == '0 || !cmd_wdata[0])) begin
         core_reset_busy <= 1'b0;
       end
 
       if (write_ctrl && cmd_wdata[1]) begin
         init_full <= 1'b1;
-      end else if (init_done) begin
+      end else if (init_end && (stretch == '0 || !cmd_wdata[1])) begin
         init_full <= 1'b0;
       end
 

@@ -31,10 +31,5 @@ step core-equivalence make equivalence
 step core-early signoff run signoff/agadez_core.toml --early build/core/4_place.def --out build/signoff/ci-core-early -j 8
 step chip-early make chip-early
 
-# release 1.1: the patched copy's RTL and testbench, with the mutants, at both levels
-step eco-source make eco-src
-step eco-core-function signoff run signoff/agadez_core_eco.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-core-eco-function -j 8
-step eco-chip-function signoff run signoff/agadez_chip_eco.toml --only lock,design,bench --out build/signoff/ci-chip-eco-function -j 8
-
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

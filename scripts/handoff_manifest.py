@@ -37,16 +37,10 @@ def git(*words):
 def deliverables(options):
     core, chip, signoff, own = options.core, options.chip, options.signoff, options.own
     core_level, chip_level = options.core_level, options.chip_level
-    if options.release == "1.1":
-        layout_how = "make eco-layout: flow/core/metal_eco.tcl with eco/spares.tcl on release 1.0's routed core"
-        gds_how = "make eco-gds: scripts/gds.py and scripts/fill.py on the patched core"
-        chip_gds_how = ("make eco-chip: flow/chip/gds.py on release 1.0's routed die with the patched core, the kit's "
-                        "metal fill, flow/chip/fill.py")
-    else:
-        layout_how = "make eco: flow/core/eco.tcl, the final layout"
-        gds_how = ("make gds: scripts/gds.py merges the final DEF with the cells' and macros' GDS, scripts/fill.py "
-                   "adds the block's fill")
-        chip_gds_how = "make chip-fill: flow/chip/gds.py, the kit's seal ring and metal fill, flow/chip/fill.py"
+    layout_how = "make eco: flow/core/eco.tcl, the final layout"
+    gds_how = ("make gds: scripts/gds.py merges the final DEF with the cells' and macros' GDS, scripts/fill.py "
+               "adds the block's fill")
+    chip_gds_how = "make chip-fill: flow/chip/gds.py, the kit's seal ring and metal fill, flow/chip/fill.py"
     items = [
         ("core/agadez_core.gds", f"{core}/final.gds", gds_how),
         ("core/agadez_core.def", f"{core}/final.def", layout_how),
@@ -108,7 +102,7 @@ def main():
     parser = argparse.ArgumentParser()
     for name in ("out", "core", "chip", "signoff", "own", "padlist"):
         parser.add_argument(f"--{name}", required=True)
-    parser.add_argument("--release", default="1.0")
+    parser.add_argument("--release", default="1.2")
     parser.add_argument("--core-level", default="agadez_core")
     parser.add_argument("--chip-level", default="agadez_chip")
     parser.add_argument("--chip-gds", default="")
