@@ -79,6 +79,7 @@
    "+test=churn",
    "+test=capture"
   ],
+  "defines": ["BENCH_ID_VALUE=32'h41475A33"],
   "timescale": "1ns/1ps"
  },
  "spec": "doc/interface.rst",
