@@ -33,6 +33,14 @@ foreach mux {u_link_clk_mux u_spi_clk_mux} {
   lappend clock_roots [get_nets -of_objects [get_pins $mux/u_mux/X]]
 }
 
+# A net behind a clock gate gets a tree only if it is listed; its branch is then balanced against
+# the free sinks of the same clock.
+set clock_gates [get_cells -quiet -filter "ref_name =~ sg13g2_slgcp_*" *]
+foreach gate $clock_gates {
+  lappend clock_roots [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]]
+}
+puts "cts: [llength $clock_roots] clock nets, [llength $clock_gates] of them behind clock gates"
+
 # clock trees: leaves of 8 at most, which the fanout limit needs
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 clock_tree_synthesis -clk_nets $clock_roots -buf_list $clock_buffers -root_buf sg13g2_buf_16 \

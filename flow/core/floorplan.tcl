@@ -19,8 +19,10 @@ if {[info exists ::env(CORE_SIDE_UM)] && $::env(CORE_SIDE_UM) ne ""} {
   set side_wanted $side_from_area
 }
 
-# 30.24 um holds a whole number of rows (3.78 um) and of sites (0.48 um)
-set side_step 30.24
+# The side is a whole number of rows (3.78 um), which keeps the planned utilization within 0.2% of
+# the aim. Each row holds a whole number of sites and leaves under one site (0.48 um) free at the
+# east edge.
+set side_step $row_height
 set core_side [expr {round($side_wanted / $side_step) * $side_step}]
 set planned_utilization [expr {($macro_area + $growth_after_synthesis * $cell_area) / ($core_side * $core_side)}]
 puts [format "floorplan: standard cells %.0f um2, macros %.0f um2" $cell_area $macro_area]

@@ -39,7 +39,9 @@ proc is_scan_flop {inst} {
   return [dict exists $::scan_twin_of_scan [master_of $inst]]
 }
 
-# walk a clock pin back through buffers and inverters to the cell that makes the branch
+# Walk a clock pin back through buffers, inverters and clock gates to the cell that makes the branch.
+# Gated branches are balanced with the free ones of their clock, and scan_en holds every gate open
+# in shift, so a chain that steps between them needs no lockup latch.
 proc clock_branch {flop} {
   set net [pin_net $flop CLK]
   set inversions 0
@@ -58,6 +60,8 @@ proc clock_branch {flop} {
     } elseif {[string match sg13g2_inv_* $master]} {
       incr inversions
       set net [pin_net $inst A]
+    } elseif {[string match sg13g2_*lgcp_* $master]} {
+      set net [pin_net $inst CLK]
     } else {
       return [list [$inst getName] $inversions]
     }
