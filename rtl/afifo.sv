@@ -4,6 +4,7 @@ module afifo #(
 ) (
   input  logic             wr_clk,
   input  logic             wr_rst_n,
+  input  logic             scan_en,
   input  logic             wr_push,
   input  logic [WIDTH-1:0] wr_data,
   output logic             wr_full,
@@ -45,13 +46,26 @@ module afifo #(
     end
   end
 
-  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
-    if (!wr_rst_n) begin
-      for (int i = 0; i < DEPTH; i++) begin
+  // storage, one gate per slot
+  logic [DEPTH-1:0] store_load;
+  logic [DEPTH-1:0] store_clk;
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_slot
+    assign store_load[i] = write && wr_bin_q[ADDR_BITS-1:0] == ADDR_BITS'(i);
+
+    clk_gate u_store_gate (
+      .clk        (wr_clk),
+      .enable     (store_load[i]),
+      .test_enable(scan_en),
+      .gclk       (store_clk[i])
+    );
+
+    always_ff @(posedge store_clk[i] or negedge wr_rst_n) begin
+      if (!wr_rst_n) begin
         store_q[i] <= '0;
+      end else begin
+        store_q[i] <= wr_data;
       end
-    end else if (write) begin
-      store_q[wr_bin_q[ADDR_BITS-1:0]] <= wr_data;
     end
   end
 

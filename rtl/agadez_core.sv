@@ -167,6 +167,7 @@ module agadez_core
   afifo u_dsc_fifo (
     .wr_clk  (clk_link_int),
     .wr_rst_n(rst_link_n),
+    .scan_en (scan_en),
     .wr_push (rx_push),
     .wr_data (rx_word),
     .wr_full (rx_full),
@@ -180,6 +181,7 @@ module agadez_core
   afifo u_gnt_fifo (
     .wr_clk  (clk_core),
     .wr_rst_n(rst_core_n),
+    .scan_en (scan_en),
     .wr_push (gnt_push),
     .wr_data (gnt_word),
     .wr_full (gnt_full),
@@ -193,6 +195,7 @@ module agadez_core
   afifo u_dis_fifo (
     .wr_clk  (clk_core),
     .wr_rst_n(rst_core_n),
+    .scan_en (scan_en),
     .wr_push (dis_push),
     .wr_data (dis_word),
     .wr_full (dis_full),
@@ -290,6 +293,7 @@ module agadez_core
   cnt u_cnt (
     .clk   (clk_core),
     .rst_n (rst_core_n),
+    .scan_en(scan_en),
     .events(events),
     .sel   (cnt_sel),
     .clear (cnt_clear),
@@ -585,6 +589,7 @@ module agadez_core
   tbase u_tbase (
     .clk        (clk_core),
     .rst_n      (rst_core_n),
+    .scan_en    (scan_en),
     .prescale   (prescale),
     .granularity(granularity),
     .phase      (phase),
@@ -693,6 +698,7 @@ module agadez_core
   flst u_flst (
     .clk       (clk_core),
     .rst_n     (rst_core_n),
+    .scan_en   (scan_en),
     .soft_rst  (soft_rst),
     .phase     (phase),
     .enable    (engine_enable),
@@ -716,6 +722,7 @@ module agadez_core
   dsel u_dsel (
     .clk          (clk_core),
     .rst_n        (rst_core_n),
+    .scan_en      (scan_en),
     .soft_rst     (soft_rst),
     .cur_bucket   (cur_bucket),
     .set_valid    (set_valid),
@@ -801,6 +808,7 @@ module agadez_core
   ptmr u_ptmr (
     .clk   (clk_core),
     .rst_n (rst_core_n),
+    .scan_en(scan_en),
     .start (port_start),
     .length(start_length),
     .idle  (port_idle)

@@ -3,6 +3,7 @@ module dsel
 (
   input  logic                            clk,
   input  logic                            rst_n,
+  input  logic                            scan_en,
   input  logic                            soft_rst,
   input  logic [ABS_BITS-1:0]             cur_bucket,
 
@@ -41,25 +42,49 @@ module dsel
     end
   endfunction
 
-  // bucket bitmaps
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      bitmap <= '0;
-    end else if (soft_rst) begin
-      bitmap <= '0;
-    end else begin
-      if (set_valid) begin
-        bitmap[set_port][set_bucket] <= 1'b1;
-      end
-      if (clr_valid) begin
-        bitmap[clr_port][clr_bucket] <= 1'b0;
+  // bucket bitmaps, one gate per port
+  logic [NPORTS-1:0] bitmap_load;
+  logic [NPORTS-1:0] bitmap_clk;
+
+  // The clear's valid comes from the bucket memory's read data, too late for the gate. The gate
+  // opens instead for the unlink job's port while that bitmap holds a bit, and the valid stays inside.
+  for (genvar p = 0; p < NPORTS; p++) begin : g_bitmap
+    assign bitmap_load[p] = soft_rst || (set_valid && set_port == 3'(p)) || (clr_port == 3'(p) && bitmap[p] != '0);
+
+    clk_gate u_bitmap_gate (
+      .clk        (clk),
+      .enable     (bitmap_load[p]),
+      .test_enable(scan_en),
+      .gclk       (bitmap_clk[p])
+    );
+
+    always_ff @(posedge bitmap_clk[p] or negedge rst_n) begin
+      if (!rst_n) begin
+        bitmap[p] <= '0;
+      end else if (soft_rst) begin
+        bitmap[p] <= '0;
+      end else begin
+        if (set_valid && set_port == 3'(p)) begin
+          bitmap[p][set_bucket] <= 1'b1;
+        end
+        if (clr_valid && clr_port == 3'(p)) begin
+          bitmap[p][clr_bucket] <= 1'b0;
+        end
       end
     end
   end
 
+  assert property (@(posedge clk) disable iff (!rst_n) soft_rst |-> &bitmap_load);
+  assert property (@(posedge clk) disable iff (!rst_n) clr_valid && bitmap[clr_port] != '0 |-> bitmap_load[clr_port]);
+
   assign query_bit = bitmap[query_port][query_bucket];
 
   // origins follow the current bucket and stop at the first non-empty one
+  logic [NPORTS-1:0] origin_load;
+  logic [NPORTS-1:0] origin_clk;
+
+  // An origin equal to the current bucket keeps its value on every branch, the core reset's
+  // included, so the gate opens only while the two differ.
   for (genvar p = 0; p < NPORTS; p++) begin : g_origin
     logic                empty;
     logic                occupied;
@@ -72,8 +97,16 @@ module dsel
     assign frozen = hold && hold_port == 3'(p);
     assign distance = cur_bucket - origin[p];
     assign behind = !distance[ABS_BITS-1] && distance != '0;
+    assign origin_load[p] = origin[p] != cur_bucket;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    clk_gate u_origin_gate (
+      .clk        (clk),
+      .enable     (origin_load[p]),
+      .test_enable(scan_en),
+      .gclk       (origin_clk[p])
+    );
+
+    always_ff @(posedge origin_clk[p] or negedge rst_n) begin
       if (!rst_n) begin
         origin[p] <= '0;
       end else if (soft_rst) begin
@@ -123,8 +156,21 @@ module dsel
     end
   end
 
+  // group registers load only behind a request
+  logic groups_load;
+  logic groups_clk;
+
+  assign groups_load = request_valid;
+
+  clk_gate u_groups_gate (
+    .clk        (clk),
+    .enable     (groups_load),
+    .test_enable(scan_en),
+    .gclk       (groups_clk)
+  );
+
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
-    always_ff @(posedge clk) begin
+    always_ff @(posedge groups_clk) begin
       upper_any[g] <= upper[g*BUCKET_GROUP +: BUCKET_GROUP] != '0;
       all_any[g] <= vector[g*BUCKET_GROUP +: BUCKET_GROUP] != '0;
       upper_first[g] <= first_set(upper[g*BUCKET_GROUP +: BUCKET_GROUP]);
@@ -146,11 +192,24 @@ module dsel
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // search result
+  logic search_load;
+  logic search_clk;
+
+  assign search_load = groups_valid;
+
+  clk_gate u_search_gate (
+    .clk        (clk),
+    .enable     (search_load),
+    .test_enable(scan_en),
+    .gclk       (search_clk)
+  );
+
+  always_ff @(posedge search_clk or negedge rst_n) begin
     if (!rst_n) begin
       search_found <= 1'b0;
       search_bucket <= '0;
-    end else if (groups_valid) begin
+    end else begin
       search_found <= all_any != '0;
       search_bucket <= found_bucket;
     end

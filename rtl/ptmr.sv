@@ -3,6 +3,7 @@ module ptmr
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic [NPORTS-1:0] start,
   input  logic [10:0]       length,
   output logic [NPORTS-1:0] idle
@@ -11,6 +12,8 @@ module ptmr
   // (length + 20) x 8 cycles of line time
   logic [14:0]       load;
   logic [NPORTS-1:0] counting;
+  logic [NPORTS-1:0] count_load;
+  logic [NPORTS-1:0] count_clk;
 
   assign load = {12'(length) + 12'd20, 3'b000};
 
@@ -19,12 +22,21 @@ module ptmr
   for (genvar p = 0; p < NPORTS; p++) begin : g_port
     logic [14:0] count;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    assign count_load[p] = start[p] || count != '0;
+
+    clk_gate u_count_gate (
+      .clk        (clk),
+      .enable     (count_load[p]),
+      .test_enable(scan_en),
+      .gclk       (count_clk[p])
+    );
+
+    always_ff @(posedge count_clk[p] or negedge rst_n) begin
       if (!rst_n) begin
         count <= '0;
       end else if (start[p]) begin
         count <= load;
-      end else if (count != '0) begin
+      end else begin
         count <= count - 15'd1;
       end
     end

@@ -3,6 +3,7 @@ module tbase
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
   input  logic [7:0]          prescale,
   input  logic [3:0]          granularity,
   output logic [2:0]          phase,
@@ -38,17 +39,42 @@ module tbase
   end
 
   // time and current bucket
-  assign low_mask = (16'd1 << granularity) - 16'd1;
+  logic now_load;
+  logic now_clk;
+  logic bucket_load;
+  logic bucket_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign low_mask = (16'd1 << granularity) - 16'd1;
+  assign now_load = tick;
+  assign bucket_load = tick && (now_us & low_mask) == low_mask;
+
+  clk_gate u_now_gate (
+    .clk        (clk),
+    .enable     (now_load),
+    .test_enable(scan_en),
+    .gclk       (now_clk)
+  );
+
+  clk_gate u_bucket_gate (
+    .clk        (clk),
+    .enable     (bucket_load),
+    .test_enable(scan_en),
+    .gclk       (bucket_clk)
+  );
+
+  always_ff @(posedge now_clk or negedge rst_n) begin
     if (!rst_n) begin
       now_us <= '0;
-      cur_bucket <= '0;
-    end else if (tick) begin
+    end else begin
       now_us <= now_us + 16'd1;
-      if ((now_us & low_mask) == low_mask) begin
-        cur_bucket <= cur_bucket + 1'b1;
-      end
+    end
+  end
+
+  always_ff @(posedge bucket_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cur_bucket <= '0;
+    end else begin
+      cur_bucket <= cur_bucket + 1'b1;
     end
   end
 
