@@ -6,6 +6,7 @@ module deq
   input  logic                            soft_rst,
   input  logic [2:0]                      phase,
   input  logic                            run,
+  input  logic                            scan_en,
 
   input  logic                            link,
   input  logic [2:0]                      link_port,
@@ -68,18 +69,18 @@ module deq
 );
 
   // head-of-line registers
-  logic [1:0]             hol_state [NPORTS];
-  logic [NODE_BITS-1:0]   hol_node [NPORTS];
-  logic [BUCKET_BITS-1:0] hol_bucket [NPORTS];
-  logic [15:0]            hol_handle [NPORTS];
-  logic [VL_BITS-1:0]     hol_vl [NPORTS];
-  logic [7:0]             hol_dest [NPORTS];
-  logic [10:0]            hol_length [NPORTS];
+  logic [NPORTS-1:0][1:0]                   hol_state;
+  logic [NPORTS-1:0][NODE_BITS-1:0]         hol_node;
+  logic [NPORTS-1:0][BUCKET_BITS-1:0]       hol_bucket;
+  logic [NPORTS-1:0][15:0]                  hol_handle;
+  logic [NPORTS-1:0][VL_BITS-1:0]           hol_vl;
+  logic [NPORTS-1:0][7:0]                   hol_dest;
+  logic [NPORTS-1:0][10:0]                  hol_length;
 
-  logic [NPORTS-1:0]      need_refresh;
-  logic [NPORTS-1:0]      pending_grant;
-  logic [NODE_BITS-1:0]   granted_node [NPORTS];
-  logic [BUCKET_BITS-1:0] granted_bucket [NPORTS];
+  logic [NPORTS-1:0]                        need_refresh;
+  logic [NPORTS-1:0]                        pending_grant;
+  logic [NPORTS-1:0][NODE_BITS-1:0]         granted_node;
+  logic [NPORTS-1:0][BUCKET_BITS-1:0]       granted_bucket;
 
   // grant output register
   logic                   out_valid;
@@ -152,11 +153,21 @@ module deq
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (out_load && pick_any) begin
-      gnt_word <= return_word(KIND_GRANT, REASON_NONE, pick, hol_handle[pick], hol_vl[pick], hol_dest[pick]);
-      out_length <= hol_length[pick];
-    end
+  logic grant_load;
+  logic grant_clk;
+
+  assign grant_load = out_load && pick_any;
+
+  clk_gate u_grant_gate (
+    .clk        (clk),
+    .enable     (grant_load),
+    .test_enable(scan_en),
+    .gclk       (grant_clk)
+  );
+
+  always_ff @(posedge grant_clk) begin
+    gnt_word <= return_word(KIND_GRANT, REASON_NONE, pick, hol_handle[pick], hol_vl[pick], hol_dest[pick]);
+    out_length <= hol_length[pick];
   end
 
   // the port timer starts as the grant enters the fifo
@@ -168,13 +179,27 @@ module deq
 
   assign start_length = out_length;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic grant_events_load;
+  logic grant_events_clk;
+
+  assign grant_events_load = soft_rst || gnt_push || grant_events != '0;
+
+  clk_gate u_grant_events_gate (
+    .clk        (clk),
+    .enable     (grant_events_load),
+    .test_enable(scan_en),
+    .gclk       (grant_events_clk)
+  );
+
+  always_ff @(posedge grant_events_clk or negedge rst_n) begin
     if (!rst_n) begin
       grant_events <= '0;
     end else begin
       grant_events <= soft_rst ? '0 : port_start;
     end
   end
+
+  assert property (@(posedge clk) disable iff (!rst_n) soft_rst |-> grant_events_load);
 
   // unlink and refresh, one job at a time in fixed phases
   always_comb begin
@@ -230,17 +255,40 @@ module deq
     end
   end
 
+  logic job_load;
+  logic job_clk;
+  logic job_next_load;
+  logic job_next_clk;
+
+  assign job_load = job_start;
+  assign job_next_load = job_active && phase == 3'd3;
+
+  clk_gate u_job_gate (
+    .clk        (clk),
+    .enable     (job_load),
+    .test_enable(scan_en),
+    .gclk       (job_clk)
+  );
+
+  clk_gate u_job_next_gate (
+    .clk        (clk),
+    .enable     (job_next_load),
+    .test_enable(scan_en),
+    .gclk       (job_next_clk)
+  );
+
+  always_ff @(posedge job_clk) begin
+    job_port <= job_pick;
+    job_node <= granted_node[job_pick];
+  end
+
+  always_ff @(posedge job_next_clk) begin
+    job_next <= job_head ? bktb_q[NODE_BITS-1:0] : nxt_q[NODE_BITS-1:0];
+  end
+
   always_ff @(posedge clk) begin
     if (job_start) begin
-      job_port <= job_pick;
-      job_node <= granted_node[job_pick];
       job_bucket <= granted_bucket[job_pick];
-    end
-    if (unlink_step && phase == 3'd3) begin
-      job_next <= nxt_q[NODE_BITS-1:0];
-    end
-    if (head_step && phase == 3'd3) begin
-      job_next <= bktb_q[NODE_BITS-1:0];
     end
     if (unlink_step && job_last && phase == 3'd6) begin
       job_bucket <= search_bucket;
@@ -265,6 +313,30 @@ module deq
   end
 
   for (genvar p = 0; p < NPORTS; p++) begin : g_hol
+    logic hol_load;
+    logic hol_clk;
+    logic granted_load;
+    logic granted_clk;
+
+    // The writers' bucket compares are too deep for a gate enable, so the gate opens for any
+    // refresh or link of the port and the writers stay as hold conditions.
+    assign hol_load = (candidate && job_port == 3'(p)) || (link && link_port == 3'(p));
+    assign granted_load = grant_select[p];
+
+    clk_gate u_hol_gate (
+      .clk        (clk),
+      .enable     (hol_load),
+      .test_enable(scan_en),
+      .gclk       (hol_clk)
+    );
+
+    clk_gate u_granted_gate (
+      .clk        (clk),
+      .enable     (granted_load),
+      .test_enable(scan_en),
+      .gclk       (granted_clk)
+    );
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         hol_state[p] <= HOL_EMPTY;
@@ -298,11 +370,12 @@ module deq
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (grant_select[p]) begin
-        granted_node[p] <= hol_node[p];
-        granted_bucket[p] <= hol_bucket[p];
-      end
+    always_ff @(posedge granted_clk) begin
+      granted_node[p] <= hol_node[p];
+      granted_bucket[p] <= hol_bucket[p];
+    end
+
+    always_ff @(posedge hol_clk) begin
       if (refresh_write[p]) begin
         hol_node[p] <= job_next;
         hol_bucket[p] <= job_bucket;
@@ -347,12 +420,38 @@ module deq
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic bktb_addr_load;
+  logic bktb_addr_clk;
+  logic bktb_write_load;
+  logic bktb_write_clk;
+
+  // the macro takes the data and mask only in the head write, which is set up in phase 3
+  assign bktb_addr_load = phase == 3'd0;
+  assign bktb_write_load = unlink_step && phase == 3'd3;
+
+  clk_gate u_bktb_addr_gate (
+    .clk        (clk),
+    .enable     (bktb_addr_load),
+    .test_enable(scan_en),
+    .gclk       (bktb_addr_clk)
+  );
+
+  clk_gate u_bktb_write_gate (
+    .clk        (clk),
+    .enable     (bktb_write_load),
+    .test_enable(scan_en),
+    .gclk       (bktb_write_clk)
+  );
+
+  always_ff @(posedge bktb_addr_clk) begin
     if (job_start) begin
       bktb_addr <= {job_pick, 7'(granted_bucket[job_pick])};
-    end else if (phase == 3'd0) begin
+    end else begin
       bktb_addr <= {job_port, 7'(job_bucket)};
     end
+  end
+
+  always_ff @(posedge bktb_write_clk) begin
     bktb_din <= {22'b0, nxt_q[NODE_BITS-1:0]};
     bktb_bm <= BKT_HEAD_MASK;
   end
@@ -372,11 +471,21 @@ module deq
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (phase == 3'd3) begin
-      nod0b_addr <= job_head ? bktb_q[9:0] : nxt_q[9:0];
-      nod1b_addr <= job_head ? bktb_q[9:0] : nxt_q[9:0];
-    end
+  logic nodb_addr_load;
+  logic nodb_addr_clk;
+
+  assign nodb_addr_load = phase == 3'd3;
+
+  clk_gate u_nodb_addr_gate (
+    .clk        (clk),
+    .enable     (nodb_addr_load),
+    .test_enable(scan_en),
+    .gclk       (nodb_addr_clk)
+  );
+
+  always_ff @(posedge nodb_addr_clk) begin
+    nod0b_addr <= job_head ? bktb_q[9:0] : nxt_q[9:0];
+    nod1b_addr <= job_head ? bktb_q[9:0] : nxt_q[9:0];
   end
 
   assign nod0b_wen = 1'b0;
@@ -409,13 +518,38 @@ module deq
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic nxt_addr_load;
+  logic nxt_addr_clk;
+  logic nxt_din_load;
+  logic nxt_din_clk;
+
+  assign nxt_addr_load = phase == 3'd7 || job_start;
+  assign nxt_din_load = phase == 3'd7;
+
+  clk_gate u_nxt_addr_gate (
+    .clk        (clk),
+    .enable     (nxt_addr_load),
+    .test_enable(scan_en),
+    .gclk       (nxt_addr_clk)
+  );
+
+  clk_gate u_nxt_din_gate (
+    .clk        (clk),
+    .enable     (nxt_din_load),
+    .test_enable(scan_en),
+    .gclk       (nxt_din_clk)
+  );
+
+  always_ff @(posedge nxt_addr_clk) begin
     if (phase == 3'd7) begin
       nxt_addr <= link_tail;
-      nxt_din <= {6'b0, link_node};
-    end else if (job_start) begin
+    end else begin
       nxt_addr <= granted_node[job_pick];
     end
+  end
+
+  always_ff @(posedge nxt_din_clk) begin
+    nxt_din <= {6'b0, link_node};
   end
 
   // checks

@@ -8,6 +8,7 @@ module enq
   input  logic                               run,
   input  logic                               drain,
   input  logic                               flush,
+  input  logic                               scan_en,
 
   input  logic [63:0]                        dsc_word,
   input  logic                               dsc_empty,
@@ -135,15 +136,25 @@ module enq
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start_new) begin
-      handle <= dsc_word[DSC_HANDLE_LSB +: 16];
-      vl <= dsc_word[DSC_VL_LSB +: VL_BITS];
-      length <= dsc_word[DSC_LENGTH_LSB +: 11];
-      time_low <= now_us & ((16'd1 << granularity) - 16'd1);
-      arrival_bucket <= cur_bucket;
-      width <= granularity;
-    end
+  logic desc_load;
+  logic desc_clk;
+
+  assign desc_load = start_new;
+
+  clk_gate u_desc_gate (
+    .clk        (clk),
+    .enable     (desc_load),
+    .test_enable(scan_en),
+    .gclk       (desc_clk)
+  );
+
+  always_ff @(posedge desc_clk) begin
+    handle <= dsc_word[DSC_HANDLE_LSB +: 16];
+    vl <= dsc_word[DSC_VL_LSB +: VL_BITS];
+    length <= dsc_word[DSC_LENGTH_LSB +: 11];
+    time_low <= now_us & ((16'd1 << granularity) - 16'd1);
+    arrival_bucket <= cur_bucket;
+    width <= granularity;
   end
 
   // phase 3: port and deadline offset
@@ -160,26 +171,51 @@ module enq
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic remaining_load;
+  logic remaining_clk;
+  logic route_load;
+  logic route_clk;
+
+  assign remaining_load = soft_rst || (slot && phase == 3'd3) || (slot && phase == 3'd4 && single_word);
+  assign route_load = slot && phase == 3'd3 && first;
+
+  clk_gate u_remaining_gate (
+    .clk        (clk),
+    .enable     (remaining_load),
+    .test_enable(scan_en),
+    .gclk       (remaining_clk)
+  );
+
+  clk_gate u_route_gate (
+    .clk        (clk),
+    .enable     (route_load),
+    .test_enable(scan_en),
+    .gclk       (route_clk)
+  );
+
+  always_ff @(posedge remaining_clk or negedge rst_n) begin
     if (!rst_n) begin
       remaining <= '0;
     end else if (soft_rst) begin
       remaining <= '0;
-    end else if (slot && phase == 3'd3) begin
+    end else if (phase == 3'd3) begin
       remaining <= source_mask & ~(8'd1 << next_port);
-    end else if (slot && phase == 3'd4 && single_word) begin
+    end else begin
       remaining <= '0;
     end
   end
 
+  assert property (@(posedge clk) disable iff (!rst_n) soft_rst |-> remaining_load);
+
   always_ff @(posedge clk) begin
     if (slot && phase == 3'd3) begin
       port <= next_port;
-      if (first) begin
-        dest <= cfg_q[VL_PORTS_LSB +: 8];
-        offset <= deadline_sum >> width;
-      end
     end
+  end
+
+  always_ff @(posedge route_clk) begin
+    dest <= cfg_q[VL_PORTS_LSB +: 8];
+    offset <= deadline_sum >> width;
   end
 
   // phase 4: verdict, bucket and node
@@ -217,26 +253,49 @@ module enq
     end
   end
 
+  logic queue_load;
+  logic queue_clk;
+
+  assign queue_load = slot && phase == 3'd4;
+
+  clk_gate u_queue_gate (
+    .clk        (clk),
+    .enable     (queue_load),
+    .test_enable(scan_en),
+    .gclk       (queue_clk)
+  );
+
   always_ff @(posedge clk) begin
-    if (slot && phase == 3'd4) begin
-      if (first) begin
-        verdict_q <= verdict;
-      end
-      node <= node_id;
-      bucket <= bucket_now;
-      late <= late_now;
-      horizon <= horizon_now;
+    if (slot && phase == 3'd4 && first) begin
+      verdict_q <= verdict;
     end
+  end
+
+  always_ff @(posedge queue_clk) begin
+    node <= node_id;
+    bucket <= bucket_now;
+    late <= late_now;
+    horizon <= horizon_now;
   end
 
   // phase 6: bucket state ahead of the write in phase 7
   assign query_port = port;
   assign query_bucket = bucket;
 
-  always_ff @(posedge clk) begin
-    if (phase == 3'd6) begin
-      was_empty <= !query_bit;
-    end
+  logic bkta_write_load;
+  logic bkta_write_clk;
+
+  assign bkta_write_load = phase == 3'd6;
+
+  clk_gate u_bkta_write_gate (
+    .clk        (clk),
+    .enable     (bkta_write_load),
+    .test_enable(scan_en),
+    .gclk       (bkta_write_clk)
+  );
+
+  always_ff @(posedge bkta_write_clk) begin
+    was_empty <= !query_bit;
   end
 
   // phase 7: link, bitmap and head-of-line update
@@ -275,13 +334,23 @@ module enq
   assign nod0a_ren = 1'b0;
   assign nod1a_ren = 1'b0;
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      nod0a_addr <= node_id;
-      nod0a_din <= {5'b0, port, dest, handle};
-      nod1a_addr <= node_id;
-      nod1a_din <= {4'b0, 7'(bucket_now), length, vl};
-    end
+  logic nod_write_load;
+  logic nod_write_clk;
+
+  assign nod_write_load = take;
+
+  clk_gate u_nod_write_gate (
+    .clk        (clk),
+    .enable     (nod_write_load),
+    .test_enable(scan_en),
+    .gclk       (nod_write_clk)
+  );
+
+  always_ff @(posedge nod_write_clk) begin
+    nod0a_addr <= node_id;
+    nod0a_din <= {5'b0, port, dest, handle};
+    nod1a_addr <= node_id;
+    nod1a_din <= {4'b0, 7'(bucket_now), length, vl};
   end
 
   // bucket entry pins, read in phase 5 and written in phase 7
@@ -309,14 +378,25 @@ module enq
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (phase == 3'd4) begin
-      bkta_addr <= {port, 7'(bucket_now)};
-    end
-    if (phase == 3'd6) begin
-      bkta_din <= {6'b0, node, 6'b0, node};
-      bkta_bm <= query_bit ? BKT_TAIL_MASK : (BKT_HEAD_MASK | BKT_TAIL_MASK);
-    end
+  logic bkta_addr_load;
+  logic bkta_addr_clk;
+
+  assign bkta_addr_load = phase == 3'd4;
+
+  clk_gate u_bkta_addr_gate (
+    .clk        (clk),
+    .enable     (bkta_addr_load),
+    .test_enable(scan_en),
+    .gclk       (bkta_addr_clk)
+  );
+
+  always_ff @(posedge bkta_addr_clk) begin
+    bkta_addr <= {port, 7'(bucket_now)};
+  end
+
+  always_ff @(posedge bkta_write_clk) begin
+    bkta_din <= {6'b0, node, 6'b0, node};
+    bkta_bm <= query_bit ? BKT_TAIL_MASK : (BKT_HEAD_MASK | BKT_TAIL_MASK);
   end
 
   // discard and flush words, pushed in phase 5
@@ -341,17 +421,29 @@ module enq
 
   assign dis_push = dis_ready && (!soft_rst || flush_q);
 
-  always_ff @(posedge clk) begin
+  logic dis_word_load;
+  logic dis_word_clk;
+
+  assign dis_word_load = flush || (slot && phase == 3'd4);
+
+  clk_gate u_dis_word_gate (
+    .clk        (clk),
+    .enable     (dis_word_load),
+    .test_enable(scan_en),
+    .gclk       (dis_word_clk)
+  );
+
+  always_ff @(posedge dis_word_clk) begin
     if (flush) begin
       dis_word <= return_word(KIND_FLUSH, REASON_NONE, 3'd0, 16'd0, '0, 8'd0);
-    end else if (slot && phase == 3'd4) begin
-      if (single_word) begin
-        dis_word <= return_word(KIND_DISCARD, word_reason, 3'd0, handle, vl, 8'd0);
-      end else begin
-        dis_word <= return_word(KIND_DISCARD, word_reason, port, handle, vl, dest);
-      end
+    end else if (single_word) begin
+      dis_word <= return_word(KIND_DISCARD, word_reason, 3'd0, handle, vl, 8'd0);
+    end else begin
+      dis_word <= return_word(KIND_DISCARD, word_reason, port, handle, vl, dest);
     end
   end
+
+  assert property (@(posedge clk) disable iff (!rst_n) flush |-> dis_word_load);
 
   // counter strobes
   always_comb begin
