@@ -368,6 +368,87 @@ if {[llength $lengths] == $scan_chain_count} {
   }
 }
 
+# clock gates: test enable from scan_en, and no synchronizer stage or FIFO pointer behind a gate
+proc scan_enable_source {net} {
+  set inversions 0
+  while {$net ne "NULL"} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || [string match *dbBTerm* $driver]} {
+      break
+    }
+    set master [master_of [$driver getInst]]
+    if {[string match sg13g2_inv_* $master]} {
+      incr inversions
+    } elseif {![string match sg13g2_buf_* $master]} {
+      return NULL
+    }
+    set net [pin_net [$driver getInst] A]
+  }
+  if {$net eq "NULL" || $inversions % 2} {
+    return NULL
+  }
+  return [[net_driver $net] getName]
+}
+
+proc clock_gate_of {flop} {
+  set net [pin_net $flop CLK]
+  while {$net ne "NULL"} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || [string match *dbBTerm* $driver]} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [master_of $inst]
+    if {[string match sg13g2_*lgcp_* $master]} {
+      return [$inst getName]
+    }
+    if {![regexp {^sg13g2_(buf|inv)_} $master]} {
+      return ""
+    }
+    set net [pin_net $inst A]
+  }
+  return ""
+}
+
+set gates 0
+set gate_enable_faults 0
+foreach inst [[block] getInsts] {
+  if {![string match sg13g2_*lgcp_* [master_of $inst]]} {
+    continue
+  }
+  incr gates
+  if {[string match sg13g2_lgcp_* [master_of $inst]] || [scan_enable_source [pin_net $inst SCE]] ne $scan_enable_port} {
+    incr gate_enable_faults
+    puts "  [$inst getName]: test enable not from $scan_enable_port"
+  }
+}
+set gated_flops 0
+set gated_stages 0
+foreach inst [[block] getInsts] {
+  if {![[$inst getMaster] isSequential] || [string match sg13g2_*lgcp_* [master_of $inst]]} {
+    continue
+  }
+  set gate [clock_gate_of $inst]
+  if {$gate eq ""} {
+    continue
+  }
+  incr gated_flops
+  set name [string map {\\ {}} [$inst getName]]
+  if {[regexp {_sync/|^u_(core|link)_rst_sync/|^u_spi_rst/|/(wr|rd)_(gray|bin)_q} $name]} {
+    incr gated_stages
+    puts "  $name: behind $gate"
+  }
+}
+if {$gate_enable_faults} {
+  fail "$gate_enable_faults clock gates have no test enable from $scan_enable_port"
+}
+if {$gated_stages} {
+  fail "$gated_stages synchronizer stages or FIFO pointers are behind clock gates"
+}
+if {!$gate_enable_faults && !$gated_stages} {
+  pass "$gates clock gates with their test enable from $scan_enable_port, $gated_flops registers behind them, no synchronizer stage or FIFO pointer among them"
+}
+
 puts "check_floorplan: $failures failures"
 if {$failures} {
   exit 1

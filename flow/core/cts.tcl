@@ -215,3 +215,4 @@ puts $area_report [format "hold_pct %.2f" [expr {100 * $hold_area / [logic_cell_
 close $area_report
 report_stage_timing cts
 report_clock_trees cts
+report_clock_gates cts

@@ -140,8 +140,8 @@ proc place_spares {} {
   }
   set wanted [expr {ceil($::spare_share * $instances)}]
   set repeats [expr {int(ceil($wanted / double([llength $points] * [llength $::spare_pattern])))}]
-  set clock [port_net $::spare_clock_port]
   set gates {}
+  set spare_flops {}
   set group 0
   foreach point $points {
     lassign $point x y
@@ -162,13 +162,15 @@ proc place_spares {} {
             continue
           }
           switch [[$iterm getMTerm] getName] {
-            CLK {$iterm connect $clock}
+            CLK {}
             RESET_B {$iterm connect [tie_net ${name}_hi sg13g2_tiehi L_HI [list $x $y]]}
             default {$iterm connect $low}
           }
         }
         if {![string match *df* $master_name]} {
           lappend gates $name ${name}_lo
+        } else {
+          lappend spare_flops $inst
         }
         incr index
       }
@@ -176,9 +178,45 @@ proc place_spares {} {
     incr group
   }
   set_dont_touch $gates
+  spare_clock $spare_flops $points
   puts [format "spares: %d groups of %d cells on a %.0f um grid, %d cells for %d instances" \
     $group [expr {$repeats * [llength $::spare_pattern]}] $::spare_pitch \
     [expr {$group * $repeats * [llength $::spare_pattern]}] $instances]
+}
+
+# The spare flops hang on one clock gate, which a register loading a tie-low holds shut, so they
+# take no clock power. A register rather than the tie drives the gate, because the timer treats a
+# gate shut by a constant as no clock and would leave the spares unclocked. An ECO opens the gate by
+# joining that register's D to a tie-high, and the spares' branch is balanced with the rest.
+proc spare_clock {flops points} {
+  set xs 0.0
+  set ys 0.0
+  foreach point $points {
+    lassign $point x y
+    set xs [expr {$xs + $x}]
+    set ys [expr {$ys + $y}]
+  }
+  set location [list [expr {$xs / [llength $points]}] [expr {$ys / [llength $points]}]]
+  set gate [odb::dbInst_create [block] [[ord::get_db] findMaster sg13g2_slgcp_1] spare_clock_gate]
+  set enable [odb::dbInst_create [block] [[ord::get_db] findMaster sg13g2_dfrbpq_1] spare_clock_enable]
+  foreach inst [list $gate $enable] {
+    $inst setLocation [dbu [lindex $location 0]] [dbu [lindex $location 1]]
+    $inst setPlacementStatus PLACED
+  }
+  set clock [port_net $::spare_clock_port]
+  [$enable findITerm CLK] connect $clock
+  [$enable findITerm D] connect [tie_net spare_clock_enable_lo sg13g2_tielo L_LO $location]
+  [$enable findITerm RESET_B] connect [tie_net spare_clock_enable_hi sg13g2_tiehi L_HI $location]
+  set enable_net [odb::dbNet_create [block] spare_clock_enable_q]
+  [$enable findITerm Q] connect $enable_net
+  [$gate findITerm GATE] connect $enable_net
+  [$gate findITerm SCE] connect [port_net $::scan_enable_port]
+  [$gate findITerm CLK] connect $clock
+  set gated [odb::dbNet_create [block] spare_clock]
+  [$gate findITerm GCLK] connect $gated
+  foreach flop $flops {
+    [$flop findITerm CLK] connect $gated
+  }
 }
 
 # distance from every flop to the nearest spare group, on the legal placement

@@ -19,12 +19,13 @@ if {[info exists ::env(CORE_SIDE_UM)] && $::env(CORE_SIDE_UM) ne ""} {
   set side_wanted $side_from_area
 }
 
-# The side is a whole number of rows (3.78 um), which keeps the planned utilization within 0.2% of
-# the aim. Each row holds a whole number of sites and leaves under one site (0.48 um) free at the
-# east edge.
+# The height is a whole number of rows (3.78 um), which keeps the planned utilization within 0.2% of
+# the aim, and the width that height rounded down to whole sites (0.48 um), so the two differ by
+# under one site.
 set side_step $row_height
 set core_side [expr {round($side_wanted / $side_step) * $side_step}]
-set planned_utilization [expr {($macro_area + $growth_after_synthesis * $cell_area) / ($core_side * $core_side)}]
+set core_width [expr {floor($core_side / $site_width + 1e-9) * $site_width}]
+set planned_utilization [expr {($macro_area + $growth_after_synthesis * $cell_area) / ($core_width * $core_side)}]
 puts [format "floorplan: standard cells %.0f um2, macros %.0f um2" $cell_area $macro_area]
 puts [format "floorplan: side for %.0f%% %.1f um, wanted %.1f um, core side %.2f um" \
   [expr {100 * $core_utilization}] $side_from_area $side_wanted $core_side]
@@ -36,13 +37,15 @@ puts $figures "cell_area_um2 [format %.1f $cell_area]"
 puts $figures "macro_area_um2 [format %.1f $macro_area]"
 puts $figures "side_from_area_um [format %.2f $side_from_area]"
 puts $figures "core_side_um [format %.2f $core_side]"
+puts $figures "core_width_um [format %.2f $core_width]"
 puts $figures "planned_utilization [format %.4f $planned_utilization]"
 close $figures
 
 set die_side [expr {$core_side + 2 * $core_margin}]
+set die_width [expr {$core_width + 2 * $core_margin}]
 initialize_floorplan -site $site_name \
-  -die_area [list 0 0 $die_side $die_side] \
-  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_side}] [expr {$core_margin + $core_side}]]
+  -die_area [list 0 0 $die_width $die_side] \
+  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_side}]]
 
 # tracks on the cells' grid
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
@@ -98,7 +101,7 @@ place_wrapper u_crd_ram R90 $io_strip [snap_down $top $row_height]
 
 # north band
 lassign [dict get $size_of u_bkt_ram] width height
-place_wrapper u_bkt_ram R0 [snap_down [expr {$core_side - $width}] $site_width] \
+place_wrapper u_bkt_ram R0 [snap_down [expr {$core_width - $width}] $site_width] \
   [snap_down [expr {$core_side - $height}] $row_height]
 lassign [dict get $size_of u_nod0_ram] width height
 set left [expr {[lindex [placed u_bkt_ram] 0] - $macro_gap - $width}]
@@ -108,7 +111,7 @@ place_wrapper u_nod0_ram R0 [snap_down $left $site_width] [snap_down [expr {$cor
 set bottom $io_strip
 foreach wrapper {u_fre_ram u_nxt_ram u_nod1_ram} {
   lassign [dict get $size_of $wrapper] width height
-  place_wrapper $wrapper R270 [snap_down [expr {$core_side - $width}] $site_width] [snap_up $bottom $row_height]
+  place_wrapper $wrapper R270 [snap_down [expr {$core_width - $width}] $site_width] [snap_up $bottom $row_height]
   set bottom [expr {[lindex [placed $wrapper] 3] + $macro_gap}]
 }
 
@@ -121,7 +124,7 @@ foreach {wrapper orientation pin_edge} $macro_plan {
 cut_rows -halo_width_x $halo_pin_edge -halo_width_y $halo_pin_edge
 
 # keep-outs: a narrow one at the pin edge, wider ones elsewhere
-set core_box [list $core_margin $core_margin [expr {$core_margin + $core_side}] [expr {$core_margin + $core_side}]]
+set core_box [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_side}]]
 proc clip_to_core {x1 y1 x2 y2} {
   lassign $::core_box cx1 cy1 cx2 cy2
   return [list [expr {max($x1, $cx1)}] [expr {max($y1, $cy1)}] [expr {min($x2, $cx2)}] [expr {min($y2, $cy2)}]]

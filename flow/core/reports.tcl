@@ -58,3 +58,57 @@ proc register_slack {} {
   }
   return [list $setup $hold]
 }
+
+# each clock gate: its registers, how far they spread from it, and when their clock arrives
+proc report_clock_gates {name} {
+  set report [open $::report_dir/${name}_clock_gates.txt w]
+  puts $report [format "%-56s %5s %8s %8s %8s %8s" gate flops mean_um far_um gate_ns flops_ns]
+  foreach inst [[block] getInsts] {
+    if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] gate_x gate_y
+    set nets [list [[$inst findITerm GCLK] getNet]]
+    set flops {}
+    while {[llength $nets] > 0} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set sink [$iterm getInst]
+        if {[regexp {^sg13g2_(buf|inv)_} [[$sink getMaster] getName]]} {
+          foreach output [$sink getITerms] {
+            if {[$output isOutputSignal]} {
+              lappend nets [$output getNet]
+            }
+          }
+        } elseif {[[$sink getMaster] isSequential]} {
+          lappend flops $sink
+        }
+      }
+    }
+    if {[llength $flops] == 0} {
+      puts $report [format "%-56s %5d" [$inst getName] 0]
+      continue
+    }
+    set distance_sum 0.0
+    set farthest 0.0
+    set arrival_sum 0.0
+    foreach flop $flops {
+      lassign [$flop getLocation] x y
+      set distance [um [expr {abs($x - $gate_x) + abs($y - $gate_y)}]]
+      set distance_sum [expr {$distance_sum + $distance}]
+      set farthest [expr {max($farthest, $distance)}]
+      set arrival_sum [expr {$arrival_sum + [get_property [get_pins [$flop getName]/CLK] arrival_max]}]
+    }
+    set count [llength $flops]
+    puts $report [format "%-56s %5d %8.1f %8.1f %8.3f %8.3f" [$inst getName] $count [expr {$distance_sum / $count}] \
+      $farthest [get_property [get_pins [$inst getName]/CLK] arrival_max] [expr {$arrival_sum / $count}]]
+  }
+  close $report
+}
