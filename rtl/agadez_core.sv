@@ -96,6 +96,7 @@ module agadez_core
   lnk_rx u_lnk_rx (
     .clk          (clk_link_int),
     .rst_n        (rst_link_n),
+    .scan_en      (scan_en),
     .dsc_data     (dsc_data),
     .dsc_valid    (dsc_valid),
     .dsc_ready    (dsc_ready),
@@ -114,6 +115,7 @@ module agadez_core
   lnk_tx u_lnk_tx (
     .clk          (clk_link_int),
     .rst_n        (rst_link_n),
+    .scan_en      (scan_en),
     .gnt_data     (gnt_data_func),
     .gnt_valid    (gnt_valid),
     .gnt_ready    (gnt_ready),
@@ -134,6 +136,7 @@ module agadez_core
   ixt u_ixt (
     .clk          (clk_link_int),
     .rst_n        (rst_link_n),
+    .scan_en      (scan_en),
     .rx_lines     ({rx_gnt_ready, rx_lines}),
     .active       (ixt_active),
     .done         (ixt_done),
@@ -214,6 +217,7 @@ module agadez_core
   spi_if u_spi (
     .spi_sck    (spi_sck_int),
     .rst_n      (rst_spi_n),
+    .scan_en    (scan_en),
     .spi_cs_n   (spi_cs_n),
     .spi_mosi   (spi_mosi),
     .spi_miso   (spi_miso),
@@ -253,6 +257,7 @@ module agadez_core
   regs u_regs (
     .clk           (clk_core),
     .rst_n         (rst_core_n),
+    .scan_en       (scan_en),
     .req_toggle    (spi_req_toggle),
     .req_write     (spi_req_write),
     .req_addr      (spi_req_addr),
@@ -485,6 +490,7 @@ module agadez_core
   mbist u_mbist (
     .clk      (clk_core),
     .rst_n    (rst_core_n),
+    .scan_en  (scan_en),
     .start    (mbist_start),
     .busy     (mbist_busy),
     .done     (mbist_done),
@@ -566,6 +572,7 @@ module agadez_core
   eng_ctl u_eng_ctl (
     .clk      (clk_core),
     .rst_n    (rst_core_n),
+    .scan_en  (scan_en),
     .soft_rst (soft_rst),
     .init_full(init_full),
     .link_held(link_held),
@@ -595,6 +602,7 @@ module agadez_core
   pol u_pol (
     .clk          (clk_core),
     .rst_n        (rst_core_n),
+    .scan_en      (scan_en),
     .soft_rst     (soft_rst),
     .phase        (phase),
     .now_us       (now_us),

@@ -3,6 +3,7 @@ module eng_ctl
 (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
   input  logic       soft_rst,
   input  logic       init_full,
   input  logic       link_held,
@@ -55,7 +56,6 @@ module eng_ctl
       after_core_reset <= 1'b0;
       first_q <= 1'b1;
       hold_want <= 1'b1;
-      count <= '0;
       link_hold <= 1'b1;
       flush <= 1'b0;
     end else begin
@@ -69,7 +69,6 @@ module eng_ctl
         if (!first_q) begin
           after_core_reset <= 1'b1;
         end
-        count <= '0;
       end else begin
         case (state)
           HELD: begin
@@ -79,26 +78,20 @@ module eng_ctl
 
           // one idle cycle for the memory enables after the bist enable falls
           GAP: begin
-            count <= count + 10'd1;
             if (count[0]) begin
-              count <= '0;
               state <= CLEAR;
             end
           end
 
           CLEAR: begin
-            count <= count + 10'd1;
             if (count == 10'd1023) begin
-              count <= '0;
               state <= SETTLE;
             end
           end
 
           // two frames for the first free-list prefetch
           SETTLE: begin
-            count <= count + 10'd1;
             if (count == 10'd15) begin
-              count <= '0;
               if (after_core_reset) begin
                 state <= FLUSH;
               end else begin
@@ -126,6 +119,34 @@ module eng_ctl
       end
     end
   end
+
+  // cycle count
+  logic count_load;
+  logic count_clk;
+
+  assign count_load = soft_rst || state == GAP || state == CLEAR || state == SETTLE;
+
+  clk_gate u_count_gate (
+    .clk        (clk),
+    .enable     (count_load),
+    .test_enable(scan_en),
+    .gclk       (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count <= '0;
+    end else if (soft_rst) begin
+      count <= '0;
+    end else if ((state == GAP && count[0]) || (state == SETTLE && count == 10'd15)) begin
+      count <= '0;
+    end else begin
+      // the clear pass wraps from 1023 to 0
+      count <= count + 10'd1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) soft_rst |-> count_load);
 
   assign init_we = state == CLEAR;
   assign init_cfg = full;

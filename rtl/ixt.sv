@@ -1,6 +1,7 @@
 module ixt (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [17:0] rx_lines,
   output logic        active,
   output logic        done,
@@ -29,6 +30,7 @@ module ixt (
   logic [LINES-1:0] drive;
   logic [5:0]       sample_step;
   logic             sample;
+  logic             sample_load;
   logic [LINES-1:0] own_line;
   logic [LINES-1:0] one_q;
   logic [LINES-1:0] zero_q;
@@ -41,15 +43,27 @@ module ixt (
   logic [LINES-1:0] short_q;
 
   // cycle count
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The gates are open during reset, so the reset also reaches their registers in a
+  // simulation that starts with rst_n already low.
+  logic count_load;
+  logic count_clk;
+
+  assign count_load = !rst_n || !done_q;
+
+  clk_gate u_count_gate (
+    .clk        (clk),
+    .enable     (count_load),
+    .test_enable(scan_en),
+    .gclk       (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       count_q <= '0;
       done_q <= 1'b0;
-    end else if (!done_q) begin
+    end else begin
       count_q <= count_q + 8'd1;
-      if (count_q == LAST_SAMPLE) begin
-        done_q <= 1'b1;
-      end
+      done_q <= count_q == LAST_SAMPLE;
     end
   end
 
@@ -76,12 +90,23 @@ module ixt (
   assign zero_next = zero_q | ~rx_lines;
   assign foreign_next = foreign_q | (rx_lines & ~own_line);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic sample_clk;
+
+  assign sample_load = !rst_n || sample;
+
+  clk_gate u_sample_gate (
+    .clk        (clk),
+    .enable     (sample_load),
+    .test_enable(scan_en),
+    .gclk       (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk or negedge rst_n) begin
     if (!rst_n) begin
       one_q <= '0;
       zero_q <= '0;
       foreign_q <= '0;
-    end else if (sample) begin
+    end else begin
       one_q <= one_next;
       zero_q <= zero_next;
       foreign_q <= foreign_next;
@@ -91,12 +116,24 @@ module ixt (
   // results
   // Loaded once, with the last sample, so they stand still before done can be seen in
   // the core domain.
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic result_load;
+  logic result_clk;
+
+  assign result_load = !rst_n || (sample && (count_q == LAST_SAMPLE));
+
+  clk_gate u_result_gate (
+    .clk        (clk),
+    .enable     (result_load),
+    .test_enable(scan_en),
+    .gclk       (result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
     if (!rst_n) begin
       stuck0_q <= '0;
       stuck1_q <= '0;
       short_q <= '0;
-    end else if (sample && (count_q == LAST_SAMPLE)) begin
+    end else begin
       stuck0_q <= ~one_next;
       stuck1_q <= ~zero_next;
       short_q <= foreign_next & zero_next;

@@ -1,6 +1,7 @@
 module lnk_rx (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic [15:0] dsc_data,
   input  logic        dsc_valid,
@@ -72,16 +73,33 @@ module lnk_rx (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       beat_q <= '0;
-      beats_q <= '0;
     end else if (take) begin
       beat_q <= beat_q + 2'd1;
-      case (beat_q)
-        2'd0: beats_q[15:0] <= data_q;
-        2'd1: beats_q[31:16] <= data_q;
-        2'd2: beats_q[47:32] <= data_q;
-        default: begin
-        end
-      endcase
+    end
+  end
+
+  // one gate for each of the first three beats of a word
+  // The gates are open during reset, so the reset also reaches their registers in a
+  // simulation that starts with rst_n already low.
+  for (genvar b = 0; b < 3; b++) begin : g_beat
+    logic beat_load;
+    logic beat_clk;
+
+    assign beat_load = !rst_n || (take && (beat_q == 2'(b)));
+
+    clk_gate u_beat_gate (
+      .clk        (clk),
+      .enable     (beat_load),
+      .test_enable(scan_en),
+      .gclk       (beat_clk)
+    );
+
+    always_ff @(posedge beat_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        beats_q[16*b +: 16] <= '0;
+      end else begin
+        beats_q[16*b +: 16] <= data_q;
+      end
     end
   end
 

@@ -1,6 +1,7 @@
 module mbist (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
   input  logic            start,
   output logic            busy,
   output logic            done,
@@ -77,8 +78,35 @@ module mbist (
   assign enter_bist = (state == IDLE) && start;
   assign leave_bist = (state == DRAIN) && (wait_count == 3'd1) && port_b;
 
-  // sequencer
+  // Every register stands still in IDLE, so one gate takes the whole unit. The read
+  // pipeline and the failure rows have settled long before LEAVE ends.
+  // reset_hold opens the gates through reset and the first cycle after it, so the reset also
+  // reaches their registers in a simulation that starts with rst_n already low. It keeps the
+  // reset net out of the enables, and the banks keep their holds for that first cycle.
+  logic reset_hold;
+
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_hold <= 1'b1;
+    end else begin
+      reset_hold <= 1'b0;
+    end
+  end
+
+  logic bist_load;
+  logic bist_clk;
+
+  assign bist_load = reset_hold || (state != IDLE) || start;
+
+  clk_gate u_bist_gate (
+    .clk        (clk),
+    .enable     (bist_load),
+    .test_enable(scan_en),
+    .gclk       (bist_clk)
+  );
+
+  // sequencer
+  always_ff @(posedge bist_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       wait_count <= '0;
@@ -157,7 +185,7 @@ module mbist (
 
   assign ports = port_b ? PORTS_B : PORTS_A;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge bist_clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_men <= '0;
       bist_wen <= '0;
@@ -182,7 +210,7 @@ module mbist (
   logic [2:0]      expect_pipe;
   logic [2:0][9:0] addr_pipe;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge bist_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pipe <= '0;
       expect_pipe <= '0;
@@ -220,7 +248,7 @@ module mbist (
   end
 
   // first failure per macro
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge bist_clk or negedge rst_n) begin
     if (!rst_n) begin
       mismatch_q <= '0;
       mismatch_addr <= '0;
@@ -246,5 +274,8 @@ module mbist (
   // enables are low in the cycle before and after bist_en changes
   assert property (@(posedge clk) disable iff (!rst_n) (enter_bist || leave_bist) |-> (bist_men == '0));
   assert property (@(posedge clk) disable iff (!rst_n) (enter_bist || leave_bist) |=> (bist_men == '0));
+
+  // a start clears the failure rows
+  assert property (@(posedge clk) disable iff (!rst_n) enter_bist |-> bist_load);
 
 endmodule

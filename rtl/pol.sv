@@ -3,6 +3,7 @@ module pol
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               soft_rst,
   input  logic [2:0]         phase,
   input  logic [15:0]        now_us,
@@ -94,12 +95,22 @@ module pol
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (police && phase == 3'd0) begin
-      adm_vl <= police_vl;
-      adm_length <= police_length;
-      adm_stamp <= now_us[13:0];
-    end
+  logic adm_load;
+  logic adm_clk;
+
+  assign adm_load = police && phase == 3'd0;
+
+  clk_gate u_adm_gate (
+    .clk        (clk),
+    .enable     (adm_load),
+    .test_enable(scan_en),
+    .gclk       (adm_clk)
+  );
+
+  always_ff @(posedge adm_clk) begin
+    adm_vl <= police_vl;
+    adm_length <= police_length;
+    adm_stamp <= now_us[13:0];
   end
 
   assign entry_enable = cfg_q[VL_ENABLE_BIT];
@@ -157,14 +168,44 @@ module pol
   assign sweep_sum = {1'b0, sweep_credit} + {5'b0, sweep_elapsed};
   assign sweep_new = sweep_sum[18] ? CREDIT_FULL : sweep_sum[17:0];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic sweep_load;
+  logic sweep_clk;
+  logic sweep_vl_load;
+  logic sweep_vl_clk;
+
+  assign sweep_load = phase == 3'd7 && sweep_read;
+  assign sweep_vl_load = soft_rst || !enable || sweep_load;
+
+  clk_gate u_sweep_gate (
+    .clk        (clk),
+    .enable     (sweep_load),
+    .test_enable(scan_en),
+    .gclk       (sweep_clk)
+  );
+
+  clk_gate u_sweep_vl_gate (
+    .clk        (clk),
+    .enable     (sweep_vl_load),
+    .test_enable(scan_en),
+    .gclk       (sweep_vl_clk)
+  );
+
+  always_ff @(posedge sweep_vl_clk or negedge rst_n) begin
     if (!rst_n) begin
       sweep_vl <= '0;
+    end else if (soft_rst || !enable) begin
+      sweep_vl <= '0;
+    end else begin
+      sweep_vl <= sweep_vl + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       sweep_read <= 1'b0;
       sweep_pending <= 1'b0;
       sweep_cancel <= 1'b0;
     end else if (soft_rst || !enable) begin
-      sweep_vl <= '0;
       sweep_read <= 1'b0;
       sweep_pending <= 1'b0;
       sweep_cancel <= 1'b0;
@@ -186,18 +227,15 @@ module pol
         sweep_read <= 1'b0;
         sweep_pending <= 1'b1;
         sweep_cancel <= 1'b0;
-        sweep_vl <= sweep_vl + 1'b1;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (phase == 3'd7 && sweep_read) begin
-      sweep_target <= sweep_vl;
-      sweep_credit <= crd_q[CREDIT_BITS-1:0];
-      sweep_elapsed <= now_us[13:0] - crd_q[CREDIT_BITS +: STAMP_BITS];
-      sweep_stamp <= now_us[13:0];
-    end
+  always_ff @(posedge sweep_clk) begin
+    sweep_target <= sweep_vl;
+    sweep_credit <= crd_q[CREDIT_BITS-1:0];
+    sweep_elapsed <= now_us[13:0] - crd_q[CREDIT_BITS +: STAMP_BITS];
+    sweep_stamp <= now_us[13:0];
   end
 
   // register access in phase 3
@@ -230,10 +268,20 @@ module pol
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (phase == 3'd5 && vl_read_wait) begin
-      vl_rdata <= cfg_q;
-    end
+  logic vl_rdata_load;
+  logic vl_rdata_clk;
+
+  assign vl_rdata_load = phase == 3'd5 && vl_read_wait;
+
+  clk_gate u_vl_rdata_gate (
+    .clk        (clk),
+    .enable     (vl_rdata_load),
+    .test_enable(scan_en),
+    .gclk       (vl_rdata_clk)
+  );
+
+  always_ff @(posedge vl_rdata_clk) begin
+    vl_rdata <= cfg_q;
   end
 
   // vl table pins
@@ -265,14 +313,42 @@ module pol
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic cfg_addr_load;
+  logic cfg_addr_clk;
+  logic cfg_din_load;
+  logic cfg_din_clk;
+
+  assign cfg_addr_load = init_we || (police && phase == 3'd0) || phase == 3'd2;
+  assign cfg_din_load = init_we || phase == 3'd2;
+
+  clk_gate u_cfg_addr_gate (
+    .clk        (clk),
+    .enable     (cfg_addr_load),
+    .test_enable(scan_en),
+    .gclk       (cfg_addr_clk)
+  );
+
+  clk_gate u_cfg_din_gate (
+    .clk        (clk),
+    .enable     (cfg_din_load),
+    .test_enable(scan_en),
+    .gclk       (cfg_din_clk)
+  );
+
+  always_ff @(posedge cfg_addr_clk) begin
     if (init_we) begin
       cfg_addr <= init_addr;
-      cfg_din <= '0;
     end else if (police && phase == 3'd0) begin
       cfg_addr <= police_vl;
-    end else if (phase == 3'd2) begin
+    end else begin
       cfg_addr <= vl_addr;
+    end
+  end
+
+  always_ff @(posedge cfg_din_clk) begin
+    if (init_we) begin
+      cfg_din <= '0;
+    end else begin
       cfg_din <= vl_wdata;
     end
   end
@@ -314,19 +390,48 @@ module pol
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic crd_addr_load;
+  logic crd_addr_clk;
+  logic crd_din_load;
+  logic crd_din_clk;
+
+  assign crd_addr_load = init_we || (police && phase == 3'd0) || phase == 3'd3 || phase == 3'd4 || phase == 3'd6;
+  assign crd_din_load = init_we || phase == 3'd3 || phase == 3'd6;
+
+  clk_gate u_crd_addr_gate (
+    .clk        (clk),
+    .enable     (crd_addr_load),
+    .test_enable(scan_en),
+    .gclk       (crd_addr_clk)
+  );
+
+  clk_gate u_crd_din_gate (
+    .clk        (clk),
+    .enable     (crd_din_load),
+    .test_enable(scan_en),
+    .gclk       (crd_din_clk)
+  );
+
+  always_ff @(posedge crd_addr_clk) begin
     if (init_we) begin
       crd_addr <= init_addr;
-      crd_din <= {now_us[13:0], CREDIT_FULL};
     end else if (police && phase == 3'd0) begin
       crd_addr <= police_vl;
     end else if (phase == 3'd3) begin
       crd_addr <= adm_vl;
-      crd_din <= {adm_stamp, new_credit};
     end else if (phase == 3'd4) begin
       crd_addr <= sweep_vl;
-    end else if (phase == 3'd6) begin
+    end else begin
       crd_addr <= sweep_target;
+    end
+  end
+
+  always_ff @(posedge crd_din_clk) begin
+    if (init_we) begin
+      crd_din <= {now_us[13:0], CREDIT_FULL};
+    end else if (phase == 3'd3) begin
+      crd_din <= {adm_stamp, new_credit};
+    end else begin
       crd_din <= {sweep_stamp, sweep_new};
     end
   end
@@ -348,5 +453,10 @@ module pol
       assert (phase != 3'd1 || crd_ren);
     end
   end
+
+  // core reset, engine stop and initialization writes open their gates
+  assert property (@(posedge clk) disable iff (!rst_n) (soft_rst || !enable) |-> sweep_vl_load);
+  assert property (@(posedge clk) disable iff (!rst_n) init_we |-> cfg_addr_load && cfg_din_load);
+  assert property (@(posedge clk) disable iff (!rst_n) init_we |-> crd_addr_load && crd_din_load);
 
 endmodule

@@ -3,6 +3,7 @@ module regs
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               req_toggle,
   input  logic               req_write,
   input  logic [15:0]        req_addr,
@@ -88,24 +89,52 @@ module regs
   logic        cmd_write;
   logic [15:0] cmd_addr;
   logic [31:0] cmd_wdata;
+  logic        cmd_load;
+  logic        cmd_clk;
+
+  // reset_hold opens the gates through reset and the first cycle after it, so the reset also
+  // reaches their registers in a simulation that starts with rst_n already low. It keeps the
+  // reset net out of the enables, and the banks keep their holds for that first cycle.
+  logic reset_hold;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_hold <= 1'b1;
+    end else begin
+      reset_hold <= 1'b0;
+    end
+  end
+
+  assign cmd_load = reset_hold || new_req;
+
+  clk_gate u_cmd_gate (
+    .clk        (clk),
+    .enable     (cmd_load),
+    .test_enable(scan_en),
+    .gclk       (cmd_clk)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       req_seen <= 1'b0;
       cmd_valid <= 1'b0;
       cmd_done <= 1'b0;
-      cmd_write <= 1'b0;
-      cmd_addr <= '0;
-      cmd_wdata <= '0;
     end else begin
       req_seen <= req_sync;
       cmd_valid <= new_req;
       cmd_done <= cmd_valid;
-      if (new_req) begin
-        cmd_write <= req_write;
-        cmd_addr <= req_addr;
-        cmd_wdata <= req_wdata;
-      end
+    end
+  end
+
+  always_ff @(posedge cmd_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cmd_write <= 1'b0;
+      cmd_addr <= '0;
+      cmd_wdata <= '0;
+    end else if (new_req) begin
+      cmd_write <= req_write;
+      cmd_addr <= req_addr;
+      cmd_wdata <= req_wdata;
     end
   end
 
@@ -148,29 +177,63 @@ module regs
   end
 
   // vl table access, fields frozen while the request is out
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic vl_addr_load;
+  logic vl_addr_clk;
+  logic vl_wdata_load;
+  logic vl_wdata_clk;
+
+  // the two data words share a gate, which a read of the entry opens for both
+  assign vl_addr_load = reset_hold || (!vl_req && write_strobe && (cmd_addr == ADDR_VL_INDEX));
+  assign vl_wdata_load = reset_hold || (vl_req && vl_ack && !vl_we) || (!vl_req && write_strobe && (cmd_addr == ADDR_VL_DATA_LO || cmd_addr == ADDR_VL_DATA_HI));
+
+  clk_gate u_vl_addr_gate (
+    .clk        (clk),
+    .enable     (vl_addr_load),
+    .test_enable(scan_en),
+    .gclk       (vl_addr_clk)
+  );
+
+  clk_gate u_vl_wdata_gate (
+    .clk        (clk),
+    .enable     (vl_wdata_load),
+    .test_enable(scan_en),
+    .gclk       (vl_wdata_clk)
+  );
+
+  always_ff @(posedge vl_addr_clk or negedge rst_n) begin
     if (!rst_n) begin
-      vl_req <= 1'b0;
-      vl_we <= 1'b0;
       vl_addr <= '0;
+    end else if (!vl_req && write_strobe && (cmd_addr == ADDR_VL_INDEX)) begin
+      vl_addr <= cmd_wdata[VL_BITS-1:0];
+    end
+  end
+
+  always_ff @(posedge vl_wdata_clk or negedge rst_n) begin
+    if (!rst_n) begin
       vl_wdata <= '0;
     end else if (vl_req) begin
-      if (vl_ack) begin
-        vl_req <= 1'b0;
-        if (!vl_we) begin
-          vl_wdata <= vl_rdata;
-        end
+      if (vl_ack && !vl_we) begin
+        vl_wdata <= vl_rdata;
       end
     end else if (write_strobe) begin
-      if (cmd_addr == ADDR_VL_INDEX) begin
-        vl_addr <= cmd_wdata[VL_BITS-1:0];
-      end
       if (cmd_addr == ADDR_VL_DATA_LO) begin
         vl_wdata[31:0] <= cmd_wdata;
       end
       if (cmd_addr == ADDR_VL_DATA_HI) begin
         vl_wdata[63:32] <= cmd_wdata;
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      vl_req <= 1'b0;
+      vl_we <= 1'b0;
+    end else if (vl_req) begin
+      if (vl_ack) begin
+        vl_req <= 1'b0;
+      end
+    end else if (write_strobe) begin
       if ((cmd_addr == ADDR_VL_CMD) && (cmd_wdata == 32'd1)) begin
         vl_req <= 1'b1;
         vl_we <= 1'b1;
@@ -350,14 +413,30 @@ module regs
 
   // the counter read data is registered in cnt, so rdata and the acknowledge follow a
   // cycle after the decode
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic rdata_load;
+  logic rdata_clk;
+
+  assign rdata_load = reset_hold || (cmd_done && !cmd_write);
+
+  clk_gate u_rdata_gate (
+    .clk        (clk),
+    .enable     (rdata_load),
+    .test_enable(scan_en),
+    .gclk       (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk or negedge rst_n) begin
     if (!rst_n) begin
       rdata <= '0;
+    end else if (cmd_done && !cmd_write) begin
+      rdata <= read_value;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       ack_toggle <= 1'b0;
     end else begin
-      if (cmd_done && !cmd_write) begin
-        rdata <= read_value;
-      end
       if (cmd_done) begin
         ack_toggle <= 1'b1;
       end else if (!req_sync) begin

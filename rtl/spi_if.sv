@@ -1,6 +1,7 @@
 module spi_if (
   input  logic        spi_sck,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        spi_cs_n,
   input  logic        spi_mosi,
   output logic        spi_miso,
@@ -73,16 +74,42 @@ module spi_if (
     end
   end
 
+  // The address and write data load once a frame, so they are gated. The shift registers
+  // and the bit count move on most edges of a frame and stay on the free clock.
+  logic req_addr_load;
+  logic req_addr_clk;
+  logic req_wdata_load;
+  logic req_wdata_clk;
+
+  assign req_addr_load = (is_read || is_write) && (bit_count == LAST_ADDR);
+  assign req_wdata_load = write_req;
+
+  clk_gate u_req_addr_gate (
+    .clk        (spi_sck),
+    .enable     (req_addr_load),
+    .test_enable(scan_en),
+    .gclk       (req_addr_clk)
+  );
+
+  clk_gate u_req_wdata_gate (
+    .clk        (spi_sck),
+    .enable     (req_wdata_load),
+    .test_enable(scan_en),
+    .gclk       (req_wdata_clk)
+  );
+
+  always_ff @(posedge req_addr_clk) begin
+    req_addr <= addr;
+  end
+
   always_ff @(posedge spi_sck) begin
-    if ((is_read || is_write) && (bit_count == LAST_ADDR)) begin
-      req_addr <= addr;
-    end
     if (read_req || write_req) begin
       req_write <= write_req;
     end
-    if (write_req) begin
-      req_wdata <= wdata;
-    end
+  end
+
+  always_ff @(posedge req_wdata_clk) begin
+    req_wdata <= wdata;
   end
 
   // read data, taken at the last turnaround edge once the core has acknowledged
