@@ -51,7 +51,7 @@ module afifo #(
   logic [DEPTH-1:0] store_clk;
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_slot
-    assign store_load[i] = write && wr_bin_q[ADDR_BITS-1:0] == ADDR_BITS'(i);
+    assign store_load[i] = !wr_rst_n || (write && wr_bin_q[ADDR_BITS-1:0] == ADDR_BITS'(i));
 
     clk_gate u_store_gate (
       .clk        (wr_clk),

@@ -1,3 +1,5 @@
+// A bank with an asynchronous reset keeps its gate open while the reset is low. A simulation that
+// starts with the reset already low gives its flops no reset edge, so only a clock edge resets them.
 module clk_gate (
   input  logic clk,
   input  logic enable,

@@ -25,7 +25,7 @@ module cnt
     assign {full, next} = {1'b0, count[i]} + 33'd1;
 
     // the carry is too late for the gate, so saturation holds inside
-    assign count_load[i] = events[i] || hit;
+    assign count_load[i] = !rst_n || events[i] || hit;
 
     clk_gate u_count_gate (
       .clk        (clk),
@@ -65,7 +65,7 @@ module cnt
     end
   end
 
-  assign rdata_load = sel != read_sel || read_stale;
+  assign rdata_load = !rst_n || sel != read_sel || read_stale;
 
   clk_gate u_rdata_gate (
     .clk        (clk),

@@ -182,7 +182,7 @@ module deq
   logic grant_events_load;
   logic grant_events_clk;
 
-  assign grant_events_load = soft_rst || gnt_push || grant_events != '0;
+  assign grant_events_load = !rst_n || soft_rst || gnt_push || grant_events != '0;
 
   clk_gate u_grant_events_gate (
     .clk        (clk),

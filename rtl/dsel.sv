@@ -49,7 +49,7 @@ module dsel
   // The clear's valid comes from the bucket memory's read data, too late for the gate. The gate
   // opens instead for the unlink job's port while that bitmap holds a bit, and the valid stays inside.
   for (genvar p = 0; p < NPORTS; p++) begin : g_bitmap
-    assign bitmap_load[p] = soft_rst || (set_valid && set_port == 3'(p)) || (clr_port == 3'(p) && bitmap[p] != '0);
+    assign bitmap_load[p] = !rst_n || soft_rst || (set_valid && set_port == 3'(p)) || (clr_port == 3'(p) && bitmap[p] != '0);
 
     clk_gate u_bitmap_gate (
       .clk        (clk),
@@ -97,7 +97,7 @@ module dsel
     assign frozen = hold && hold_port == 3'(p);
     assign distance = cur_bucket - origin[p];
     assign behind = !distance[ABS_BITS-1] && distance != '0;
-    assign origin_load[p] = origin[p] != cur_bucket;
+    assign origin_load[p] = !rst_n || origin[p] != cur_bucket;
 
     clk_gate u_origin_gate (
       .clk        (clk),
@@ -196,7 +196,7 @@ module dsel
   logic search_load;
   logic search_clk;
 
-  assign search_load = groups_valid;
+  assign search_load = !rst_n || groups_valid;
 
   clk_gate u_search_gate (
     .clk        (clk),

@@ -176,7 +176,7 @@ module enq
   logic route_load;
   logic route_clk;
 
-  assign remaining_load = soft_rst || (slot && phase == 3'd3) || (slot && phase == 3'd4 && single_word);
+  assign remaining_load = !rst_n || soft_rst || (slot && phase == 3'd3) || (slot && phase == 3'd4 && single_word);
   assign route_load = slot && phase == 3'd3 && first;
 
   clk_gate u_remaining_gate (

@@ -50,9 +50,9 @@ module flst
   logic stored_clk;
 
   assign refill_window = enable && phase == 3'd4 && !in_flight && stored != 11'd0;
-  assign read_ptr_load = soft_rst || init_we || refill_window;
-  assign write_ptr_load = soft_rst || init_we || store;
-  assign stored_load = soft_rst || init_we || refill_window || store;
+  assign read_ptr_load = !rst_n || soft_rst || init_we || refill_window;
+  assign write_ptr_load = !rst_n || soft_rst || init_we || store;
+  assign stored_load = !rst_n || soft_rst || init_we || refill_window || store;
 
   clk_gate u_read_ptr_gate (
     .clk        (clk),

@@ -22,7 +22,7 @@ module ptmr
   for (genvar p = 0; p < NPORTS; p++) begin : g_port
     logic [14:0] count;
 
-    assign count_load[p] = start[p] || count != '0;
+    assign count_load[p] = !rst_n || start[p] || count != '0;
 
     clk_gate u_count_gate (
       .clk        (clk),

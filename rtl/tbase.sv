@@ -45,8 +45,8 @@ module tbase
   logic bucket_clk;
 
   assign low_mask = (16'd1 << granularity) - 16'd1;
-  assign now_load = tick;
-  assign bucket_load = tick && (now_us & low_mask) == low_mask;
+  assign now_load = !rst_n || tick;
+  assign bucket_load = !rst_n || (tick && (now_us & low_mask) == low_mask);
 
   clk_gate u_now_gate (
     .clk        (clk),

@@ -8,6 +8,33 @@ set_routing_layers -signal Metal2-$top_signal_layer
 
 # spares join the placement before the tree, so their flops get clock like any other
 place_spares
+
+# The placer puts a clock gate near the logic of its enable, which can lie a millimetre from the
+# bank (SRAM write data sits at the macro's pins). Each gate moves to the middle of its registers,
+# so that its branch of the tree is short and its latency close to the free sinks'.
+set moved_gates 0
+foreach inst [[block] getInsts] {
+  if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set x_sum 0.0
+  set y_sum 0.0
+  set sinks 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      set x_sum [expr {$x_sum + $x}]
+      set y_sum [expr {$y_sum + $y}]
+      incr sinks
+    }
+  }
+  if {$sinks > 0} {
+    $inst setLocation [expr {round($x_sum / $sinks)}] [expr {round($y_sum / $sinks)}]
+    $inst setPlacementStatus PLACED
+    incr moved_gates
+  }
+}
+puts "cts: $moved_gates clock gates moved to the middle of their registers"
 join_spi_channel
 detailed_placement
 global_connect

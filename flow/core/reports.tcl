@@ -87,7 +87,7 @@ proc report_clock_gates {name} {
               lappend nets [$output getNet]
             }
           }
-        } elseif {[[$sink getMaster] isSequential]} {
+        } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
           lappend flops $sink
         }
       }
