@@ -660,6 +660,179 @@ this skew. In scan shift the mux passes ``clk_core`` from a branch of the core
 tree.
 
 
+Clock gating
+============
+
+Release 1.2 gates the clock of every register bank that loads under one
+enable. In release 1.1 all 6,416 registers took every clock edge, and their
+clock pins drew 25.4 of the core's 38.3 mW on the workload, while the banks
+holding 17.0 mW of it took a new value in under 5% of their cycles (run r15).
+
+Each gate is an ``sg13g2_slgcp_1`` behind the ``clk_gate`` wrapper. Its latch
+takes ``enable`` while the clock is low and passes the next rising edge only
+if the enable was high, and its test enable is ``scan_en``, so every gate is
+open in scan shift. Synthesis keeps the instantiated gates and infers none of
+its own (see ``tools/README.rst``), so all gating is written in the RTL. A
+bank is gated if it has at least 8 bits, and it is split into rows with a gate
+each where the rows load at different times (per port, per FIFO slot, per
+counter).
+
+An enable holds every condition under which its bank takes a value: loads,
+counts, and each synchronous clear or preset (the core reset, counter clears,
+MBIST and the memory initialization). An assertion beside each gate whose
+enable holds a clear fails if the clear comes without the enable. Where the
+exact load condition is too late for the gate (a compare of SRAM read data, a
+raw pin), the enable is the stage's earlier condition and the register keeps
+its hold branch. Elsewhere the hold branch is gone, so the enable multiplexer
+leaves the netlist and a wrong enable changes the function. Gates of banks
+with an asynchronous reset in the link domain, the register file and the BIST
+controller stay open while the reset is applied, so that a simulation that
+starts with the reset already low still resets them.
+
+.. list-table:: Gated banks, with the duty and flip-flop power of release 1.1 (run r15)
+   :header-rows: 1
+   :widths: 14 30 8 7 41
+
+   * - Unit
+     - Bank
+     - Bits
+     - Gates
+     - Enable, duty and power in release 1.1
+   * - ``u_dsel``
+     - bucket bitmap, one per port
+     - 1,024
+     - 8
+     - Core reset, a set for the port, or the port of the unlink job while its
+       bitmap holds a bit. 1.0% (0.13% a row), 4.25 mW.
+   * - ``u_dsel``
+     - origin, one per port
+     - 160
+     - 8
+     - The origin differs from the current bucket. 1.4%, 0.64 mW.
+   * - ``u_dsel``
+     - search groups and result
+     - 88
+     - 2
+     - A search in flight, one stage each. About 1%, 0.24 mW.
+   * - ``u_cnt``
+     - counters, one each
+     - 576
+     - 18
+     - Its event or its clear. 1.4% a counter, 2.38 mW.
+   * - ``u_cnt``
+     - read data
+     - 32
+     - 1
+     - The select changed, or the selected counter loaded. 0.1%, 0.13 mW.
+   * - ``u_dis_fifo``, ``u_gnt_fifo``, ``u_dsc_fifo``
+     - storage, one row per slot, on the write clock
+     - 1,536
+     - 24
+     - A write to the slot. 1.4%, 0.08% and 3.0% a slot, 4.63 mW.
+   * - ``u_ptmr``
+     - port timer, one per port
+     - 120
+     - 8
+     - A start, or a count above 0. 100% on the workload, 0 at rest, 0.54 mW.
+   * - ``u_tbase``
+     - microsecond count, current bucket
+     - 36
+     - 2
+     - The microsecond tick, and its wrap for the bucket. 1.6%, 0.14 mW.
+   * - ``u_flst``
+     - pointers, count, addresses, write data
+     - 77
+     - 7
+     - Core reset, initialization writes, and the refill and store phases.
+       Under 1%, 0.25 mW.
+   * - ``u_deq``
+     - head-of-line entry and granted copy, per port
+     - 632
+     - 16
+     - A refresh or link for the port; the port is granted. 0.1% a row,
+       2.06 mW.
+   * - ``u_deq``
+     - grant word, grant events, job, addresses and write data of the unlink
+       phases
+     - 226
+     - 9
+     - The output stage loads; core reset or a grant; a job starts; its
+       phase of the 8-cycle frame. 0.7% to 12.5%, 1.0 mW.
+   * - ``u_enq``
+     - descriptor, remaining words, route, queue entry, node and bucket
+       writes, discard word
+     - 352
+     - 8
+     - A slot starts; its phase of the frame; a flush for the discard word.
+       Up to 12.5%, 1.2 mW.
+   * - ``u_pol``
+     - admission, sweep, VL read data, configuration and credit addresses and
+       write data
+     - 281
+     - 8
+     - Admission start, initialization writes, and the phases of the frame
+       that use each. 12.5% to 50%, 1.2 mW.
+   * - ``u_regs``
+     - command, VL index and data, read data
+     - 155
+     - 4
+     - A new SPI request, a VL access, a read completing, or the reset.
+       Host accesses only, 0.7 mW.
+   * - ``u_mbist``
+     - the whole controller
+     - 195
+     - 1
+     - MBIST started or running, or the reset. 0 outside MBIST, 0.84 mW.
+   * - ``u_eng_ctl``
+     - gap counter
+     - 10
+     - 1
+     - Core reset, or the engine between runs. 0 while running.
+   * - ``u_ixt``
+     - count, samples, results
+     - 117
+     - 3
+     - The reset, or the interconnect test running. 0 after the test, 0.26 mW.
+   * - ``u_lnk_rx``, ``u_lnk_tx``
+     - beat registers, one per beat; transmit data and rest
+     - 112
+     - 5
+     - The reset, or a beat for that row; a word starting or in flight.
+       Up to 25%, 0.26 mW.
+   * - ``u_spi``
+     - request address and write data
+     - 48
+     - 2
+     - The address or data complete in a frame. Host accesses only.
+
+These are 135 gates ahead of 5,560 of the core's registers. The rest
+stay on the free clock: the synchronizer stages and the FIFOs' Gray and binary
+pointers, which the floorplan check holds free of gates; registers under 8
+bits; the SRAM wrappers' read and BIST registers (gating them let a register
+without reset reach a reader after reset from a random start, see run r16);
+the port data registers of the link, which load every cycle; the prescaler,
+which the time base reads in the cycle it loads; and the SPI shift registers,
+whose clock runs only during a frame.
+
+The 242 spare flip-flops hang on one more gate, ``spare_clock_gate``, which
+``spare_clock_enable``, a register that loads a tie-low, holds shut. A
+register drives the gate because a gate shut by a constant stops the clock in
+the timer, which then leaves the spares unclocked. An ECO that uses a spare
+flop joins that register's D to a tie-high.
+
+The tree builder is given each gated net, so every gate gets a tree of its
+own. The placer puts a gate near the logic of its enable, which can be a
+millimetre from its bank (the SRAM write data sits at the macro's pins), so
+before the tree is built each gate moves to the middle of its registers.
+On the routed core the registers of a gate then lie on average
+179 um from it, and their clock comes 0.58 ns after the
+gate's at the slow corner, so an enable has the period less that latency. In
+shift every gate is open, and capture tests the enables. The gated clocks belong to their master clocks, so the
+crossings are those of release 1.1. A gate's latch is unknown after power-up
+until the clock has been low once with a known enable; the four-state check
+runs from there.
+
+
 Timing budgets
 ==============
 
