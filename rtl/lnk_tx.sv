@@ -86,41 +86,19 @@ module lnk_tx
   end
 
   // pin and beat registers
-  // The data gate leaves out gnt_ready, which is too late for it, so the hold on advance
-  // stays inside. The gates are open during reset, so the reset also reaches their
-  // registers in a simulation that starts with rst_n already low.
-  logic data_load;
-  logic data_clk;
-
-  assign data_load = !rst_n || test_active || start || (sending_q && !last_beat);
-
-  clk_gate u_data_gate (
-    .clk        (clk),
-    .enable     (data_load),
-    .test_enable(scan_en),
-    .gclk       (data_clk)
-  );
-
-  always_ff @(posedge data_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      data_q <= '0;
-    end else if (test_active) begin
-      data_q <= test_data;
-    end else if (advance) begin
-      data_q <= next_data;
-    end
-  end
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      data_q <= '0;
       valid_q <= 1'b0;
       sending_q <= 1'b0;
       beat_q <= '0;
       from_dis_q <= 1'b0;
     end else begin
       if (test_active) begin
+        data_q <= test_data;
         valid_q <= test_valid;
       end else if (advance) begin
+        data_q <= next_data;
         valid_q <= next_sending;
       end
       if (advance) begin
