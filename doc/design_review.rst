@@ -660,3 +660,157 @@ never both"; a third write and ``rst_n``; the ``ID`` value and the 5.24 ms,
 MBIST, and whether ``dsc_ready`` can rise between two flush words. The sweep
 checks that at the pins, and it never rose there, so that check has not been
 seen to fail.
+
+
+Review of release 1.2
+=====================
+
+The clock gating of release 1.2 was reviewed against the requirements, the
+design plan with its new section *Clock gating*, the interface specification
+and run r15, with the cases of reset, MBIST, scan shift and capture and a core
+reset in mid-traffic worked through the gates by hand. The reviewer read no
+RTL and ran nothing. Review of the plan as it stood at commit 3924030 gave H1
+to H14; the plan was corrected where its text lagged the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 32 28 20 8
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - H1
+     - high
+     - A simulation that starts with ``rst_n`` low from a random state: a
+       counter's gate opens only for its event or clear, so the counter
+       keeps its start value through the reset. Any gated core bank without
+       a reset term in its enable is exposed the same way.
+     - Every gate of a bank with an asynchronous reset is open while that
+       reset is low (commit 1758322, made before the review's report, when
+       the same failure showed in the mutant flow; the plan named only three
+       units).
+     - The sign-off's runs without a mutant on the RTL as read, from random
+       starts (failed in r16, pass since), and gatesim on both netlists (r17).
+     - fixed
+   * - H2
+     - high
+     - ``u_lnk_tx.data_q`` drives ``gnt_data`` and was gated. It loads in 96%
+       of cycles, so the gate saves nothing, and it puts a port register on
+       a gated branch, against the skew of the port registers and the link
+       insertion. The interconnect test's walk reaches it, since its enable
+       held the test term.
+     - ``data_q`` is back on the free clock; only the rest of the word is
+       gated in ``u_lnk_tx``.
+     - Port skew and link insertion own checks and the testbench's
+       interconnect test in r17.
+     - fixed
+   * - H3
+     - high
+     - A core reset in slot 2 of a four-port multicast, or during an
+       unlink: the gated admission and job banks have no core reset in
+       their enables and keep their words.
+     - Wrong for this RTL. Those banks hold data alone. The flags that void
+       them (``slot``, ``accepted``, the remaining-word count, ``job_active``,
+       the head-of-line state, ``out_valid``) are on the free clock or on a
+       gate that the core reset opens, and clear in a core reset. The plan
+       now names them.
+     - ``test=reset``: core reset in each slot of a four-port multicast, and
+       alone in traffic (pass on RTL and netlists, r17).
+     - no change
+   * - H4
+     - medium
+     - The assertion that a clear opens its gate is true by the enable's
+       text, so it cannot find a term that was never written.
+     - It serves against mutants that drop the term. A proof of release
+       1.2's netlist against release 1.1's RTL with gates as enables was
+       tried and left 1,512 registers of release 1.1's arrays without a
+       partner, so it gave no verdict; it is not part of the release.
+     - The locked testbench's reset and traffic runs and the mutants (29 of
+       30 and 19 of 20 in r16).
+     - open
+   * - H5
+     - medium
+     - After a ``GRANULARITY`` change the current bucket moves only at the
+       next wrap of the new low bits.
+     - Not from the change. Release 1.1 counts the current bucket the same
+       way, so both releases act alike; the plan's wording was unclear.
+     - The locked testbench's granularity runs.
+     - no change
+   * - H6
+     - medium
+     - The balance of gated against free branches is not stated; free-to-
+       gated paths may need hold delay, and the spare gate's branch spans
+       the core.
+     - The tree builder balances branches behind gates against the free
+       sinks of their clock. The spare flops have no data paths, so the late
+       spare branch costs nothing until an ECO uses one.
+     - Sign-off clocks check, own port-skew and hold-buffer checks (r17).
+     - no change
+   * - H7
+     - medium
+     - The enable budget is the period less uncertainty, the worst gate's
+       latency, the gate's setup and the derates, not the mean latency.
+     - The plan says so. The sign-off times every enable at the gate at both
+       corners with the derates.
+     - Sign-off slack (r17).
+     - fixed
+   * - H8
+     - medium
+     - Removing the enable multiplexers drops utilization on release 1.0's
+       outline to about 51%.
+     - The outline is derived again from release 1.2's netlist, its side a
+       whole number of rows.
+     - Own utilization check (r17).
+     - fixed
+   * - H9
+     - low
+     - The counter read register may take the selected counter in the cycle
+       it loads and stay one event behind.
+     - Already handled: its enable also holds the cycle after the selected
+       counter loaded.
+     - The testbench's counter reads.
+     - no change
+   * - H10
+     - low
+     - Chains stitched by location cross between gated branches at nearly
+       every step, one lockup latch each.
+     - Already handled: the chains walk through the gates, which ``scan_en``
+       holds open, so no latch is added for them.
+     - Scan report and the own scan shift simulation (r17).
+     - no change
+   * - H11
+     - low
+     - Port timers, the microsecond count and ``gnt_data`` load in nearly
+       every cycle of the workload, so their gates save nothing there.
+     - ``gnt_data`` is free (H2). The timers and the count keep their
+       gates, which save their clock at rest and at the reset prescale.
+     - Power check (r17).
+     - no change
+   * - H12
+     - low
+     - One gate for all spare flops: an ECO that uses one clocks all 242.
+     - Accepted: an ECO that opens it adds about 1.5 mW. The enable register
+       is added by the layout, so synthesis never sees it, and it is in the
+       final netlist.
+     - Power table of the final netlist (r17).
+     - no change
+   * - H13
+     - low
+     - A four-state check that starts once the gates' latches are known can
+       hide an enable that is still unknown.
+     - The check runs the die from power-up through reset and fails on any
+       control output that is unknown after reset, which a gate left unknown
+       would reach.
+     - Own four-state check (r17).
+     - no change
+   * - H14
+     - low
+     - The interface specification has no entry for release 1.2; figures in
+       the plan name no run; the head-of-line power and the time base's
+       duty are misquoted.
+     - Fixed in the documents.
+     - -
+     - fixed

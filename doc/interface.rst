@@ -500,9 +500,10 @@ Writes to read-only registers and to read-only fields are ignored.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x41475A32
-     - Constant, which tells the revisions apart: 0x41475A32 in release 1.1,
-       0x41475A31 in release 1.0 (see `Revisions`_).
+     - 0x41475A33
+     - Constant, which tells the revisions apart: 0x41475A33 in release 1.2,
+       0x41475A32 in release 1.1 and 0x41475A31 in release 1.0 (see
+       `Revisions`_).
    * - 0x0004
      - ``CTRL``
      - RW
@@ -1198,8 +1199,10 @@ follows.
 Revisions
 =========
 
-Release 1.1 is release 1.0 with a change in metal only, so both revisions
-have the same pins, timing budgets and package. ``ID`` tells them apart.
+Release 1.1 is release 1.0 with a change in metal only, and release 1.2 is
+release 1.1's function built again with its clocks gated, on a smaller core
+and die. All three have the same pins, timing budgets, bonding order and
+package. ``ID`` tells them apart.
 
 .. list-table::
    :header-rows: 1
@@ -1208,9 +1211,12 @@ have the same pins, timing budgets and package. ``ID`` tells them apart.
    * - Release
      - ``ID``
      - Behaviour that differs from this document
+   * - 1.2
+     - 0x41475A33
+     - None.
    * - 1.1
      - 0x41475A32
-     - None.
+     - None. The power on the workload is about three times release 1.2's.
    * - 1.0
      - 0x41475A31
      - A second ``CTRL`` write of 1 or 2 that reaches the register file two

@@ -684,10 +684,17 @@ enable holds a clear fails if the clear comes without the enable. Where the
 exact load condition is too late for the gate (a compare of SRAM read data, a
 raw pin), the enable is the stage's earlier condition and the register keeps
 its hold branch. Elsewhere the hold branch is gone, so the enable multiplexer
-leaves the netlist and a wrong enable changes the function. Gates of banks
-with an asynchronous reset in the link domain, the register file and the BIST
-controller stay open while the reset is applied, so that a simulation that
-starts with the reset already low still resets them.
+leaves the netlist and a wrong enable changes the function. Every gate of a
+bank with an asynchronous reset is open while that reset is low, so that a
+simulation that starts with the reset already low still resets the bank
+(silicon resets it without a clock).
+
+Gated banks that hold data alone need no clear in a core reset, because a
+flag on the free clock, or on a gate that the core reset opens, voids them:
+``slot``, ``accepted`` and the remaining-word count in ``u_enq``;
+``job_active``, the head-of-line state and ``out_valid`` in ``u_deq``; the
+request valid of the search in ``u_dsel``. Each of these clears in a core
+reset, and the data bank loads again before it is next read.
 
 .. list-table:: Gated banks, with the duty and flip-flop power of release 1.1 (run r15)
    :header-rows: 1
@@ -738,7 +745,9 @@ starts with the reset already low still resets them.
      - microsecond count, current bucket
      - 36
      - 2
-     - The microsecond tick, and its wrap for the bucket. 1.6%, 0.14 mW.
+     - The microsecond tick, and the wrap of its low bits for the bucket.
+       100% and 1.6% on the workload, which sets ``PRESCALE`` to 1; 1% and
+       under at the reset value of 100. 0.14 mW.
    * - ``u_flst``
      - pointers, count, addresses, write data
      - 77
@@ -750,7 +759,7 @@ starts with the reset already low still resets them.
      - 632
      - 16
      - A refresh or link for the port; the port is granted. 0.1% a row,
-       2.06 mW.
+       2.34 mW.
    * - ``u_deq``
      - grant word, grant events, job, addresses and write data of the unlink
        phases
@@ -794,23 +803,25 @@ starts with the reset already low still resets them.
      - 3
      - The reset, or the interconnect test running. 0 after the test, 0.26 mW.
    * - ``u_lnk_rx``, ``u_lnk_tx``
-     - beat registers, one per beat; transmit data and rest
-     - 112
-     - 5
-     - The reset, or a beat for that row; a word starting or in flight.
-       Up to 25%, 0.26 mW.
+     - receive beat registers, one per beat; transmit rest of word
+     - 96
+     - 4
+     - The reset, or a beat for that row; a word started. Up to 25%,
+       0.20 mW.
    * - ``u_spi``
      - request address and write data
      - 48
      - 2
      - The address or data complete in a frame. Host accesses only.
 
-These are 135 gates ahead of 5,560 of the core's registers. The rest
+These are 134 gates ahead of 5,544 of the core's registers (run r17). The rest
 stay on the free clock: the synchronizer stages and the FIFOs' Gray and binary
 pointers, which the floorplan check holds free of gates; registers under 8
 bits; the SRAM wrappers' read and BIST registers (gating them let a register
 without reset reach a reader after reset from a random start, see run r16);
-the port data registers of the link, which load every cycle; the prescaler,
+the link's port registers (``gnt_data``, ``dsc_data`` and their valids), which
+load in nearly every cycle and must keep the skew of the port registers; the
+prescaler,
 which the time base reads in the cycle it loads; and the SPI shift registers,
 whose clock runs only during a frame.
 
@@ -824,9 +835,11 @@ The tree builder is given each gated net, so every gate gets a tree of its
 own. The placer puts a gate near the logic of its enable, which can be a
 millimetre from its bank (the SRAM write data sits at the macro's pins), so
 before the tree is built each gate moves to the middle of its registers.
-On the routed core the registers of a gate then lie on average
-179 um from it, and their clock comes 0.58 ns after the
-gate's at the slow corner, so an enable has the period less that latency. In
+On the routed core of run r16 the registers of a gate then lie on average
+179 um from it, and their clock comes 0.58 ns after the gate's at the slow
+corner, so an enable has the period less that latency, the uncertainty and
+the derates. The sign-off times every enable as a clock-gating setup check at
+both corners. In
 shift every gate is open, and capture tests the enables. The gated clocks belong to their master clocks, so the
 crossings are those of release 1.1. A gate's latch is unknown after power-up
 until the clock has been low once with a known enable; the four-state check

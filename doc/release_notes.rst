@@ -2,6 +2,62 @@
 Release notes
 =============
 
+Release 1.2
+===========
+
+Release 1.2 is release 1.1's function with its clocks gated, built again on
+every layer. The RTL and testbench of release 1.1 are now the tree's own
+(``rtl/`` took ``eco/rtl.patch``, and ``tb/`` took ``eco/tb.patch``), so
+its spare flop for the flush is an ordinary register on a scan chain. The ECO
+rules and configurations of release 1.1 left the tree; releases 1.0 and 1.1
+build from their commits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Change
+     - What it does
+     - Called for by
+   * - ``rtl/``, 16 units
+     - 135 clock gates behind ``clk_gate`` ahead of 5,560 registers, each
+       enable with every load and synchronous clear of its bank, and
+       assertions that each clear opens its gate (*Design plan*, Clock
+       gating). Enable multiplexers leave the netlist where the enable is
+       exact. Gates of banks with an asynchronous reset open while the reset
+       is low.
+     - The power of release 1.1 (run r15: 25.5 of 38.3 mW in flip-flops
+       clocked every cycle), and a reset from a random start in run r16.
+   * - ``rtl/regs.sv``, design files
+     - ``ID`` reads 0x41475A33, and the bench takes it through its
+       ``BENCH_ID_VALUE`` define.
+     - Telling the revisions apart (*Revisions*).
+   * - ``rtl/deq.sv``
+     - The per-port head-of-line copies are packed arrays.
+     - Rows written on separate gated clocks were read as a memory that the
+       mutant prover cannot model (run r16).
+   * - ``flow/core/finish.tcl``
+     - The spare flops hang on a gate held shut by a register loading a
+       tie-low. An ECO that uses one joins that register's D to a tie-high.
+     - 1.5 mW of clock power in release 1.1's spares (run r15).
+   * - ``flow/core/cts.tcl``, ``flow/core/scan.tcl``
+     - Every gated net is listed for the tree builder, each gate moves to the
+       middle of its registers before the tree, and scan chains walk through
+       gates without lockup latches.
+     - Gated nets get no tree unless listed; gates placed near their
+       enables lay up to 1.3 mm from their banks (run r16).
+   * - ``flow/core/floorplan.tcl``
+     - The core side steps by one row (3.78 um) and the width is the side
+       rounded down to whole sites, so the outline comes within 0.2% of 53%.
+     - The outline derived again from release 1.2's netlist.
+   * - ``scripts/check_floorplan.tcl``
+     - Fails a gate whose test enable is not ``scan_en`` and a synchronizer
+       stage or FIFO pointer behind a gate.
+     - Hazards of the gating, checked in CI.
+   * - ``signoff/agadez_core.toml``
+     - A goal of at most 26.8 mW for the core's ``power_mw``.
+     - The power target of release 1.2.
+
 Release 1.1
 ===========
 
