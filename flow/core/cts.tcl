@@ -69,8 +69,8 @@ foreach gate $clock_gates {
 puts "cts: [llength $clock_roots] clock nets, [llength $clock_gates] of them behind clock gates"
 
 # clock trees: leaves of 8 at most, which the fanout limit needs
-set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-clock_tree_synthesis -clk_nets $clock_roots -buf_list $clock_buffers -root_buf sg13g2_buf_16 \
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+clock_tree_synthesis -clk_nets $clock_roots -buf_list $clock_buffers -root_buf sg13g2_buf_8 \
   -sink_clustering_size 8 -sink_clustering_max_diameter 60 {*}$::env(CTS_ARGS)
 report_cts -out_file $report_dir/cts.txt
 

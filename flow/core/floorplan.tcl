@@ -16,7 +16,7 @@ set side_from_area [expr {sqrt(($macro_area + $growth_after_synthesis * $cell_ar
 if {[info exists ::env(CORE_SIDE_UM)] && $::env(CORE_SIDE_UM) ne ""} {
   set side_wanted $::env(CORE_SIDE_UM)
 } else {
-  set side_wanted $side_from_area
+  set side_wanted [expr {min($side_from_area, $core_side_limit)}]
 }
 
 # The height is a whole number of rows (3.78 um), which keeps the planned utilization within 0.2% of

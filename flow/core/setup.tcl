@@ -2,9 +2,13 @@ source [file join [file dirname [file normalize [info script]]] .. lib.tcl]
 
 # outline
 set core_utilization 0.53
-# The routed core of run r02 held 1.31 times the synthesized cell area (scan, trees, repair,
-# port buffers and spares), so the outline is sized for that and not for the first estimate.
-set growth_after_synthesis 1.31
+# The routed core of run r17 held 1.43 times the synthesized cell area (scan, trees, repair, port
+# buffers and spares), so the outline is sized for that and not for the first estimate. Release
+# 1.2's gated trees grew it from the 1.31 that run r02 measured without gates.
+set growth_after_synthesis 1.43
+# The specification's limit on the block's area holds the core to release 1.0's outline, which
+# stays wherever its utilization keeps within the band of the target.
+set core_side_limit 1995.84
 set site_name CoreSite
 set row_height 3.78
 set site_width 0.48
