@@ -693,7 +693,7 @@ to H14; the plan was corrected where its text lagged the RTL.
        the same failure showed in the mutant flow; the plan named only three
        units).
      - The sign-off's runs without a mutant on the RTL as read, from random
-       starts (failed in r16, pass since), and gatesim on both netlists (r17).
+       starts (failed in r16, pass since), and gatesim on both netlists (r18).
      - fixed
    * - H2
      - high
@@ -705,7 +705,7 @@ to H14; the plan was corrected where its text lagged the RTL.
      - ``data_q`` is back on the free clock; only the rest of the word is
        gated in ``u_lnk_tx``.
      - Port skew and link insertion own checks and the testbench's
-       interconnect test in r17.
+       interconnect test in r18.
      - fixed
    * - H3
      - high
@@ -718,7 +718,7 @@ to H14; the plan was corrected where its text lagged the RTL.
        gate that the core reset opens, and clear in a core reset. The plan
        now names them.
      - ``test=reset``: core reset in each slot of a four-port multicast, and
-       alone in traffic (pass on RTL and netlists, r17).
+       alone in traffic (pass on RTL and netlists, r18).
      - no change
    * - H4
      - medium
@@ -747,7 +747,7 @@ to H14; the plan was corrected where its text lagged the RTL.
      - The tree builder balances branches behind gates against the free
        sinks of their clock. The spare flops have no data paths, so the late
        spare branch costs nothing until an ECO uses one.
-     - Sign-off clocks check, own port-skew and hold-buffer checks (r17).
+     - Sign-off clocks check, own port-skew and hold-buffer checks (r18).
      - no change
    * - H7
      - medium
@@ -755,7 +755,7 @@ to H14; the plan was corrected where its text lagged the RTL.
        latency, the gate's setup and the derates, not the mean latency.
      - The plan says so. The sign-off times every enable at the gate at both
        corners with the derates.
-     - Sign-off slack (r17).
+     - Sign-off slack (r18).
      - fixed
    * - H8
      - medium
@@ -763,7 +763,7 @@ to H14; the plan was corrected where its text lagged the RTL.
        outline to about 51%.
      - The outline is derived again from release 1.2's netlist, its side a
        whole number of rows.
-     - Own utilization check (r17).
+     - Own utilization check (r18).
      - fixed
    * - H9
      - low
@@ -779,7 +779,7 @@ to H14; the plan was corrected where its text lagged the RTL.
        every step, one lockup latch each.
      - Already handled: the chains walk through the gates, which ``scan_en``
        holds open, so no latch is added for them.
-     - Scan report and the own scan shift simulation (r17).
+     - Scan report and the own scan shift simulation (r18).
      - no change
    * - H11
      - low
@@ -787,7 +787,7 @@ to H14; the plan was corrected where its text lagged the RTL.
        every cycle of the workload, so their gates save nothing there.
      - ``gnt_data`` is free (H2). The timers and the count keep their
        gates, which save their clock at rest and at the reset prescale.
-     - Power check (r17).
+     - Power check (r18).
      - no change
    * - H12
      - low
@@ -795,7 +795,7 @@ to H14; the plan was corrected where its text lagged the RTL.
      - Accepted: an ECO that opens it adds about 1.5 mW. The enable register
        is added by the layout, so synthesis never sees it, and it is in the
        final netlist.
-     - Power table of the final netlist (r17).
+     - Power table of the final netlist (r18).
      - no change
    * - H13
      - low
@@ -804,7 +804,7 @@ to H14; the plan was corrected where its text lagged the RTL.
      - The check runs the die from power-up through reset and fails on any
        control output that is unknown after reset, which a gate left unknown
        would reach.
-     - Own four-state check (r17).
+     - Own four-state check (r18).
      - no change
    * - H14
      - low

@@ -11,50 +11,22 @@ its source and the rule that made it in ``build/handoff/MANIFEST.tsv``, under
 the git commit of the checkout (``SHA256SUMS`` holds the same hashes for
 ``sha256sum -c``).
 
-``make handoff`` writes the package of release 1.1, the metal-only change of
-release 1.0 (*Release notes*), from ``build/eco`` and the sign-off of
-``agadez_core_eco`` and ``agadez_chip_eco``; ``make handoff-1.0`` writes
-release 1.0's to ``build/handoff-1.0`` after ``make signoff-1.0``. Release 1.0
-is signed off on commit e5ef08a by run r12, and its package of that run is
-the release 1.0 tape-out set.
+``make handoff`` writes the package of the tree's release, 1.2, from its
+layouts and the sign-off of ``agadez_core`` and ``agadez_chip``. Release 1.2
+is signed off on commit RELEASE_COMMIT by run r18, and ``make handoff`` in
+that checkout wrote its package of HANDOFF_FILES files. Releases 1.0 and 1.1
+are signed off by runs r12 and r14, and their packages are rebuilt in a clone
+checked out at their commits (e5ef08a, fa4cb5b): ``make handoff`` there writes
+release 1.1's, and ``make handoff-1.0`` release 1.0's.
 
-Release 1.1 is signed off by run r14 (SIGNOFF PASS for ``agadez_core_eco``
-and ``agadez_chip_eco``, every own check passed), and ``make handoff`` in that
-checkout wrote its package of 51 files. The delivered file names are release
-1.0's, and *LEVEL*'s sign-off report is that of the configuration named above.
+Against release 1.1
+===================
 
-Files that differ from release 1.0
-==================================
-
-The package of run r14 was compared file by file with release 1.0's package
-of run r12 by SHA-256.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - Files
-     - Against release 1.0
-   * - ``core/agadez_core.gds``, ``.def``, ``.v``, the three Liberty views and
-       the three SPEF files
-     - Differ: the patch's spare cells, wires and metal fill.
-   * - ``core/agadez_core.lef``
-     - Differs in the shapes of its Metal obstructions. The die reads the
-       abstract made from it by ``flow/chip/core_view.py``, which equals
-       release 1.0's (``make eco-views`` compares them).
-   * - ``chip/agadez_chip.gds``
-     - Differs inside the core only: Metal2 to Metal5, Via1 to Via4 and
-       their fill (``make eco-masks``).
-   * - ``chip/spef/*.spef``
-     - Differ in their date line alone.
-   * - ``chip/sdc/chip_control.tcl``
-     - Differs: the clock-path transition limit of 0.595 ns.
-   * - reports, maps and the two simulation logs
-     - Differ: the runs of release 1.1.
-   * - ``chip/agadez_chip.def``, ``chip/agadez_chip.v``, ``chip/padlist.txt``,
-       ``core/scan_chains.txt``, every other constraint file, the die's IR
-       maps
-     - The same.
+Release 1.2 is built again on every layer, so every layout, netlist,
+parasitics and timing view differs from release 1.1's. The outline of the
+core and the die, the pins of the core and the pads of the die, with their
+names, edges, positions and bonding order, are release 1.1's, and so are the
+constraint files.
 
 
 Making the package

@@ -1200,9 +1200,8 @@ Revisions
 =========
 
 Release 1.1 is release 1.0 with a change in metal only, and release 1.2 is
-release 1.1's function built again with its clocks gated, on a smaller core
-and die. All three have the same pins, timing budgets, bonding order and
-package. ``ID`` tells them apart.
+release 1.1's function built again with its clocks gated. All three have
+the same pins, timing budgets, outline, bonding order and package. ``ID`` tells them apart.
 
 .. list-table::
    :header-rows: 1

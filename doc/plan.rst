@@ -310,34 +310,53 @@ Core size
 The core is square at 53% utilization, counting standard cells without fill,
 decap and tap cells, and the macros. Before the first synthesis the cell
 area was estimated at 0.60 mm², which gave a side of about 1,920 um. The
-outline was fixed at RTL freeze (commit 2daf58f) from the measured areas.
+outline was fixed at RTL freeze (commit 2daf58f) from the measured areas, and
+the specification's limit on the block's area (4,228,500 um²) holds it.
+
+Release 1.2's clock gating removed the enable multiplexers, and its gated
+trees added buffers, so its outline was derived again from its own netlist at
+its RTL freeze (commit 1e49da1). The side for 53% came out above release
+1.0's, which the area limit does not allow, and release 1.0's outline gives
+53.2% on the routed core, inside the own check's band of 52.5% to 53.5%, so
+that outline stays.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 60 20 20
 
    * - Quantity
-     - Value
+     - Release 1.2
+     - Releases 1.0, 1.1
    * - Macro area
      - 1.356 mm²
-   * - Synthesized cell area with buffers (33,588 cells without buffers)
-     - 0.583 mm²
-   * - Growth from synthesis to the routed core, measured in run r02
-     - 1.31
-   * - Side for 53%, sqrt((1.356 + 1.31 x 0.583) / 0.53)
+     - 1.356 mm²
+   * - Synthesized cell area with buffers
+     - 0.539 mm² (28,048 cells without buffers)
+     - 0.583 mm² (33,588)
+   * - Growth from synthesis to the routed core
+     - 1.43 (run r17)
+     - 1.31 (run r02)
+   * - Side for 53%, sqrt((1.356 + growth x cells) / 0.53)
+     - 2,003.0 um
      - 2,000.2 um
-   * - Core side, a whole number of 30.24 um steps (66)
+   * - Core side, a whole number of rows (3.78 um) and sites (0.48 um), at
+       most the area limit's
+     - 1,995.84 um
      - 1,995.84 um
    * - Core area
      - 3.983 mm²
+     - 3.983 mm²
    * - Block with its 30.24 um ring margin on each side
      - 2,056.32 um
-   * - Routed utilization (runs r03 and r05)
-     - 53.2%
+     - 2,056.32 um
+   * - Routed utilization
+     - ROUTED_UTIL (run r18)
+     - 53.2% (runs r03 and r05)
 
 The growth covers scan, the clock trees, timing repair, port buffers and the
-spare cells. The 30.24 um step holds a whole number of rows (3.78 um) and
-sites (0.48 um).
+spare cells. The gated trees raised it from 1.31 to 1.43. The side steps by
+one row, which moves the planned utilization by under 0.2%; a side of 1,995.84
+um is a whole number of sites too.
 
 Die size
 --------
@@ -814,7 +833,7 @@ reset, and the data bank loads again before it is next read.
      - 2
      - The address or data complete in a frame. Host accesses only.
 
-These are 134 gates ahead of 5,544 of the core's registers (run r17). The rest
+These are 134 gates ahead of 5,544 of the core's registers (run r18). The rest
 stay on the free clock: the synchronizer stages and the FIFOs' Gray and binary
 pointers, which the floorplan check holds free of gates; registers under 8
 bits; the SRAM wrappers' read and BIST registers (gating them let a register

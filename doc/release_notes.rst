@@ -42,14 +42,18 @@ build from their commits.
      - 1.5 mW of clock power in release 1.1's spares (run r15).
    * - ``flow/core/cts.tcl``, ``flow/core/scan.tcl``
      - Every gated net is listed for the tree builder, each gate moves to the
-       middle of its registers before the tree, and scan chains walk through
-       gates without lockup latches.
+       middle of its registers before the tree, the tree takes buffers up to
+       ``sg13g2_buf_8``, and scan chains walk through gates without lockup
+       latches.
      - Gated nets get no tree unless listed; gates placed near their
        enables lay up to 1.3 mm from their banks (run r16).
-   * - ``flow/core/floorplan.tcl``
-     - The core side steps by one row (3.78 um) and the width is the side
-       rounded down to whole sites, so the outline comes within 0.2% of 53%.
-     - The outline derived again from release 1.2's netlist.
+   * - ``flow/core/floorplan.tcl``, ``flow/core/setup.tcl``
+     - The core side steps by one row (3.78 um), the width is the side
+       rounded down to whole sites, the growth from synthesis is release
+       1.2's measured 1.43, and the side is at most release 1.0's, which the
+       specification's area limit allows. Release 1.0's outline and die stay.
+     - The outline derived again from release 1.2's netlist (run r17: the
+       first derivation left the routed core at 54.7%).
    * - ``scripts/check_floorplan.tcl``
      - Fails a gate whose test enable is not ``scan_en`` and a synchronizer
        stage or FIFO pointer behind a gate.

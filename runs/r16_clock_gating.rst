@@ -109,4 +109,4 @@ Figures
 On 1758322 the sign-off's mutants caught 29 of 30 and 19 of 20, the same survivors as release
 1.1's (bit 7 of the free list's address, bit 20 of an event counter), and its rtl, equiv,
 crossings, clocks, slack, electrical, constrained, sdc, exceptions and structure checks passed on
-the routed core (``--only``, not a whole run). The whole sign-off of the release is run r17.
+the routed core (``--only``, not a whole run). The first whole sign-off of the release, run r17, is in ``runs/r17_release_attempt.rst``; the release's is run r18.
