@@ -37,6 +37,7 @@ SIM_RUN = $(SIM) sim --threads $(SIM_THREADS)
 SIM_TOP = --top
 SIM_GATE_FLAGS = -nospecify
 SIM_INCLUDE = -I
+SIM_DEFINE = +define+
 
 # the die's netlist: pads and the core as a black box
 SYNTH_CHIP_SCRIPT := tools/synth_chip.tcl
