@@ -35,6 +35,8 @@ OWN_BENCH_SRAM_MODELS = $(sort $(wildcard tb/models/*.sv))
 OWN_SRC ?= .
 OWN_RTL = $(addprefix $(OWN_SRC)/,$(RTL_FILES))
 OWN_BENCH_FILES = $(OWN_SRC)/model/agadez_model.sv $(OWN_SRC)/tb/agadez_tb.sv
+# the bench's defines from the design file, as the sign-off's bench takes them
+OWN_BENCH_DEFINES := $(shell $(OWN_PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"].get("defines") or []))')
 
 OWN_ENV = OWN_CORE_DEF=$(OWN_CORE_DEF) OWN_CORE_NETLIST=$(OWN_CORE_NETLIST) OWN_CORE_SPEF=$(OWN_CORE_SPEF) \
   OWN_CHIP_SPEF=$(OWN_CHIP_SPEF) OWN_PARASITICS=$(OWN_PARASITICS) OWN_CORNERS="$(OWN_CORNERS)" \
@@ -141,5 +143,6 @@ own-scan_shift:
 
 own-mbist_ixt:
 	@$(call own_check,mbist_ixt,scripts/own_bench_runs.sh "mbist ixt" $(SIM_RUN) $(SIM_GATE_FLAGS) \
+	  $(foreach define,$(OWN_BENCH_DEFINES),"$(SIM_DEFINE)$(define)") \
 	  $(SIM_TOP) agadez_tb $(SIM_INCLUDE)$(OWN_SRC)/tb $(OWN_CELL_MODELS) $(OWN_PAD_MODELS) $(OWN_BENCH_SRAM_MODELS) \
 	  $(OWN_CORE_NETLIST) $(OWN_SRC)/rtl/agadez_chip.sv $(OWN_BENCH_FILES),$(OWN_CORE_NETLIST) $(OWN_BENCH_FILES))
