@@ -350,7 +350,7 @@ that outline stays.
      - 2,056.32 um
      - 2,056.32 um
    * - Routed utilization
-     - ROUTED_UTIL (run r18)
+     - 53.21% (run r18)
      - 53.2% (runs r03 and r05)
 
 The growth covers scan, the clock trees, timing repair, port buffers and the

@@ -150,3 +150,39 @@ One row for each run of the core or the die that decided something. WNS and TNS 
      - as r13 (the same patched layout)
      - 0 at both levels
      - 0.763
+   * - ``r15_power_baseline``
+     - cc09364
+     - measurement only: release 1.1's power by group and unit from r14's power run, register and SRAM duty from an RTL run of the workload
+     - as r14
+     - as r14
+     - as r14
+     - not run
+     - not run
+     - as r14
+   * - ``r16_clock_gating``
+     - 85e4d2e to 1758322
+     - the gated RTL in steps, each through synthesis, layout and the sign-off's power check; 38.29 -> 12.85 mW
+     - +0.794 (layout's own report, last step)
+     - 0
+     - +0.075 (fast corner, layout's own report)
+     - 0 (87 tracks over the adjusted capacity on 84 edges, all with free tracks)
+     - 0
+     - 0.518 (synthesis, 28,048 cells without buffers)
+   * - ``r17_release_attempt``
+     - ef41d7e
+     - make signoff from empty; core SIGNOFF PASS at 12.84 mW, stopped in the die's sign-off: the core at 54.72% utilization
+     - +0.980 (core)
+     - 0
+     - +0.080 (core, fast corner)
+     - not read
+     - 0
+     - 0.774 (core, routed, no fill or decap)
+   * - ``r18_release_1p2``
+     - 978f880
+     - release 1.2: make signoff from empty; SIGNOFF PASS at both levels and the core's power goal (12.24 mW); own check port_skew failed (0.732 ns); release bars passed on the core
+     - +0.764 (core); +0.336 at the die's pins
+     - 0
+     - +0.074 (core); +0.350 at the die's pins
+     - as in the layout's own run of 978f880 (0 real overflow)
+     - 0 at both levels
+     - 0.764 (core, routed, no fill or decap)

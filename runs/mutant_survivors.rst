@@ -110,3 +110,14 @@ Not visible at the pins
    machine, so the counter run would bring them to 44 s or more, over the 40 s allowed, and the
    gate-level simulations and mutant runs repeat every run. It is therefore not one of the sign-off runs,
    and the mutant stays a survivor of the sign-off's draw.
+
+Release 1.2
+-----------
+
+The draw of run r18 on release 1.2's gated RTL caught 29 of 30 and 19 of 20 at the core and 28 of
+30 and 17 of 20 at the die. The core's survivors are the two above (bit 7 of the free list's
+address, bit 20 of an event counter), now at ``rtl/flst.sv:224`` and ``rtl/cnt.sv:43``. The
+mutants that the draw set aside by rule include changes seen only in scan mode, such as a gate's
+test enable stuck at 0. During the gating, an RTL whose per-port rows were written on separate gated
+clocks was read as a memory that the prover could not model, and such a mutant survived then (run
+r16).
