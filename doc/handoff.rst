@@ -14,7 +14,15 @@ the git commit of the checkout (``SHA256SUMS`` holds the same hashes for
 ``make handoff`` writes the package of the tree's release, 1.2, from its
 layouts and the sign-off of ``agadez_core`` and ``agadez_chip``. Release 1.2
 is built on commit 978f880 by run r18, and ``make handoff`` in
-that checkout wrote its package of HANDOFF_FILES files. Releases 1.0 and 1.1
+that checkout wrote its package of 51 files, with
+``CHIP_NETLIST=rtl/agadez_chip.sv`` on its command line. ``make signoff`` from
+an empty build folder builds the die from ``rtl/agadez_chip.sv``, because the
+die's synthesized netlist does not exist when make reads its rules, while a
+later make uses ``build/chip/synth.v``, whose net names differ; without the
+setting, ``make handoff`` builds a different die and refuses the package
+against the sign-off's records. The package's header names the uncommitted
+files of that checkout: the recorded figures, the pictures and the own
+check's define rule, which the tree took after 978f880. Releases 1.0 and 1.1
 are signed off by runs r12 and r14, and their packages are rebuilt in a clone
 checked out at their commits (e5ef08a, fa4cb5b): ``make handoff`` there writes
 release 1.1's, and ``make handoff-1.0`` release 1.0's.

@@ -102,7 +102,8 @@ Checks
      - any bit wrong or unknown
    * - ``mbist_ixt``
      - the chip testbench's mbist and ixt runs pass on the final netlist
-     - The chip testbench with the core's final netlist in place of its RTL.
+     - The chip testbench with the core's final netlist in place of its RTL,
+       built with the bench's defines from the design file.
      - ``own_bench_runs.sh``
      - a run without ``BENCH PASS`` or with a non-zero exit
    * - ``flat_timing``

@@ -117,4 +117,14 @@ layout's own timing estimates, and neither went into the release:
 The miss stands in ``signoff/pending`` (``port_skew``). Release 1.2 is therefore not signed off:
 every sign-off check passed, and one own check failed.
 
-Not run: the release bars of ``signoff run --release`` are in ``runs/excerpts/r18_release_bars.txt``.
+Release bars
+------------
+
+``signoff run --release`` in the same checkout passed on the core (30 checks, the record
+compared) and on the die (31 checks), ``runs/excerpts/r18_release_bars.txt``. Before the die's
+bars, a ``make handoff`` in that checkout had rebuilt the die from the die's synthesized netlist,
+because a rule's input was touched, while ``make signoff`` from an empty folder builds it from
+``rtl/agadez_chip.sv``. The die was built again with ``CHIP_NETLIST=rtl/agadez_chip.sv``: its
+database then equalled r18's byte for byte, and its GDS, streamed again, no longer matched the
+digest that the sign-off had recorded, so the die's sign-off ran again on it (SIGNOFF PASS, 31 checks) before its bars, the own
+checks and the hand-off.
