@@ -62,6 +62,13 @@ build from their commits.
      - A goal of at most 26.8 mW for the core's ``power_mw``.
      - The power target of release 1.2.
 
+Release 1.2 gave SIGNOFF PASS at both levels in run r18, with the core at
+12.24 mW on the workload against 38.29 mW in release 1.1. It is not signed
+off as a whole, because one own check misses: the port registers of ``clk_core`` sit 0.732 ns from
+the clock's mean arrival at the slow corner, against 0.500 ns allowed and
+0.087 ns in release 1.1, because the registers behind gates reach their clock
+after the free ones (``signoff/pending``, ``port_skew``).
+
 Release 1.1
 ===========
 
