@@ -114,6 +114,14 @@ layout's own timing estimates, and neither went into the release:
   0.02 ns from the mean), but the second pass rebuilt the tree with 2,191 ``sg13g2_buf_16`` cells
   and 252 mm of clock wire, and the core went to 54.72% utilization.
 
+A third way was tried on the tree after r18, at the tree stage only: the registers that the
+check's structural search finds at the core's link ports and that ``clk_core`` clocks (seven,
+among them a chain end, ``u_eng_ctl.full`` and a synchronizer's first stage) each took a chain
+of ``sg13g2_buf_2`` cells ahead of its clock pin, one for each 0.13 ns that it came before the
+mean arrival of all ``clk_core`` registers. By the placement's estimates the seven then lay within
+0.14 ns of that mean (0.61 ns before it at worst without the chains), for 16 buffers. It was not
+routed, signed off or run through the own check, and it is not in the flow.
+
 The miss stands in ``signoff/pending`` (``port_skew``). Release 1.2 is therefore not signed off:
 every sign-off check passed, and one own check failed.
 
