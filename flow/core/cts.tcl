@@ -172,6 +172,129 @@ foreach wrapper [dict keys $sram_clock_pins] {
 }
 close $sram_report
 
+# Port registers. The registers behind clock gates, most of clk_core's, are clocked the gate and
+# its branch after the free ones, because the tree builder balances each gate's clock pin with the
+# free registers. The registers at the core's link ports must stay within the port skew limit of
+# the mean arrival of their clock, so each free port register of clk_core that comes early gets a
+# chain of small buffers ahead of its clock pin, one for each step of delay that it lacks. The port
+# registers are found as the own port skew check finds them (Own sign-off checks, Port registers):
+# the ends of paths from the link port inputs and the starts of paths to its outputs.
+set port_clock_step 0.13
+set port_clock_rounds 3
+
+# the root of a register's clock: back through buffers, inverters and clock gates
+proc clock_root_net {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return [$net getName]
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_*lgcp_* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {^sg13g2_(buf|inv)_} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+proc core_clock_registers {} {
+  set registers {}
+  foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isSequential] && [$inst findITerm CLK] ne "NULL"
+        && ![string match sg13g2_*lgcp_* [$master getName]] && [clock_root_net $inst] eq "clk_core"} {
+      lappend registers $inst
+    }
+  }
+  return $registers
+}
+
+proc link_port_registers {} {
+  set found [dict create]
+  foreach pin [get_fanout -from [get_ports {dsc_data[*] dsc_valid gnt_ready}] -endpoints_only -flat] {
+    if {![get_property $pin is_port]} {
+      dict set found [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+  foreach pin [get_fanin -to [get_ports {dsc_ready gnt_data[*] gnt_valid}] -startpoints_only -flat] {
+    if {![get_property $pin is_port]} {
+      dict set found [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+  return [dict keys $found]
+}
+
+set core_clock_pins {}
+foreach inst [core_clock_registers] {
+  lappend core_clock_pins [$inst getName]/CLK
+}
+set port_registers {}
+foreach name [link_port_registers] {
+  set inst [[block] findInst $name]
+  if {$inst ne "NULL" && [$inst findITerm CLK] ne "NULL" && [clock_root_net $inst] eq "clk_core"} {
+    lappend port_registers $name
+  }
+}
+if {[llength $port_registers] == 0} {
+  error "cts: no clk_core register at the link ports"
+}
+set port_report [open $report_dir/cts_port_clock.txt w]
+puts $port_report [format "clk_core registers %d, port registers %d, step %.2f ns" \
+  [llength $core_clock_pins] [llength $port_registers] $port_clock_step]
+puts $port_report [format "%-52s %9s %9s %8s" register before_ns mean_ns buffers]
+set port_before [dict create]
+set port_buffers [dict create]
+set mean_before [mean_arrival $core_clock_pins]
+foreach name $port_registers {
+  dict set port_before $name [pin_arrival $name/CLK]
+  dict set port_buffers $name 0
+}
+set delay_count 0
+for {set round 0} {$round < $port_clock_rounds} {incr round} {
+  set mean [mean_arrival $core_clock_pins]
+  set inserted 0
+  foreach name $port_registers {
+    set steps [expr {int(round(($mean - [pin_arrival $name/CLK]) / $port_clock_step))}]
+    for {set k 0} {$k < $steps} {incr k} {
+      insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $name/CLK] \
+        -buffer_name port_clock_delay_$delay_count -net_name port_clock_delay_$delay_count
+      incr delay_count
+      incr inserted
+      dict incr port_buffers $name
+    }
+  }
+  estimate_parasitics -placement
+  if {$inserted == 0} {
+    break
+  }
+}
+set mean_after [mean_arrival $core_clock_pins]
+foreach name $port_registers {
+  puts $port_report [format "%-52s %9.3f %9.3f %8d" $name [dict get $port_before $name] $mean_before \
+    [dict get $port_buffers $name]]
+}
+puts $port_report [format "%-52s %9s %9s" register after_ns mean_ns]
+set port_worst 0.0
+foreach name $port_registers {
+  set arrival [pin_arrival $name/CLK]
+  set port_worst [expr {max($port_worst, abs($arrival - $mean_after))}]
+  puts $port_report [format "%-52s %9.3f %9.3f" $name $arrival $mean_after]
+}
+puts $port_report [format "buffers %d, worst offset %.3f ns by the placement's estimates" $delay_count $port_worst]
+close $port_report
+puts [format "cts: %d delay buffers on %d clk_core port registers, worst %.3f ns off the mean" \
+  $delay_count [llength $port_registers] $port_worst]
+
 # spi_miso launches on the falling edge and must reach the pin within a few ns of it, so its
 # register's clock inverter hangs on the SPI tree's root net, at the mux, and skips the tree. Its
 # data comes from registers on the other edge, half a period away, so the earlier clock costs
