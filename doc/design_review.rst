@@ -658,8 +658,9 @@ first in every harness run of release 1.1; "every frame answered or flushed,
 never both"; a third write and ``rst_n``; the ``ID`` value and the 5.24 ms,
 33.5 s and 67.1 s figures. Not traced by the review: the link domain, real
 MBIST, and whether ``dsc_ready`` can rise between two flush words. The sweep
-checks that at the pins, and it never rose there, so that check has not been
-seen to fail.
+checks that at the pins, and it never rose there on either release. The check
+fails on a receiver that forgets the second flush word still due (fault
+``dsc_ready_flush`` of the testbench's sweep, at commit 4ab00ec).
 
 
 Review of release 1.2
