@@ -745,11 +745,17 @@ to H14; the plan was corrected where its text lagged the RTL.
      - The balance of gated against free branches is not stated; free-to-
        gated paths may need hold delay, and the spare gate's branch spans
        the core.
-     - The tree builder balances branches behind gates against the free
-       sinks of their clock. The spare flops have no data paths, so the late
-       spare branch costs nothing until an ECO uses one.
-     - Sign-off clocks check, own port-skew and hold-buffer checks (r18).
-     - no change
+     - The tree builder balances each gate's clock pin, not the registers
+       behind it, against the free sinks of its clock, so the gated
+       registers are clocked about 0.6 ns after the free ones, and timing
+       repair gives the free-to-gated paths their hold delay. That put the
+       free port registers of ``clk_core`` 0.732 ns before the clock's mean
+       in r18; the tree stage now delays their clock by buffer chains. The
+       spare flops have no data paths, so the late spare branch costs
+       nothing until an ECO uses one.
+     - Sign-off clocks check, own port-skew and hold-buffer checks (port
+       skew failed in r18 and passed in r19 at 0.187 ns).
+     - fixed
    * - H7
      - medium
      - The enable budget is the period less uncertainty, the worst gate's

@@ -13,7 +13,7 @@ the git commit of the checkout (``SHA256SUMS`` holds the same hashes for
 
 ``make handoff`` writes the package of the tree's release, 1.2, from its
 layouts and the sign-off of ``agadez_core`` and ``agadez_chip``. Release 1.2
-is built on commit 978f880 by run r18, and ``make handoff`` in
+is built on commit 4ab00ec by run r19, and ``make handoff`` in
 that checkout wrote its package of 51 files, with
 ``CHIP_NETLIST=rtl/agadez_chip.sv`` on its command line. ``make signoff`` from
 an empty build folder builds the die from ``rtl/agadez_chip.sv``, because the
@@ -21,8 +21,7 @@ die's synthesized netlist does not exist when make reads its rules, while a
 later make uses ``build/chip/synth.v``, whose net names differ; without the
 setting, ``make handoff`` builds a different die and refuses the package
 against the sign-off's records. The package's header names the uncommitted
-files of that checkout: the recorded figures, the pictures and the own
-check's define rule, which the tree took after 978f880. Releases 1.0 and 1.1
+files of that checkout: the recorded figures and the pictures. Releases 1.0 and 1.1
 are signed off by runs r12 and r14, and their packages are rebuilt in a clone
 checked out at their commits (e5ef08a, fa4cb5b): ``make handoff`` there writes
 release 1.1's, and ``make handoff-1.0`` release 1.0's.
@@ -80,34 +79,34 @@ Paths are relative to ``build/handoff``. *LEVEL* is ``agadez_core`` or
    * - ``core/agadez_core.gds``
      - ``make gds``: the final DEF merged with the cells' and macros' GDS
        (``scripts/gds.py``), then the block's own fill (``scripts/fill.py``)
-     - DRC (main and extra rules) and LVS of run r18, both clean
+     - DRC (main and extra rules) and LVS of run r19, both clean
    * - ``core/agadez_core.def``
      - ``make eco``: the final layout (``flow/core/eco.tcl``)
-     - every check of run r18 reads it
+     - every check of run r19 reads it
    * - ``core/agadez_core.lef``
      - ``make views`` (``flow/core/views.tcl``)
      - the die reads a copy that covers every signal layer but for the pins
        and their spacing (``flow/chip/core_view.py``), which the die's macros
-       check of run r18 found equal to the layout and to the timing views
+       check of run r19 found equal to the layout and to the timing views
    * - ``core/agadez_core_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - ``make views``, one session for each corner
-     - the die's timing in run r18 reads them, and its macros check found
+     - the die's timing in run r19 reads them, and its macros check found
        their pins equal to the abstract's
    * - ``core/agadez_core.v``
-     - the sign-off, from the final DEF (``layout/final.v`` of run r18)
+     - the sign-off, from the final DEF (``layout/final.v`` of run r19)
      - LVS, equivalence with the RTL (``scan_en`` and ``test_mode`` at 0) and
-       the gate-level runs of run r18
+       the gate-level runs of run r19
    * - ``core/spef/agadez_core_CORNER.spef``
-     - extracted by the sign-off in run r18
+     - extracted by the sign-off in run r19
      - its parasitics check: no loaded net without parasitics at any corner
    * - ``core/sdc/``
      - the committed constraints: ``agadez_core.sdc``,
        ``agadez_core_shift.sdc``, ``agadez_core_mbist.sdc`` and the parts
        that they source
-     - the sdc, constrained and exceptions checks of run r18
+     - the sdc, constrained and exceptions checks of run r19
    * - ``core/scan_chains.txt``
      - ``make place``: the order of the eight chains after stitching
-     - the own scan shift check on run r18
+     - the own scan shift check on run r19
 
 .. list-table:: Die
    :header-rows: 1
@@ -120,21 +119,21 @@ Paths are relative to ``build/handoff``. *LEVEL* is ``agadez_core`` or
      - ``make chip-fill``: the cells' layouts merged under the routed die
        with the seal ring (``flow/chip/gds.py``), the kit's metal fill and
        the front-end fill (``flow/chip/fill.py``)
-     - DRC (main and extra rules), LVS, antenna and density of run r18, all
+     - DRC (main and extra rules), LVS, antenna and density of run r19, all
        clean
    * - ``chip/agadez_chip.def``
      - ``make chip-route`` (``flow/chip/route.tcl``)
      - router and antenna checks of the flow, 0 violations
    * - ``chip/agadez_chip.v``
-     - the sign-off, from the die's database (``layout/final.v`` of run r18)
-     - LVS and the gate-level runs of run r18
+     - the sign-off, from the die's database (``layout/final.v`` of run r19)
+     - LVS and the gate-level runs of run r19
    * - ``chip/spef/agadez_chip_CORNER.spef``
-     - extracted by the sign-off in run r18
+     - extracted by the sign-off in run r19
      - its parasitics check: no loaded net without parasitics
    * - ``chip/sdc/``
      - the committed constraints: ``agadez_chip.sdc``,
        ``agadez_chip_shift.sdc``, ``agadez_chip_mbist.sdc`` and their parts
-     - the sdc, constrained and exceptions checks of run r18
+     - the sdc, constrained and exceptions checks of run r19
    * - ``chip/padlist.txt``
      - ``scripts/padlist.tcl`` on the routed die
      - 70 pads in bonding order, by the script itself and by
@@ -148,7 +147,7 @@ Paths are relative to ``build/handoff``. *LEVEL* is ``agadez_core`` or
      - Made by
      - Checked by
    * - ``reports/LEVEL_signoff.json``
-     - the sign-off's report of run r18
+     - the sign-off's report of run r19
      - the input hashes in it, by ``make handoff``
    * - ``reports/own_checks.txt``
      - the verdict of each own check (``make own-checks``)
@@ -195,65 +194,63 @@ kit gives Liberty views of each of the four macros at three corners: slow
      - Run
      - Model of the macros
    * - power of the saturated workload, core
-     - 12.2 mW
-     - r18
+     - 12.3 mW
+     - r19
      - **estimate**: typical corner only, from the kit's state-dependent
        power values of the macros, with activity from a run without cell
        delays
    * - power of the saturated workload, die with pads
      - 33.1 mW
-     - r18
+     - r19
      - **estimate**: as above, the pads' own current left out
    * - static IR drop at 1.25 times that power, both levels added
-     - 0.202% on VDD, 0.195% on VSS
-     - own check on r18
+     - 0.198% on VDD, 0.194% on VSS
+     - own check on r19
      - **estimate**: rests on the typical power above, and the macros draw
        their current at their pins, so the drop inside them is not seen
    * - current density at 1.25 times that power
      - 28.4% of the allowed at worst
-     - own check on r18
+     - own check on r19
      - **estimate**: rests on the typical power above, and the macros'
        own supply wiring is not analysed
    * - worst setup slack, every mode and corner
-     - +0.764 ns (core)
-     - r18
+     - +0.765 ns (core)
+     - r19
      - the kit's Liberty views of the macros at their own corner
    * - worst hold slack
-     - +0.074 ns (core, fast corner)
-     - r18
+     - +0.082 ns (core, fast corner)
+     - r19
      - **estimate**: the macros' fast view is at -55 C, the cells' at -40 C
    * - timing at the die's pins
      - every path met, least setup slack +0.336 ns (slow corner)
-     - r18
+     - r19
      - the core by its own timing views, which hold the macros' views of
        the same corner (the fast one at -55 C)
    * - bench, gate-level runs, MBIST and interconnect test
      - pass
-     - r18, own check on r18 (the MBIST and interconnect-test runs repeated
-       with the bench's defines)
+     - r19, own check on r19
      - **estimate** for anything inside a macro: the testbench's own
        behavioural macro models (``tb/models``), not the kit's
    * - scan shift through every chain
      - 8 chains of 802 to 804 cycles
-     - own check on r18
+     - own check on r19
      - the kit's behavioural macro models, which the chains do not pass
        through
    * - DRC and LVS
      - clean at both levels
-     - r18
+     - r19
      - the macros as the kit's black boxes, not checked inside
 
-The throughput (8.000 core cycles a descriptor and a return word, run r18) rests on the testbench's macro models too.
+The throughput (8.000 core cycles a descriptor and a return word, run r19) rests on the testbench's macro models too.
 
 
 MBIST and interconnect test on the final netlist
 ================================================
 
 The own check ``mbist_ixt`` runs the chip testbench's ``+test=mbist`` and
-``+test=ixt`` (seed 1) with the core's final netlist from run r18 in place of
+``+test=ixt`` (seed 1) with the core's final netlist from run r19 in place of
 its RTL, inside the die's RTL with the kit's pad models, and with the
-testbench's own macro models. Both passed once the check took the bench's
-defines (in r18 itself both failed on the ID that the bench expected). Their bench lines are kept in
+testbench's own macro models. Both passed in run r19. Their bench lines are kept in
 ``runs/excerpts/own_mbist_ixt.txt`` (``make run-excerpts``), and the whole
 logs go into the package.
 
@@ -286,7 +283,7 @@ logs go into the package.
      - ``bench: test mbist: 763 descriptors, 1173 words, 2 flushes``,
        ``BENCH PASS``
 
-The sign-off's own runs go further. In run r18 (both levels) its
+The sign-off's own runs go further. In run r19 (both levels) its
 bench ran ``test=ixt``, ``test=mbist`` and ``test=mbist`` with bit 3 of word
 341 of ``u_nxt_ram`` stuck at 1 (``stuck_ram=u_nxt_ram``, ``stuck_addr=341``,
 ``stuck_bit=3``, ``stuck_value=1``, for which the bench expects
@@ -300,7 +297,7 @@ Supply maps
 ===========
 
 The maps are those of the own checks ``ir_drop`` and ``current_density`` on
-the sign-off's supply reports of run r18 (both levels), at 1.25 times
+the sign-off's supply reports of run r19 (both levels), at 1.25 times
 the power of the saturated workload at the typical corner, and so are
 estimates as above. ``make doc-pictures`` copies them here. Each point is
 coloured by its share of the limit, from blue at 0 through green and yellow
@@ -387,16 +384,16 @@ Spare cells
 
 .. figure:: images/spare_cells.png
    :width: 500
-   :alt: the 103 spare groups with their 150 um reach over the core, and the farthest flop ringed
+   :alt: the 102 spare groups with their 150 um reach over the core, and the farthest flop ringed
 
-   Spare groups of the core in run r18 (red, with their 150 um reach), the
+   Spare groups of the core in run r19 (red, with their 150 um reach), the
    macros in grey and the 6,426 flops in blue. The farthest flop is ringed
    in black and joined to its nearest group. Drawn by
    ``scripts/spare_map_farthest.py`` from the map data of the own check
    ``spare_cells`` (``make doc-pictures``).
 
-In release 1.2 the own check of run r18 counts 1,453 spare cells (with the
-register that holds the spare flops' gate shut) in 103 groups, 3.44% of 42,283
+In release 1.2 the own check of run r19 counts 1,453 spare cells (with the
+register that holds the spare flops' gate shut) in 102 groups, 3.45% of 42,132
 instances, with the farthest flop, ``u_fre_ram/bist_addr_q[2]``, 138 um from a
 group, inside the 150 um limit. Release 1.1's core held 1,443 in 105 groups
 (3.16%, run r14).

@@ -14,7 +14,7 @@ core's pins on Metal2 to Metal5.
    :width: 500
    :alt: the routed and filled die, 2,808.96 um square, with the core in its centre
 
-   The routed die of run r18 (release 1.2) on its metal and pad layers, drawn by
+   The routed die of run r19 (release 1.2) on its metal and pad layers, drawn by
    ``flow/chip/die_picture.py`` from ``build/chip/final.gds`` and reduced by
    ``make doc-pictures``. Fill and front-end layers are hidden.
 
@@ -794,7 +794,7 @@ is flattened into the top cell.
 Results
 =======
 
-In runs r12 and r18 the sign-off's DRC (the kit's main and extra rules), LVS,
+In runs r12, r18 and r19 the sign-off's DRC (the kit's main and extra rules), LVS,
 antenna, density and routing checks of the filled die with its seal ring
 passed, with no marker. The die is 2,808.96 um square, and its signal wire is
 31,029 um.

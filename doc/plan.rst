@@ -350,7 +350,7 @@ that outline stays.
      - 2,056.32 um
      - 2,056.32 um
    * - Routed utilization
-     - 53.21% (run r18)
+     - 53.19% (run r19)
      - 53.2% (runs r03 and r05)
 
 The growth covers scan, the clock trees, timing repair, port buffers and the
@@ -833,7 +833,7 @@ reset, and the data bank loads again before it is next read.
      - 2
      - The address or data complete in a frame. Host accesses only.
 
-These are 134 gates ahead of 5,544 of the core's registers (run r18). The rest
+These are 134 gates ahead of 5,544 of the core's registers (runs r18 and r19). The rest
 stay on the free clock: the synchronizer stages and the FIFOs' Gray and binary
 pointers, which the floorplan check holds free of gates; registers under 8
 bits; the SRAM wrappers' read and BIST registers (gating them let a register
@@ -858,7 +858,18 @@ On the routed core of run r16 the registers of a gate then lie on average
 179 um from it, and their clock comes 0.58 ns after the gate's at the slow
 corner, so an enable has the period less that latency, the uncertainty and
 the derates. The sign-off times every enable as a clock-gating setup check at
-both corners. In
+both corners.
+
+The tree builder balances each gate's clock pin, not the registers behind it,
+with the free registers, so the gated registers are clocked the gate and its
+branch after the free ones, and the mean arrival of ``clk_core`` moves with
+them. The free registers at the link ports then came 0.73 ns before that mean
+at the slow corner (run r18), over the 0.5 ns allowed for the skew at the port
+registers. After the tree, each free ``clk_core`` register at the link ports
+that comes early gets a chain of ``sg13g2_buf_2`` cells ahead of its clock pin,
+one for each 0.13 ns that it lacks, and timing repair follows. In run r19
+seven registers took 21 buffers and lie within 0.19 ns of the mean. The link
+clock's port registers have few gated neighbours and take none. In
 shift every gate is open, and capture tests the enables. The gated clocks belong to their master clocks, so the
 crossings are those of release 1.1. A gate's latch is unknown after power-up
 until the clock has been low once with a known enable; the four-state check

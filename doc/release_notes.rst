@@ -20,7 +20,7 @@ build from their commits.
      - What it does
      - Called for by
    * - ``rtl/``, 16 units
-     - 135 clock gates behind ``clk_gate`` ahead of 5,560 registers, each
+     - 134 clock gates behind ``clk_gate`` ahead of 5,544 registers, each
        enable with every load and synchronous clear of its bank, and
        assertions that each clear opens its gate (*Design plan*, Clock
        gating). Enable multiplexers leave the netlist where the enable is
@@ -54,6 +54,13 @@ build from their commits.
        specification's area limit allows. Release 1.0's outline and die stay.
      - The outline derived again from release 1.2's netlist (run r17: the
        first derivation left the routed core at 54.7%).
+   * - ``flow/core/cts.tcl``
+     - After the tree, each free ``clk_core`` register at the link ports that
+       comes before the clock's mean arrival takes a chain of
+       ``sg13g2_buf_2`` cells ahead of its clock pin, one for each 0.13 ns
+       that it lacks (21 buffers on seven registers).
+     - The skew at the port registers: 0.732 ns in run r18, against 0.500 ns
+       allowed, because the gated registers are clocked after the free ones.
    * - ``scripts/check_floorplan.tcl``
      - Fails a gate whose test enable is not ``scan_en`` and a synchronizer
        stage or FIFO pointer behind a gate.
@@ -63,11 +70,12 @@ build from their commits.
      - The power target of release 1.2.
 
 Release 1.2 gave SIGNOFF PASS at both levels in run r18, with the core at
-12.24 mW on the workload against 38.29 mW in release 1.1. It is not signed
-off as a whole, because one own check misses: the port registers of ``clk_core`` sit 0.732 ns from
-the clock's mean arrival at the slow corner, against 0.500 ns allowed and
-0.087 ns in release 1.1, because the registers behind gates reach their clock
-after the free ones (``signoff/pending``, ``port_skew``).
+12.24 mW on the workload against 38.29 mW in release 1.1, but one own check
+missed there: the port registers of ``clk_core`` sat 0.732 ns from the
+clock's mean arrival at the slow corner, against 0.500 ns allowed. With the
+delay chains above, run r19 (commit 4ab00ec, from an empty build folder) gave
+SIGNOFF PASS at both levels, the core at 12.28 mW, and every own check passed,
+the port registers of ``clk_core`` within 0.187 ns of the mean.
 
 Release 1.1
 ===========

@@ -186,3 +186,12 @@ One row for each run of the core or the die that decided something. WNS and TNS 
      - as in the layout's own run of 978f880 (0 real overflow)
      - 0 at both levels
      - 0.764 (core, routed, no fill or decap)
+   * - ``r19_release_1p2``
+     - 4ab00ec
+     - release 1.2: the port registers' clock delays; make signoff from empty; SIGNOFF PASS at both levels and the core's power goal (12.28 mW); every own check passed (port skew 0.187 ns)
+     - +0.765 (core); +0.336 at the die's pins
+     - 0
+     - +0.082 (core); +0.288 at the die's pins
+     - 77 tracks on 75 gcell edges after the router's last pass, 0 edges short of tracks
+     - 0 at both levels
+     - 0.763 (core, routed, no fill or decap)

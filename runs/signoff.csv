@@ -8,11 +8,11 @@ agadez_chip,core_area_um2,3714.08
 agadez_chip,die_area_um2,7.89026e+06
 agadez_chip,excepted_endpoints,14
 agadez_chip,exceptions,12
-agadez_chip,hold_slack_ns,0.349967
+agadez_chip,hold_slack_ns,0.28755
 agadez_chip,max_delays_ns,10
 agadez_chip,period_ns,10
-agadez_chip,power_mw,33.0942
-agadez_chip,setup_slack_ns,0.335518
+agadez_chip,power_mw,33.1363
+agadez_chip,setup_slack_ns,0.335806
 agadez_chip,synth_cells,46
 agadez_chip,timed_endpoints,86
 agadez_chip,wire_length_um,31028.7
@@ -37,19 +37,19 @@ agadez_core,bench_dsc_cycles,8
 agadez_core,bench_gnt_cycles,8
 agadez_core,bench_window_end_ns,853887
 agadez_core,bench_window_start_ns,543887
-agadez_core,cell_area_um2,763630
+agadez_core,cell_area_um2,762728
 agadez_core,core_area_um2,3.98338e+06
 agadez_core,die_area_um2,4.22845e+06
 agadez_core,excepted_endpoints,1674
 agadez_core,exceptions,50
-agadez_core,hold_slack_ns,0.074277
+agadez_core,hold_slack_ns,0.081983
 agadez_core,max_delays_ns,10
 agadez_core,period_ns,10
-agadez_core,power_mw,12.2399
-agadez_core,setup_slack_ns,0.764366
+agadez_core,power_mw,12.2798
+agadez_core,setup_slack_ns,0.765002
 agadez_core,synth_cells,30288
 agadez_core,timed_endpoints,35683
-agadez_core,wire_length_um,2.79259e+06
+agadez_core,wire_length_um,2.75849e+06
 agadez_core_eco,bench_dsc_cycles,8
 agadez_core_eco,bench_gnt_cycles,8
 agadez_core_eco,bench_window_end_ns,853887
