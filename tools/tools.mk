@@ -24,6 +24,10 @@ EQCHECK_RUN = tools/eqcheck.sh
 EQUIV_RUN = REF_WRITER="$(REF_WRITER)" EQCHECK="$(EQCHECK)" EQCHECK_THREADS=$(EQCHECK_THREADS) \
   EQCHECK_WALL_S=$(EQCHECK_WALL_S) PNR_RUN="$(PNR_RUN)" $(EQCHECK_RUN)
 
+# release equivalence: release 1.2's core RTL against release 1.1's, through release 1.2's netlist
+RELEASE_EQUIV_RUN = SYNTH_RUN="$(SYNTH) $(SYNTH_SCRIPT)" REF_WRITER="$(REF_WRITER)" EQCHECK="$(EQCHECK)" \
+  EQCHECK_THREADS=$(EQCHECK_THREADS) EQCHECK_WALL_S=$(EQCHECK_WALL_S) tools/release_equivalence.sh
+
 # options of the router's own, appended to the commands of the layout scripts
 CTS_ARGS ?= -max_skew 0.2
 REPAIR_DESIGN_ARGS ?= -case_ports
