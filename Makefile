@@ -178,6 +178,21 @@ scan-steps: $(CORE_BUILD)/final.odb
 equivalence: $(CORE_BUILD)/4_place.odb
 	$(EQUIV_RUN)
 
+# release 1.2's core RTL against release 1.1's, whose RTL is taken from the commit that holds it
+RELEASE_BASE_COMMIT ?= cc09364
+RELEASE_BUILD ?= build/release
+RELEASE_NEW_RTL ?= rtl
+
+.PHONY: release-equivalence
+release-equivalence:
+	rm -rf $(RELEASE_BUILD)/base_rtl
+	mkdir -p $(RELEASE_BUILD)/base_rtl
+	for file in $$(git ls-tree --name-only $(RELEASE_BASE_COMMIT) rtl/); do \
+	  git show $(RELEASE_BASE_COMMIT):$$file > $(RELEASE_BUILD)/base_rtl/$$(basename $$file) || exit 1; \
+	done
+	RELEASE_WORK=$(RELEASE_BUILD) RELEASE_OLD_RTL=$(RELEASE_BUILD)/base_rtl RELEASE_NEW_RTL=$(RELEASE_NEW_RTL) \
+	  $(RELEASE_EQUIV_RUN)
+
 clean-core:
 	rm -rf $(CORE_BUILD)
 
