@@ -725,10 +725,15 @@ to H14; the plan was corrected where its text lagged the RTL.
      - medium
      - The assertion that a clear opens its gate is true by the enable's
        text, so it cannot find a term that was never written.
-     - It serves against mutants that drop the term. A proof of release
-       1.2's netlist against release 1.1's RTL with gates as enables was
-       tried and left 1,512 registers of release 1.1's arrays without a
-       partner, so it gave no verdict; it is not part of the release.
+     - It serves against mutants that drop the term. ``make
+       release-equivalence`` proves release 1.2's netlist against release
+       1.1's RTL with gates as enables, from reset, the dequeue unit's
+       per-port arrays paired by a renaming rule (6,417 register bits
+       paired). At commit 4ecf081 it ended undecided after 1,630 s: none of
+       791 compare points proved and none found to differ, because the
+       proof found no relation between the registers of the whole core. A
+       copy with one enable term removed from ``u_eng_ctl``'s count gate
+       failed in 28 s at an SRAM write pin.
      - The locked testbench's reset and traffic runs and the mutants (29 of
        30 and 19 of 20 in r16).
      - open
