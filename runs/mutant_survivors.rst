@@ -121,3 +121,18 @@ mutants that the draw set aside by rule include changes seen only in scan mode, 
 test enable stuck at 0. During the gating, an RTL whose per-port rows were written on separate gated
 clocks was read as a memory that the prover could not model, and such a mutant survived then (run
 r16).
+
+The counter survivor was tried again on release 1.2's RTL at commit 4ab00ec, outside the sign-off.
+``tests/faults/count6_bit20.patch`` holds bit 20 of ``COUNT_6`` at 0 on every increment, as the
+mutant does, and ``make -f tests/faults/bench_fault.mk counter FAULT=tests/faults/count6_bit20.patch
+FAULT_EXPECT="COUNT_6 reads"`` builds the bench on a patched copy and runs ``+test=counter``. It
+failed as expected, in 74.0 s of simulation:
+
+.. code-block:: text
+
+   test=counter     74.03 s  BENCH FAIL: test counter with 0 model and 1 bench errors
+     BENCH FAIL at 85182523.3 ns: COUNT_6 reads 144 after 1048720 discards with reason 5
+
+The same run on the unpatched RTL, with the bench that ``make -f tests/faults/bench_fault.mk sweep
+FAULT=`` built at 4ab00ec and started by hand, ended ``BENCH PASS`` in 76.0 s (``COUNT_6 reads
+1048720``).

@@ -25,6 +25,9 @@ include tb/bench.mk
 # the runs that sweep a second core reset, as the bench lists them
 SWEEP_RUNS := $(filter %$(comma)sweep,$(BENCH_RUNS)) $(filter test=reset_sweep$(comma)%,$(BENCH_LONG_RUNS))
 
+# the long event-counter run, for faults that only 2^20 events reach
+COUNTER_RUNS := $(filter test=counter%,$(BENCH_LONG_RUNS))
+
 $(FAULT_STAMP): $(wildcard rtl/*.sv) $(FAULT)
 	rm -rf $(FAULT_DIR)/rtl
 	mkdir -p $(FAULT_DIR)
@@ -38,12 +41,14 @@ $(BENCH_BIN): $(FAULT_STAMP)
 
 # A clean copy passes each run. A patched copy passes only if each run fails, and fails with the
 # expected check among its reported failures.
-.PHONY: sweep
-sweep: $(BENCH_BIN)
-	@[ -n "$(SWEEP_RUNS)" ] || { echo "no sweep runs in the bench's lists"; exit 1; }
+.PHONY: sweep counter
+sweep: FAULT_RUNS = $(SWEEP_RUNS)
+counter: FAULT_RUNS = $(COUNTER_RUNS)
+sweep counter: $(BENCH_BIN)
+	@[ -n "$(FAULT_RUNS)" ] || { echo "no $@ runs in the bench's lists"; exit 1; }
 	@mkdir -p $(BENCH_DIR)/logs
 	@status=0; \
-	$(foreach run,$(SWEEP_RUNS), \
+	$(foreach run,$(FAULT_RUNS), \
 	  log=$(call bench_log,$(run)); \
 	  start=$$(date +%s.%N); \
 	  $(BENCH_BIN) $(call bench_plusargs,$(run)) +period_ns=10 > $$log 2>&1; \
