@@ -129,6 +129,7 @@ def main():
     parser.add_argument('--ladder', required=True)
     parser.add_argument('--out', required=True)
     parser.add_argument('--record', required=True)
+    parser.add_argument('--none-is-fine', action='store_true')
     args = parser.parse_args()
 
     text = open(args.reference).read()
@@ -136,7 +137,7 @@ def main():
     if not candidate:
         sys.exit(f'release_names: no kept register in {args.ladder}')
     chosen = packed_families(text, candidate)
-    if not chosen:
+    if not chosen and not args.none_is_fine:
         sys.exit('release_names: no array of the reference matches a packed vector of the candidate')
     text = rename(text, chosen)
     with open(args.out, 'w') as out:
