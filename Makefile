@@ -193,6 +193,20 @@ release-equivalence:
 	RELEASE_WORK=$(RELEASE_BUILD) RELEASE_OLD_RTL=$(RELEASE_BUILD)/base_rtl RELEASE_NEW_RTL=$(RELEASE_NEW_RTL) \
 	  $(RELEASE_EQUIV_RUN)
 
+# the same proof unit by unit; RELEASE_UNITS names a few units, and such a run does not pass
+RELEASE_UNITS_BUILD ?= build/release_units
+RELEASE_UNITS ?=
+
+.PHONY: release-equivalence-units
+release-equivalence-units:
+	rm -rf $(RELEASE_UNITS_BUILD)/base_rtl
+	mkdir -p $(RELEASE_UNITS_BUILD)/base_rtl
+	for file in $$(git ls-tree --name-only $(RELEASE_BASE_COMMIT) rtl/); do \
+	  git show $(RELEASE_BASE_COMMIT):$$file > $(RELEASE_UNITS_BUILD)/base_rtl/$$(basename $$file) || exit 1; \
+	done
+	RELEASE_WORK=$(RELEASE_UNITS_BUILD) RELEASE_OLD_RTL=$(RELEASE_UNITS_BUILD)/base_rtl \
+	  RELEASE_NEW_RTL=$(RELEASE_NEW_RTL) RELEASE_UNITS="$(RELEASE_UNITS)" $(RELEASE_UNITS_RUN)
+
 clean-core:
 	rm -rf $(CORE_BUILD)
 
