@@ -733,7 +733,15 @@ to H14; the plan was corrected where its text lagged the RTL.
        791 compare points proved and none found to differ, because the
        proof found no relation between the registers of the whole core. A
        copy with one enable term removed from ``u_eng_ctl``'s count gate
-       failed in 28 s at an SRAM write pin.
+       failed in 28 s at an SRAM write pin. ``make
+       release-equivalence-units`` takes the same proof unit by unit, with
+       every unit input free: 22 of 24 units are proved equal, and ``cnt``
+       and ``mbist`` stay undecided, because their agreement with release
+       1.1 rests on an invariant of their own registers (a low
+       ``read_stale`` means that ``rdata`` holds the selected counter; the
+       BIST pipelines stand still in ``IDLE`` where release 1.1's shift
+       values that never reach an output). A ``deq`` with one enable term
+       removed is found to differ.
      - The locked testbench's reset and traffic runs and the mutants (29 of
        30 and 19 of 20 in r16).
      - open
