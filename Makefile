@@ -207,6 +207,19 @@ release-equivalence-units:
 	RELEASE_WORK=$(RELEASE_UNITS_BUILD) RELEASE_OLD_RTL=$(RELEASE_UNITS_BUILD)/base_rtl \
 	  RELEASE_NEW_RTL=$(RELEASE_NEW_RTL) RELEASE_UNITS="$(RELEASE_UNITS)" $(RELEASE_UNITS_RUN)
 
+# cnt and mbist, which the proof unit by unit leaves undecided, proved with SymbiYosys
+RELEASE_PROOF_BUILD ?= build/release_proof
+
+.PHONY: release-proof-open
+release-proof-open:
+	rm -rf $(RELEASE_PROOF_BUILD)
+	mkdir -p $(RELEASE_PROOF_BUILD)/base_rtl
+	for file in agadez_pkg cnt mbist; do \
+	  git show $(RELEASE_BASE_COMMIT):rtl/$$file.sv > $(RELEASE_PROOF_BUILD)/base_rtl/$$file.sv || exit 1; \
+	done
+	RELEASE_PROOF_WORK=$(RELEASE_PROOF_BUILD) RELEASE_OLD_RTL=$(RELEASE_PROOF_BUILD)/base_rtl \
+	  RELEASE_NEW_RTL=$(RELEASE_NEW_RTL) tests/release_proof/run.sh
+
 clean-core:
 	rm -rf $(CORE_BUILD)
 
