@@ -729,7 +729,7 @@ to H14; the plan was corrected where its text lagged the RTL.
        release-equivalence`` proves release 1.2's netlist against release
        1.1's RTL with gates as enables, from reset, the dequeue unit's
        per-port arrays paired by a renaming rule (6,417 register bits
-       paired). At commit 4ecf081 it ended undecided after 1,630 s: none of
+       paired). At commit 95f685f it ended undecided after 2,261 s: none of
        791 compare points proved and none found to differ, because the
        proof found no relation between the registers of the whole core. A
        copy with one enable term removed from ``u_eng_ctl``'s count gate
@@ -741,10 +741,18 @@ to H14; the plan was corrected where its text lagged the RTL.
        ``read_stale`` means that ``rdata`` holds the selected counter; the
        BIST pipelines stand still in ``IDLE`` where release 1.1's shift
        values that never reach an output). A ``deq`` with one enable term
-       removed is found to differ.
-     - The locked testbench's reset and traffic runs and the mutants (29 of
-       30 and 19 of 20 in r16).
-     - open
+       removed is found to differ. ``make release-proof-open`` proves those
+       two units equal to release 1.1's at every output by k-induction, with
+       the invariants written as assertions, from reset and through later
+       resets; a copy of each with one enable term dropped gives a
+       counterexample. The core's own lines are the same in both releases
+       apart from ``scan_en``.
+     - The three targets above (the whole core and the units at commit
+       95f685f, the open proof at c3f64a1), the locked
+       testbench's reset and traffic runs, and the mutants (29 of 30 and 19
+       of 20 in r19).
+     - fixed in the checks: every unit proved; the whole-core proof stays
+       undecided
    * - H5
      - medium
      - After a ``GRANULARITY`` change the current bucket moves only at the
