@@ -75,7 +75,10 @@ missed there: the port registers of ``clk_core`` sat 0.732 ns from the
 clock's mean arrival at the slow corner, against 0.500 ns allowed. With the
 delay chains above, run r19 (commit 4ab00ec, from an empty build folder) gave
 SIGNOFF PASS at both levels, the core at 12.28 mW, and every own check passed,
-the port registers of ``clk_core`` within 0.187 ns of the mean.
+the port registers of ``clk_core`` within 0.187 ns of the mean. Every unit
+of the core is proved to give release 1.1's outputs in operation, 22 by the
+equivalence tool and ``cnt`` and ``mbist`` by an open k-induction proof
+(*Design review*, "Review of release 1.2", H4).
 
 Release 1.1
 ===========
