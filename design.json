@@ -2,6 +2,7 @@
  "top": "agadez_chip",
  "files": [
   "rtl/agadez_pkg.sv",
+  "rtl/part/agadez_part_base.sv",
   "rtl/afifo.sv",
   "rtl/agadez_core.sv",
   "rtl/clk_gate.sv",
@@ -20,6 +21,7 @@
   "rtl/ptmr.sv",
   "rtl/ram_1p.sv",
   "rtl/ram_2p.sv",
+  "rtl/ram_sp.sv",
   "rtl/regs.sv",
   "rtl/rst_sync.sv",
   "rtl/scan_out_mux.sv",
@@ -79,7 +81,9 @@
    "+test=churn",
    "+test=capture"
   ],
-  "defines": ["BENCH_ID_VALUE=32'h41475A33"],
+  "defines": [
+   "BENCH_ID_VALUE=32'h41475A33"
+  ],
   "timescale": "1ns/1ps"
  },
  "spec": "doc/interface.rst",

@@ -70,12 +70,49 @@ module ram_2p #(
   assign macro_bist_a_men = bist_a_men_q && bist_open;
   assign macro_bist_b_men = bist_b_men_q && bist_open;
 
-  // macro
+  // macro: the part's two-port macro, whose outputs hold each port's last read, or the single-port
+  // form, whose loads say which port's register takes the shared output
   logic [DATA_BITS-1:0] a_dout;
   logic [DATA_BITS-1:0] b_dout;
+  logic                 a_load;
+  logic                 b_load;
 
   generate
-    if (DATA_BITS == 32) begin : g_macro
+    if (agadez_part::SINGLE_PORT_RAMS) begin : g_single
+      // the derivative: both ports on one single-port macro, by phase
+      logic [DATA_BITS-1:0] dout;
+
+      ram_sp #(.DATA_BITS(DATA_BITS)) u_single (
+        .clk       (clk),
+        .a_men     (macro_a_men),
+        .a_wen     (a_wen),
+        .a_ren     (a_ren),
+        .a_addr    (a_addr),
+        .a_din     (a_din),
+        .a_bm      (a_bm),
+        .b_men     (macro_b_men),
+        .b_wen     (b_wen),
+        .b_ren     (b_ren),
+        .b_addr    (b_addr),
+        .b_din     (b_din),
+        .b_bm      (b_bm),
+        .bist_en   (bist_en_q),
+        .bist_a_men(macro_bist_a_men),
+        .bist_a_wen(bist_a_wen_q),
+        .bist_a_ren(bist_a_ren_q),
+        .bist_b_men(macro_bist_b_men),
+        .bist_b_wen(bist_b_wen_q),
+        .bist_b_ren(bist_b_ren_q),
+        .bist_addr (bist_addr_q),
+        .bist_data (bist_data_q),
+        .dout      (dout),
+        .a_load    (a_load),
+        .b_load    (b_load)
+      );
+
+      assign a_dout = dout;
+      assign b_dout = dout;
+    end else if (DATA_BITS == 32) begin : g_macro
       RM_IHPSG13_2P_1024x32_c2_bm_bist u_macro (
         .A_CLK      (clk),
         .A_MEN      (macro_a_men),
@@ -112,6 +149,9 @@ module ram_2p #(
         .B_BIST_DIN ({DATA_BITS{bist_data_q}}),
         .B_BIST_BM  ({DATA_BITS{1'b1}})
       );
+
+      assign a_load = 1'b1;
+      assign b_load = 1'b1;
     end else begin : g_macro
       RM_IHPSG13_2P_1024x16_c2_bm_bist u_macro (
         .A_CLK      (clk),
@@ -149,13 +189,20 @@ module ram_2p #(
         .B_BIST_DIN ({DATA_BITS{bist_data_q}}),
         .B_BIST_BM  ({DATA_BITS{1'b1}})
       );
+
+      assign a_load = 1'b1;
+      assign b_load = 1'b1;
     end
   endgenerate
 
   // output registers at the pin edge
   always_ff @(posedge clk) begin
-    a_q <= a_dout;
-    b_q <= b_dout;
+    if (a_load) begin
+      a_q <= a_dout;
+    end
+    if (b_load) begin
+      b_q <= b_dout;
+    end
   end
 
   // no access on either port at the edge before or after a BIST_EN change

@@ -59,7 +59,7 @@ module regs
   localparam logic [4:0] MBIST_ADDR_WORD = 5'd17;
   localparam logic [8:0] COUNT_PAGE = 9'h002;
 
-  localparam logic [31:0] ID_VALUE = 32'h41475A33;
+  localparam logic [31:0] ID_VALUE = agadez_part::ID_VALUE;
   localparam logic [6:0] STRETCH_CYCLES = 7'd64;
 
   // irq bits
