@@ -1,8 +1,26 @@
 include tools/tools.mk
+
+# The part: the base, Agadez-TM (levels agadez_core and agadez_chip), or a derivative, PART=sp for
+# Agadez-TM SP (agadez_core_sp and agadez_chip_sp). The levels' sign-off configurations name the
+# design files, whose RTL and memories the build takes, and the build folders.
+PART ?= base
+PART_SUFFIX := $(if $(filter base,$(PART)),,_$(PART))
+CORE_LEVEL := agadez_core$(PART_SUFFIX)
+CHIP_LEVEL := agadez_chip$(PART_SUFFIX)
+CORE_CONFIG := signoff/$(CORE_LEVEL).toml
+CHIP_CONFIG := signoff/$(CHIP_LEVEL).toml
+level_info = $(shell python3 scripts/level_info.py $(1) $(2))
+CORE_DESIGN := $(call level_info,$(CORE_CONFIG),design)
+CHIP_DESIGN := $(call level_info,$(CHIP_CONFIG),design)
+CORE_BUILD := $(call level_info,$(CORE_CONFIG),build)
+CHIP_BUILD := $(call level_info,$(CHIP_CONFIG),build)
+ifeq ($(CORE_BUILD),)
+$(error no build folder from $(CORE_CONFIG))
+endif
+
 include flow/chip/chip.mk
 
 DESIGN_TOP := agadez_core
-CORE_BUILD := build/core
 SCRATCH := build/flow-scratch
 STAMPS := $(CORE_BUILD)/stamps
 LOGS := $(CORE_BUILD)/logs
@@ -14,8 +32,10 @@ KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 CELL_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 STD_LIB_SLOW := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-MACROS := RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_1024x32_c2_bm_bist \
+# the kit's memories in a fixed order, of which the part's design file takes some
+KIT_MACROS := RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_1024x32_c2_bm_bist \
   RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_1024x16_c2_bm_bist
+MACROS := $(filter $(call level_info,$(CORE_CONFIG),macros),$(KIT_MACROS))
 MACRO_LEFS := $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
 MACRO_LIBS_SLOW := $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 STD_LIB_FAST := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
@@ -27,7 +47,9 @@ MACRO_GDS := $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/gds/$(macro).gds)
 LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 
 # design inputs
-RTL_FILES ?= rtl/agadez_pkg.sv $(filter-out rtl/agadez_pkg.sv rtl/agadez_chip.sv,$(sort $(wildcard rtl/*.sv)))
+ifndef RTL_FILES
+RTL_FILES := $(call level_info,$(CORE_CONFIG),files)
+endif
 SDC_FILE ?= $(firstword $(wildcard constraints/agadez_core.sdc) $(SCRATCH)/agadez_core.sdc)
 SDC_PARTS := $(sort $(wildcard constraints/agadez_core*.sdc constraints/clocks.tcl constraints/core_*.tcl))
 
@@ -38,7 +60,7 @@ FILL_THREADS ?= 8
 # layout settings that come from outside the scripts
 CORE_SIDE_UM ?=
 
-export DESIGN_TOP CORE_BUILD SCRATCH TECH_LEF CELL_LEF STD_LIB_SLOW MACRO_LEFS MACRO_LIBS_SLOW
+export PART DESIGN_TOP CORE_BUILD SCRATCH TECH_LEF CELL_LEF STD_LIB_SLOW MACRO_LEFS MACRO_LIBS_SLOW
 export STD_LIB_FAST STD_LIB_TYP MACRO_LIBS_FAST MACRO_LIBS_TYP CELL_GDS MACRO_GDS LAYER_MAP
 export CTS_ARGS GRT_ARGS DRT_ARGS REPAIR_DESIGN_ARGS
 export RTL_FILES SDC_FILE SDC_HELPER_DIR SYNTH_THREADS DONT_USE_SYNTH CORE_SIDE_UM
@@ -243,7 +265,6 @@ readme-picture: $(CORE_BUILD)/final.odb
 	  > $(LOGS)/readme_picture.log 2>&1 || (tail -20 $(LOGS)/readme_picture.log; exit 1)
 
 # the die's netlist for its early constraint check: pads around the core's black box
-CHIP_BUILD ?= build/chip
 IO_LIB_SLOW := $(KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
 export CHIP_BUILD IO_LIB_SLOW
 
@@ -254,13 +275,25 @@ $(CHIP_BUILD)/synth.v: rtl/agadez_chip.sv rtl/agadez_core.sv rtl/agadez_pkg.sv $
 	$(SYNTH) $(SYNTH_CHIP_SCRIPT) > $(CHIP_BUILD)/logs/synth.log 2>&1 || (tail -30 $(CHIP_BUILD)/logs/synth.log; exit 1)
 
 chip-early: $(CHIP_BUILD)/synth.v
-	signoff run signoff/agadez_chip.toml --early $(CHIP_BUILD)/synth.v --out build/signoff/ci-chip-early -j 8
+	signoff run $(CHIP_CONFIG) --early $(CHIP_BUILD)/synth.v --out build/signoff/ci-$(CHIP_LEVEL)-early -j 8
 
-# Every level from the RTL to GDS, then the sign-off command and the own checks. The die's rules
-# pick their netlist and the core's views when make starts, so each step is made in a call of its own.
-.PHONY: signoff
-signoff:
+# Every level of both parts from the RTL to GDS, then the sign-off command and the own checks. The
+# die's rules pick their netlist and the core's views when make starts, so each step is made in a
+# call of its own. The two parts build side by side, each with the default thread counts, since
+# the die's router gives another result on another count.
+.PHONY: part-layout signoff
+# The die's layout reads its RTL, which is structural (pads around the core), as release 1.2's did;
+# the die's synthesized netlist serves the sign-off's and the early checks.
+part-layout:
 	$(MAKE) gds views
 	$(MAKE) chip-synth
-	$(MAKE) chip-fill
+	$(MAKE) chip-fill CHIP_NETLIST=rtl/agadez_chip.sv
+
+signoff:
+	status=0; \
+	$(MAKE) part-layout PART=base > build/part_base.log 2>&1 & base=$$!; \
+	$(MAKE) part-layout PART=sp > build/part_sp.log 2>&1 & sp=$$!; \
+	wait $$base || { status=1; tail -30 build/part_base.log; }; \
+	wait $$sp || { status=1; tail -30 build/part_sp.log; }; \
+	exit $$status
 	scripts/signoff_all.sh

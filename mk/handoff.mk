@@ -1,4 +1,4 @@
-HANDOFF := build/handoff
+HANDOFF := build/handoff$(PART_SUFFIX)
 HANDOFF_PADLIST := $(CHIP_REPORTS)/padlist.txt
 
 # the layouts of both levels, built by their own rules
@@ -11,7 +11,7 @@ HANDOFF_LAYOUTS := $(CORE_BUILD)/final.gds $(STAMPS)/views.done $(CHIP_BUILD)/fi
 # a make of its own first, as for the sign-off. The sign-off's netlists, parasitics and verdicts and the
 # own checks' maps come from make signoff, which takes about an hour, so they are read from the last
 # finished run and not rebuilt here.
-HANDOFF_RELEASE := 1.2
+HANDOFF_RELEASE := $(if $(PART_SUFFIX),SP 1.0,1.2)
 handoff:
 	$(MAKE) gds views
 	$(MAKE) chip-synth
@@ -20,11 +20,12 @@ handoff:
 
 handoff-package: $(HANDOFF_LAYOUTS)
 	$(OWN_PYTHON) scripts/handoff_manifest.py --release $(HANDOFF_RELEASE) --out $(HANDOFF) --core $(CORE_BUILD) --chip $(CHIP_BUILD) \
-	  --signoff $(OWN_SIGNOFF) --own $(OWN) --padlist $(HANDOFF_PADLIST)
+	  --signoff $(OWN_SIGNOFF) --own $(OWN) --padlist $(HANDOFF_PADLIST) \
+	  --core-level $(CORE_LEVEL) --chip-level $(CHIP_LEVEL)
 
 # pad list table in the pad ring document, from the routed die
 padlist-table: $(HANDOFF_PADLIST) scripts/padlist_table.py
-	$(OWN_PYTHON) scripts/padlist_table.py $(HANDOFF_PADLIST) doc/padring.rst build/chip/reports/padlist.txt
+	$(OWN_PYTHON) scripts/padlist_table.py $(HANDOFF_PADLIST) doc/padring.rst $(HANDOFF_PADLIST)
 
 # small pictures for the documents, committed with these rules as their generator
 DOC_IMAGES := doc/images

@@ -1,21 +1,22 @@
-OWN := build/own
+# the part's own folder: build/own for the base, build/own_sp for Agadez-TM SP
+OWN := build/own$(PART_SUFFIX)
 OWN_PYTHON ?= $(or $(PYTHON_EXE),python3)
 OWN_CHECKS := utilization clock_insertion port_skew ir_drop current_density hold_buffers decap spare_cells \
   clock_slew four_state scan_shift mbist_ixt flat_timing
 
 # inputs: the final layout and the sign-off's own output of each level
 OWN_SIGNOFF := $(OWN)/signoff
-OWN_CORE_LEVEL ?= agadez_core
-OWN_CHIP_LEVEL ?= agadez_chip
+OWN_CORE_LEVEL ?= $(CORE_LEVEL)
+OWN_CHIP_LEVEL ?= $(CHIP_LEVEL)
 OWN_CORE_OUT ?= $(OWN_SIGNOFF)/$(OWN_CORE_LEVEL)
 OWN_CHIP_OUT ?= $(OWN_SIGNOFF)/$(OWN_CHIP_LEVEL)
-OWN_CORE_DEF ?= build/core/final.def
+OWN_CORE_DEF ?= $(CORE_BUILD)/final.def
 OWN_CORE_NETLIST ?= $(OWN_CORE_OUT)/layout/final.v
 OWN_CHIP_NETLIST ?= $(OWN_CHIP_OUT)/layout/final.v
 OWN_CORE_SPEF ?= $(OWN_CORE_OUT)/parasitics
 OWN_CHIP_SPEF ?= $(OWN_CHIP_OUT)/parasitics
 OWN_PARASITICS ?= spef
-OWN_SCAN_CHAINS ?= build/core/reports/scan_chains.txt
+OWN_SCAN_CHAINS ?= $(CORE_BUILD)/reports/scan_chains.txt
 OWN_CORNERS ?= slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 OWN_MODES ?= func shift mbist
 
@@ -36,12 +37,12 @@ OWN_SRC ?= .
 OWN_RTL = $(addprefix $(OWN_SRC)/,$(RTL_FILES))
 OWN_BENCH_FILES = $(OWN_SRC)/model/agadez_model.sv $(OWN_SRC)/tb/agadez_tb.sv
 # the bench's defines from the design file, as the sign-off's bench takes them
-OWN_BENCH_DEFINES := $(shell $(OWN_PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"].get("defines") or []))')
+OWN_BENCH_DEFINES := $(shell $(OWN_PYTHON) -c 'import json; print(" ".join(json.load(open("$(CHIP_DESIGN)"))["bench"].get("defines") or []))')
 
-OWN_ENV = OWN_CORE_DEF=$(OWN_CORE_DEF) OWN_CORE_NETLIST=$(OWN_CORE_NETLIST) OWN_CORE_SPEF=$(OWN_CORE_SPEF) \
+OWN_ENV = OWN_DIR=$(OWN) OWN_CORE_DEF=$(OWN_CORE_DEF) OWN_CORE_NETLIST=$(OWN_CORE_NETLIST) OWN_CORE_SPEF=$(OWN_CORE_SPEF) \
   OWN_CHIP_SPEF=$(OWN_CHIP_SPEF) OWN_PARASITICS=$(OWN_PARASITICS) OWN_CORNERS="$(OWN_CORNERS)" \
   OWN_MODES="$(OWN_MODES)" OWN_KIT=$(KIT)
-own_check = OWN_NEED="$(3)" scripts/own_verdict.sh $(1) env $(OWN_ENV) $(2)
+own_check = OWN_DIR=$(OWN) OWN_NEED="$(3)" scripts/own_verdict.sh $(1) env $(OWN_ENV) $(2)
 
 .PHONY: own-checks own-snapshot $(addprefix own-,$(OWN_CHECKS))
 $(addprefix own-,$(OWN_CHECKS)): PNR_THREADS := 4
@@ -109,20 +110,20 @@ own-clock_slew:
 # supply of both levels at 1.25 times the workload's power, from the sign-off's ir reports
 OWN_CORE_LEFS = $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
 OWN_CHIP_LEFS = $(or $(CHIP_LEFS),$(TECH_LEF) $(CELL_LEF) $(KIT)/sg13g2_io/lef/sg13g2_io.lef \
-  build/chip/bondpad/agadez_bondpad.lef build/chip/core/agadez_core.lef)
+  $(CHIP_BUILD)/bondpad/agadez_bondpad.lef $(CHIP_BUILD)/core/agadez_core.lef)
 own_shapes = OWN_LAYOUT=$(1) OWN_LEFS="$(2)" OWN_SHAPES=$(3) $(PNR_RUN) scripts/own_supply_shapes.tcl
 
 own-ir_drop:
 	@$(call own_check,ir_drop,$(OWN_PYTHON) scripts/own_ir_drop.py --limits signoff/agadez_core.limits.toml \
-	  --level agadez_core $(OWN_CORE_OUT)/ir --level agadez_chip $(OWN_CHIP_OUT)/ir --maps $(OWN))
+	  --level $(OWN_CORE_LEVEL) $(OWN_CORE_OUT)/ir --level $(OWN_CHIP_LEVEL) $(OWN_CHIP_OUT)/ir --maps $(OWN))
 
 own-current_density:
 	@$(call own_check,current_density,sh -c '\
 	  $(call own_shapes,$(OWN_CORE_OUT)/layout/final.def,$(OWN_CORE_LEFS),$(OWN)/shapes_core.tsv) && \
 	  $(call own_shapes,$(OWN_CHIP_OUT)/layout/final.def,$(OWN_CHIP_LEFS),$(OWN)/shapes_chip.tsv) && \
 	  $(OWN_PYTHON) scripts/own_current_density.py --tech-lef $(TECH_LEF) \
-	  --level agadez_core $(OWN_CORE_OUT)/ir $(OWN)/shapes_core.tsv \
-	  --level agadez_chip $(OWN_CHIP_OUT)/ir $(OWN)/shapes_chip.tsv --maps $(OWN)')
+	  --level $(OWN_CORE_LEVEL) $(OWN_CORE_OUT)/ir $(OWN)/shapes_core.tsv \
+	  --level $(OWN_CHIP_LEVEL) $(OWN_CHIP_OUT)/ir $(OWN)/shapes_chip.tsv --maps $(OWN)')
 
 # simulations: four states, the core as RTL and as its final netlist
 own-four_state:

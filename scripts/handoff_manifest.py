@@ -14,8 +14,11 @@ CHIP_SDC = ["agadez_chip.sdc", "agadez_chip_shift.sdc", "agadez_chip_mbist.sdc",
             "chip_link.tcl", "chip_spi.tcl", "chip_scan.tcl"]
 OWN_CHECKS = ["utilization", "clock_insertion", "port_skew", "ir_drop", "current_density", "hold_buffers", "decap",
               "spare_cells", "clock_slew", "four_state", "scan_shift", "mbist_ixt", "flat_timing"]
-MAPS = [f"{kind}_{level}_{rail}.png" for kind in ("ir_drop", "current_density")
-        for level in ("agadez_core", "agadez_chip") for rail in ("VDD", "VSS")]
+
+
+def map_names(levels):
+    return [f"{kind}_{level}_{rail}.png" for kind in ("ir_drop", "current_density")
+            for level in levels for rail in ("VDD", "VSS")]
 
 
 def fail(text):
@@ -77,7 +80,8 @@ def deliverables(options):
     ]
     items += [(f"maps/{name}", f"{own}/{name}",
                "make own-ir_drop: scripts/own_ir_drop.py" if name.startswith("ir_drop")
-               else "make own-current_density: scripts/own_current_density.py") for name in MAPS]
+               else "make own-current_density: scripts/own_current_density.py")
+              for name in map_names((core_level, chip_level))]
     return items
 
 

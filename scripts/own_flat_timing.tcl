@@ -8,9 +8,10 @@ set hold [sta::worst_slack -min]
 if {![string is double -strict $setup] || ![string is double -strict $hold]} {
   verdict FAIL "no slack found (setup '$setup', hold '$hold')"
 }
-file mkdir build/own/flat_timing
-report_checks -path_delay max -group_path_count 10 -digits 3 > build/own/flat_timing/${mode}_${corner}_setup.txt
-report_checks -path_delay min -group_path_count 10 -digits 3 > build/own/flat_timing/${mode}_${corner}_hold.txt
+set report_dir [expr {[info exists ::env(OWN_DIR)] ? $::env(OWN_DIR) : "build/own"}]/flat_timing
+file mkdir $report_dir
+report_checks -path_delay max -group_path_count 10 -digits 3 > $report_dir/${mode}_${corner}_setup.txt
+report_checks -path_delay min -group_path_count 10 -digits 3 > $report_dir/${mode}_${corner}_hold.txt
 
 set text [format "setup %.3f ns, hold %.3f ns" $setup $hold]
 if {$setup < 0 || $hold < 0} {

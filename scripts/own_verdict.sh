@@ -3,7 +3,7 @@
 # in OWN_NEED, no verdict, or a non-zero exit after a pass is a failure.
 name=$1
 shift
-dir=build/own
+dir=${OWN_DIR:-build/own}
 mkdir -p "$dir"
 verdict=$dir/$name.txt
 log=$dir/$name.log

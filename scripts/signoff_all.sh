@@ -1,17 +1,36 @@
 #!/usr/bin/env bash
-# runs the sign-off command on every level and then the project's own checks, and fails if any failed;
-# SIGNOFF_ARGS adds options to each run (--record after a change that moves the main figures),
-# SIGNOFF_LEVELS names the configurations and OWN_TARGET the make target of the own checks
+# runs the sign-off command on every level and then the project's own checks of both parts, and
+# fails if any failed; SIGNOFF_ARGS adds options to each run (--record after a change that moves
+# the main figures), SIGNOFF_LEVELS names the configurations to run one after another instead,
+# and OWN_TARGET the make target of the own checks
 set -u
 cd "$(dirname "$0")/.."
 
 failed=0
-for level in ${SIGNOFF_LEVELS:-agadez_core agadez_chip}; do
-  if ! signoff run signoff/$level.toml -j 8 ${SIGNOFF_ARGS:-}; then
+jobs=${SIGNOFF_JOBS:-7}
+
+# the cores of both parts side by side, then the dies, whose levels check reads the cores' runs
+run_pair() {
+  local first=$1 second=$2 one two
+  signoff run signoff/$first.toml -j "$jobs" ${SIGNOFF_ARGS:-} > build/signoff_$first.log 2>&1 & one=$!
+  signoff run signoff/$second.toml -j "$jobs" ${SIGNOFF_ARGS:-} > build/signoff_$second.log 2>&1 & two=$!
+  wait $one || failed=1
+  wait $two || failed=1
+  tail -1 build/signoff_$first.log build/signoff_$second.log
+}
+
+if [ -n "${SIGNOFF_LEVELS:-}" ]; then
+  for level in $SIGNOFF_LEVELS; do
+    signoff run signoff/$level.toml -j 8 ${SIGNOFF_ARGS:-} || failed=1
+  done
+else
+  run_pair agadez_core agadez_core_sp
+  run_pair agadez_chip agadez_chip_sp
+fi
+
+for part in base sp; do
+  if ! make ${OWN_TARGET:-own-checks} PART=$part; then
     failed=1
   fi
 done
-if ! make ${OWN_TARGET:-own-checks}; then
-  failed=1
-fi
 exit $failed

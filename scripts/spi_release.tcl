@@ -3,8 +3,9 @@ source [file join [file dirname [file normalize [info script]]] own_flat.tcl]
 # spi_miso released after spi_cs_n rises, across the pad, the core and the output pad's enable
 read_flat agadez_chip
 unset_path_exceptions -from [get_ports spi_cs_n] -to [get_ports spi_miso]
-file mkdir build/own/spi_release
-set report build/own/spi_release/${mode}_${corner}.txt
+set report_dir [expr {[info exists ::env(OWN_DIR)] ? $::env(OWN_DIR) : "build/own"}]/spi_release
+file mkdir $report_dir
+set report $report_dir/${mode}_${corner}.txt
 report_checks -unconstrained -rise_from [get_ports spi_cs_n] -to [get_ports spi_miso] -path_delay max \
   -fields {slew cap} -digits 3 > $report
 

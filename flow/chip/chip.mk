@@ -1,4 +1,5 @@
-CHIP_BUILD := build/chip
+CHIP_BUILD ?= build/chip
+CORE_BUILD ?= build/core
 CHIP_RESULTS := $(CHIP_BUILD)/results
 CHIP_REPORTS := $(CHIP_BUILD)/reports
 CHIP_LOGS := $(CHIP_BUILD)/logs
@@ -18,10 +19,10 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 KLAYOUT ?= klayout
 
 # the hardened core, or a stand-in of its size and pins until its views exist
-ifneq ($(wildcard build/core/views/agadez_core.lef),)
+ifneq ($(wildcard $(CORE_BUILD)/views/agadez_core.lef),)
 CHIP_CORE_LEF := $(CHIP_BUILD)/core/agadez_core.lef
-CHIP_CORE_GDS := build/core/final.gds
-CHIP_CORE_LIBS := build/core/views/agadez_core_slow.lib
+CHIP_CORE_GDS := $(CORE_BUILD)/final.gds
+CHIP_CORE_LIBS := $(CORE_BUILD)/views/agadez_core_slow.lib
 else
 CHIP_CORE_LEF := $(CHIP_BUILD)/stub/agadez_core.lef
 CHIP_CORE_GDS := $(CHIP_BUILD)/stub/agadez_core.gds
@@ -35,10 +36,13 @@ CHIP_LEFS := $(CHIP_TECH_LEF) $(CHIP_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef 
   $(CHIP_KIT)/sg13g2_io/lef/sg13g2_io.lef $(CHIP_BONDPAD_LEF) $(CHIP_CORE_LEF)
 CHIP_GDS_LIBS := $(CHIP_KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(CHIP_KIT)/sg13g2_io/gds/sg13g2_io.gds \
   $(CHIP_BONDPAD_GDS) $(CHIP_CORE_GDS)
-CHIP_SETUP := flow/chip/setup.tcl flow/chip/chip.mk
+CHIP_SETUP := flow/chip/setup.tcl flow/chip/chip.mk $(wildcard flow/chip/part_$(PART).tcl)
 
-# the kit's scripts find their PCells through these
-CHIP_KIT_ENV := PDK_ROOT=$(PDK_ROOT) PDK=ihp-sg13g2 KLAYOUT_PATH=$(CHIP_KIT_TECH)
+# The kit's scripts find their PCells through these. Their PCell library writes a fixed-name file
+# in the temporary folder and removes it, so each die gets a folder of its own, and two dies built
+# side by side don't take each other's file.
+CHIP_KIT_TMP := $(CHIP_BUILD)/tmp
+CHIP_KIT_ENV := PDK_ROOT=$(PDK_ROOT) PDK=ihp-sg13g2 KLAYOUT_PATH=$(CHIP_KIT_TECH) TMPDIR=$(abspath $(CHIP_KIT_TMP))
 
 $(CHIP_BUILD)/%: PNR_THREADS = $(CHIP_THREADS)
 
@@ -46,7 +50,7 @@ chip_layout = @mkdir -p $(CHIP_LOGS) $(CHIP_REPORTS) && echo "chip: $(1)" && \
   /usr/bin/time -f "$(1): %e s, %M kB" $(PNR_RUN) $(2) \
   > $(CHIP_LOGS)/$(1).log 2>&1 || (tail -30 $(CHIP_LOGS)/$(1).log; exit 1)
 
-chip_step = @mkdir -p $(CHIP_LOGS) && echo "chip: $(1)" && \
+chip_step = @mkdir -p $(CHIP_LOGS) $(CHIP_KIT_TMP) && echo "chip: $(1)" && \
   /usr/bin/time -f "$(1): %e s, %M kB" $(2) > $(CHIP_LOGS)/$(1).log 2>&1 \
   || (tail -30 $(CHIP_LOGS)/$(1).log; exit 1)
 
@@ -61,7 +65,7 @@ $(CHIP_BUILD)/bondpad/agadez_bondpad.lef $(CHIP_BUILD)/bondpad/agadez_bondpad.gd
 	$(KLAYOUT_PYTHON) flow/chip/bondpad.py --out $(CHIP_BUILD)/bondpad
 
 # the die's router reads the block's abstract with its obstructions cut back at the pins
-$(CHIP_BUILD)/core/agadez_core.lef: build/core/views/agadez_core.lef flow/chip/core_view.py
+$(CHIP_BUILD)/core/agadez_core.lef: $(CORE_BUILD)/views/agadez_core.lef flow/chip/core_view.py
 	@mkdir -p $(dir $@)
 	$(KLAYOUT_PYTHON) flow/chip/core_view.py --lef $< --out $@
 

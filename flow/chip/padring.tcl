@@ -27,15 +27,20 @@ set ring_order {
   }
 }
 
+# a derivative's own ring, after the base's
+if {[info exists ::env(PART)] && $::env(PART) ne "base"} {
+  source [file join [file dirname [file normalize [info script]]] part_$::env(PART).tcl]
+}
+
 set supply_masters {
   VDD sg13g2_IOPadVdd VSS sg13g2_IOPadVss
   IOVDD sg13g2_IOPadIOVdd IOVSS sg13g2_IOPadIOVss
 }
 
-# pad instances by query: a signal pad by the port on its pad pin, a supply
-# pad by its master; supply pads are taken in name order, edge by edge in the
-# order east, north, south, west, which keeps names such as u_pad_w_01_vdd
-# on the place that they give
+# pad instances by query: a signal pad by the port on its pad pin, a supply pad by its master. A
+# supply slot takes a free pad of its kind named for its edge (u_pad_w_01_vdd on the west), in
+# name order, edge by edge in the order east, north, south, west; a slot that finds none takes the
+# first pad of its kind left over, in name order.
 proc pad_of_port {port} {
   set bterm [[ord::get_db_block] findBTerm $port]
   if {$bterm == "NULL"} {
@@ -60,21 +65,38 @@ foreach {kind master} $supply_masters {
   dict set supply_pads $kind [lsort -dictionary $insts]
 }
 
+proc take_supply_pad {kind pattern} {
+  set free [dict get $::supply_pads $kind]
+  set index [lsearch -glob $free $pattern]
+  if {$index < 0} {
+    return ""
+  }
+  dict set ::supply_pads $kind [lreplace $free $index $index]
+  return [lindex $free $index]
+}
+
 set edge_pads {}
 foreach edge {east north south west} {
-  set names [dict get $ring_order $edge]
   set insts {}
-  foreach name $names {
+  foreach name [dict get $ring_order $edge] {
     if {[dict exists $supply_masters $name]} {
-      set free [dict get $supply_pads $name]
-      if {[llength $free] == 0} {
-        utl::error CHIP 3 "ring order asks for more $name pads than the netlist has"
-      }
-      lappend insts [lindex $free 0]
-      dict set supply_pads $name [lrange $free 1 end]
+      lappend insts [take_supply_pad $name "u_pad_[string index $edge 0]_*"]
     } else {
       lappend insts [[pad_of_port $name] getName]
     }
+  }
+  dict set edge_pads $edge $insts
+}
+foreach edge {east north south west} {
+  set insts {}
+  foreach name [dict get $ring_order $edge] inst [dict get $edge_pads $edge] {
+    if {$inst eq ""} {
+      set inst [take_supply_pad $name *]
+      if {$inst eq ""} {
+        utl::error CHIP 3 "ring order asks for more $name pads than the netlist has"
+      }
+    }
+    lappend insts $inst
   }
   dict set edge_pads $edge $insts
 }

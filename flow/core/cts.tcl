@@ -295,6 +295,98 @@ close $port_report
 puts [format "cts: %d delay buffers on %d clk_core port registers, worst %.3f ns off the mean" \
   $delay_count [llength $port_registers] $port_worst]
 
+# The link port registers hang on early leaves of the link tree, while most of the link's registers
+# sit behind clock gates and come later. Where the part asks for it, each leaf net's port registers
+# get one shared chain of small buffers ahead of their clock pins, up to the mean arrival of all the
+# link's registers, as the clk_core port registers do above.
+proc clock_source_net {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return [$net getName]
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_*lgcp_* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {^sg13g2_(buf|inv)_} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return [$net getName]
+    }
+  }
+  return ""
+}
+
+if {$link_port_balance} {
+  set link_root [[[unit_inst u_link_clk_mux u_mux] findITerm X] getNet]
+  set link_clock_pins {}
+  foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isSequential] && [$inst findITerm CLK] ne "NULL"
+        && ![string match sg13g2_*lgcp_* [$master getName]] && [clock_source_net $inst] eq [$link_root getName]} {
+      lappend link_clock_pins [$inst getName]/CLK
+    }
+  }
+  set link_groups [dict create]
+  foreach name [link_port_registers] {
+    set inst [[block] findInst $name]
+    if {$inst ne "NULL" && [$inst findITerm CLK] ne "NULL" && [clock_source_net $inst] eq [$link_root getName]} {
+      dict lappend link_groups [[[$inst findITerm CLK] getNet] getName] $name
+    }
+  }
+  if {[dict size $link_groups] == 0} {
+    error "cts: no link register at the link ports"
+  }
+  set link_report [open $report_dir/cts_link_port_clock.txt w]
+  puts $link_report [format "link registers %d, port registers %d on %d leaf nets, step %.2f ns" \
+    [llength $link_clock_pins] [llength [concat {*}[dict values $link_groups]]] [dict size $link_groups] \
+    $port_clock_step]
+  set link_mean_before [mean_arrival $link_clock_pins]
+  set link_delay_count 0
+  for {set round 0} {$round < $port_clock_rounds} {incr round} {
+    set mean [mean_arrival $link_clock_pins]
+    set inserted 0
+    dict for {leaf names} $link_groups {
+      set pins {}
+      foreach name $names {
+        lappend pins $name/CLK
+      }
+      set steps [expr {int(round(($mean - [mean_arrival $pins]) / $port_clock_step))}]
+      for {set k 0} {$k < $steps} {incr k} {
+        insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $pins] \
+          -buffer_name link_port_delay_$link_delay_count -net_name link_port_delay_$link_delay_count
+        incr link_delay_count
+        incr inserted
+      }
+    }
+    estimate_parasitics -placement
+    if {$inserted == 0} {
+      break
+    }
+  }
+  set link_mean_after [mean_arrival $link_clock_pins]
+  set link_worst 0.0
+  puts $link_report [format "%-52s %9s %9s" register after_ns mean_ns]
+  dict for {leaf names} $link_groups {
+    foreach name $names {
+      set arrival [pin_arrival $name/CLK]
+      set link_worst [expr {max($link_worst, abs($arrival - $link_mean_after))}]
+      puts $link_report [format "%-52s %9.3f %9.3f" $name $arrival $link_mean_after]
+    }
+  }
+  puts $link_report [format "mean before %.3f ns, buffers %d, worst offset %.3f ns by the placement's estimates" \
+    $link_mean_before $link_delay_count $link_worst]
+  close $link_report
+  puts [format "cts: %d delay buffers on the link port registers, worst %.3f ns off the mean" \
+    $link_delay_count $link_worst]
+}
+
 # spi_miso launches on the falling edge and must reach the pin within a few ns of it, so its
 # register's clock inverter hangs on the SPI tree's root net, at the mux, and skips the tree. Its
 # data comes from registers on the other edge, half a period away, so the earlier clock costs

@@ -12,11 +12,25 @@ set place_density 0.6
 # Each memory wrapper's cells, its output and BIST pipeline registers among them, stay in a band
 # along its macro's pin edge. Timing-driven placement alone left some of them several hundred um
 # from the macro, and a macro output then drove more than its 64 fF limit at the slow corner.
-set pin_band_depth 22.68
+# The band is six rows deep, or deeper where the wrapper's cells would fill more than 45% of it
+# (the single-port form's port multiplexers).
+set pin_band_rows 6
+set pin_band_fill 0.45
+set pin_band_depth {}
 foreach {wrapper orientation pin_edge} $macro_plan {
   set box [[wrapper_macro $wrapper] getBBox]
+  set length [um [expr {$pin_edge in {south north} ? [$box getDX] : [$box getDY]}]]
+  set wrapper_area 0.0
+  foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {[regexp "^${wrapper}\[^A-Za-z0-9_\]" [$inst getName]] && [$master getType] ne "BLOCK"} {
+      set wrapper_area [expr {$wrapper_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+  }
+  set rows [expr {max($pin_band_rows, int(ceil($wrapper_area / ($pin_band_fill * $length) / $row_height)))}]
+  dict set pin_band_depth $wrapper [expr {$rows * $row_height}]
   set near [dbu $halo_pin_edge]
-  set far [dbu [expr {$halo_pin_edge + $pin_band_depth}]]
+  set far [dbu [expr {$halo_pin_edge + [dict get $pin_band_depth $wrapper]}]]
   switch $pin_edge {
     south {set band [list [$box xMin] [expr {[$box yMin] - $far}] [$box xMax] [expr {[$box yMin] - $near}]]}
     north {set band [list [$box xMin] [expr {[$box yMax] + $near}] [$box xMax] [expr {[$box yMax] + $far}]]}
@@ -31,7 +45,8 @@ foreach {wrapper orientation pin_edge} $macro_plan {
       $group addInst $inst
     }
   }
-  puts "place: [llength [$group getInsts]] cells of $wrapper along its $pin_edge pin edge"
+  puts [format "place: %d cells of %s (%.0f um2) in a band of %d rows along its %s pin edge" \
+    [llength [$group getInsts]] $wrapper $wrapper_area $rows $pin_edge]
 }
 
 # u_spi stays in the east channel at its pins: spi_miso has about 2 ns of its half period for the
@@ -40,7 +55,8 @@ set south_macro [[wrapper_macro u_nod1_ram] getBBox]
 set north_macro [[wrapper_macro u_bkt_ram] getBBox]
 set spi_region [odb::dbRegion_create [block] spi_channel]
 odb::dbBox_create $spi_region [$south_macro xMin] [expr {[$south_macro yMax] + [dbu $halo_other_edges]}] \
-  [[[block] getCoreArea] xMax] [expr {[$north_macro yMin] - [dbu [expr {$halo_pin_edge + $pin_band_depth}]]}]
+  [[[block] getCoreArea] xMax] \
+  [expr {[$north_macro yMin] - [dbu [expr {$halo_pin_edge + [dict get $pin_band_depth u_bkt_ram]}]]}]
 set spi_group [odb::dbGroup_create $spi_region spi_channel]
 foreach inst [[block] getInsts] {
   if {[regexp {^u_spi(_rst|_clk_mux)?[^A-Za-z0-9_]} [$inst getName]]} {

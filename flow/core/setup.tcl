@@ -57,6 +57,14 @@ set spi_clock_mux u_spi_clk_mux/u_mux
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal4
 
+# the link port registers keep the link tree's own balance, unless a part asks for delay chains
+set link_port_balance 0
+
+# a derivative's own settings, after the base's
+if {[info exists ::env(PART)] && $::env(PART) ne "base"} {
+  source [file join [file dirname [file normalize [info script]]] part_$::env(PART).tcl]
+}
+
 # routing
 set signal_layers Metal1-Metal5
 set top_signal_layer Metal5
