@@ -71,16 +71,18 @@ module ram_2p #(
   assign macro_bist_b_men = bist_b_men_q && bist_open;
 
   // macro: the part's two-port macro, whose outputs hold each port's last read, or the single-port
-  // form, whose loads say which port's register takes the shared output
+  // form with its own output registers
   logic [DATA_BITS-1:0] a_dout;
   logic [DATA_BITS-1:0] b_dout;
-  logic                 a_load;
-  logic                 b_load;
 
   generate
     if (agadez_part::SINGLE_PORT_RAMS) begin : g_single
       // the derivative: both ports on one single-port macro, by phase
       logic [DATA_BITS-1:0] dout;
+      logic                 a_load;
+      logic                 b_load;
+      logic                 a_q_clk;
+      logic                 b_q_clk;
 
       ram_sp #(.DATA_BITS(DATA_BITS)) u_single (
         .clk       (clk),
@@ -112,6 +114,29 @@ module ram_2p #(
 
       assign a_dout = dout;
       assign b_dout = dout;
+
+      // each output bank loads only after its own port's read, behind a gate
+      clk_gate u_a_q_gate (
+        .clk        (clk),
+        .enable     (a_load),
+        .test_enable(scan_en),
+        .gclk       (a_q_clk)
+      );
+
+      clk_gate u_b_q_gate (
+        .clk        (clk),
+        .enable     (b_load),
+        .test_enable(scan_en),
+        .gclk       (b_q_clk)
+      );
+
+      always_ff @(posedge a_q_clk) begin
+        a_q <= a_dout;
+      end
+
+      always_ff @(posedge b_q_clk) begin
+        b_q <= b_dout;
+      end
     end else if (DATA_BITS == 32) begin : g_macro
       RM_IHPSG13_2P_1024x32_c2_bm_bist u_macro (
         .A_CLK      (clk),
@@ -149,9 +174,6 @@ module ram_2p #(
         .B_BIST_DIN ({DATA_BITS{bist_data_q}}),
         .B_BIST_BM  ({DATA_BITS{1'b1}})
       );
-
-      assign a_load = 1'b1;
-      assign b_load = 1'b1;
     end else begin : g_macro
       RM_IHPSG13_2P_1024x16_c2_bm_bist u_macro (
         .A_CLK      (clk),
@@ -189,21 +211,18 @@ module ram_2p #(
         .B_BIST_DIN ({DATA_BITS{bist_data_q}}),
         .B_BIST_BM  ({DATA_BITS{1'b1}})
       );
-
-      assign a_load = 1'b1;
-      assign b_load = 1'b1;
     end
   endgenerate
 
   // output registers at the pin edge
-  always_ff @(posedge clk) begin
-    if (a_load) begin
-      a_q <= a_dout;
+  generate
+    if (!agadez_part::SINGLE_PORT_RAMS) begin : g_two_port_q
+      always_ff @(posedge clk) begin
+        a_q <= a_dout;
+        b_q <= b_dout;
+      end
     end
-    if (b_load) begin
-      b_q <= b_dout;
-    end
-  end
+  endgenerate
 
   // no access on either port at the edge before or after a BIST_EN change
   logic any_men;

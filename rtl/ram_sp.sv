@@ -2,8 +2,8 @@
 // ram_2p on the one port of a single-port macro, by phase. The units never request both ports of
 // one memory in a cycle (the memory phases of the pipeline, and the memory test's two passes), so
 // each cycle's request, A's or B's, goes to the macro as it comes. The macro's output is shared:
-// a_load and b_load, a cycle after a read by their port, tell ram_2p's output registers to take it,
-// and each holds its port's last read as a two-port macro's output does.
+// a_load and b_load, a cycle after a read by their port, open the clock gate of that port's output
+// bank in ram_2p, and each bank holds its port's last read as a two-port macro's output does.
 module ram_sp #(
   parameter int DATA_BITS = 32
 ) (
