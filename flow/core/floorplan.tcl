@@ -15,6 +15,8 @@ foreach {wrapper orientation pin_edge} $macro_plan {
 set side_from_area [expr {sqrt(($macro_area + $growth_after_synthesis * $cell_area) / $core_utilization)}]
 if {[info exists ::env(CORE_SIDE_UM)] && $::env(CORE_SIDE_UM) ne ""} {
   set side_wanted $::env(CORE_SIDE_UM)
+} elseif {[info exists core_side_frozen]} {
+  set side_wanted $core_side_frozen
 } else {
   set side_wanted [expr {min($side_from_area, $core_side_limit)}]
 }
