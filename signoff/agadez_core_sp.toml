@@ -12,3 +12,9 @@ gds = "build/core_sp/final.gds"
 [[goal]]
 figure = "power_mw"
 max = 12.28
+
+# the block fixed at the RTL freeze: a 1,814.40 um square core, 53% of the frozen netlist with the
+# derivative's own growth, and 30.24 um of margin a side (1,874.88 um square)
+[[goal]]
+figure = "die_area_um2"
+max = 3515176
