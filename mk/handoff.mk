@@ -30,9 +30,10 @@ padlist-table: $(HANDOFF_PADLIST) scripts/padlist_table.py
 # small pictures for the documents, committed with these rules as their generator
 DOC_IMAGES := doc/images
 DOC_PICTURE_BYTES := 307200
-DOC_MAPS := $(foreach kind,ir_drop current_density,$(foreach level,agadez_core agadez_chip,\
+DOC_MAPS := $(foreach kind,ir_drop current_density,$(foreach level,$(CORE_LEVEL) $(CHIP_LEVEL),\
   $(foreach rail,VDD VSS,$(DOC_IMAGES)/$(kind)_$(level)_$(rail).png)))
-DOC_PICTURES := $(DOC_MAPS) $(DOC_IMAGES)/spare_cells.png $(DOC_IMAGES)/die_routed.png
+DOC_PICTURES := $(DOC_MAPS) $(DOC_IMAGES)/spare_cells$(PART_SUFFIX).png $(DOC_IMAGES)/die_routed$(PART_SUFFIX).png \
+  $(if $(PART_SUFFIX),$(DOC_IMAGES)/core_routed$(PART_SUFFIX).png)
 DIE_PICTURE_FACTOR ?= 4
 
 doc_picture_size = test $$(stat -c %s $(1)) -le $(DOC_PICTURE_BYTES) \
@@ -46,12 +47,19 @@ $(DOC_IMAGES)/current_density_%.png: $(OWN)/current_density_%.png
 	cp $< $@
 	@$(call doc_picture_size,$@)
 
-$(DOC_IMAGES)/spare_cells.png: $(OWN)/spare_cells.tsv scripts/spare_map_farthest.py scripts/own_png.py
+$(DOC_IMAGES)/spare_cells$(PART_SUFFIX).png: $(OWN)/spare_cells.tsv scripts/spare_map_farthest.py scripts/own_png.py
 	$(OWN_PYTHON) scripts/spare_map_farthest.py $< $@ 800
 	@$(call doc_picture_size,$@)
 
-$(DOC_IMAGES)/die_routed.png: $(CHIP_REPORTS)/die.png scripts/png_shrink.py
+$(DOC_IMAGES)/die_routed$(PART_SUFFIX).png: $(CHIP_REPORTS)/die.png scripts/png_shrink.py
 	$(KLAYOUT_PYTHON) scripts/png_shrink.py $< $@ --factor $(DIE_PICTURE_FACTOR) --levels 16
+	@$(call doc_picture_size,$@)
+
+# a derivative's routed core, as the README's picture of the base (make readme-picture)
+$(DOC_IMAGES)/core_routed$(PART_SUFFIX).png: $(CORE_BUILD)/final.odb scripts/png_shrink.py
+	PICTURE_STAGE=final PICTURE_OUT=$(abspath $(LOGS))/doc_core_routed.png $(PICTURE_RUN) -exit scripts/picture.tcl \
+	  > $(LOGS)/doc_picture.log 2>&1 || (tail -20 $(LOGS)/doc_picture.log; exit 1)
+	$(KLAYOUT_PYTHON) scripts/png_shrink.py $(LOGS)/doc_core_routed.png $@ --factor 1 --levels 64
 	@$(call doc_picture_size,$@)
 
 doc-pictures: $(DOC_PICTURES)
