@@ -47,9 +47,8 @@ MACRO_GDS := $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/gds/$(macro).gds)
 LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 
 # design inputs
-ifndef RTL_FILES
+# the part's own list, never one handed down from a make of the other part
 RTL_FILES := $(call level_info,$(CORE_CONFIG),files)
-endif
 SDC_FILE ?= $(firstword $(wildcard constraints/agadez_core.sdc) $(SCRATCH)/agadez_core.sdc)
 SDC_PARTS := $(sort $(wildcard constraints/agadez_core*.sdc constraints/clocks.tcl constraints/core_*.tcl))
 
