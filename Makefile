@@ -251,6 +251,9 @@ include mk/handoff.mk
 # protocol models, outside CI
 include model/murphi/model.mk
 
+# Agadez-TM SP's single-port wrapper proved against the two-port form
+include tests/sp_proof/sp_proof.mk
+
 # continuous integration, the README's test command
 .PHONY: ci
 ci:
