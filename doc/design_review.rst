@@ -842,3 +842,153 @@ to H14; the plan was corrected where its text lagged the RTL.
      - Fixed in the documents.
      - -
      - fixed
+
+
+Review of Agadez-TM SP
+======================
+
+The section *Agadez-TM SP* of the design plan, as written on top of commit
+954e423 before the derivative's RTL freeze, was reviewed against the
+requirements and the derivative's targets. The review read it with the
+pipeline, the parts of the interface specification on the ``ID``, resets,
+memory initialization, memory BIST, concurrent requests and revisions, the
+wrapper RTL (``ram_sp`` and ``ram_2p``), the kit's behavioural models and
+Liberty of the 1P and 2P 1024x32 macros, the 1P macro's datasheet and LEF,
+and the clock-pin energies of the standard cells. For its cases the
+review also read the memory test controller, the enable registers of the
+node and bucket memories in ``u_enq`` and ``u_deq``, the phase counter in
+``u_tbase``, the wrapper instances in the core, the part packages, the
+testbench's reset at time 0 and the pad ring's ring order. It did not read
+the rest of the RTL and the testbench, the flow scripts, the sign-off
+configurations or the run records, and it ran nothing. Its timing budgets and
+power figures are estimates from Liberty values and the plan's own figures,
+and the plan's first-run figures were taken as given. The Status column gives
+where each finding was fixed, and the check that will show it is "planned"
+until the release's sign-off run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 32 28 20 8
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - P1
+     - medium
+     - In the single-port form the six 32-bit output banks (``a_q`` and
+       ``b_q`` of ``u_nod0_ram``, ``u_nod1_ram`` and ``u_bkt_ram``) load only
+       under their flags, but stayed on the free clock behind a hold
+       multiplexer, against the plan's own rule that every bank of 8 bits or
+       more that loads under one enable is gated. The 192 registers load in
+       at most 2.01% of cycles and draw about 0.77 mW at the plan's 4 uW a
+       register. The power estimate left them out and already stood at about
+       12.31 mW against the goal of 12.28 mW.
+     - In the single-port branch of ``ram_2p`` only, each output bank is
+       behind a ``clk_gate`` opened by its load flag, with ``scan_en`` as
+       test enable, in place of the hold multiplexer. The two-port branch
+       keeps release 1.2's registers on the free clock, and the base's
+       synthesized netlist stays byte-identical to release 1.2's. By the
+       review's estimate this saves about 0.75 mW and takes 192 multiplexers
+       out of the macro's read path. The plan's estimate is now about
+       11.6 mW.
+     - The goal on ``power_mw`` of ``agadez_core_sp``. The locked testbench
+       and MBIST on the derivative's RTL and netlists. The wrapper proof
+       against the two-port form.
+     - fixed in the RTL (commit 743d16f); wrapper proof passed on that
+       commit; power planned
+   * - P2
+     - medium
+     - Release 1.2's link port registers lie 0.578 ns from the ``clk_link``
+       mean against 0.600 ns allowed (run r19). The derivative keeps the
+       link pins, the tree's root and its branches along the I/O strips, and
+       the plan gave no method or target for more margin, so about 0.578 ns
+       was to be expected again. The first layout without a fix read
+       0.625 ns at its sign-off.
+     - With ``link_port_balance`` set in ``flow/core/part_sp.tcl``,
+       ``flow/core/cts.tcl`` gives the link port registers shared chains of
+       ``sg13g2_buf_2`` ahead of their clock pins, up to the mean arrival of
+       all 614 link registers, in the tree stage before timing repair. At
+       the freeze: 75 buffers on 42 registers, the worst 0.031 ns from the
+       mean by the placement's estimates.
+     - The own port skew check on the routed ``agadez_core_sp`` and
+       ``agadez_chip_sp``, and the tree stage's report.
+     - fixed in the flow (``cts.tcl``); the own port skew check passed on
+       the layout before the freeze; planned at the release
+   * - P3
+     - low
+     - The plan let the die goal hold while the synthesized cell area stayed
+       under about 0.581 mm². By its own rule the largest core that keeps
+       the die under 7,101,000 um² has 489 rows. A netlist of 0.5795 mm²
+       needs a side of 1,849.4 um, 490 rows and a die of 7,102,971 um²,
+       over the goal.
+     - The side is fixed at the freeze (1,814.40 um), so a netlist change
+       after it moves neither the core nor the die, only the utilization.
+       The plan gives the routed cell area that keeps the utilization in its
+       band.
+     - The goals on ``die_area_um2`` at both derivative levels, and the own
+       utilization check.
+     - fixed in the plan and the frozen outline; planned
+   * - P4
+     - low
+     - The targets ask for a square core, but the first run's core was
+       1,825.44 x 1,825.74 um. A side that is a whole number of rows
+       (3.78 um) and sites (0.48 um) is a multiple of 30.24 um, and the two
+       nearest such sides gave 53.56% and 51.82% at release 1.2's growth,
+       both outside the own band of 52.5% to 53.5%.
+     - With the derivative's own growth (P5) the frozen core is 1,814.40 um
+       square, 480 rows and 3,780 sites, planned at 53.02%. The floorplan
+       takes the frozen side from the part's settings.
+     - CI floorplan check and the own utilization check on
+       ``agadez_core_sp``.
+     - fixed in the plan and the frozen outline; own utilization 53.01% on
+       the freeze's layout; planned at the release
+   * - P5
+     - low
+     - The plan derived the side with release 1.2's growth from synthesis to
+       the routed core (1.43, run r17), although the first run had routed
+       the core. On that outline the own band holds only for a growth of
+       1.405 to 1.466, and a smaller core with shorter wires and fewer
+       repair buffers grows less.
+     - The first run's growth, 1.404 (765,586 um² routed over 545,247 um²
+       synthesized, 52.50% routed), is in the plan, and the frozen outline
+       is derived from it.
+     - The own utilization check on the routed ``agadez_core_sp``.
+     - fixed in the plan and the frozen outline; planned
+   * - P6
+     - low
+     - In a scan capture cycle the chains load the enables. With ``a_men``
+       and ``a_ren`` of ``u_nod0_ram`` at 1, ``b_men`` and ``b_wen`` at 1 and
+       ``bist_en`` with both of its stages at 0, ``ram_sp`` gives the macro
+       B's write, and ``a_load`` loads ``a_q`` with the macro's old output,
+       where the two-port form takes the A read. The assertion in ``ram_sp``
+       has no mode term and fires. The plan claimed release 1.2's function
+       cycle for cycle without naming the modes.
+     - The plan states that the equality holds with ``test_mode`` low (func
+       and mbist modes), and that in scan capture the macro takes B's
+       request, so the derivative's capture response differs from the
+       base's there. This is a known difference. The assertion is kept as it
+       is, and no RTL simulation of capture shows the case.
+     - The wrapper proof, which assumes both ports never requested together
+       and ``scan_en`` low. The scan shift simulation through all eight
+       chains, in which shift shuts both sides.
+     - documented
+
+Cases worked without a fault: the phase invariant in operation, since every
+enable reloads each cycle from a decode that includes the frame phase and the
+unlink and refresh engine runs one job at a time. The initialization writes
+only ``u_cfg_ram``, ``u_crd_ram`` and ``u_fre_ram``. A core reset in phase 5
+of a slot, MBIST entry and exit (six idle cycles between the passes, the
+kit's rule on ``A_BIST_EN`` kept, 20,497 cycles in all) and scan shift, in
+which the guard shuts both sides, need no fix. Read against the kit's behavioural
+models, ``a_q`` and ``b_q`` follow the two-port outputs across reads, writes,
+MBIST and ``rst_n``. The grant loop at the slow corner was budgeted by
+estimate only (about 7.9 ns of 10 on the macro read path, about 3.5 ns on the
+longest input path). The pad ring of the first run's die fits with 24 pads on the west and south
+rows, though its IR drop was not computed. Moving the west row's first IOVDD
+pad rather than its second renumbers 29 pads instead of 45, and the freeze
+took that up. The first run's core, die and
+macro figures, the parts of the power estimate and the ``ID`` 0x41475A53 in
+the interface specification, the part package and ``u_regs`` check out.

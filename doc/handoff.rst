@@ -397,3 +397,56 @@ register that holds the spare flops' gate shut) in 102 groups, 3.45% of 42,132
 instances, with the farthest flop, ``u_fre_ram/bist_addr_q[2]``, 138 um from a
 group, inside the 150 um limit. Release 1.1's core held 1,443 in 105 groups
 (3.16%, run r14).
+
+
+Agadez-TM SP
+============
+
+The derivative's package is made in the same way from its own levels,
+``agadez_core_sp`` and ``agadez_chip_sp``. ``make signoff`` builds and signs
+off both parts and runs the own checks of each, the derivative's in
+``build/own_sp``. Then
+
+.. code-block:: sh
+
+   make handoff PART=sp CHIP_NETLIST=rtl/agadez_chip.sv
+
+builds the derivative's layouts in ``build/core_sp`` and ``build/chip_sp``,
+takes the netlists, parasitics, verdicts and maps from ``build/own_sp`` and
+its copy of the sign-off (``build/own_sp/signoff``), and writes the package to
+``build/handoff_sp``. ``CHIP_NETLIST`` is needed for the reason given for the
+base, because ``make signoff`` builds the derivative's die from
+``rtl/agadez_chip.sv`` too. The package is refused on the same rules, and its
+manifest's header names the release "SP 1.0".
+
+The package has the base's layout of folders and file names. The core's top
+cell is ``agadez_core`` and the die's ``agadez_chip`` in both parts, so the
+core and die files keep their names, and the sign-off reports of
+``agadez_core_sp`` and ``agadez_chip_sp`` go in as
+``reports/agadez_core_signoff.json`` and ``reports/agadez_chip_signoff.json``.
+Against the base's package:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Files
+     - Against the base's package
+   * - ``core/`` and ``chip/`` layouts, abstract, timing views, netlists and
+       parasitics
+     - Differ. The core holds the single-port macros on a 1,814.40 um square
+       core (a 1,874.88 um block), and the die is 2,627.52 um square.
+   * - ``core/scan_chains.txt``
+     - Differs, from the derivative's own placement.
+   * - ``chip/padlist.txt``
+     - 70 pads with the bond pad centres of the smaller die. The west row's
+       first IOVDD pad stands at the south end of the east row as pad 49,
+       and the pads from ``dsc_data[2]`` to ``gnt_ready`` take numbers 20 to
+       48 (*Integration notes*, Agadez-TM SP).
+   * - ``core/sdc/``, ``chip/sdc/``
+     - The same files, since both parts share the constraints.
+   * - ``reports/``, ``simulations/``
+     - From the derivative's sign-off run and own checks.
+   * - ``maps/``
+     - From the derivative's own checks. The supply maps are named for its
+       levels (``maps/ir_drop_agadez_core_sp_VDD.png`` and so on).

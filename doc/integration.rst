@@ -547,3 +547,64 @@ at the slow corner in func mode, +0.036 ns hold at the fast corner).
    * - ``spi_miso`` output setup
      - -0.238 / +2.523 / +3.918
      - +0.382 / +2.934 / +4.207
+
+Agadez-TM SP
+============
+
+Agadez-TM SP is release 1.2's function with single-port node and bucket
+memories on a smaller die (*Agadez-TM design plan*, Agadez-TM SP). It has
+release 1.2's pins, pad cells, supplies and their ranges, link and SPI timing
+budgets, modes, power-up sequence, interconnect test and MBIST procedure, so
+the FPGA and the host need no change. The host tells the parts apart by
+``ID``, which reads 0x41475A53 in the derivative. A board sees the die and
+its pad numbers change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Release 1.2
+     - Agadez-TM SP
+   * - Die
+     - 2,808.96 um square
+     - 2,627.52 um square
+   * - Pads on the west, south, east and north edges
+     - 25, 24, 11, 10
+     - 24, 24, 12, 10
+   * - I/O supply pads on the west, south, east and north edges
+     - 3, 3, 3, 3
+     - 2, 3, 4, 3
+   * - Pins by edge, counterclockwise from pin 1
+     - 1 to 25, 26 to 49, 50 to 60, 61 to 70
+     - 1 to 24, 25 to 48, 49 to 60, 61 to 70
+   * - ``ID``
+     - 0x41475A33
+     - 0x41475A53
+
+The west row's IOVDD pad between ``dsc_data[2]`` and ``dsc_data[3]`` (pin 20
+of release 1.2) moves to the south end of the east row, where it is pin 49.
+Every signal pad keeps its edge and its place in the bonding order, and every
+core supply pad its edge, with three on each edge as before. Pins 1 to 19 and
+50 to 70 keep their numbers and signals. The pads from ``dsc_data[2]`` to
+``gnt_ready``, release 1.2's pins 21 to 49, move down by one to pins 20 to 48,
+so ``dsc_data[2]`` is pin 20, ``clk_link`` pin 24 and ``gnt_ready`` pin 48. A
+package and board made for release 1.2 therefore need their own bond diagram
+and pin map for the derivative.
+
+The pads of the west and south rows stand at 83 um, those of the north row at
+199 um, all spread between 317 um from the die's corners. On the east edge the
+SPI pads and ``irq`` stand 81 um apart, facing the core's pins, and the supply
+pads share the rest of the row. The centre of every bond pad is given in the
+pad list of the derivative's hand-off package (*Hand-off*, Agadez-TM SP).
+
+In MBIST, ``MBIST_FAIL[2]``, ``[3]`` and ``[6]`` cover the one port of each
+single-port memory, which both passes test, and MBIST takes as long as in
+release 1.2. In scan capture the derivative's response differs from release
+1.2's in a cycle in which the chains have loaded requests on both ports of one
+of these memories, so capture patterns must be made for the derivative's own
+netlist. Its chain order is delivered with its core.
+
+The run figures in these notes are release 1.0's (runs r08 and r12). The
+derivative's own figures (slack at the pins, the release of ``spi_miso``, the
+scan chains' lengths) are read at its release's sign-off run.

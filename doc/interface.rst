@@ -500,10 +500,10 @@ Writes to read-only registers and to read-only fields are ignored.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x41475A33
-     - Constant, which tells the revisions apart: 0x41475A33 in release 1.2,
-       0x41475A32 in release 1.1 and 0x41475A31 in release 1.0 (see
-       `Revisions`_).
+     - 0x41475A33, SP 0x41475A53
+     - Constant, which tells the parts and revisions apart: 0x41475A33 in
+       release 1.2, 0x41475A32 in release 1.1, 0x41475A31 in release 1.0 and
+       0x41475A53 in Agadez-TM SP (see `Revisions`_).
    * - 0x0004
      - ``CTRL``
      - RW
@@ -1202,6 +1202,10 @@ Revisions
 Release 1.1 is release 1.0 with a change in metal only, and release 1.2 is
 release 1.1's function built again with its clocks gated. All three have
 the same pins, timing budgets, outline, bonding order and package. ``ID`` tells them apart.
+Agadez-TM SP is release 1.2's function with single-port node and bucket
+memories on a smaller die. It has release 1.2's pins, timing budgets and
+order of signal pads, but its own outline and pad numbers (*Agadez-TM design
+plan*, Agadez-TM SP).
 
 .. list-table::
    :header-rows: 1
@@ -1210,6 +1214,12 @@ the same pins, timing budgets, outline, bonding order and package. ``ID`` tells 
    * - Release
      - ``ID``
      - Behaviour that differs from this document
+   * - SP
+     - 0x41475A53
+     - None. ``u_nod0_ram``, ``u_nod1_ram`` and ``u_bkt_ram`` are single-port
+       macros, which both MBIST passes test through their one port, so
+       ``MBIST_FAIL[2]``, ``[3]`` and ``[6]`` cover that port. MBIST takes
+       as long as in release 1.2.
    * - 1.2
      - 0x41475A33
      - None.

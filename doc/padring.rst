@@ -107,7 +107,7 @@ Ring order
 West and east rows are listed from south to north, south and north rows from
 west to east. The order is given once, in ``flow/chip/padring.tcl``. The
 scripts find each signal pad by the port on its ``pad`` pin, and take supply
-pads of each kind in name order.
+pads of each kind in name order, those named for the row's edge first.
 
 .. list-table::
    :header-rows: 1
@@ -143,7 +143,10 @@ rules where they abut a neighbour.
 
 Each edge has three core supply pads and three I/O supply pads, so each core
 rail has six pads and is fed from all four sides. On the south edge an I/O
-supply pad stands beside every group of three switching outputs.
+supply pad stands beside every group of three switching outputs. Agadez-TM SP
+moves the west row's IOVDD pad between ``dsc_data[2]`` and ``dsc_data[3]`` to
+the south end of the east row, and numbers its pads accordingly (*Agadez-TM
+design plan*, Agadez-TM SP).
 
 The bonding order runs counterclockwise, as a package numbers its pins,
 starting at the north end of the west edge (pad 1 is ``dsc_ready``, pad 25

@@ -32,7 +32,8 @@ Levels
 The core is implemented first, and the chip then reads its LEF, Liberty and
 GDS. The chip testbench tests the core where it stands (``dut.u_core``).
 Flat timing of the chip with the core's netlist and parasitics is run by a
-script of the project.
+script of the project. The derivative Agadez-TM SP has two levels of its own,
+``agadez_core_sp`` and ``agadez_chip_sp`` (`Agadez-TM SP`_).
 
 
 Units
@@ -298,7 +299,8 @@ The sizes are those of the kit's LEF views.
      -
 
 ``A_DLY`` and ``B_DLY`` are tied to 1. The 1024 nodes bound the frames queued
-in the part.
+in the part. Agadez-TM SP puts ``u_nod0_ram``, ``u_nod1_ram`` and ``u_bkt_ram``
+on single-port macros (`Agadez-TM SP`_).
 
 
 Floorplan
@@ -424,7 +426,8 @@ estimate, from a core of 1,920 um, was about 2,550 um, and left out the seal
 ring's margin. The
 descriptor pads start at the south-west corner with ``clk_link`` first and run
 north. The grant pads start at the same corner and run east. The SPI pads face
-the channel at the core's east edge.
+the channel at the core's east edge. The smaller die of Agadez-TM SP and its
+pad rows are derived in `Pads and die`_.
 
 Macros
 ------
@@ -1006,3 +1009,407 @@ skew at port registers, current density and IR drop at 1.25 times peak power
 distance to flops, TopMetal2 spacing, clock-tree slew where the constraints
 limit it, flat timing across the levels, and the MBIST and interconnect-test
 simulations on the final netlist.
+
+
+Agadez-TM SP
+============
+
+Agadez-TM SP is a cost-down derivative of release 1.2. The node and bucket
+memories (``u_nod0_ram``, ``u_nod1_ram``, ``u_bkt_ram``) sit on single-port
+macros, and the part is built on a smaller die. With ``test_mode`` low it has
+release 1.2's function at its pins and in its registers cycle for cycle, with
+the same pads, clocks, modes and targets, and its own ``ID``, 0x41475A53
+("AGZS"). Release 1.2 stays as it is.
+
+The RTL was frozen at commit 743d16f and the outline fixed from its netlist.
+Figures marked "freeze" come from the build of both levels at the freeze, and
+those of the first run from the build before it, kept where they explain a
+decision. The figures that count are read at the release's sign-off run.
+
+Part and levels
+---------------
+
+The package ``agadez_part`` (``rtl/part/agadez_part_base.sv`` or
+``agadez_part_sp.sv``, exactly one in each design file) gives
+``SINGLE_PORT_RAMS`` and ``ID_VALUE``. ``make PART=sp`` builds the derivative
+in ``build/core_sp`` and ``build/chip_sp`` from the levels' configurations,
+which include the base's locked limits and hold the derivative's own goals.
+Every other target of release 1.2 applies unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 27 27 28
+
+   * - Level
+     - Design file
+     - Configuration
+     - Goals
+   * - ``agadez_core_sp``
+     - ``designs/agadez_core_sp.json``
+     - ``signoff/agadez_core_sp.toml``
+     - ``power_mw`` at most 12.28 (release 1.2, run r19), ``die_area_um2``
+       at most 3,515,176, the block fixed at the RTL freeze
+   * - ``agadez_chip_sp``
+     - ``designs/agadez_chip_sp.json``
+     - ``signoff/agadez_chip_sp.toml``
+     - ``die_area_um2`` at most 7,101,000, 10% below release 1.2's
+       2,808.96 um square (7,890,256 um²)
+
+The kit's ``RM_IHPSG13_1P_1024x32_c2_bm_bist`` (416.64 x 336.46 um,
+140,183 um²), which ``u_crd_ram`` already uses, takes the place of each
+``RM_IHPSG13_2P_1024x32_c2_bm_bist`` (685.49 x 385.37 um, 264,167 um²). The
+three swaps take 371,952 um² off the macros, 27% of release 1.2's
+1,355,978 um², and leave 984,024 um².
+
+Single-port wrapper
+-------------------
+
+``ram_2p`` keeps its ports, its BIST pipeline stage, its enable guard and its
+read latency. With ``SINGLE_PORT_RAMS`` set it instantiates ``ram_sp`` in
+place of the two-port macro. ``ram_sp`` puts the request of the logical port
+that asks, after the guard, on the macro's one port (B where B asks, else A),
+and does the same with the two BIST ports on the macro's BIST port. Both
+logical ports share the macro's output. Two registered flags, ``a_load`` and
+``b_load``, are high in the cycle after a read by their own port, functional
+or BIST and with or without a write. Each flag opens the ``clk_gate`` of its
+port's 32-bit output bank, with ``scan_en`` as test enable, so ``a_q`` and
+``b_q`` are clocked only when they load and each holds its own port's last
+read, as the outputs of a two-port macro do. The two-port form keeps release
+1.2's output registers on the free clock.
+
+A read requested in cycle *n* is taken by the macro at the end of *n*, stands
+on ``A_DOUT`` with its port's load flag in *n* + 1 and is in ``a_q`` or
+``b_q`` in *n* + 2. A BIST read issued in cycle *n* reaches them in *n* + 3,
+as before.
+
+The memory phases keep the two logical ports of each memory in different
+cycles (*Pipeline and memory phases*, Memory phases). Port A (admission)
+writes the node memories in phase 5 and port B (unlink and refresh) reads
+them in phase 4. ``u_bkt_ram`` is read by A in phase 5 and by B in phase 1,
+and written by B in phase 4 and by A in phase 7. Every functional enable of these ports is loaded from a decode of the frame
+phase, which a counter in ``u_tbase`` gives and only ``rst_n`` resets. A core
+reset clears the enables and leaves the phase running, so a reset in
+mid-slot, an unlink, a refresh that runs into the next frame and an enqueue
+in the same frame all keep to their phases. The initialization writes reach
+only ``u_cfg_ram``, ``u_crd_ram`` and ``u_fre_ram``. Around MBIST the guard
+shuts the functional side while ``bist_en`` is high at the wrapper or in
+either of its stages, and the controller enables the A and the B ports in
+separate passes, six idle cycles apart.
+
+The equality with release 1.2 therefore holds with ``test_mode`` low, in the
+func and mbist modes. In scan capture the enable registers hold what the
+chains loaded, so both logical ports of a memory can be requested in one
+cycle. The macro then takes B's request, and ``a_q`` loads the macro's
+output after B's access instead of A's read, so the derivative's capture
+response differs from release 1.2's in that cycle. This is a known
+difference. The assertion in ``ram_sp``, which fails in any cycle in which
+both logical ports reach the macro, fires there and is kept as it is. No RTL
+simulation of capture reaches the case, and the wrapper proof against the
+two-port form assumes that both sides are never requested together and that
+``scan_en`` is low.
+
+Memory test
+-----------
+
+The BIST controller is release 1.2's. Its first pass tests the single ports
+and the A ports, its second the B ports, each with March C- (10,240 cycles).
+Both passes reach the three single-port macros through their one BIST port at
+100 MHz, so each is tested twice, once through each logical port's
+multiplexer, load flag and output bank. ``MBIST_FAIL[2]``, ``[3]`` and ``[6]``
+and ``MBIST_ADDR_2``, ``_3`` and ``_6`` keep the first failure over both
+passes. The test keeps release 1.2's 20,497 core cycles (1 of entry, two
+passes, two drains of 6 and 4 to leave), so that ``MBIST_BUSY`` and
+``MBIST_DONE`` change in the same cycles. The BIST path now runs through the
+guard and the port multiplexer to the macro. The first run's routed core had
++0.908 ns of setup slack in the mbist mode at the slow corner, by the flow's
+own timing.
+
+Core outline
+------------
+
+The core is a square at 53% utilization of the frozen netlist. Its side is
+derived with the derivative's own growth from synthesis to the routed core,
+1.404 in the first run (765,586 um² of routed cells over 545,247 um²
+synthesized). The first run still used release 1.2's growth of 1.43 (run
+r17), and its 1,825.44 x 1,825.74 um core routed at 52.50%, at the lower edge
+of the own check's band of 52.5% to 53.5%. The side is fixed in
+``flow/core/part_sp.tcl``, and its block is the core level's goal on
+``die_area_um2``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 30 24
+
+   * - Quantity
+     - Agadez-TM SP, freeze
+     - Release 1.2
+   * - Macro area
+     - 0.984 mm²
+     - 1.356 mm²
+   * - Synthesized cell area with buffers (slow corner)
+     - 0.542 mm² (28,278 cells and 2,320 buffers, 6,431 registers)
+     - 0.539 mm² (28,048 cells and 2,240 buffers, 6,425 registers)
+   * - Growth from synthesis to the routed core
+     - 1.404 (first run)
+     - 1.43 (run r17)
+   * - Side for 53%, sqrt((macros + growth x cells) / 0.53)
+     - 1,814.70 um
+     - 2,003.0 um
+   * - Core
+     - 1,814.40 um square, 480 rows of 3.78 um and 3,780 sites of 0.48 um
+     - 1,995.84 um square, held by the area limit
+   * - Utilization
+     - 53.02% planned, 53.01% by the own check on the freeze's layout
+     - 53.19% routed (run r19)
+   * - Block with its 30.24 um margin on each side
+     - 1,874.88 um square (3,515,175 um²)
+     - 2,056.32 um square
+
+The side is 60 times 30.24 um, a whole number of both rows and sites, so the
+core is an exact square. It no longer follows the netlist, so a netlist
+change after the freeze moves neither the core nor the die, only the
+utilization. The own check's band then holds while the routed cells stay
+between about 744,300 and 777,200 um², 2.2% below and 2.1% above the
+760,990 um² of the freeze's layout.
+
+Macro placement
+---------------
+
+The data flow is release 1.2's, and so are the bands. The credit loop
+(``u_cfg_ram`` and ``u_crd_ram`` read in phase 1, the credit written in phase
+4) runs between ``u_pol`` and the west band, whose pin edges face east. The
+grant loop runs through ``u_bkt_ram``: an unlink reads ``u_bkt_ram`` and
+``u_nxt_ram`` in phase 1, writes the head and reads the next node from
+``u_nod0_ram`` and ``u_nod1_ram`` in phase 4, and offers it to the
+head-of-line register in phase 6. ``u_deq`` and ``u_enq`` hold the registers
+between these memories in the north-east interior, where the south pin edges
+of the north band meet the west pin edges of the east band.
+
+The floorplan places the bands by rule from the macros' sizes, as in release
+1.2. The west band is turned 90 degrees with its pins east. ``u_nod0_ram``
+and ``u_bkt_ram`` stand as drawn with their pins south, ``u_bkt_ram`` in the
+north-east corner. ``u_fre_ram``, ``u_nxt_ram`` and ``u_nod1_ram`` are turned
+270 degrees with their pins west and stacked from the south. Positions at the
+freeze, in um from the core's south-west corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Macro
+     - x
+     - y
+     - Pins face
+   * - ``u_cfg_ram``
+     - 60.00 to 396.46
+     - 1,028.16 to 1,812.64
+     - east
+   * - ``u_crd_ram``
+     - 60.00 to 396.46
+     - 570.78 to 987.42
+     - east
+   * - ``u_nod0_ram``
+     - 940.80 to 1,357.44
+     - 1,474.20 to 1,810.66
+     - south
+   * - ``u_bkt_ram``
+     - 1,397.76 to 1,814.40
+     - 1,474.20 to 1,810.66
+     - south
+   * - ``u_nod1_ram``
+     - 1,477.92 to 1,814.38
+     - 619.92 to 1,036.56
+     - west
+   * - ``u_nxt_ram``
+     - 1,477.92 to 1,814.38
+     - 340.20 to 577.00
+     - west
+   * - ``u_fre_ram``
+     - 1,477.92 to 1,814.38
+     - 60.48 to 297.28
+     - west
+
+Neighbours within a band stand 40.3 to 42.9 um apart, in channels kept free
+of cells. The gap in the north band between ``u_cfg_ram`` and ``u_nod0_ram``
+widens to 544 um (188 um in release 1.2), and the east channel between
+``u_nod1_ram`` and ``u_bkt_ram``, which holds ``u_spi``, to 438 um (305 um).
+The smaller macros shorten most paths of the grant loop. Between the centres
+of the pin edges, along x and y:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Pin edges
+     - Agadez-TM SP, freeze
+     - Release 1.2
+   * - ``u_nxt_ram`` to ``u_nod1_ram``
+     - 370 um
+     - 553 um
+   * - ``u_nxt_ram`` to ``u_nod0_ram``
+     - 1,344 um
+     - 1,884 um
+   * - ``u_nxt_ram`` to ``u_bkt_ram``
+     - 1,144 um
+     - 1,158 um
+   * - ``u_bkt_ram`` to ``u_nod0_ram``
+     - 457 um
+     - 726 um
+   * - ``u_bkt_ram`` to ``u_nod1_ram``
+     - 774 um
+     - 690 um
+
+The port multiplexers make the three single-port wrappers larger
+(``u_nod0_ram`` 6,292 um², ``u_nod1_ram`` 6,281 um² and ``u_bkt_ram``
+7,190 um² at placement at the freeze, against about 5,500 um² each in release
+1.2). A wrapper's band along its pin edge is six rows deep, or as many rows as
+keep its cells under 45% of the band, ceil(area / (0.45 x edge length x
+3.78 um)). ``u_nod0_ram`` and ``u_nod1_ram`` take 9 rows (34.02 um) and
+``u_bkt_ram`` 11 rows (41.58 um), from 7,190 / (0.45 x 416.64 x 3.78) = 10.1.
+
+Grid over the new macros
+------------------------
+
+The grid follows release 1.2's rules. ``u_nod0_ram`` and ``u_bkt_ram``, as
+drawn, take Metal5 straps 4 um wide at a 40 um pitch, the first VDD strap
+centred in the 38.8 um ``VDD!`` band at the pin edge, joined up to
+TopMetal1. The turned ``u_nod1_ram`` takes the core's TopMetal1 straps
+through stacked vias. At the freeze no core strap falls inside the ``VDD!``
+band of the east band's three macros (x 1,508.16 to 1,546.99 um in the
+block), so the grid adds a VDD strap of their own at x 1,533.06 um. A
+single-port macro draws per access what one port of the two-port macro drew,
+so the grid's sizing stands.
+
+Pads and die
+------------
+
+The die is the core block plus 376.32 um on each side, floor((60 + 77 + 180
++ 60) / 3.36) x 3.36 um, which holds the seal ring margin, the bond pad, the
+pad cell and a channel of about 60 um, with the core's origin on the die's
+routing grid (*Pad ring and die*, Die size). The pads of each row are spread
+on the 1 um site grid between 317 um (60 + 77 + 180) from the two corners, at
+a pitch of floor(row length / *n*). The pitch must be at least 81 um (an
+80 um pad and a 1 um filler), so a row of *n* pads needs a die of at least
+2 x 317 + 81 *n* um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 62 38
+
+   * - Quantity
+     - Freeze
+   * - Die, 1,874.88 um block plus 2 x 376.32 um
+     - 2,627.52 um square
+   * - Die area, against the goal of 7,101,000 um²
+     - 6,903,861 um², 2.8% to spare
+   * - Pad row, from 317 um to int(2,627.52 - 317) = 2,310 um
+     - 1,993 um
+   * - Release 1.2's west row of 25 pads, floor(1,993 / 25)
+     - 79 um, too close
+   * - Die that 25 west pads need, 2 x 317 + 25 x 81
+     - 2,659 um
+   * - West and south rows of 24 pads, floor(1,993 / 24)
+     - 83 um
+   * - North row of 10 pads, floor(1,993 / 10)
+     - 199 um
+
+With release 1.2's 25 west pads the row, not the core, would set the die.
+The west row's first IOVDD pad, between ``dsc_data[2]`` and ``dsc_data[3]``,
+therefore moves to the south end of the east row. Of the two west IOVDD pads
+it renumbers the fewest pads, 29 against 45. The core supply pads keep their
+edges, three on each edge and six for each rail, and the IR drop must still
+hold from them alone. Every edge keeps an IOVDD and an IOVSS pad, and every
+signal pad keeps its edge and its place in the bonding order. On the east
+edge the SPI pads and ``irq`` stand at 81 um, centred on their pins, and the
+supply pads share the rest. The two edges that change
+(``flow/chip/part_sp.tcl``), from south to north:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Edge
+     - Pads
+   * - west
+     - ``clk_link``, VDD, ``dsc_data[0..5]``, VSS, ``dsc_data[6..8]``, IOVSS,
+       ``dsc_data[9..11]``, VDD, ``dsc_data[12..14]``, IOVDD,
+       ``dsc_data[15]``, ``dsc_valid``, ``dsc_ready``
+   * - east
+     - IOVDD, VSS, IOVSS, VDD, ``spi_miso``, ``spi_sck``, ``spi_mosi``,
+       ``spi_cs_n``, ``irq``, IOVDD, VSS, IOVSS
+
+Counted counterclockwise from the north end of the west edge, as before,
+pads 1 to 19 keep their numbers. The west pads from ``dsc_data[2]`` to
+``clk_link`` and every south pad take a number one lower than in release 1.2
+(20 to 24 and 25 to 48), the moved IOVDD pad is 49, and the east and north
+pads keep 50 to 70. A supply slot takes a pad of its kind named for its edge
+first, so the east row's second IOVDD is the west's left-over
+``u_pad_w_21_iovdd``, the only pad whose instance name does not name its
+edge.
+
+Link clock
+----------
+
+Release 1.2's link port registers lie 0.578 ns from their clock's mean
+arrival at the slow corner, against the 0.600 ns allowed (run r19). The
+derivative keeps the link pins and the shape of the link tree, and its first
+layout put them 0.625 ns from the mean at its sign-off. The tree stage
+therefore brings them to the mean, as release 1.2 does for the port registers
+of ``clk_core``. With ``link_port_balance`` set in ``flow/core/part_sp.tcl``,
+``flow/core/cts.tcl`` gives the port registers of each leaf net of the link
+tree one shared chain of ``sg13g2_buf_2`` cells ahead of their clock pins, a
+buffer for each 0.13 ns that they lie before the mean arrival of all the link
+clock's registers, before timing repair. At the freeze the tree stage put 75
+buffers ahead of the 42 port registers on 15 leaf nets and left the worst
+0.031 ns from the mean of the 614 link registers, by the placement's estimates
+(``cts_link_port_clock.txt``). With the chains the own port skew check passed
+on the layout before the freeze. The routed figure is read at the release's
+sign-off run.
+
+Power estimate
+--------------
+
+The core drew 12.28 mW on the workload at the typical corner in run r19
+(clock trees 4.60 mW, flip-flops 5.74 mW, other logic 0.56 mW, SRAMs
+1.38 mW). The derivative's power is estimated from its changes against that
+run, and the figure that counts comes from the release's sign-off run.
+
+In the kit's typical Liberty (1.20 V, 25 C) a read costs 48.27 pJ and a write
+58.92 pJ, for a port of the two-port macro and for the single-port macro
+alike, and an idle cycle nothing. Leakage is 637.8 nW for the two-port macro
+and 396.0 nW for the single-port one. On the workload (run r15) ``u_bkt_ram``
+reads in 2.01% of the cycles and each node memory in 0.65%, and the accesses
+of the three memories take 0.32 mW in either part. A register on the free
+clock costs about 4 uW (0.032 pJ a cycle at the clock pin, and the leaf net).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Change against run r19
+     - Estimate
+   * - Macro accesses, the same number at the same energy
+     - 0
+   * - Macro leakage, 3 x (637.8 - 396.0) nW
+     - -0.001 mW
+   * - Macro clock pins, six fewer of 3.8 fF at 1.2 V and 100 MHz
+     - -0.003 mW
+   * - Output banks, 192 registers that release 1.2 clocks in every cycle,
+       behind six gates that cost about 0.01 mW and open in at most 2.01% of
+       cycles
+     - about -0.75 mW
+   * - Load flags, six registers on the free clock
+     - +0.024 mW
+   * - Port multiplexers, about 300 cells that switch only in the 1% to 3%
+       of cycles in which these memories are accessed
+     - under +0.01 mW
+   * - Sum
+     - about -0.72 mW
+   * - Core power before the shorter wires are counted
+     - about 11.6 mW
+
+The Liberty does not give what the smaller core saves in wire. Its side is
+9.1% shorter, and in run r15 the trunk of the ``clk_core`` tree took 29% of
+the tree's power. If release 1.2's tree kept that share and its trunk scaled
+with the side, the saving would be about 4.60 x 0.29 x 0.091 = 0.12 mW, and
+the core would draw about 11.4 mW, 7% under the goal.

@@ -2,6 +2,90 @@
 Release notes
 =============
 
+Agadez-TM SP
+============
+
+Agadez-TM SP is a derivative of release 1.2 with the node and bucket memories
+(``u_nod0_ram``, ``u_nod1_ram``, ``u_bkt_ram``) on single-port macros and a
+smaller die. The memory phases never use both ports of one of these memories
+in a cycle, so each two-port macro can give way to the kit's single-port one,
+371,952 um² less, 27% of the macro area. The derivative's design files and
+configurations select it, and release 1.2's RTL, netlist and layouts stay as
+they were.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 40
+
+   * - Commit
+     - Change
+     - Called for by
+   * - 112e379
+     - The package ``agadez_part`` (``rtl/part/``, one file a part, named in
+       the design file) gives ``SINGLE_PORT_RAMS`` and the ``ID`` value
+       (0x41475A53 in the derivative). With ``SINGLE_PORT_RAMS`` set,
+       ``ram_2p`` keeps its interface and instantiates ``ram_sp``, which puts
+       the logical port that asks on the macro's one port and tells each
+       output register when the shared output is its own port's read. An
+       assertion fails when both logical ports reach the macro in one cycle.
+       New design files ``designs/agadez_core_sp.json`` and
+       ``designs/agadez_chip_sp.json``. The base's synthesized netlist stays
+       byte-identical to release 1.2's (run r19).
+     - The derivative's smaller macro area.
+   * - dd1417f
+     - The flow takes the level's configuration, and ``make PART=sp`` builds
+       the derivative in ``build/core_sp`` and ``build/chip_sp`` with its
+       part settings (``flow/core/part_sp.tcl``, ``flow/chip/part_sp.tcl``).
+       The wrappers' pin bands deepen where their cells would fill more than
+       45% of six rows. ``flow/core/cts.tcl`` can give the link port
+       registers shared delay chains up to the link clock's mean. A west
+       IOVDD pad moves to the south end of the east row, and supply pads take
+       a pad named for their edge first. Each die's kit steps get a
+       temporary folder of their own. ``make signoff`` signs off all four
+       levels and runs the own checks of both parts, and CI and ``make
+       handoff`` take the part. New configurations
+       ``signoff/agadez_core_sp.toml`` (goal of 12.28 mW on ``power_mw``) and
+       ``signoff/agadez_chip_sp.toml`` (goal of 7,101,000 um² on
+       ``die_area_um2``).
+     - Building both parts from one tree without moving the base, whose
+       final core and die DEFs rebuilt by this flow are byte-identical to
+       release 1.2's. With 25 pads the west row, not the block, would set
+       the die. The link port registers lay 0.625 ns from the link
+       clock's mean in the derivative's first layout, against 0.600 ns
+       allowed (*Design review*, "Review of Agadez-TM SP", P2). Two dies
+       built side by side broke the seal ring through the kit's fixed-name
+       temporary file.
+   * - 743d16f
+     - In the single-port form each of the six 32-bit output banks is behind
+       a clock gate opened by its load flag, with ``scan_en`` as test enable.
+       The two-port form keeps release 1.2's registers on the free clock.
+       The derivative's synthesized cell area falls from 545,067 to
+       542,259 um².
+     - Finding P1: the banks drew about 0.77 mW on the free clock, by
+       estimate, against a power goal of 12.28 mW.
+   * - 0252eb5
+     - RTL freeze. The core side is fixed at 1,814.40 um (480 rows, 3,780
+       sites, planned at 53.02%), from the frozen netlist and the growth of
+       1.404 that the first routed layout measured, and ``floorplan.tcl``
+       takes a frozen side from the part's settings. The die is
+       2,627.52 um square. The moved IOVDD pad is the west row's first,
+       between ``dsc_data[2]`` and ``dsc_data[3]``, in place of its second.
+     - Findings P4 and P5: the first routed layout grew 1.404 times, not
+       release 1.2's 1.43, and reached 52.50%, at the edge of the
+       utilization band. The review's pad case: the first IOVDD pad
+       renumbers 29 pads instead of 45.
+   * - bb52139
+     - The core level's goal on ``die_area_um2``, at most 3,515,176 um² (the
+       1,874.88 um square block).
+     - The outline fixed at the RTL freeze (finding P3).
+
+In scan capture the derivative's response differs from release 1.2's where
+the chains load requests on both ports of one single-port memory, and the
+wrapper's assertion fires there (finding P6). This is a known difference.
+With ``test_mode`` low the two parts agree cycle for cycle. The derivative's
+verdicts, power, port skew and die area come from its release's sign-off
+run.
+
 Release 1.2
 ===========
 
