@@ -199,19 +199,19 @@ scan-steps: $(CORE_BUILD)/final.odb
 equivalence: $(CORE_BUILD)/4_place.odb
 	$(EQUIV_RUN)
 
-# release 1.2's core RTL against release 1.1's, whose RTL is taken from the commit that holds it
+# release 1.2's core RTL against release 1.1's, each taken from the commit that holds it (the part
+# selection of later commits leaves release 1.2's function and netlist as they were)
 RELEASE_BASE_COMMIT ?= cc09364
+RELEASE_NEW_COMMIT ?= 4ab00ec
 RELEASE_BUILD ?= build/release
-RELEASE_NEW_RTL ?= rtl
+take_rtl = rm -rf $(2) && mkdir -p $(2) && for file in $$(git ls-tree --name-only $(1) rtl/); do \
+  git show $(1):$$file > $(2)/$$(basename $$file) || exit 1; done
 
 .PHONY: release-equivalence
 release-equivalence:
-	rm -rf $(RELEASE_BUILD)/base_rtl
-	mkdir -p $(RELEASE_BUILD)/base_rtl
-	for file in $$(git ls-tree --name-only $(RELEASE_BASE_COMMIT) rtl/); do \
-	  git show $(RELEASE_BASE_COMMIT):$$file > $(RELEASE_BUILD)/base_rtl/$$(basename $$file) || exit 1; \
-	done
-	RELEASE_WORK=$(RELEASE_BUILD) RELEASE_OLD_RTL=$(RELEASE_BUILD)/base_rtl RELEASE_NEW_RTL=$(RELEASE_NEW_RTL) \
+	$(call take_rtl,$(RELEASE_BASE_COMMIT),$(RELEASE_BUILD)/base_rtl)
+	$(call take_rtl,$(RELEASE_NEW_COMMIT),$(RELEASE_BUILD)/new_rtl)
+	RELEASE_WORK=$(RELEASE_BUILD) RELEASE_OLD_RTL=$(RELEASE_BUILD)/base_rtl RELEASE_NEW_RTL=$(RELEASE_BUILD)/new_rtl \
 	  $(RELEASE_EQUIV_RUN)
 
 # the same proof unit by unit; RELEASE_UNITS names a few units, and such a run does not pass
@@ -220,13 +220,10 @@ RELEASE_UNITS ?=
 
 .PHONY: release-equivalence-units
 release-equivalence-units:
-	rm -rf $(RELEASE_UNITS_BUILD)/base_rtl
-	mkdir -p $(RELEASE_UNITS_BUILD)/base_rtl
-	for file in $$(git ls-tree --name-only $(RELEASE_BASE_COMMIT) rtl/); do \
-	  git show $(RELEASE_BASE_COMMIT):$$file > $(RELEASE_UNITS_BUILD)/base_rtl/$$(basename $$file) || exit 1; \
-	done
+	$(call take_rtl,$(RELEASE_BASE_COMMIT),$(RELEASE_UNITS_BUILD)/base_rtl)
+	$(call take_rtl,$(RELEASE_NEW_COMMIT),$(RELEASE_UNITS_BUILD)/new_rtl)
 	RELEASE_WORK=$(RELEASE_UNITS_BUILD) RELEASE_OLD_RTL=$(RELEASE_UNITS_BUILD)/base_rtl \
-	  RELEASE_NEW_RTL=$(RELEASE_NEW_RTL) RELEASE_UNITS="$(RELEASE_UNITS)" $(RELEASE_UNITS_RUN)
+	  RELEASE_NEW_RTL=$(RELEASE_UNITS_BUILD)/new_rtl RELEASE_UNITS="$(RELEASE_UNITS)" $(RELEASE_UNITS_RUN)
 
 # cnt and mbist, which the proof unit by unit leaves undecided, proved with SymbiYosys
 RELEASE_PROOF_BUILD ?= build/release_proof
@@ -238,8 +235,9 @@ release-proof-open:
 	for file in agadez_pkg cnt mbist; do \
 	  git show $(RELEASE_BASE_COMMIT):rtl/$$file.sv > $(RELEASE_PROOF_BUILD)/base_rtl/$$file.sv || exit 1; \
 	done
+	$(call take_rtl,$(RELEASE_NEW_COMMIT),$(RELEASE_PROOF_BUILD)/new_rtl)
 	RELEASE_PROOF_WORK=$(RELEASE_PROOF_BUILD) RELEASE_OLD_RTL=$(RELEASE_PROOF_BUILD)/base_rtl \
-	  RELEASE_NEW_RTL=$(RELEASE_NEW_RTL) tests/release_proof/run.sh
+	  RELEASE_NEW_RTL=$(RELEASE_PROOF_BUILD)/new_rtl tests/release_proof/run.sh
 
 clean-core:
 	rm -rf $(CORE_BUILD)
