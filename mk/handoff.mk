@@ -8,14 +8,14 @@ HANDOFF_LAYOUTS := $(CORE_BUILD)/final.gds $(STAMPS)/views.done $(CHIP_BUILD)/fi
 .PHONY: handoff handoff-package padlist-table doc-pictures run-excerpts
 
 # The die's rules take the core's views only if they exist when make starts, so the core is built in
-# a make of its own first, as for the sign-off. The sign-off's netlists, parasitics and verdicts and the
-# own checks' maps come from make signoff, which takes about an hour, so they are read from the last
-# finished run and not rebuilt here.
+# a make of its own first, and the die from its structural RTL, as for the sign-off. The sign-off's
+# netlists, parasitics and verdicts and the own checks' maps come from make signoff, which takes
+# about an hour, so they are read from the last finished run and not rebuilt here.
 HANDOFF_RELEASE := $(if $(PART_SUFFIX),SP 1.0,1.2)
 handoff:
 	$(MAKE) gds views
 	$(MAKE) chip-synth
-	$(MAKE) chip-fill chip-route
+	$(MAKE) chip-fill chip-route CHIP_NETLIST=rtl/agadez_chip.sv
 	$(MAKE) handoff-package
 
 handoff-package: $(HANDOFF_LAYOUTS)
