@@ -108,7 +108,15 @@ module ram_sp #(
     b_load <= (b_men && b_ren) || (bist_b_men && bist_b_ren);
   end
 
-  // the phase invariant: never both logical ports of the memory in one cycle, in any mode
-  assert property (@(posedge clk) !((a_men || bist_a_men) && (b_men || bist_b_men)));
+  // The phase invariant: never both logical ports of the memory in one cycle, in any mode. At
+  // power-up the BIST stage of ram_2p holds unknowns until its first clock, and a four-state
+  // simulation would read them as a request on both sides, so an unknown request is not judged.
+  logic a_side;
+  logic b_side;
+
+  assign a_side = a_men || bist_a_men;
+  assign b_side = b_men || bist_b_men;
+
+  assert property (@(posedge clk) !$isunknown({a_side, b_side}) |-> !(a_side && b_side));
 
 endmodule
