@@ -33,6 +33,23 @@ agadez_chip_eco,setup_slack_ns,0.38235
 agadez_chip_eco,synth_cells,46
 agadez_chip_eco,timed_endpoints,86
 agadez_chip_eco,wire_length_um,31028.7
+agadez_chip_sp,bench_dsc_cycles,8
+agadez_chip_sp,bench_gnt_cycles,8
+agadez_chip_sp,bench_window_end_ns,853887
+agadez_chip_sp,bench_window_start_ns,543887
+agadez_chip_sp,cell_area_um2,97.9776
+agadez_chip_sp,core_area_um2,3714.08
+agadez_chip_sp,die_area_um2,6.90386e+06
+agadez_chip_sp,excepted_endpoints,14
+agadez_chip_sp,exceptions,12
+agadez_chip_sp,hold_slack_ns,0.448061
+agadez_chip_sp,max_delays_ns,10
+agadez_chip_sp,period_ns,10
+agadez_chip_sp,power_mw,32.087
+agadez_chip_sp,setup_slack_ns,0.414492
+agadez_chip_sp,synth_cells,46
+agadez_chip_sp,timed_endpoints,86
+agadez_chip_sp,wire_length_um,26659.7
 agadez_core,bench_dsc_cycles,8
 agadez_core,bench_gnt_cycles,8
 agadez_core,bench_window_end_ns,853887
@@ -67,3 +84,20 @@ agadez_core_eco,setup_slack_ns,0.803315
 agadez_core_eco,synth_cells,35531
 agadez_core_eco,timed_endpoints,35553
 agadez_core_eco,wire_length_um,2.86439e+06
+agadez_core_sp,bench_dsc_cycles,8
+agadez_core_sp,bench_gnt_cycles,8
+agadez_core_sp,bench_window_end_ns,853887
+agadez_core_sp,bench_window_start_ns,543887
+agadez_core_sp,cell_area_um2,760990
+agadez_core_sp,core_area_um2,3.29205e+06
+agadez_core_sp,die_area_um2,3.51518e+06
+agadez_core_sp,excepted_endpoints,1678
+agadez_core_sp,exceptions,50
+agadez_core_sp,hold_slack_ns,0.089012
+agadez_core_sp,max_delays_ns,10
+agadez_core_sp,period_ns,10
+agadez_core_sp,power_mw,11.2495
+agadez_core_sp,setup_slack_ns,0.865878
+agadez_core_sp,synth_cells,30598
+agadez_core_sp,timed_endpoints,35352
+agadez_core_sp,wire_length_um,2.62245e+06
