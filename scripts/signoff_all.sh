@@ -25,7 +25,7 @@ run_pair() {
   two=$!
   wait $one || failed=1
   wait $two || failed=1
-  tail -1 build/signoff_$first.log build/signoff_$second.log
+  tail -n 1 build/signoff_$first.log build/signoff_$second.log
 }
 
 if [ -n "${SIGNOFF_LEVELS:-}" ]; then
