@@ -19,7 +19,7 @@ handoff:
 	$(MAKE) handoff-package
 
 handoff-package: $(HANDOFF_LAYOUTS)
-	$(OWN_PYTHON) scripts/handoff_manifest.py --release $(HANDOFF_RELEASE) --out $(HANDOFF) --core $(CORE_BUILD) --chip $(CHIP_BUILD) \
+	$(OWN_PYTHON) scripts/handoff_manifest.py --release "$(HANDOFF_RELEASE)" --out $(HANDOFF) --core $(CORE_BUILD) --chip $(CHIP_BUILD) \
 	  --signoff $(OWN_SIGNOFF) --own $(OWN) --padlist $(HANDOFF_PADLIST) \
 	  --core-level $(CORE_LEVEL) --chip-level $(CHIP_LEVEL)
 
