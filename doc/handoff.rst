@@ -15,13 +15,14 @@ the git commit of the checkout (``SHA256SUMS`` holds the same hashes for
 layouts and the sign-off of ``agadez_core`` and ``agadez_chip``. Release 1.2
 is built on commit 4ab00ec by run r19, and ``make handoff`` in
 that checkout wrote its package of 51 files, with
-``CHIP_NETLIST=rtl/agadez_chip.sv`` on its command line. ``make signoff`` from
-an empty build folder builds the die from ``rtl/agadez_chip.sv``, because the
-die's synthesized netlist does not exist when make reads its rules, while a
-later make uses ``build/chip/synth.v``, whose net names differ; without the
-setting, ``make handoff`` builds a different die and refuses the package
-against the sign-off's records. The package's header names the uncommitted
-files of that checkout: the recorded figures and the pictures. Releases 1.0 and 1.1
+``CHIP_NETLIST=rtl/agadez_chip.sv`` on its command line. ``make signoff``
+builds the die from ``rtl/agadez_chip.sv``, whose structural netlist holds the
+pads and the core, and ``make handoff`` now does the same by its own rule, so
+the setting is no longer needed; a die built from ``build/chip/synth.v``,
+whose net names differ, would be refused against the sign-off's records. Run
+r21 rebuilt release 1.2 byte for byte at commit 3be4eee, and ``make handoff``
+there wrote its package of 51 files. The package's header names the uncommitted
+files of the checkout, such as the recorded figures and the pictures. Releases 1.0 and 1.1
 are signed off by runs r12 and r14, and their packages are rebuilt in a clone
 checked out at their commits (e5ef08a, fa4cb5b): ``make handoff`` there writes
 release 1.1's, and ``make handoff-1.0`` release 1.0's.
@@ -409,15 +410,17 @@ off both parts and runs the own checks of each, the derivative's in
 
 .. code-block:: sh
 
-   make handoff PART=sp CHIP_NETLIST=rtl/agadez_chip.sv
+   make handoff PART=sp
 
-builds the derivative's layouts in ``build/core_sp`` and ``build/chip_sp``,
-takes the netlists, parasitics, verdicts and maps from ``build/own_sp`` and
-its copy of the sign-off (``build/own_sp/signoff``), and writes the package to
-``build/handoff_sp``. ``CHIP_NETLIST`` is needed for the reason given for the
-base, because ``make signoff`` builds the derivative's die from
-``rtl/agadez_chip.sv`` too. The package is refused on the same rules, and its
-manifest's header names the release "SP 1.0".
+builds the derivative's layouts in ``build/core_sp`` and ``build/chip_sp``
+(the die from ``rtl/agadez_chip.sv``, as ``make signoff`` builds it), takes
+the netlists, parasitics, verdicts and maps from ``build/own_sp`` and its
+copy of the sign-off (``build/own_sp/signoff``), and writes the package to
+``build/handoff_sp``. The package is refused on the same rules, and its
+manifest's header names the release "SP 1.0". In run r21's checkout (commit
+3be4eee) the package took 51 files, with both verdicts PASS; that checkout's
+rule passed the release name unquoted, so the package step was run there by
+hand with the quoted name that the rule now gives.
 
 The package has the base's layout of folders and file names. The core's top
 cell is ``agadez_core`` and the die's ``agadez_chip`` in both parts, so the

@@ -605,6 +605,10 @@ release 1.2. In scan capture the derivative's response differs from release
 of these memories, so capture patterns must be made for the derivative's own
 netlist. Its chain order is delivered with its core.
 
-The run figures in these notes are release 1.0's (runs r08 and r12). The
-derivative's own figures (slack at the pins, the release of ``spi_miso``, the
-scan chains' lengths) are read at its release's sign-off run.
+The run figures in these notes are release 1.0's (runs r08 and r12). In run
+r21 the derivative met every link and SPI budget at its die's pins, with a
+least setup slack of +0.414 ns at the slow corner and a least hold slack of
++0.448 ns at the fast corner, and its eight scan chains hold 802 to 804 flops.
+``make spi-release PART=sp`` on the derivative's layouts of run r20, which r21
+rebuilt byte for byte, gave 4.312, 2.376 and 1.512 ns from ``spi_cs_n`` rising
+at the pin to ``spi_miso`` released, at the slow, typical and fast corners.

@@ -1024,7 +1024,8 @@ the same pads, clocks, modes and targets, and its own ``ID``, 0x41475A53
 The RTL was frozen at commit 743d16f and the outline fixed from its netlist.
 Figures marked "freeze" come from the build of both levels at the freeze, and
 those of the first run from the build before it, kept where they explain a
-decision. The figures that count are read at the release's sign-off run.
+decision. The figures that count come from run r21, the sign-off of the release
+(``runs/r21_sp_release.rst``).
 
 Part and levels
 ---------------
@@ -1103,7 +1104,10 @@ cycle. The macro then takes B's request, and ``a_q`` loads the macro's
 output after B's access instead of A's read, so the derivative's capture
 response differs from release 1.2's in that cycle. This is a known
 difference. The assertion in ``ram_sp``, which fails in any cycle in which
-both logical ports reach the macro, fires there and is kept as it is. No RTL
+both logical ports reach the macro with known requests, fires there and is
+kept. The unknown enables of the BIST stage before its first clock after
+power-up are not judged, since a four-state simulation would read them as
+both sides at once. No RTL
 simulation of capture reaches the case, and the wrapper proof against the
 two-port form assumes that both sides are never requested together and that
 ``scan_en`` is low.
@@ -1174,6 +1178,10 @@ between about 744,300 and 777,200 um², 2.2% below and 2.1% above the
 
 Macro placement
 ---------------
+
+.. image:: images/core_routed_sp.png
+   :width: 360
+   :alt: routed core of Agadez-TM SP (run r21), 1,874.88 um square, with the seven SRAM macros along its edges
 
 The data flow is release 1.2's, and so are the bands. The credit loop
 (``u_cfg_ram`` and ``u_crd_ram`` read in phase 1, the credit written in phase
@@ -1283,6 +1291,10 @@ so the grid's sizing stands.
 Pads and die
 ------------
 
+.. image:: images/die_routed_sp.png
+   :width: 360
+   :alt: filled die of Agadez-TM SP (run r21), 2,627.52 um square, 70 pads
+
 The die is the core block plus 376.32 um on each side, floor((60 + 77 + 180
 + 60) / 3.36) x 3.36 um, which holds the seal ring margin, the bond pad, the
 pad cell and a channel of about 60 um, with the core's origin on the die's
@@ -1363,8 +1375,9 @@ clock's registers, before timing repair. At the freeze the tree stage put 75
 buffers ahead of the 42 port registers on 15 leaf nets and left the worst
 0.031 ns from the mean of the 614 link registers, by the placement's estimates
 (``cts_link_port_clock.txt``). With the chains the own port skew check passed
-on the layout before the freeze. The routed figure is read at the release's
-sign-off run.
+on the layout before the freeze. In run r21 the routed port registers of
+``clk_link`` sit 0.045 ns from the mean at the slow corner, against 0.600 ns
+(own check).
 
 Power estimate
 --------------
@@ -1372,7 +1385,8 @@ Power estimate
 The core drew 12.28 mW on the workload at the typical corner in run r19
 (clock trees 4.60 mW, flip-flops 5.74 mW, other logic 0.56 mW, SRAMs
 1.38 mW). The derivative's power is estimated from its changes against that
-run, and the figure that counts comes from the release's sign-off run.
+run. Run r21 measured 11.25 mW (clock trees 4.27 mW, flip-flops 5.02 mW,
+other logic 0.57 mW, SRAMs 1.39 mW), within the goal of 12.28 mW.
 
 In the kit's typical Liberty (1.20 V, 25 C) a read costs 48.27 pJ and a write
 58.92 pJ, for a port of the two-port macro and for the single-port macro

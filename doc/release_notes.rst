@@ -82,9 +82,12 @@ they were.
 In scan capture the derivative's response differs from release 1.2's where
 the chains load requests on both ports of one single-port memory, and the
 wrapper's assertion fires there (finding P6). This is a known difference.
-With ``test_mode`` low the two parts agree cycle for cycle. The derivative's
-verdicts, power, port skew and die area come from its release's sign-off
-run.
+With ``test_mode`` low the two parts agree cycle for cycle. Run r21 (``make
+signoff`` in a fresh clone of commit 3be4eee) signed off all four levels: the
+derivative's core at 11.25 mW against its goal of 12.28 mW, its block at
+3,515,175 um² and its die at 6,903,861 um² against 7,101,000 um², with its
+link port registers 0.045 ns from the link clock's mean, and every own check
+of both parts passed (``runs/r21_sp_release.rst``).
 
 Release 1.2
 ===========

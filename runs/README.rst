@@ -195,3 +195,12 @@ One row for each run of the core or the die that decided something. WNS and TNS 
      - 77 tracks on 75 gcell edges after the router's last pass, 0 edges short of tracks
      - 0 at both levels
      - 0.763 (core, routed, no fill or decap)
+   * - ``r21_sp_release`` (r20 at ddf40d4 within it)
+     - 3be4eee
+     - Agadez-TM SP beside release 1.2: make signoff of four levels from empty; SIGNOFF PASS at all four, the derivative's goals met (11.25 mW, block 3,515,175 um², die 6,903,861 um²); release 1.2's DEFs equal r19's; clk_link port skew 0.045 ns; r20 had failed the derivative's four-state check on its assertion
+     - +0.866 (derivative's core); +0.414 at its die's pins; release 1.2 as r19
+     - 0
+     - +0.089 (derivative's core); +0.448 at its die's pins
+     - 42 tracks on 39 gcell edges after the router's last pass, 0 edges short of tracks (derivative's core)
+     - 0 at all four levels
+     - 0.761 (derivative's core, routed, no fill or decap)

@@ -136,3 +136,24 @@ failed as expected, in 74.0 s of simulation:
 The same run on the unpatched RTL, with the bench that ``make -f tests/faults/bench_fault.mk sweep
 FAULT=`` built at 4ab00ec and started by hand, ended ``BENCH PASS`` in 76.0 s (``COUNT_6 reads
 1048720``).
+
+Agadez-TM SP
+------------
+
+The draws of run r21 on the derivative caught 28 of 30 and 19 of 20 at the core and 28 of 30 and
+17 of 20 at the die. The die's draw and the core's control draw equal release 1.2's (r19); the
+core's draw of all mutants caught one fewer, which misses the derivative's target of at least
+r19's 29 of 30. Its survivors are the free list's address bit (above) and one of the wrapper:
+
+``rtl/ram_sp.sv:58``, ``bist_b_wen`` of ``u_nod0_ram`` inverted at the macro's BIST write enable (core, 17)
+   Only the memory test's second pass uses the B side. With the mutant, each of its reads
+   becomes a write of the data background with a read (the macro returns the word it writes),
+   and each of its writes becomes an access without a read or a write, which changes nothing. A
+   read then returns the word that the test expects, and a cell fault of the memory model still
+   shows in such a read. In the single-port form both passes reach the same macro through the
+   same port, so the first pass has already tested every cell, and the first failure that the
+   status registers keep comes from it. The memory ends the test with every word 0 either way,
+   and the functional side reads no word of these memories before writing it. No pin and no
+   register shows the mutant. It is the counterpart of die survivor 106 of the base part
+   (``bist_b_wen_q`` of ``u_bkt_ram`` stuck at 1), which the derivative's die draw also left
+   (104). It stays a survivor, and the miss stays listed in the README.
