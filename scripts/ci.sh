@@ -29,7 +29,7 @@ part_steps() {
   step $part chip-function signoff run signoff/$chip.toml --only lock,design,bench \
     --out build/signoff/ci-$chip-function -j "$jobs"
   step $part core-flow make ci-flow PART=$part PNR_THREADS=$jobs
-  step $part core-equivalence make equivalence PART=$part EQCHECK_THREADS=$jobs
+  step $part core-equivalence make equivalence PART=$part
   step $part core-early signoff run signoff/$core.toml --early $(python3 scripts/level_info.py \
     signoff/$core.toml build)/4_place.def --out build/signoff/ci-$core-early -j "$jobs"
   step $part chip-early make chip-early PART=$part
