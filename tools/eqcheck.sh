@@ -5,7 +5,7 @@
 # own folder, so it runs in the real build folder with its inputs in in/.
 set -e
 stage=${EQUIV_STAGE:-4_place}
-work=$(realpath -m "$CORE_BUILD")/eqcheck
+work=$(realpath -m "${EQUIV_WORK:-$CORE_BUILD/eqcheck}")
 in=$work/in
 rm -rf "$work"
 mkdir -p "$in"

@@ -1,4 +1,4 @@
-set out_dir $env(CORE_BUILD)
+set out_dir [expr {[info exists env(SYNTH_DIR)] ? $env(SYNTH_DIR) : $env(CORE_BUILD)}]
 set report_dir $out_dir/reports
 file mkdir $report_dir
 
