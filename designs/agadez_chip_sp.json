@@ -82,7 +82,7 @@
    "+test=capture"
   ],
   "defines": [
-   "BENCH_ID_VALUE=32'h41475A53"
+   "BENCH_ID_VALUE=32'h41475A54"
   ],
   "timescale": "1ns/1ps"
  },

@@ -1,0 +1,13 @@
+// Agadez-TM SP 1.0 as released, for rebuilding its layout; the ECO of Agadez-TM SP 1.1 starts from it.
+// Part selection of Agadez-TM SP, the derivative: single-port node and bucket memories.
+// The design file picks this file or the base part's, never both.
+package agadez_part;
+
+  // the node and bucket memories (u_nod0_ram, u_nod1_ram, u_bkt_ram) on single-port macros, each
+  // taking the two logical ports of the two-port wrapper by phase (ram_sp)
+  localparam bit SINGLE_PORT_RAMS = 1'b1;
+
+  // the ID register, "AGZS"
+  localparam logic [31:0] ID_VALUE = 32'h41475A53;
+
+endpackage
