@@ -49,6 +49,12 @@ LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 # design inputs
 # the part's own list, never one handed down from a make of the other part
 RTL_FILES := $(call level_info,$(CORE_CONFIG),files)
+# Release 1.2 and Agadez-TM SP 1.0 are laid out again from the RTL with their released part packages,
+# which differ from the present ones in the ID alone, and the change stage makes release 1.3 and
+# Agadez-TM SP 1.1 from those layouts.
+LAYOUT_RTL_FILES := $(patsubst rtl/part/%,rtl/part/released/%,$(RTL_FILES))
+CHANGE_PART := $(filter rtl/part/%,$(RTL_FILES))
+CHANGE_RELEASED_PART := $(filter rtl/part/released/%,$(LAYOUT_RTL_FILES))
 SDC_FILE ?= $(firstword $(wildcard constraints/agadez_core.sdc) $(SCRATCH)/agadez_core.sdc)
 SDC_PARTS := $(sort $(wildcard constraints/agadez_core*.sdc constraints/clocks.tcl constraints/core_*.tcl))
 
@@ -62,17 +68,22 @@ CORE_SIDE_UM ?=
 export PART DESIGN_TOP CORE_BUILD SCRATCH TECH_LEF CELL_LEF STD_LIB_SLOW MACRO_LEFS MACRO_LIBS_SLOW
 export STD_LIB_FAST STD_LIB_TYP MACRO_LIBS_FAST MACRO_LIBS_TYP CELL_GDS MACRO_GDS LAYER_MAP
 export CTS_ARGS GRT_ARGS DRT_ARGS REPAIR_DESIGN_ARGS
-export RTL_FILES SDC_FILE SDC_HELPER_DIR SYNTH_THREADS DONT_USE_SYNTH CORE_SIDE_UM
+export RTL_FILES SDC_FILE SDC_HELPER_DIR SYNTH_THREADS DONT_USE_SYNTH CORE_SIDE_UM CHANGE_PART CHANGE_RELEASED_PART
 
 KIT_VIEWS := $(TECH_LEF) $(CELL_LEF) $(STD_LIB_SLOW) $(MACRO_LEFS) $(MACRO_LIBS_SLOW)
 CORNER_VIEWS := $(STD_LIB_FAST) $(STD_LIB_TYP) $(MACRO_LIBS_FAST) $(MACRO_LIBS_TYP)
 FLOW_COMMON := flow/lib.tcl flow/core/setup.tcl tools/tools.mk Makefile $(SDC_PARTS)
 
-.PHONY: all synth floorplan place cts route eco gds views ci-flow check-floorplan scan-steps equivalence clean-core FORCE
+.PHONY: all synth floorplan place cts route eco change gds views ci-flow check-floorplan scan-steps equivalence \
+  change-equivalence change-record change-trial clean-core FORCE
 all: place
 
 # stamps: a stage reruns only when the hash of its inputs changes
 $(STAMPS)/synth.sum: FORCE
+	@scripts/stamp.sh $@ "$(DESIGN_TOP) $(LAYOUT_RTL_FILES) $(DONT_USE_SYNTH)" \
+	  $(LAYOUT_RTL_FILES) $(SDC_FILE) $(SYNTH_SCRIPT) tools/tools.mk $(KIT_VIEWS)
+
+$(STAMPS)/change_synth.sum: FORCE
 	@scripts/stamp.sh $@ "$(DESIGN_TOP) $(RTL_FILES) $(DONT_USE_SYNTH)" \
 	  $(RTL_FILES) $(SDC_FILE) $(SYNTH_SCRIPT) tools/tools.mk $(KIT_VIEWS)
 
@@ -102,17 +113,28 @@ $(STAMPS)/eco.sum: $(CORE_BUILD)/6_route.odb FORCE
 	@scripts/stamp.sh $@ "$(DRT_ARGS)" $(STAMPS)/route.sum $(FLOW_COMMON) flow/core/scan.tcl \
 	  flow/core/finish.tcl flow/core/reports.tcl flow/core/eco.tcl scripts/picture.tcl
 
+$(STAMPS)/change.sum: $(CORE_BUILD)/7_eco.odb FORCE
+	@scripts/stamp.sh $@ "$(DRT_ARGS)" $(STAMPS)/eco.sum $(FLOW_COMMON) flow/core/scan.tcl \
+	  flow/core/finish.tcl flow/core/reports.tcl flow/core/change.tcl scripts/picture.tcl $(CHANGE_PART) \
+	  $(CHANGE_RELEASED_PART)
+
 $(STAMPS)/gds.sum: $(CORE_BUILD)/final.def FORCE
-	@scripts/stamp.sh $@ "" $(STAMPS)/eco.sum scripts/gds.py scripts/fill.py $(CELL_GDS) $(MACRO_GDS) $(LAYER_MAP)
+	@scripts/stamp.sh $@ "" $(STAMPS)/change.sum scripts/gds.py scripts/fill.py $(CELL_GDS) $(MACRO_GDS) $(LAYER_MAP)
 
 $(STAMPS)/views.sum: $(CORE_BUILD)/final.odb FORCE
-	@scripts/stamp.sh $@ "" $(STAMPS)/eco.sum $(FLOW_COMMON) flow/core/views.tcl
+	@scripts/stamp.sh $@ "" $(STAMPS)/change.sum $(FLOW_COMMON) flow/core/views.tcl
 
 # synthesis
 $(CORE_BUILD)/synth.v: $(STAMPS)/synth.sum
 	@mkdir -p $(LOGS)
-	$(SYNTH) $(SYNTH_SCRIPT) > $(LOGS)/synth.log 2>&1 || (tail -30 $(LOGS)/synth.log; exit 1)
+	RTL_FILES="$(LAYOUT_RTL_FILES)" $(SYNTH) $(SYNTH_SCRIPT) > $(LOGS)/synth.log 2>&1 || (tail -30 $(LOGS)/synth.log; exit 1)
 	@cat $(CORE_BUILD)/reports/synth_cells.txt
+
+# the change set's RTL, for the sign-off's comparison of the final netlist with its synthesis
+$(CORE_BUILD)/change/synth.v: $(STAMPS)/change_synth.sum
+	@mkdir -p $(LOGS)
+	SYNTH_DIR=$(CORE_BUILD)/change $(SYNTH) $(SYNTH_SCRIPT) > $(LOGS)/change_synth.log 2>&1 \
+	  || (tail -30 $(LOGS)/change_synth.log; exit 1)
 
 synth: $(CORE_BUILD)/synth.v
 
@@ -150,10 +172,17 @@ $(CORE_BUILD)/6_route.odb: $(STAMPS)/route.sum
 	$(call run_layout,6_route,flow/core/route.tcl)
 	@cat $(CORE_BUILD)/reports/route_timing_summary.txt
 
-# the last repairs on the routed layout, then the final database, DEF, netlist and picture
-$(CORE_BUILD)/final.odb $(CORE_BUILD)/final.def &: $(STAMPS)/eco.sum
+# the last repairs on the routed layout: the released database
+$(CORE_BUILD)/7_eco.odb $(CORE_BUILD)/7_eco.def &: $(STAMPS)/eco.sum
 	$(call run_layout,7_eco,flow/core/eco.tcl)
 	@cat $(CORE_BUILD)/reports/eco_timing_summary.txt
+
+# the change set of release 1.3 and Agadez-TM SP 1.1 on the released database, then the final
+# database, DEF, netlist and picture
+$(CORE_BUILD)/final.odb $(CORE_BUILD)/final.def &: $(STAMPS)/change.sum $(CORE_BUILD)/change/synth.v
+	$(call run_layout,8_change,flow/core/change.tcl)
+	@cat $(CORE_BUILD)/reports/change_timing_summary.txt $(CORE_BUILD)/reports/change_spare_regions.txt
+	@head -4 $(CORE_BUILD)/reports/change_cells.txt
 	PICTURE_STAGE=final $(PICTURE_RUN) -exit scripts/picture.tcl > $(LOGS)/final_picture.log 2>&1 \
 	  || (tail -20 $(LOGS)/final_picture.log; exit 1)
 
@@ -177,9 +206,46 @@ $(STAMPS)/views.done: $(STAMPS)/views.sum
 	$(foreach corner,$(VIEW_CORNERS),$(call run_view,$(corner)) &&) true
 	@touch $@
 
+# the change's record against the released core: cells and nets, and a picture of where it changed
+$(CORE_BUILD)/reports/change_record.txt: $(CORE_BUILD)/final.def scripts/change_record.py
+	$(KLAYOUT_PYTHON) scripts/change_record.py $(CORE_BUILD)/7_eco.def $(CORE_BUILD)/final.def $@ \
+	  $(CORE_BUILD)/reports/change_record.png
+
+change-record: $(CORE_BUILD)/reports/change_record.txt
+
+# A copy of the changed core with the largest spare region opened in metal: its timing, the power
+# that the region adds, and its GDS against the core's, in which no base layer may differ (Activ,
+# GatPoly, Cont, the implants, the wells, thick oxide and salicide block).
+TRIAL := $(CORE_BUILD)/trial
+BASE_LAYERS := 1,5,6,7,14,28,31,32,44,46
+
+$(TRIAL)/trial.def: $(CORE_BUILD)/final.odb flow/core/trial.tcl
+	$(call run_layout,trial,flow/core/trial.tcl)
+	@cat $(TRIAL)/trial_region.txt
+
+$(TRIAL)/trial_power.txt: $(TRIAL)/trial.def flow/core/trial_power.tcl
+	$(call run_layout,trial_power,flow/core/trial_power.tcl)
+	@cat $@
+
+$(TRIAL)/trial.gds: $(TRIAL)/trial.def scripts/gds.py scripts/fill.py
+	$(GDS_RUN) -rd def_file=$(TRIAL)/trial.def -rd out=$(TRIAL)/unfilled.gds -rd tech_lef=$(TECH_LEF) \
+	  -rd lefs="$(CELL_LEF) $(MACRO_LEFS)" -rd gds="$(CELL_GDS) $(MACRO_GDS)" -rd layer_map=$(LAYER_MAP) \
+	  -r scripts/gds.py > $(LOGS)/trial_gds.log 2>&1 || (tail -20 $(LOGS)/trial_gds.log; exit 1)
+	$(KLAYOUT_PYTHON) scripts/fill.py --gds $(TRIAL)/unfilled.gds --top $(DESIGN_TOP) --out $@ \
+	  --threads $(FILL_THREADS) > $(LOGS)/trial_fill.log 2>&1 || (tail -20 $(LOGS)/trial_fill.log; exit 1)
+
+$(TRIAL)/mask_xor.txt: $(CORE_BUILD)/final.gds $(TRIAL)/trial.gds scripts/mask_xor.py
+	$(KLAYOUT_PYTHON) scripts/mask_xor.py --before $(CORE_BUILD)/final.gds --after $(TRIAL)/trial.gds \
+	  --top $(DESIGN_TOP) --frozen $(BASE_LAYERS) --lyp $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp \
+	  --threads $(FILL_THREADS) --out $@
+	@tail -3 $@
+
+change-trial: $(TRIAL)/mask_xor.txt $(TRIAL)/trial_power.txt
+
 cts: $(CORE_BUILD)/5_cts.odb
 route: $(CORE_BUILD)/6_route.odb
-eco: $(CORE_BUILD)/final.odb
+eco: $(CORE_BUILD)/7_eco.odb
+change: $(CORE_BUILD)/final.odb
 gds: $(CORE_BUILD)/final.gds
 views: $(STAMPS)/views.done $(CORE_BUILD)/final.gds
 
@@ -195,9 +261,13 @@ scan-steps: $(CORE_BUILD)/final.odb
 	  > $(LOGS)/scan_steps_$(corner).log 2>&1 || (tail -20 $(LOGS)/scan_steps_$(corner).log; exit 1);)
 	@cat $(CORE_BUILD)/reports/scan_steps_slow.txt $(CORE_BUILD)/reports/scan_steps_fast.txt
 
-# equivalence of the last netlist of the flow with the RTL
+# equivalence of the last netlist of the flow with the RTL that it was built from
 equivalence: $(CORE_BUILD)/4_place.odb
-	$(EQUIV_RUN)
+	RTL_FILES="$(LAYOUT_RTL_FILES)" $(EQUIV_RUN)
+
+# the change stage's patched netlist against the change set's RTL
+change-equivalence: $(CORE_BUILD)/final.odb
+	EQUIV_STAGE=final EQUIV_WORK=$(CORE_BUILD)/change_eqcheck $(EQUIV_RUN)
 
 # release 1.2's core RTL against release 1.1's, each taken from the commit that holds it (the part
 # selection of later commits leaves release 1.2's function and netlist as they were)
@@ -285,7 +355,7 @@ chip-early: $(CHIP_BUILD)/synth.v
 # The die's layout reads its RTL, which is structural (pads around the core), as release 1.2's did;
 # the die's synthesized netlist serves the sign-off's and the early checks.
 part-layout:
-	$(MAKE) gds views
+	$(MAKE) gds views change-record
 	$(MAKE) chip-synth
 	$(MAKE) chip-fill CHIP_NETLIST=rtl/agadez_chip.sv
 
@@ -295,5 +365,11 @@ signoff:
 	$(MAKE) part-layout PART=sp > build/part_sp.log 2>&1 & sp=$$!; \
 	wait $$base || { status=1; tail -30 build/part_base.log; }; \
 	wait $$sp || { status=1; tail -30 build/part_sp.log; }; \
+	exit $$status
+	status=0; \
+	$(MAKE) change-trial PART=base > build/trial_base.log 2>&1 & base=$$!; \
+	$(MAKE) change-trial PART=sp > build/trial_sp.log 2>&1 & sp=$$!; \
+	wait $$base || { status=1; tail -30 build/trial_base.log; }; \
+	wait $$sp || { status=1; tail -30 build/trial_sp.log; }; \
 	exit $$status
 	scripts/signoff_all.sh

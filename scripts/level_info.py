@@ -3,7 +3,7 @@
 
     level_info.py signoff/LEVEL.toml design|build|files|macros
 
-design: the design file; build: the folder of the synthesized netlist in [files]; files: the
+design: the design file; build: the folder of the final DEF in [files]; files: the
 design file's RTL in its order; macros: the design file's macros that are kit memories.
 The configuration's own keys are read; included files are not needed for these.
 """
@@ -26,10 +26,10 @@ def main():
         print(design_path)
         return
     if item == 'build':
-        synth = config.get('files', {}).get('synth')
-        if not synth:
-            sys.exit(f'{config_path}: no [files] synth')
-        print(os.path.dirname(synth))
+        layout = config.get('files', {}).get('def')
+        if not layout:
+            sys.exit(f'{config_path}: no [files] def')
+        print(os.path.dirname(layout))
         return
     with open(design_path) as handle:
         design = json.load(handle)

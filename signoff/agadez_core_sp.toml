@@ -4,14 +4,21 @@ include = "signoff/agadez_core_common.toml"
 design = "designs/agadez_core_sp.json"
 
 [files]
-synth = "build/core_sp/synth.v"
+synth = "build/core_sp/change/synth.v"
 def = "build/core_sp/final.def"
 gds = "build/core_sp/final.gds"
 
-# the core's power on the workload at the typical corner, at most release 1.2's (run r19, 12.28 mW)
+# Agadez-TM SP 1.1: the change stage on Agadez-TM SP 1.0's routed core, as release 1.3 on release 1.2
+[frozen]
+start = "build/core_sp/7_eco.def"
+keep = ["placement", "ports", "pins", "pin_order", "outline"]
+except = ["FILLER_*", "spare_clock_gate", "spare_clock_enable", "spare_clock_enable_lo", "spare_clock_enable_hi", "clkbuf_*_spare_clock", "clkload*"]
+reason = "Agadez-TM SP 1.1 is an all-layer ECO of Agadez-TM SP 1.0: fill is taken out for legalization and put back, and the spare flops' old gate, enable register, ties and branch are removed"
+
+# the core's power on the workload at the typical corner, within 2% of Agadez-TM SP 1.0's 11.25 mW (r21)
 [[goal]]
 figure = "power_mw"
-max = 12.28
+max = 11.47
 
 # the block fixed at the RTL freeze: a 1,814.40 um square core, 53% of the frozen netlist with the
 # derivative's own growth, and 30.24 um of margin a side (1,874.88 um square)

@@ -65,14 +65,10 @@ if {$eco_round} {
 }
 check_spares $report_dir/spares.txt
 save_stage 7_eco
-
-# final views, written before extraction drops the router's patches
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
-write_verilog -remove_cells [concat $fill_masters $decap_masters] $build_dir/final.v
+write_verilog -remove_cells [concat $fill_masters $decap_masters] $build_dir/7_eco.v
 
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-write_spef $build_dir/final.spef
-read_spef $build_dir/final.spef
+write_spef $build_dir/7_eco.spef
+read_spef $build_dir/7_eco.spef
 report_stage_timing eco
 report_clock_trees eco

@@ -1,0 +1,839 @@
+source [file join [file dirname [file normalize [info script]]] setup.tcl]
+source $flow_dir/core/scan.tcl
+source $flow_dir/core/finish.tcl
+source $flow_dir/core/reports.tcl
+
+# the released routed core, with its own extraction
+load_stage 7_eco {slow fast}
+read_modes_again
+set_routing_layers -signal Metal2-$top_signal_layer
+read_spef $build_dir/7_eco.spef
+report_stage_timing change_start
+
+set touched_nets [dict create]
+set wanted_places [dict create]
+set added_cells {}
+set removed_cells {}
+
+proc touch {net} {
+  if {$net ne "NULL"} {
+    dict set ::touched_nets [$net getName] 1
+  }
+}
+
+proc attach {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  touch [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  touch $net
+}
+
+proc add_cell {master name x y} {
+  if {[[block] findInst $name] ne "NULL"} {
+    error "change: $name exists"
+  }
+  set inst [odb::dbInst_create [block] [[ord::get_db] findMaster $master] $name]
+  set group [group_at [um $x] [um $y]]
+  if {$group ne "NULL"} {
+    $group addInst $inst
+  }
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  lappend ::added_cells $name
+  dict set ::wanted_places $name [list [expr {int($x)}] [expr {int($y)}]]
+  return $inst
+}
+
+proc add_net {name} {
+  set net [new_net $name]
+  touch $net
+  return $net
+}
+
+proc remove_cell {inst} {
+  foreach iterm [$inst getITerms] {
+    touch [$iterm getNet]
+  }
+  lappend ::removed_cells [$inst getName]
+  odb::dbInst_destroy $inst
+}
+
+proc find_cell {name} {
+  set inst [[block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "change: no instance $name"
+  }
+  return $inst
+}
+
+proc net_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+proc distance {a b} {
+  lassign $a ax ay
+  lassign $b bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+# the place of the member nearest the members' mean, which is free of macros
+proc member_point {insts} {
+  set mean [mean_point $insts]
+  set best ""
+  set best_distance 1e18
+  foreach inst $insts {
+    set d [distance [centre $inst] $mean]
+    if {$d < $best_distance} {
+      set best [centre $inst]
+      set best_distance $d
+    }
+  }
+  return $best
+}
+
+proc mean_point {insts} {
+  set xs 0.0
+  set ys 0.0
+  foreach inst $insts {
+    lassign [centre $inst] x y
+    set xs [expr {$xs + $x}]
+    set ys [expr {$ys + $y}]
+  }
+  return [list [expr {$xs / [llength $insts]}] [expr {$ys / [llength $insts]}]]
+}
+
+proc pin_arrival {pin} {
+  return [get_property [get_pins $pin] arrival_max]
+}
+
+# fill out, so that new cells find sites; decap stays
+foreach inst [[block] getInsts] {
+  if {[is_filler $inst]} {
+    odb::dbInst_destroy $inst
+  }
+}
+set placed_before [dict create]
+foreach inst [[block] getInsts] {
+  dict set placed_before [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+}
+global_route -start_incremental
+
+# identification: the register read returns the new ID through a multiplexer ahead of each changed
+# bit of rdata, whose other input is a tie cell of the new value
+proc part_id {file} {
+  set stream [open $file]
+  set text [read $stream]
+  close $stream
+  if {![regexp {ID_VALUE\s*=\s*32'h([0-9A-Fa-f]+)} $text -> value]} {
+    error "change: no ID_VALUE in $file"
+  }
+  return [expr {"0x$value"}]
+}
+set id_released [part_id $::env(CHANGE_RELEASED_PART)]
+set id_new [part_id $::env(CHANGE_PART)]
+set id_bits {}
+for {set bit 0} {$bit < 32} {incr bit} {
+  if {(($id_released ^ $id_new) >> $bit) & 1} {
+    lappend id_bits $bit
+  }
+}
+puts [format "change: ID 0x%08X to 0x%08X, bits %s" $id_released $id_new $id_bits]
+
+# a register by the name that synthesis gave it, followed by its kind
+proc register_q {prefix} {
+  set matches {}
+  foreach inst [[block] getInsts] {
+    if {[string first $prefix [string map {\\ {}} [$inst getName]]] == 0} {
+      lappend matches $inst
+    }
+  }
+  if {[llength $matches] != 1} {
+    error "change: [llength $matches] registers named $prefix"
+  }
+  return [pin_net [lindex $matches 0] Q]
+}
+
+if {[llength $id_bits] > 0} {
+  set rdata_flops {}
+  foreach bit $id_bits {
+    lappend rdata_flops [find_cell "u_regs/rdata\[$bit\]\$_DFFE_PN0P_"]
+  }
+  lassign [mean_point $rdata_flops] id_x id_y
+
+  # cmd_addr == ADDR_ID (0) while a read completes
+  set zero_nets {}
+  for {set nibble 0} {$nibble < 4} {incr nibble} {
+    set cell [add_cell sg13g2_nor4_1 id_select_nor_$nibble $id_x $id_y]
+    foreach pin {A B C D} offset {0 1 2 3} {
+      set bit [expr {4 * $nibble + $offset}]
+      attach $cell $pin [register_q "u_regs/cmd_addr\[$bit\]\$"]
+    }
+    set net [add_net id_select_zero_$nibble]
+    attach $cell Y $net
+    lappend zero_nets $net
+  }
+  set cell [add_cell sg13g2_and4_1 id_select_zero $id_x $id_y]
+  foreach pin {A B C D} net $zero_nets {
+    attach $cell $pin $net
+  }
+  set address_net [add_net id_select_address]
+  attach $cell X $address_net
+  set cell [add_cell sg13g2_nor2b_1 id_select_read $id_x $id_y]
+  attach $cell A [register_q {u_regs/cmd_write$}]
+  attach $cell B_N [register_q {u_regs/cmd_done$}]
+  set read_net [add_net id_select_read]
+  attach $cell Y $read_net
+  set cell [add_cell sg13g2_and2_1 id_select $id_x $id_y]
+  attach $cell A $address_net
+  attach $cell B $read_net
+  set and_net [add_net id_select_and]
+  attach $cell X $and_net
+
+  # rdata is clocked behind its gate, after cmd_done, so the select is delayed for hold
+  set cell [add_cell sg13g2_dlygate4sd3_1 id_select_delay $id_x $id_y]
+  attach $cell A $and_net
+  set select_net [add_net id_select]
+  attach $cell X $select_net
+
+  foreach bit $id_bits flop $rdata_flops {
+    lassign [centre $flop] x y
+    set value [expr {($id_new >> $bit) & 1}]
+    set tie_master [expr {$value ? "sg13g2_tiehi" : "sg13g2_tielo"}]
+    set tie_pin [expr {$value ? "L_HI" : "L_LO"}]
+    set tie [add_cell $tie_master id_tie_$bit $x $y]
+    set tie_net [add_net id_tie_$bit]
+    attach $tie $tie_pin $tie_net
+    set mux [add_cell sg13g2_mux2_1 id_mux_$bit $x $y]
+    set d_net [pin_net $flop D]
+    attach $mux A0 $d_net
+    attach $mux A1 $tie_net
+    attach $mux S $select_net
+    set mux_net [add_net id_mux_$bit]
+    attach $mux X $mux_net
+    attach $flop D $mux_net
+  }
+}
+
+# Spare flops: the one gate of the release, its enable register, ties and branch go, and the spare
+# flops are split among regional gates on a grid of the core.
+set old_gate [[block] findInst spare_clock_gate]
+if {$old_gate eq "NULL"} {
+  error "change: no spare_clock_gate in the released core"
+}
+set spare_flops {}
+foreach inst [[block] getInsts] {
+  if {[regexp {^spare_\d+_\d+$} [$inst getName]] && [[$inst getMaster] isSequential]} {
+    lappend spare_flops $inst
+  }
+}
+set branch_nets [list [pin_net $old_gate GCLK]]
+set branch_cells {}
+while {[llength $branch_nets] > 0} {
+  set net [lindex $branch_nets 0]
+  set branch_nets [lrange $branch_nets 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv)_} [master_of $inst]]} {
+      lappend branch_cells $inst
+      lappend branch_nets [pin_net $inst [expr {[string match sg13g2_buf_* [master_of $inst]] ? "X" : "Y"}]]
+    }
+  }
+}
+set old_enable [find_cell spare_clock_enable]
+set old_nets {}
+foreach inst [concat [list $old_gate $old_enable] $branch_cells] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      lappend old_nets $net
+    }
+  }
+}
+foreach flop $spare_flops {
+  touch [pin_net $flop CLK]
+  [$flop findITerm CLK] disconnect
+}
+foreach inst [concat [list $old_gate $old_enable] $branch_cells] {
+  remove_cell $inst
+}
+foreach name {spare_clock_enable_lo spare_clock_enable_hi} {
+  remove_cell [find_cell $name]
+}
+set old_net_names {spare_clock_enable_lo_net spare_clock_enable_hi_net}
+foreach net $old_nets {
+  lappend old_net_names [$net getName]
+}
+foreach name [lsort -unique $old_net_names] {
+  set net [[block] findNet $name]
+  if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    dict unset touched_nets $name
+    odb::dbNet_destroy $net
+  }
+}
+puts [format "change: %d spare flops, %d cells of the old spare branch removed" [llength $spare_flops] \
+  [llength $removed_cells]]
+
+# The free clk_core tree and the scan_en tree: nets behind buffers and inverters only, back to the
+# port, in the port's own polarity.
+proc tree_of {net} {
+  set inversions 0
+  while {$net ne "NULL"} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    if {[string match *dbBTerm* $driver]} {
+      return [expr {$inversions % 2 ? "" : [$driver getName]}]
+    }
+    set inst [$driver getInst]
+    switch -glob [master_of $inst] {
+      sg13g2_buf_* {}
+      sg13g2_inv_* {incr inversions}
+      default {return ""}
+    }
+    set net [pin_net $inst A]
+  }
+  return ""
+}
+
+proc tree_nets {port} {
+  set nets {}
+  foreach net [[block] getNets] {
+    set driver [net_driver $net]
+    if {$driver ne "NULL" && ![string match *dbBTerm* $driver]
+        && [regexp {^sg13g2_(buf|inv)_} [master_of [$driver getInst]]] && [tree_of $net] eq $port} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# the nets of the free tree above a register, from its own clock net up
+proc clock_ancestors {inst} {
+  set nets {}
+  set net [pin_net $inst CLK]
+  while {$net ne "NULL"} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || [string match *dbBTerm* $driver]} {
+      break
+    }
+    set cell [$driver getInst]
+    switch -glob [master_of $cell] {
+      sg13g2_buf_* {
+        lappend nets $net
+        set net [pin_net $cell A]
+      }
+      sg13g2_inv_* {set net [pin_net $cell A]}
+      sg13g2_slgcp_* - sg13g2_lgcp_* {set net [pin_net $cell CLK]}
+      default {break}
+    }
+  }
+  return $nets
+}
+
+set clock_nets [tree_nets $spare_clock_port]
+set enable_nets [tree_nets $scan_enable_port]
+puts [format "change: %d nets in the free %s tree, %d in the %s tree" [llength $clock_nets] $spare_clock_port \
+  [llength $enable_nets] $scan_enable_port]
+
+# functional registers of clk_core, for the spares' neighbours
+set functional {}
+foreach inst [[block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isSequential] && ![is_spare $inst] && [$inst findITerm CLK] ne "NULL"
+      && ![string match sg13g2_*lgcp_* [$master getName]] && ![string match sg13g2_dl* [$master getName]]
+      && [clock_domain $inst] eq $spare_clock_port} {
+    lappend functional [list $inst {*}[centre $inst]]
+  }
+}
+proc nearest_register {inst} {
+  lassign [centre $inst] x y
+  set best ""
+  set best_distance 1e18
+  foreach entry $::functional {
+    lassign $entry register rx ry
+    set d [expr {abs($rx - $x) + abs($ry - $y)}]
+    if {$d < $best_distance} {
+      set best $register
+      set best_distance $d
+    }
+  }
+  return $best
+}
+
+# Regions on a grid of the core. Opening a region clocks its flops and their buffers, about 6 uW a
+# flop in release 1.2's single branch, so a region of 20 to 30 flops stays well inside 0.25 mW, and a
+# shut region costs its gate's clock pin, its enable register and the tap wire.
+set spare_region_columns 4
+set spare_region_rows 3
+set spare_region_fanout 8
+set spare_cluster_buffer sg13g2_buf_4
+set spare_root_buffer sg13g2_buf_8
+set core [[block] getCoreArea]
+set region_width [expr {([$core xMax] - [$core xMin]) / double($spare_region_columns)}]
+set region_height [expr {([$core yMax] - [$core yMin]) / double($spare_region_rows)}]
+set regions [dict create]
+foreach flop $spare_flops {
+  lassign [centre $flop] x y
+  set column [expr {min($spare_region_columns - 1, int(($x - [$core xMin]) / $region_width))}]
+  set row [expr {min($spare_region_rows - 1, int(($y - [$core yMin]) / $region_height))}]
+  dict lappend regions [expr {$row * $spare_region_columns + $column}] $flop
+}
+
+# clusters of at most a fanout limit's flops, by halving the longer side
+proc clusters {flops limit} {
+  if {[llength $flops] <= $limit} {
+    return [list $flops]
+  }
+  set xs {}
+  set ys {}
+  foreach flop $flops {
+    lassign [centre $flop] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set keyed {}
+  foreach flop $flops {
+    lappend keyed [list [lindex [centre $flop] $axis] [$flop getName] $flop]
+  }
+  set sorted {}
+  foreach entry [lsort -real -index 0 [lsort -index 1 $keyed]] {
+    lappend sorted [lindex $entry 2]
+  }
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [clusters [lrange $sorted 0 $half-1] $limit] [clusters [lrange $sorted $half end] $limit]]
+}
+
+# Each gate hangs on a net of the free tree above its region's neighbour registers, chosen so that
+# the tap's arrival plus the gate and its branch comes nearest to the neighbours' own arrival, and so
+# that a spare used beside a register shares most of its clock path. The enable register takes the
+# gate's own clock, for the gating check's hold. The gate, its enable register and the branch's root
+# buffer sit at the tap's nearest pin, so that only a short wire toggles while
+# the region is shut, and the long wires behind the gate cost nothing.
+set spare_tap_fanout 8
+set spare_branch_guess 0.7
+set spare_trim_half_step 0.04
+set spare_tap_share_cost 0.1
+set region_gates [dict create]
+set clock_net_names [dict create]
+set trunk_nets {}
+foreach net $clock_nets {
+  if {[regexp {^sg13g2_buf_(4|8|16)$} [master_of [[net_driver $net] getInst]]]} {
+    lappend trunk_nets $net
+    dict set clock_net_names [$net getName] 1
+  }
+}
+dict for {region flops} $regions {
+  set buffers {}
+  set index 0
+  set groups {}
+  foreach cluster [clusters $flops $spare_region_fanout] {
+    lassign [member_point $cluster] x y
+    set buffer [add_cell $spare_cluster_buffer spare_delay_${region}_$index $x $y]
+    set net [add_net spare_clock_${region}_$index]
+    attach $buffer X $net
+    set cluster_neighbours {}
+    foreach flop $cluster {
+      attach $flop CLK $net
+      lappend cluster_neighbours [nearest_register $flop]
+    }
+    lappend buffers $buffer
+    lappend groups [list $buffer $cluster $cluster_neighbours]
+    incr index
+  }
+  lassign [member_point $buffers] x y
+  set root [add_cell $spare_root_buffer spare_delay_$region $x $y]
+  set root_net [add_net spare_clock_${region}_root]
+  attach $root X $root_net
+  foreach buffer $buffers {
+    attach $buffer A $root_net
+  }
+  set gate [add_cell sg13g2_slgcp_1 spare_gate_$region $x $y]
+  set gated [add_net spare_clock_$region]
+  attach $gate GCLK $gated
+  attach $root A $gated
+  set enable [add_cell sg13g2_dfrbpq_1 spare_enable_$region $x $y]
+  set low [add_cell sg13g2_tielo spare_enable_${region}_lo $x $y]
+  set high [add_cell sg13g2_tiehi spare_enable_${region}_hi $x $y]
+  set low_net [add_net spare_enable_${region}_lo]
+  set high_net [add_net spare_enable_${region}_hi]
+  attach $low L_LO $low_net
+  attach $high L_HI $high_net
+  attach $enable D $low_net
+  attach $enable RESET_B $high_net
+  set enable_net [add_net spare_enable_$region]
+  attach $enable Q $enable_net
+  attach $gate GATE $enable_net
+  set neighbours {}
+  foreach flop $flops {
+    lappend neighbours [nearest_register $flop]
+  }
+  dict set region_gates $region [list $gate $enable $flops $neighbours [list $root $low $high] [list $x $y] $groups]
+}
+
+proc nearest_pin_point {net location} {
+  set best ""
+  set best_distance 1e18
+  foreach iterm [$net getITerms] {
+    set point [centre [$iterm getInst]]
+    set d [distance $point $location]
+    if {$d < $best_distance} {
+      set best $point
+      set best_distance $d
+    }
+  }
+  return $best
+}
+
+proc move_cell {inst point} {
+  lassign $point x y
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  dict set ::wanted_places [$inst getName] [list [expr {int($x)}] [expr {int($y)}]]
+}
+
+proc region_arrivals {region} {
+  lassign [dict get $::region_gates $region] gate enable flops neighbours
+  set spare_sum 0.0
+  foreach flop $flops {
+    set spare_sum [expr {$spare_sum + [pin_arrival [$flop getName]/CLK]}]
+  }
+  set target_sum 0.0
+  foreach register $neighbours {
+    set target_sum [expr {$target_sum + [pin_arrival [$register getName]/CLK]}]
+  }
+  return [list [expr {$spare_sum / [llength $flops]}] [expr {$target_sum / [llength $neighbours]}] \
+    [pin_arrival [$gate getName]/CLK]]
+}
+
+# the tap whose arrival comes nearest to the wanted one, and rather before it than after
+proc choose_tap {region wanted} {
+  lassign [dict get $::region_gates $region] gate enable flops neighbours
+  set candidates [dict create]
+  foreach register $neighbours {
+    foreach net [clock_ancestors $register] {
+      if {[dict exists $::clock_net_names [$net getName]]} {
+        dict incr candidates [$net getName]
+      }
+    }
+  }
+  set current [pin_net $gate CLK]
+  set best NULL
+  set best_cost 1e18
+  dict for {name count} $candidates {
+    set net [[block] findNet $name]
+    set room [expr {$net eq $current ? 0 : 2}]
+    if {[net_loads $net] + $room > $::spare_tap_fanout} {
+      continue
+    }
+    set arrival [pin_arrival [[[net_driver $net] getInst] getName]/X]
+    set miss [expr {$arrival - $wanted}]
+    set cost [expr {($miss > 0 ? 10.0 * $miss : -$miss) + $::spare_tap_share_cost * (1.0 - double($count) / [llength $neighbours])}]
+    if {$cost < $best_cost} {
+      set best $net
+      set best_cost $cost
+    }
+  }
+  if {$best eq "NULL"} {
+    error "change: no tap with room for spare region $region"
+  }
+  return $best
+}
+
+proc mean_of {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [pin_arrival $pin]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# each cluster's lateness against its flops' neighbours
+proc cluster_offsets {region} {
+  set offsets {}
+  foreach group [lindex [dict get $::region_gates $region] 6] {
+    lassign $group buffer flops neighbours
+    set spare_pins {}
+    foreach flop $flops {
+      lappend spare_pins [$flop getName]/CLK
+    }
+    set neighbour_pins {}
+    foreach register $neighbours {
+      lappend neighbour_pins [$register getName]/CLK
+    }
+    lappend offsets [expr {[mean_of $spare_pins] - [mean_of $neighbour_pins]}]
+  }
+  return $offsets
+}
+
+proc hang_gate {region tap} {
+  lassign [dict get $::region_gates $region] gate enable flops neighbours others centre_point
+  if {[pin_net $gate CLK] eq $tap} {
+    return
+  }
+  attach $gate CLK $tap
+  set point [nearest_pin_point $tap $centre_point]
+  foreach inst [concat [list $gate $enable] $others] {
+    move_cell $inst $point
+  }
+  attach $enable CLK $tap
+  attach $gate SCE [nearest_net $::enable_nets $point 1]
+}
+
+proc nearest_net {nets location room} {
+  set best NULL
+  set best_distance 1e18
+  foreach net $nets {
+    if {[net_loads $net] + $room > $::spare_tap_fanout} {
+      continue
+    }
+    set d [distance [nearest_pin_point $net $location] $location]
+    if {$d < $best_distance} {
+      set best $net
+      set best_distance $d
+    }
+  }
+  if {$best eq "NULL"} {
+    error "change: no net with room near $location"
+  }
+  return $best
+}
+
+# A first build with a guessed branch delay; then the tap that brings the latest cluster of each
+# region to its neighbours, and delay buffers ahead of the earlier clusters, added one at a time.
+dict for {region entry} $region_gates {
+  lassign [region_arrivals $region] spare target tap
+  hang_gate $region [choose_tap $region [expr {$target - $spare_branch_guess}]]
+}
+dict for {region entry} $region_gates {
+  set tap [pin_arrival [[lindex $entry 0] getName]/CLK]
+  hang_gate $region [choose_tap $region [expr {$tap - [tcl::mathfunc::max {*}[cluster_offsets $region]]}]]
+}
+set spare_trim_buffer sg13g2_buf_1
+set spare_trim_rounds 40
+set trim_count 0
+for {set round 0} {$round < $spare_trim_rounds} {incr round} {
+  set inserted 0
+  dict for {region entry} $region_gates {
+    foreach group [lindex $entry 6] offset [cluster_offsets $region] {
+      if {$offset < -$spare_trim_half_step} {
+        set buffer [lindex $group 0]
+        touch [pin_net $buffer A]
+        insert_buffer -buffer_cell $spare_trim_buffer -load_pins [get_pins [$buffer getName]/A] \
+          -buffer_name spare_trim_$trim_count -net_name spare_trim_$trim_count
+        incr trim_count
+        incr inserted
+      }
+    }
+  }
+  if {$inserted == 0} {
+    break
+  }
+}
+puts "change: $trim_count delay buffers ahead of spare clusters"
+
+set region_report [open $report_dir/change_spare_regions.txt w]
+puts $region_report [format "%-14s %6s %8s %-26s %-22s %8s %8s %8s %8s" region flops clusters tap test_enable \
+  tap_ns spare_ns earliest latest]
+dict for {region entry} $region_gates {
+  lassign $entry gate enable flops neighbours
+  lassign [region_arrivals $region] spare target tap
+  set offsets [cluster_offsets $region]
+  puts $region_report [format "%-14s %6d %8d %-26s %-22s %8.3f %8.3f %8.3f %8.3f" spare_gate_$region [llength $flops] \
+    [llength $offsets] [[pin_net $gate CLK] getName] [[pin_net $gate SCE] getName] $tap $spare \
+    [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+}
+puts $region_report "earliest and latest: the clusters' mean clock arrival against their neighbour registers', slow corner"
+close $region_report
+puts "change: [dict size $region_gates] spare regions"
+
+# Link port registers. Release 1.2's tree left them up to 0.578 ns from the link clock's mean; each
+# leaf net's port registers get one shared chain of small buffers ahead of their clock pins, as
+# Agadez-TM SP's tree stage gives them.
+proc link_port_registers {} {
+  set found [dict create]
+  foreach pin [get_fanout -from [get_ports {dsc_data[*] dsc_valid gnt_ready}] -endpoints_only -flat] {
+    if {![get_property $pin is_port]} {
+      dict set found [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+  foreach pin [get_fanin -to [get_ports {dsc_ready gnt_data[*] gnt_valid}] -startpoints_only -flat] {
+    if {![get_property $pin is_port]} {
+      dict set found [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+  return [dict keys $found]
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [pin_arrival $pin]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+set link_step 0.13
+set link_report [open $report_dir/change_link_port_clock.txt w]
+set link_root [pin_net [unit_inst u_link_clk_mux u_mux] X]
+proc clock_source_net {inst} {
+  set net [pin_net $inst CLK]
+  while {$net ne "NULL"} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || [string match *dbBTerm* $driver]} {
+      return [$net getName]
+    }
+    set cell [$driver getInst]
+    switch -glob [master_of $cell] {
+      sg13g2_*lgcp_* {set net [pin_net $cell CLK]}
+      sg13g2_buf_* - sg13g2_inv_* {set net [pin_net $cell A]}
+      default {return [$net getName]}
+    }
+  }
+  return ""
+}
+
+set link_clock_pins {}
+foreach inst [[block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isSequential] && [$inst findITerm CLK] ne "NULL" && ![string match sg13g2_*lgcp_* [$master getName]]
+      && [clock_source_net $inst] eq [$link_root getName]} {
+    lappend link_clock_pins [$inst getName]/CLK
+  }
+}
+set link_groups [dict create]
+foreach name [link_port_registers] {
+  set inst [[block] findInst $name]
+  if {$inst ne "NULL" && [$inst findITerm CLK] ne "NULL" && [clock_source_net $inst] eq [$link_root getName]} {
+    dict lappend link_groups [[pin_net $inst CLK] getName] $name
+  }
+}
+set link_mean [mean_arrival $link_clock_pins]
+set link_delay_count 0
+puts $link_report [format "link registers %d, port registers %d on %d leaf nets, mean %.3f ns, step %.2f ns" \
+  [llength $link_clock_pins] [llength [concat {*}[dict values $link_groups]]] [dict size $link_groups] $link_mean $link_step]
+puts $link_report [format "%-52s %9s %8s" register before_ns buffers]
+if {!$link_port_balance} {
+  dict for {leaf names} $link_groups {
+    set pins {}
+    foreach name $names {
+      lappend pins $name/CLK
+    }
+    set steps [expr {int(round(($link_mean - [mean_arrival $pins]) / $link_step))}]
+    foreach name $names {
+      puts $link_report [format "%-52s %9.3f %8d" $name [pin_arrival $name/CLK] $steps]
+    }
+    for {set k 0} {$k < $steps} {incr k} {
+      set net [[block] findNet $leaf]
+      touch $net
+      insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $pins] \
+        -buffer_name link_port_delay_$link_delay_count -net_name link_port_delay_$link_delay_count
+      incr link_delay_count
+    }
+  }
+}
+set link_worst 0.0
+set link_mean_after [mean_arrival $link_clock_pins]
+puts $link_report [format "%-52s %9s %9s" register after_ns mean_ns]
+dict for {leaf names} $link_groups {
+  foreach name $names {
+    set arrival [pin_arrival $name/CLK]
+    set link_worst [expr {max($link_worst, abs($arrival - $link_mean_after))}]
+    puts $link_report [format "%-52s %9.3f %9.3f" $name $arrival $link_mean_after]
+  }
+}
+puts $link_report [format "buffers %d, worst offset %.3f ns, new wires estimated" $link_delay_count $link_worst]
+close $link_report
+puts [format "change: %d link delay buffers, worst port register %.3f ns off the link mean" $link_delay_count $link_worst]
+
+# New cells are legalized beside their logic with every other cell locked in place.
+set locked {}
+foreach inst [[block] getInsts] {
+  if {[dict exists $placed_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+set moved 0
+foreach inst [[block] getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed_before $name] && [dict get $placed_before $name] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+    incr moved
+  }
+}
+if {$moved > 0} {
+  error "change: $moved cells of the release moved"
+}
+global_connect
+
+# the changed nets routed again, the rest kept
+set rerouted 0
+foreach name [dict keys $touched_nets] {
+  set net [[block] findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+global_route -end_incremental
+detailed_route -output_drc $report_dir/change_drc.rpt -verbose 1 {*}$::env(DRT_ARGS)
+place_fill
+check_placement -verbose
+check_spares $report_dir/spares.txt
+
+set record [open $report_dir/change_cells.txt w]
+set present [dict create]
+set added {}
+foreach inst [[block] getInsts] {
+  set name [$inst getName]
+  dict set present $name 1
+  if {![dict exists $placed_before $name] && ![is_filler $inst]} {
+    lappend added $inst
+  }
+}
+set removed {}
+foreach name [dict keys $placed_before] {
+  if {![dict exists $present $name]} {
+    lappend removed $name
+  }
+}
+puts $record [format "added %d\nremoved %d\nmoved %d\nnets_touched %d" [llength $added] [llength $removed] \
+  $moved $rerouted]
+foreach inst $added {
+  set name [$inst getName]
+  set shift 0.0
+  if {[dict exists $wanted_places $name]} {
+    set shift [um [distance [$inst getLocation] [dict get $wanted_places $name]]]
+  }
+  puts $record [format "added %-28s %-22s %8.1f um from its place" $name [master_of $inst] $shift]
+}
+foreach name $removed {
+  puts $record "removed $name"
+}
+close $record
+save_stage 8_change
+
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog -remove_cells [concat $fill_masters $decap_masters] $build_dir/final.v
+
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+write_spef $build_dir/final.spef
+read_spef $build_dir/final.spef
+report_stage_timing change
+report_clock_trees change
