@@ -11,6 +11,7 @@ OWN_CHIP_LEVEL ?= $(CHIP_LEVEL)
 OWN_CORE_OUT ?= $(OWN_SIGNOFF)/$(OWN_CORE_LEVEL)
 OWN_CHIP_OUT ?= $(OWN_SIGNOFF)/$(OWN_CHIP_LEVEL)
 OWN_CORE_DEF ?= $(CORE_BUILD)/final.def
+OWN_CORE_ODB ?= $(CORE_BUILD)/final.odb
 OWN_CORE_NETLIST ?= $(OWN_CORE_OUT)/layout/final.v
 OWN_CHIP_NETLIST ?= $(OWN_CHIP_OUT)/layout/final.v
 OWN_CORE_SPEF ?= $(OWN_CORE_OUT)/parasitics
@@ -19,6 +20,7 @@ OWN_PARASITICS ?= spef
 OWN_SCAN_CHAINS ?= $(CORE_BUILD)/reports/scan_chains.txt
 OWN_CORNERS ?= slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 OWN_MODES ?= func shift mbist
+OWN_SPARE_CORNERS ?= slow_1p08V_125C fast_1p32V_m40C
 
 # Until the chip is laid out, its RTL stands for its netlist: pads and the core, without the
 # chip's wiring. The verdicts say so.
@@ -81,11 +83,14 @@ own-hold_buffers:
 own-decap:
 	@$(call own_check,decap,$(PNR_RUN) scripts/own_decap.tcl)
 
-# the map is drawn whenever the check got as far as the flops
+# Placement, regions and the trial connections of every spare flop at each corner in
+# OWN_SPARE_CORNERS. The map is drawn whenever the check got as far as the flops.
 own-spare_cells:
 	@rm -f $(OWN)/spare_cells.tsv $(OWN)/spare_cells.png
-	@status=0; $(call own_check,spare_cells,OWN_MAP_DATA=$(OWN)/spare_cells.tsv $(PNR_RUN) \
-	  scripts/own_spare_cells.tcl) || status=1; \
+	@status=0; $(call own_check,spare_cells,OWN_MAP_DATA=$(OWN)/spare_cells.tsv OWN_CORE_ODB=$(OWN_CORE_ODB) \
+	  OWN_SPARE_CORNERS="$(OWN_SPARE_CORNERS)" OWN_PYTHON=$(OWN_PYTHON) scripts/own_spare_check.sh $(PNR_RUN),\
+	  $(OWN_CORE_DEF) $(OWN_CORE_ODB) $(if $(filter spef,$(OWN_PARASITICS)),$(foreach corner,$(OWN_SPARE_CORNERS),\
+	  $(OWN_CORE_SPEF)/$(corner).spef))) || status=1; \
 	  if [ -s $(OWN)/spare_cells.tsv ]; then $(OWN_PYTHON) scripts/own_spare_map.py $(OWN)/spare_cells.tsv \
 	  $(OWN)/spare_cells.png || status=1; fi; exit $$status
 

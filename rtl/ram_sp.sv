@@ -117,6 +117,7 @@ module ram_sp #(
   assign a_side = a_men || bist_a_men;
   assign b_side = b_men || bist_b_men;
 
-  assert property (@(posedge clk) !$isunknown({a_side, b_side}) |-> !(a_side && b_side));
+  // judged with the core's test_mode low, since a scan capture may load requests on both sides
+  assert property (@(posedge clk) disable iff (agadez_core.test_mode) !$isunknown({a_side, b_side}) |-> !(a_side && b_side));
 
 endmodule

@@ -1,41 +1,8 @@
-source [file join [file dirname [file normalize [info script]]] own_common.tcl]
+source [file join [file dirname [file normalize [info script]]] own_spare_common.tcl]
 
 set layout $::env(OWN_CORE_DEF)
 load_layout $layout
 lassign [areas_by_kind] areas counts
-
-# A spare cell is a logic cell whose outputs drive nothing. Tie cells are left out, because a
-# tie cell left over by a change is not a spare.
-proc is_spare {inst} {
-  set master [$inst getMaster]
-  if {[cell_kind $master] ne "cell" || [string match *tie* [$master getName]]} {
-    return 0
-  }
-  set outputs 0
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal]} {
-      continue
-    }
-    incr outputs
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      continue
-    }
-    if {[llength [$net getBTerms]] > 0} {
-      return 0
-    }
-    foreach load [$net getITerms] {
-      if {[$load isInputSignal]} {
-        return 0
-      }
-    }
-  }
-  return [expr {$outputs > 0}]
-}
-
-proc is_flop {inst} {
-  return [string match {sg13g2_*df*} [[$inst getMaster] getName]]
-}
 
 set spares {}
 set flops {}
@@ -48,11 +15,6 @@ foreach inst [[block] getInsts] {
 }
 set instances [expr {[dict get $counts cell] + [dict get $counts macro]}]
 set share [expr {$instances ? 100.0 * [llength $spares] / $instances : 0.0}]
-
-proc centre_um {inst} {
-  set box [$inst getBBox]
-  return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
-}
 
 # groups: spare cells chained within 30 um of each other
 set link_um 30.0
