@@ -115,7 +115,8 @@ $(STAMPS)/eco.sum: $(CORE_BUILD)/6_route.odb FORCE
 
 $(STAMPS)/change.sum: $(CORE_BUILD)/7_eco.odb FORCE
 	@scripts/stamp.sh $@ "$(DRT_ARGS)" $(STAMPS)/eco.sum $(FLOW_COMMON) flow/core/scan.tcl \
-	  flow/core/finish.tcl flow/core/reports.tcl flow/core/change.tcl scripts/picture.tcl $(CHANGE_PART) \
+	  flow/core/finish.tcl flow/core/reports.tcl flow/core/change.tcl flow/core/change_report.tcl scripts/picture.tcl \
+	  $(CHANGE_PART) \
 	  $(CHANGE_RELEASED_PART)
 
 $(STAMPS)/gds.sum: $(CORE_BUILD)/final.def FORCE
@@ -181,6 +182,7 @@ $(CORE_BUILD)/7_eco.odb $(CORE_BUILD)/7_eco.def &: $(STAMPS)/eco.sum
 # database, DEF, netlist and picture
 $(CORE_BUILD)/final.odb $(CORE_BUILD)/final.def &: $(STAMPS)/change.sum $(CORE_BUILD)/change/synth.v
 	$(call run_layout,8_change,flow/core/change.tcl)
+	$(call run_layout,8_change_report,flow/core/change_report.tcl)
 	@cat $(CORE_BUILD)/reports/change_timing_summary.txt $(CORE_BUILD)/reports/change_spare_regions.txt
 	@head -4 $(CORE_BUILD)/reports/change_cells.txt
 	PICTURE_STAGE=final $(PICTURE_RUN) -exit scripts/picture.tcl > $(LOGS)/final_picture.log 2>&1 \

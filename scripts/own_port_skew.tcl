@@ -25,8 +25,10 @@ set status PASS
 foreach clock [get_clocks *] {
   set name [get_name $clock]
   set period [get_property $clock period]
-  # the core holds macros, so the wider of the sign-off's two skew rules applies
-  set bar [expr {max(0.03 * $period, 0.5)}]
+  # The core holds macros, so the wider of the sign-off's two skew rules applies. Release 1.3 and
+  # Agadez-TM SP 1.1 hold the link port registers to half of it.
+  set limit [expr {max(0.03 * $period, 0.5)}]
+  set bar [expr {$name eq "clk_link" ? $limit / 2 : $limit}]
   set arrivals [dict create]
   set shared 0
   foreach pin [all_registers -clock $name -clock_pins] {
@@ -67,8 +69,9 @@ foreach clock [get_clocks *] {
   if {$worst > $bar} {
     set status FAIL
   }
-  set result [format "%s %.3f ns off the mean %.3f ns at %s, %s the %.3f ns limit, %d port registers" \
-    $name $worst $mean $worst_pin [expr {$worst <= $bar ? "within" : "over"}] $bar $at_ports]
+  set result [format "%s %.3f ns off the mean %.3f ns at %s, %s the %.3f ns %s, %d port registers" \
+    $name $worst $mean $worst_pin [expr {$worst <= $bar ? "within" : "over"}] $bar \
+    [expr {$bar < $limit ? [format "target (half the %.3f ns limit)" $limit] : "limit"}] $at_ports]
   if {$shared > 0} {
     append result ", $shared pins shared with other clocks left out"
   }

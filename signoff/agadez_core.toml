@@ -13,8 +13,8 @@ gds = "build/core/final.gds"
 [frozen]
 start = "build/core/7_eco.def"
 keep = ["placement", "ports", "pins", "pin_order", "outline"]
-except = ["FILLER_*", "spare_clock_gate", "spare_clock_enable", "spare_clock_enable_lo", "spare_clock_enable_hi", "clkbuf_*_spare_clock", "clkload*"]
-reason = "release 1.3 is an all-layer ECO of release 1.2: fill is taken out for legalization and put back, and the spare flops' old gate, enable register, ties and branch are removed"
+except = ["spare_clock_gate", "spare_clock_enable", "spare_clock_enable_lo", "spare_clock_enable_hi", "clkbuf_*_spare_clock", "hold10813"]
+reason = "release 1.3 is an all-layer ECO of release 1.2: the spare flops' old gate, its enable register with its ties and hold buffer, and its branch are removed; new cells take the places of fill"
 
 # the core's power on the workload at the typical corner, within 2% of release 1.2's 12.28 mW (r21)
 [[goal]]

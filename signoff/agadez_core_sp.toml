@@ -12,8 +12,8 @@ gds = "build/core_sp/final.gds"
 [frozen]
 start = "build/core_sp/7_eco.def"
 keep = ["placement", "ports", "pins", "pin_order", "outline"]
-except = ["FILLER_*", "spare_clock_gate", "spare_clock_enable", "spare_clock_enable_lo", "spare_clock_enable_hi", "clkbuf_*_spare_clock", "clkload*"]
-reason = "Agadez-TM SP 1.1 is an all-layer ECO of Agadez-TM SP 1.0: fill is taken out for legalization and put back, and the spare flops' old gate, enable register, ties and branch are removed"
+except = ["spare_clock_gate", "spare_clock_enable", "spare_clock_enable_lo", "spare_clock_enable_hi", "clkbuf_*_spare_clock", "hold10113"]
+reason = "Agadez-TM SP 1.1 is an all-layer ECO of Agadez-TM SP 1.0: the spare flops' old gate, its enable register with its ties and hold buffer, and its branch are removed; new cells take the places of fill"
 
 # the core's power on the workload at the typical corner, within 2% of Agadez-TM SP 1.0's 11.25 mW (r21)
 [[goal]]

@@ -3,12 +3,14 @@ source $flow_dir/core/scan.tcl
 source $flow_dir/core/finish.tcl
 source $flow_dir/core/reports.tcl
 
-# the released routed core, with its own extraction
-load_stage 7_eco {slow fast}
-read_modes_again
+# The released routed core, with its own extraction, at the slow corner in functional mode, where
+# the clock arrivals that place the spare branches are read. Every mode and corner is reported after.
+read_views slow
+read_db $build_dir/7_eco.odb
+set ::clock_tree_built 1
+read_timing_setup
 set_routing_layers -signal Metal2-$top_signal_layer
 read_spef $build_dir/7_eco.spef
-report_stage_timing change_start
 
 set touched_nets [dict create]
 set wanted_places [dict create]
@@ -110,7 +112,7 @@ proc mean_point {insts} {
 }
 
 proc pin_arrival {pin} {
-  return [get_property [get_pins $pin] arrival_max]
+  return [get_property [get_pins $pin] arrival_max_rise]
 }
 
 # fill out, so that new cells find sites; decap stays
@@ -120,8 +122,13 @@ foreach inst [[block] getInsts] {
   }
 }
 set placed_before [dict create]
+set status_before [dict create]
 foreach inst [[block] getInsts] {
   dict set placed_before [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    dict set status_before [$inst getName] PLACED
+    $inst setPlacementStatus LOCKED
+  }
 }
 global_route -start_incremental
 
@@ -175,7 +182,7 @@ if {[llength $id_bits] > 0} {
       set bit [expr {4 * $nibble + $offset}]
       attach $cell $pin [register_q "u_regs/cmd_addr\[$bit\]\$"]
     }
-    set net [add_net id_select_zero_$nibble]
+    set net [add_net id_select_zero_${nibble}_net]
     attach $cell Y $net
     lappend zero_nets $net
   }
@@ -183,23 +190,23 @@ if {[llength $id_bits] > 0} {
   foreach pin {A B C D} net $zero_nets {
     attach $cell $pin $net
   }
-  set address_net [add_net id_select_address]
+  set address_net [add_net id_select_address_net]
   attach $cell X $address_net
   set cell [add_cell sg13g2_nor2b_1 id_select_read $id_x $id_y]
   attach $cell A [register_q {u_regs/cmd_write$}]
   attach $cell B_N [register_q {u_regs/cmd_done$}]
-  set read_net [add_net id_select_read]
+  set read_net [add_net id_select_read_net]
   attach $cell Y $read_net
   set cell [add_cell sg13g2_and2_1 id_select $id_x $id_y]
   attach $cell A $address_net
   attach $cell B $read_net
-  set and_net [add_net id_select_and]
+  set and_net [add_net id_select_and_net]
   attach $cell X $and_net
 
   # rdata is clocked behind its gate, after cmd_done, so the select is delayed for hold
   set cell [add_cell sg13g2_dlygate4sd3_1 id_select_delay $id_x $id_y]
   attach $cell A $and_net
-  set select_net [add_net id_select]
+  set select_net [add_net id_select_net]
   attach $cell X $select_net
 
   foreach bit $id_bits flop $rdata_flops {
@@ -208,14 +215,14 @@ if {[llength $id_bits] > 0} {
     set tie_master [expr {$value ? "sg13g2_tiehi" : "sg13g2_tielo"}]
     set tie_pin [expr {$value ? "L_HI" : "L_LO"}]
     set tie [add_cell $tie_master id_tie_$bit $x $y]
-    set tie_net [add_net id_tie_$bit]
+    set tie_net [add_net id_tie_${bit}_net]
     attach $tie $tie_pin $tie_net
     set mux [add_cell sg13g2_mux2_1 id_mux_$bit $x $y]
     set d_net [pin_net $flop D]
     attach $mux A0 $d_net
     attach $mux A1 $tie_net
     attach $mux S $select_net
-    set mux_net [add_net id_mux_$bit]
+    set mux_net [add_net id_mux_${bit}_net]
     attach $mux X $mux_net
     attach $flop D $mux_net
   }
@@ -247,6 +254,15 @@ while {[llength $branch_nets] > 0} {
   }
 }
 set old_enable [find_cell spare_clock_enable]
+set net [pin_net $old_gate GATE]
+while {$net ne "NULL" && [net_driver $net] ne "NULL" && ![string match *dbBTerm* [net_driver $net]]} {
+  set inst [[net_driver $net] getInst]
+  if {$inst eq $old_enable || ![regexp {^sg13g2_(buf|dlygate)} [master_of $inst]]} {
+    break
+  }
+  lappend branch_cells $inst
+  set net [pin_net $inst A]
+}
 set old_nets {}
 foreach inst [concat [list $old_gate $old_enable] $branch_cells] {
   foreach iterm [$inst getITerms] {
@@ -350,6 +366,15 @@ foreach inst [[block] getInsts] {
   if {[$master isSequential] && ![is_spare $inst] && [$inst findITerm CLK] ne "NULL"
       && ![string match sg13g2_*lgcp_* [$master getName]] && ![string match sg13g2_dl* [$master getName]]
       && [clock_domain $inst] eq $spare_clock_port} {
+    set data [pin_net $inst D]
+    while {$data ne "NULL" && [net_driver $data] ne "NULL" && ![string match *dbBTerm* [net_driver $data]]
+           && [string match sg13g2_buf_* [master_of [[net_driver $data] getInst]]]} {
+      set data [pin_net [[net_driver $data] getInst] A]
+    }
+    if {$data ne "NULL" && [net_driver $data] ne "NULL" && ![string match *dbBTerm* [net_driver $data]]
+        && [string match sg13g2_tie* [master_of [[net_driver $data] getInst]]]} {
+      continue
+    }
     lappend functional [list $inst {*}[centre $inst]]
   }
 }
@@ -359,7 +384,7 @@ proc nearest_register {inst} {
   set best_distance 1e18
   foreach entry $::functional {
     lassign $entry register rx ry
-    set d [expr {abs($rx - $x) + abs($ry - $y)}]
+    set d [expr {hypot($rx - $x, $ry - $y)}]
     if {$d < $best_distance} {
       set best $register
       set best_distance $d
@@ -412,6 +437,25 @@ proc clusters {flops limit} {
   return [concat [clusters [lrange $sorted 0 $half-1] $limit] [clusters [lrange $sorted $half end] $limit]]
 }
 
+# Clusters of flops whose neighbours' clocks arrive close together, so that one buffer suits all
+proc clusters_by_arrival {flops limit} {
+  set keyed {}
+  foreach flop $flops {
+    lappend keyed [list [pin_arrival [[nearest_register $flop] getName]/CLK] [$flop getName] $flop]
+  }
+  set sorted {}
+  foreach entry [lsort -real -index 0 [lsort -index 1 $keyed]] {
+    lappend sorted [lindex $entry 2]
+  }
+  set count [expr {int(ceil([llength $sorted] / double($limit)))}]
+  set size [expr {int(ceil([llength $sorted] / double($count)))}]
+  set result {}
+  for {set start 0} {$start < [llength $sorted]} {incr start $size} {
+    lappend result [lrange $sorted $start [expr {$start + $size - 1}]]
+  }
+  return $result
+}
+
 # Each gate hangs on a net of the free tree above its region's neighbour registers, chosen so that
 # the tap's arrival plus the gate and its branch comes nearest to the neighbours' own arrival, and so
 # that a spare used beside a register shares most of its clock path. The enable register takes the
@@ -419,14 +463,24 @@ proc clusters {flops limit} {
 # buffer sit at the tap's nearest pin, so that only a short wire toggles while
 # the region is shut, and the long wires behind the gate cost nothing.
 set spare_tap_fanout 8
+set spare_tap_reach 150.0
+# the top of the tree spans the core, and a gate on it would slow the clock's edges at its far end
+set spare_tap_span 600.0
+# The sign-off holds clock edges to 0.15 ns at the typical corner. A tap takes two more pins, so
+# only nets well inside that at the slow corner qualify.
+set spare_tap_slew 0.16
+set tapped_nets [dict create]
+set bad_taps [dict create]
 set spare_branch_guess 0.7
 set spare_trim_half_step 0.04
 set spare_tap_share_cost 0.1
 set region_gates [dict create]
 set clock_net_names [dict create]
+# taps on the tree builder's own nets, never on the delay chains of the macros' and port registers'
+# clocks, whose balance they would upset
 set trunk_nets {}
 foreach net $clock_nets {
-  if {[regexp {^sg13g2_buf_(4|8|16)$} [master_of [[net_driver $net] getInst]]]} {
+  if {[string match clknet_* [$net getName]]} {
     lappend trunk_nets $net
     dict set clock_net_names [$net getName] 1
   }
@@ -463,13 +517,13 @@ dict for {region flops} $regions {
   set enable [add_cell sg13g2_dfrbpq_1 spare_enable_$region $x $y]
   set low [add_cell sg13g2_tielo spare_enable_${region}_lo $x $y]
   set high [add_cell sg13g2_tiehi spare_enable_${region}_hi $x $y]
-  set low_net [add_net spare_enable_${region}_lo]
-  set high_net [add_net spare_enable_${region}_hi]
+  set low_net [add_net spare_enable_${region}_lo_net]
+  set high_net [add_net spare_enable_${region}_hi_net]
   attach $low L_LO $low_net
   attach $high L_HI $high_net
   attach $enable D $low_net
   attach $enable RESET_B $high_net
-  set enable_net [add_net spare_enable_$region]
+  set enable_net [add_net spare_enable_${region}_net]
   attach $enable Q $enable_net
   attach $gate GATE $enable_net
   set neighbours {}
@@ -495,6 +549,11 @@ proc nearest_pin_point {net location} {
 
 proc move_cell {inst point} {
   lassign $point x y
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+      touch [$iterm getNet]
+    }
+  }
   $inst setLocation [expr {int($x)}] [expr {int($y)}]
   dict set ::wanted_places [$inst getName] [list [expr {int($x)}] [expr {int($y)}]]
 }
@@ -514,7 +573,44 @@ proc region_arrivals {region} {
 }
 
 # the tap whose arrival comes nearest to the wanted one, and rather before it than after
+# the larger side of the box round a net's pins, in microns
+proc net_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [centre [$iterm getInst]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [um [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]]
+}
+
+# the slowest edge at the net's loads
+proc net_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+      if {$slew ne "" && $slew > $worst} {
+        set worst $slew
+      }
+    }
+  }
+  return $worst
+}
+
+# the nets nearer the region first; a gate far from its tap would slow the tap's clock edges
 proc choose_tap {region wanted} {
+  foreach reach [list $::spare_tap_reach [expr {2 * $::spare_tap_reach}] [expr {4 * $::spare_tap_reach}]] {
+    set tap [choose_tap_within $region $wanted $reach]
+    if {$tap ne "NULL"} {
+      return $tap
+    }
+  }
+  error "change: no tap with room within [expr {4 * $::spare_tap_reach}] um of spare region $region"
+}
+
+proc choose_tap_within {region wanted reach} {
   lassign [dict get $::region_gates $region] gate enable flops neighbours
   set candidates [dict create]
   foreach register $neighbours {
@@ -524,13 +620,22 @@ proc choose_tap {region wanted} {
       }
     }
   }
+  foreach net $::trunk_nets {
+    if {![dict exists $candidates [$net getName]]} {
+      dict set candidates [$net getName] 0
+    }
+  }
   set current [pin_net $gate CLK]
   set best NULL
   set best_cost 1e18
   dict for {name count} $candidates {
     set net [[block] findNet $name]
     set room [expr {$net eq $current ? 0 : 2}]
-    if {[net_loads $net] + $room > $::spare_tap_fanout} {
+    if {[net_loads $net] + $room > $::spare_tap_fanout || [net_span $net] > $::spare_tap_span
+        || ($net ne $current && [net_slew $net] > $::spare_tap_slew)
+        || ($net ne $current && [dict exists $::tapped_nets $name]) || [dict exists $::bad_taps $name]
+        || [distance [nearest_pin_point $net [lindex [dict get $::region_gates $region] 5]] \
+              [lindex [dict get $::region_gates $region] 5]] > [dbu $reach]} {
       continue
     }
     set arrival [pin_arrival [[[net_driver $net] getInst] getName]/X]
@@ -540,9 +645,6 @@ proc choose_tap {region wanted} {
       set best $net
       set best_cost $cost
     }
-  }
-  if {$best eq "NULL"} {
-    error "change: no tap with room for spare region $region"
   }
   return $best
 }
@@ -555,20 +657,31 @@ proc mean_of {pins} {
   return [expr {$sum / [llength $pins]}]
 }
 
-# each cluster's lateness against its flops' neighbours
+# each spare flop's lateness against its neighbour, and each cluster's latest
+proc flop_offset {flop neighbour} {
+  return [expr {[pin_arrival [$flop getName]/CLK] - [pin_arrival [$neighbour getName]/CLK]}]
+}
+
 proc cluster_offsets {region} {
   set offsets {}
   foreach group [lindex [dict get $::region_gates $region] 6] {
     lassign $group buffer flops neighbours
-    set spare_pins {}
-    foreach flop $flops {
-      lappend spare_pins [$flop getName]/CLK
+    set latest -1e9
+    foreach flop $flops neighbour $neighbours {
+      set latest [expr {max($latest, [flop_offset $flop $neighbour])}]
     }
-    set neighbour_pins {}
-    foreach register $neighbours {
-      lappend neighbour_pins [$register getName]/CLK
+    lappend offsets $latest
+  }
+  return $offsets
+}
+
+proc flop_offsets {region} {
+  set offsets {}
+  foreach group [lindex [dict get $::region_gates $region] 6] {
+    lassign $group buffer flops neighbours
+    foreach flop $flops neighbour $neighbours {
+      lappend offsets [flop_offset $flop $neighbour]
     }
-    lappend offsets [expr {[mean_of $spare_pins] - [mean_of $neighbour_pins]}]
   }
   return $offsets
 }
@@ -578,6 +691,10 @@ proc hang_gate {region tap} {
   if {[pin_net $gate CLK] eq $tap} {
     return
   }
+  if {[pin_net $gate CLK] ne "NULL"} {
+    dict unset ::tapped_nets [[pin_net $gate CLK] getName]
+  }
+  dict set ::tapped_nets [$tap getName] 1
   attach $gate CLK $tap
   set point [nearest_pin_point $tap $centre_point]
   foreach inst [concat [list $gate $enable] $others] {
@@ -606,8 +723,9 @@ proc nearest_net {nets location room} {
   return $best
 }
 
-# A first build with a guessed branch delay; then the tap that brings the latest cluster of each
-# region to its neighbours, and delay buffers ahead of the earlier clusters, added one at a time.
+# A first build with a guessed branch delay. Then each region takes the tap that brings its latest
+# spare flop to its neighbour, and delay buffers go ahead of the clusters and then the flops that
+# are early, one at a time, until each flop is within half a buffer of its neighbour's clock.
 dict for {region entry} $region_gates {
   lassign [region_arrivals $region] spare target tap
   hang_gate $region [choose_tap $region [expr {$target - $spare_branch_guess}]]
@@ -619,16 +737,25 @@ dict for {region entry} $region_gates {
 set spare_trim_buffer sg13g2_buf_1
 set spare_trim_rounds 40
 set trim_count 0
+
+# a delay buffer ahead of one pin, placed at that pin's cell
+proc trim {pin} {
+  lassign [split $pin /] name pin_name
+  set load [[block] findInst $name]
+  touch [pin_net $load $pin_name]
+  insert_buffer -buffer_cell $::spare_trim_buffer -load_pins [get_pins $pin] \
+    -buffer_name spare_trim_$::trim_count -net_name spare_trim_net_$::trim_count
+  set buffer [[net_driver [pin_net $load $pin_name]] getInst]
+  move_cell $buffer [centre $load]
+  incr ::trim_count
+}
+
 for {set round 0} {$round < $spare_trim_rounds} {incr round} {
   set inserted 0
   dict for {region entry} $region_gates {
     foreach group [lindex $entry 6] offset [cluster_offsets $region] {
       if {$offset < -$spare_trim_half_step} {
-        set buffer [lindex $group 0]
-        touch [pin_net $buffer A]
-        insert_buffer -buffer_cell $spare_trim_buffer -load_pins [get_pins [$buffer getName]/A] \
-          -buffer_name spare_trim_$trim_count -net_name spare_trim_$trim_count
-        incr trim_count
+        trim [[lindex $group 0] getName]/A
         incr inserted
       }
     }
@@ -637,22 +764,25 @@ for {set round 0} {$round < $spare_trim_rounds} {incr round} {
     break
   }
 }
-puts "change: $trim_count delay buffers ahead of spare clusters"
-
-set region_report [open $report_dir/change_spare_regions.txt w]
-puts $region_report [format "%-14s %6s %8s %-26s %-22s %8s %8s %8s %8s" region flops clusters tap test_enable \
-  tap_ns spare_ns earliest latest]
-dict for {region entry} $region_gates {
-  lassign $entry gate enable flops neighbours
-  lassign [region_arrivals $region] spare target tap
-  set offsets [cluster_offsets $region]
-  puts $region_report [format "%-14s %6d %8d %-26s %-22s %8.3f %8.3f %8.3f %8.3f" spare_gate_$region [llength $flops] \
-    [llength $offsets] [[pin_net $gate CLK] getName] [[pin_net $gate SCE] getName] $tap $spare \
-    [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+for {set round 0} {$round < $spare_trim_rounds} {incr round} {
+  set inserted 0
+  dict for {region entry} $region_gates {
+    foreach group [lindex $entry 6] {
+      lassign $group buffer flops neighbours
+      foreach flop $flops neighbour $neighbours {
+        if {[flop_offset $flop $neighbour] < -$spare_trim_half_step} {
+          trim [$flop getName]/CLK
+          incr inserted
+        }
+      }
+    }
+  }
+  if {$inserted == 0} {
+    break
+  }
 }
-puts $region_report "earliest and latest: the clusters' mean clock arrival against their neighbour registers', slow corner"
-close $region_report
-puts "change: [dict size $region_gates] spare regions"
+puts "change: $trim_count delay buffers ahead of spare clusters and flops"
+
 
 # Link port registers. Release 1.2's tree left them up to 0.578 ns from the link clock's mean; each
 # leaf net's port registers get one shared chain of small buffers ahead of their clock pins, as
@@ -680,7 +810,11 @@ proc mean_arrival {pins} {
   return [expr {$sum / [llength $pins]}]
 }
 
+set link_buffer sg13g2_buf_2
 set link_step 0.13
+# The chains stop short of the mean, well inside half the port skew limit, because in shift mode
+# the same registers take clk_core and each step of delay comes off their hold margin there.
+set link_short 0.12
 set link_report [open $report_dir/change_link_port_clock.txt w]
 set link_root [pin_net [unit_inst u_link_clk_mux u_mux] X]
 proc clock_source_net {inst} {
@@ -726,15 +860,15 @@ if {!$link_port_balance} {
     foreach name $names {
       lappend pins $name/CLK
     }
-    set steps [expr {int(round(($link_mean - [mean_arrival $pins]) / $link_step))}]
+    set steps [expr {int(round(($link_mean - $link_short - [mean_arrival $pins]) / $link_step))}]
     foreach name $names {
       puts $link_report [format "%-52s %9.3f %8d" $name [pin_arrival $name/CLK] $steps]
     }
     for {set k 0} {$k < $steps} {incr k} {
       set net [[block] findNet $leaf]
       touch $net
-      insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $pins] \
-        -buffer_name link_port_delay_$link_delay_count -net_name link_port_delay_$link_delay_count
+      insert_buffer -buffer_cell $link_buffer -load_pins [get_pins $pins] \
+        -buffer_name link_port_delay_$link_delay_count -net_name link_port_delay_net_$link_delay_count
       incr link_delay_count
     }
   }
@@ -753,46 +887,160 @@ puts $link_report [format "buffers %d, worst offset %.3f ns, new wires estimated
 close $link_report
 puts [format "change: %d link delay buffers, worst port register %.3f ns off the link mean" $link_delay_count $link_worst]
 
-# New cells are legalized beside their logic with every other cell locked in place.
-set locked {}
-foreach inst [[block] getInsts] {
-  if {[dict exists $placed_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# New cells are legalized beside their logic with every released cell locked in place, and the
+# changed nets are routed again with the rest kept.
+proc legalize_and_route {drc_report} {
+  detailed_placement
+  set moved {}
+  foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::placed_before $name]
+        && [dict get $::placed_before $name] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+      lappend moved "$name [master_of $inst] [$inst getPlacementStatus] [dict get $::placed_before $name] [$inst getLocation]"
+    }
   }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-set moved 0
-foreach inst [[block] getInsts] {
-  set name [$inst getName]
-  if {[dict exists $placed_before $name] && [dict get $placed_before $name] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
-    incr moved
+  if {[llength $moved] > 0} {
+    error "change: [llength $moved] cells of the release moved: [lrange $moved 0 4]"
   }
+  global_connect
+  foreach name [dict keys $::touched_nets] {
+    set net [[block] findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $drc_report -verbose 1 {*}$::env(DRT_ARGS)
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+  write_spef $::build_dir/8_change.spef
+  read_spef $::build_dir/8_change.spef
 }
-if {$moved > 0} {
-  error "change: $moved cells of the release moved"
-}
-global_connect
+legalize_and_route $report_dir/change_drc.rpt
 
-# the changed nets routed again, the rest kept
-set rerouted 0
-foreach name [dict keys $touched_nets] {
-  set net [[block] findNet $name]
-  if {$net eq "NULL"} {
-    continue
+# The estimates of the new clock wires miss the routed ones by some tens of picoseconds a stage, so
+# the spare flops are trimmed again on the extracted wires: a delay buffer ahead of each early flop,
+# and the last one taken out ahead of each late flop that has one of its own.
+proc own_trim {flop} {
+  set net [pin_net $flop CLK]
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || [string match *dbBTerm* $driver]} {
+    return NULL
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  set inst [$driver getInst]
+  if {[string match spare_trim_* [$inst getName]] && [net_loads $net] == 1} {
+    return $inst
   }
-  incr rerouted
+  return NULL
 }
-global_route -end_incremental
-detailed_route -output_drc $report_dir/change_drc.rpt -verbose 1 {*}$::env(DRT_ARGS)
+
+set spare_refine_rounds 8
+set spare_retap_rounds 4
+set spare_retap_late 0.15
+# a tap whose routed edge at the gate is slower than this is given up for another
+set spare_tap_slew_routed 0.2
+set spare_trim_step 0.1
+# a spare a little after its neighbour, where the hold window of the way back is narrower
+set spare_trim_aim 0.02
+set spare_trim_half_step 0.05
+for {set round 0} {$round < $spare_refine_rounds} {incr round} {
+  global_route -start_incremental
+  set added 0
+  set taken 0
+  set tapped 0
+  dict for {region entry} $region_gates {
+    if {$round < $spare_retap_rounds} {
+      set gate [lindex $entry 0]
+      set latest [expr {[tcl::mathfunc::max {*}[flop_offsets $region]] - $spare_trim_aim}]
+      set slew [get_property [get_pins [$gate getName]/CLK] slew_max]
+      if {$slew > $spare_tap_slew_routed} {
+        dict set bad_taps [[pin_net $gate CLK] getName] 1
+        if {![catch {choose_tap $region [expr {[pin_arrival [$gate getName]/CLK] - max(0.0, $latest)}]} tap]} {
+          hang_gate $region $tap
+          incr tapped
+          continue
+        }
+        puts "change: spare region $region keeps its tap, [format %.3f $slew] ns at the gate, for want of another"
+      }
+      if {$latest > $spare_retap_late} {
+        set tap [choose_tap $region [expr {[pin_arrival [$gate getName]/CLK] - $latest}]]
+        if {$tap ne [pin_net $gate CLK]} {
+          hang_gate $region $tap
+          incr tapped
+          continue
+        }
+      }
+    }
+    foreach group [lindex $entry 6] {
+      lassign $group buffer flops neighbours
+      foreach flop $flops neighbour $neighbours {
+        set offset [expr {[flop_offset $flop $neighbour] - $spare_trim_aim}]
+        if {$offset < -$spare_trim_half_step} {
+          set count [expr {max(1, int(round(-$offset / $spare_trim_step)))}]
+          for {set k 0} {$k < $count} {incr k} {
+            trim [$flop getName]/CLK
+            incr added
+          }
+        } elseif {$offset > $spare_trim_half_step && [set last [own_trim $flop]] ne "NULL"} {
+          set upstream [pin_net $last A]
+          set own_net [pin_net $last X]
+          touch $upstream
+          [$flop findITerm CLK] disconnect
+          [$flop findITerm CLK] connect $upstream
+          odb::dbInst_destroy $last
+          dict unset touched_nets [$own_net getName]
+          odb::dbNet_destroy $own_net
+          incr taken
+        } elseif {$offset > $spare_trim_half_step} {
+          # a late flop without a buffer of its own moves up to its buffer's input
+          set driver [net_driver [pin_net $flop CLK]]
+          if {$driver ne "NULL" && ![string match *dbBTerm* $driver]
+              && [regexp {^sg13g2_buf_} [master_of [$driver getInst]]]} {
+            set upstream [pin_net [$driver getInst] A]
+            set source [net_driver $upstream]
+            if {[net_loads $upstream] < $spare_tap_fanout && [net_loads [pin_net $flop CLK]] > 1
+                && $source ne "NULL" && ![string match *dbBTerm* $source]
+                && [regexp {^sg13g2_buf_(4|8|16)$} [master_of [$source getInst]]]} {
+              touch [pin_net $flop CLK]
+              touch $upstream
+              [$flop findITerm CLK] disconnect
+              [$flop findITerm CLK] connect $upstream
+              incr taken
+            }
+          }
+        }
+      }
+    }
+  }
+  puts "change: refinement $round, $tapped regions tapped again, $added delay buffers added and $taken taken out"
+  if {$added == 0 && $taken == 0 && $tapped == 0} {
+    global_route -end_incremental
+    break
+  }
+  legalize_and_route $report_dir/change_drc.rpt
+}
+set region_report [open $report_dir/change_spare_regions.txt w]
+puts $region_report [format "%-14s %6s %8s %-26s %-22s %8s %8s %8s %8s" region flops clusters tap test_enable \
+  tap_ns spare_ns earliest latest]
+dict for {region entry} $region_gates {
+  lassign $entry gate enable flops neighbours
+  lassign [region_arrivals $region] spare target tap
+  set offsets [flop_offsets $region]
+  puts $region_report [format "%-14s %6d %8d %-26s %-22s %8.3f %8.3f %8.3f %8.3f" spare_gate_$region [llength $flops] \
+    [llength $offsets] [[pin_net $gate CLK] getName] [[pin_net $gate SCE] getName] $tap $spare \
+    [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+}
+puts $region_report "earliest and latest: spare flops' clock arrival against their neighbour registers', slow corner, extracted wires"
+close $region_report
+puts "change: [dict size $region_gates] spare regions"
+set moved 0
+set rerouted [dict size $touched_nets]
 place_fill
+dict for {name status} $status_before {
+  set inst [[block] findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setPlacementStatus $status
+  }
+}
 check_placement -verbose
 check_spares $report_dir/spares.txt
 
@@ -834,6 +1082,3 @@ write_verilog -remove_cells [concat $fill_masters $decap_masters] $build_dir/fin
 
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 write_spef $build_dir/final.spef
-read_spef $build_dir/final.spef
-report_stage_timing change
-report_clock_trees change

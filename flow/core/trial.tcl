@@ -15,17 +15,34 @@ read_modes_again
 set_routing_layers -signal Metal2-$top_signal_layer
 read_spef $build_dir/final.spef
 
+# the flops behind a regional gate, down through its buffers
+proc region_flops {number} {
+  set flops {}
+  set nets [list [pin_net [[block] findInst spare_gate_$number] GCLK]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isSequential]} {
+        lappend flops $inst
+      } else {
+        lappend nets [pin_net $inst X]
+      }
+    }
+  }
+  return $flops
+}
+
 # the region with the most spare flops
 set region ""
 set most 0
 foreach inst [[block] getInsts] {
   if {[regexp {^spare_gate_(\d+)$} [$inst getName] -> number]} {
-    set flops 0
-    foreach cluster [[[block] findNet spare_clock_${number}_root] getITerms] {
-      if {[$cluster isInputSignal]} {
-        incr flops [expr {[llength [[pin_net [$cluster getInst] X] getITerms]] - 1}]
-      }
-    }
+    set flops [llength [region_flops $number]]
     if {$flops > $most} {
       set region $number
       set most $flops
@@ -37,7 +54,7 @@ if {$region eq ""} {
 }
 set gate [[block] findInst spare_gate_$region]
 set enable_net [pin_net $gate GATE]
-set high_net [[block] findNet spare_enable_${region}_hi]
+set high_net [pin_net [[block] findInst spare_enable_$region] RESET_B]
 puts "trial: spare region $region, $most flops, GATE from [$enable_net getName] to [$high_net getName]"
 
 set cells_before [dict create]
@@ -83,20 +100,12 @@ puts $report "region $region flops $most"
 puts $report "gate_enable [[pin_net $gate GATE] getName]"
 set unclocked 0
 set latest 0.0
-foreach iterm [[[block] findNet spare_clock_${region}_root] getITerms] {
-  if {![$iterm isInputSignal]} {
-    continue
+foreach flop [region_flops $region] {
+  set pin [$flop getName]/CLK
+  if {[llength [get_property [get_pins $pin] clocks]] == 0} {
+    incr unclocked
   }
-  foreach load [[pin_net [$iterm getInst] X] getITerms] {
-    if {[$load isInputSignal]} {
-      set pin [[$load getInst] getName]/CLK
-      set clocks [get_property [get_pins $pin] clocks]
-      if {[llength $clocks] == 0} {
-        incr unclocked
-      }
-      set latest [expr {max($latest, [get_property [get_pins $pin] arrival_max])}]
-    }
-  }
+  set latest [expr {max($latest, [get_property [get_pins $pin] arrival_max_rise])}]
 }
 puts $report "unclocked_flops $unclocked"
 puts $report [format "latest_clock_arrival_ns %.3f" $latest]

@@ -16,16 +16,24 @@ set stream [open $trial_dir/trial_region.txt]
 regexp {region (\d+)} [read $stream] -> region
 close $stream
 
+# every pin of a region's branch, from the gate's output down to the flops' clocks
 proc region_pins {number} {
+  set gate [[block] findInst spare_gate_$number]
   set pins [list spare_gate_$number/GCLK spare_enable_$number/Q]
-  foreach cluster [[[block] findNet spare_clock_${number}_root] getITerms] {
-    lappend pins [[$cluster getInst] getName]/[[$cluster getMTerm] getName]
-    if {![$cluster isInputSignal]} {
-      continue
-    }
-    lappend pins [[$cluster getInst] getName]/X
-    foreach load [[pin_net [$cluster getInst] X] getITerms] {
-      lappend pins [[$load getInst] getName]/[[$load getMTerm] getName]
+  set nets [list [pin_net $gate GCLK]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      lappend pins [$inst getName]/[[$iterm getMTerm] getName]
+      if {![[$inst getMaster] isSequential]} {
+        lappend pins [$inst getName]/X
+        lappend nets [pin_net $inst X]
+      }
     }
   }
   return $pins
@@ -54,7 +62,7 @@ foreach inst [[block] getInsts] {
 set gate [[block] findInst spare_gate_$region]
 set enable_net [pin_net $gate GATE]
 [$gate findITerm GATE] disconnect
-[$gate findITerm GATE] connect [[block] findNet spare_enable_${region}_hi]
+[$gate findITerm GATE] connect [pin_net [[block] findInst spare_enable_$region] RESET_B]
 set open_mw [total_mw $trial_dir/power_open.txt]
 
 [$gate findITerm GATE] disconnect
