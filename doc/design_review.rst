@@ -993,3 +993,162 @@ pad rather than its second renumbers 29 pads instead of 45, and the freeze
 took that up. The first run's core, die and
 macro figures, the parts of the power estimate and the ``ID`` 0x41475A53 in
 the interface specification, the part package and ``u_regs`` check out.
+
+Review of release 1.3 and Agadez-TM SP 1.1
+==========================================
+
+The change set of release 1.3 and Agadez-TM SP 1.1 (*Agadez-TM design plan*,
+Release 1.3 and Agadez-TM SP 1.1) was reviewed twice before its sign-off
+run. A reading of the released derivative gave S1 to S3, and a reading of the
+change plan gave E1 to E5; both ran nothing. S1, S2 and E1 to E3 are taken
+here as the project's own rows. The plan's own review then took only the
+requirements and the changed plan, worked the cases below through it and ran
+nothing (C1 to C10). Its figures are arithmetic on the plan's numbers, and the
+rows say where a conclusion rests on an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - S1
+     - Core mutant 17 of Agadez-TM SP 1.0 (the B side's BIST write enable
+       inverted in ``ram_sp``) survives. Under it a second-pass read writes
+       the expected word and returns it, so a word changed between a
+       second-pass write and its read escapes the memory test.
+     - medium
+     - ``tests/mbist_flip`` flips bit 17 of word 300 of ``u_nod0_ram``'s
+       macro model after its second-pass write and expects ``MBIST_FAIL``
+       bit 2 and ``MBIST_ADDR_2`` 300 over SPI. The locked testbench cannot
+       take it, so it runs beside it.
+     - ``make -f tests/mbist_flip/mbist_flip.mk mbist-flip`` passes on both
+       products; ``mbist-flip-fault`` with ``tests/faults/sp_bist_b_wen.patch``
+       reads ``MBIST_FAIL`` 0 and fails.
+   * - S2
+     - In scan capture both logical ports of one single-port memory can be
+       requested, and the assertion, with no mode term, fires.
+     - low
+     - The capture behaviour is written (the macro takes B's request) and
+       the assertion is judged with the core's ``test_mode`` low.
+     - ``tests/sp_capture`` passes with the scoped assertion and stops on
+       the unscoped one; the functional fault still stops 7 of 12 runs.
+   * - E1
+     - A shut region costs its enable register, its gate's clock pin and
+       its tap wire; one region a spare group would add about 0.85 mW.
+     - high
+     - Twelve regions, derived from the 0.25 mW bound on an opened region
+       and the 2% bound on the core's power, each tapped near its region.
+     - Sign-off power of each final core against 12.52 and 11.47 mW.
+   * - E2
+     - A branch hung where the single gate was puts spares 0.9 to 1.4 ns
+       after the leaves; taps high enough for an arrival window lose common
+       path and, with OCV, hold.
+     - medium
+     - Taps on the tree builder's nets above or near the neighbours; delay
+       buffers behind the shut gate, trimmed on extracted wires.
+     - The own spare check's trial at both corners, seen to fail on r21's
+       cores.
+   * - E3
+     - Spares among ``clk_link`` or ``spi_sck`` registers would be judged
+       against other clocks' latencies. Release 1.2's link port registers
+       keep 22 ps of skew margin.
+     - low
+     - Judged against ``clk_core`` alone, with the other clocks' neighbours
+       listed; release 1.3's link port registers get delay chains.
+     - The own spare check's list; the own port skew check at 0.300 ns,
+       seen to fail on release 1.2 (0.578 ns).
+   * - C1
+     - Shift hold into a chained link port register: three buffers of
+       about half their 0.13 ns each at the fast corner (estimate) would
+       take about 0.11 ns from a 0.089 ns margin, and the stage has no hold
+       repair.
+     - high
+     - The chains stop 0.12 ns short of the mean (36 buffers rather than
+       48 in release 1.3), which the stage's report puts at 0.046 ns of
+       shift hold at the fast corner.
+     - Sign-off hold in shift at the fast corner.
+   * - C2
+     - The chains delay the capture of ``dsc_data``, ``dsc_valid`` and
+       ``gnt_ready`` by up to about 0.2 ns at the fast corner (estimate),
+       against the die's input hold.
+     - medium
+     - None in the plan; the die is judged again with the core's new views.
+     - The die's sign-off (pins) and the own flat timing in func and shift.
+   * - C3
+     - A tap may have 0.16 ns edges at the slow corner before routing and
+       keeps them up to 0.2 ns after, while the sign-off allows 0.15 ns at
+       the typical corner.
+     - medium
+     - The stage's bounds stand in at the slow corner only; the sign-off's
+       clock check at every corner decides.
+     - Sign-off ``clocks`` of both cores.
+   * - C4
+     - Trimming at the slow corner does not hold a spare at the fast corner
+       with OCV and uncertainty; an opened spare beside a gated register is
+       clocked in every cycle.
+     - medium
+     - The trial at both corners lists the spares that are not ready. An
+       ECO using a spare beside a gated bank must gate its data with that
+       bank's enable (Hand-off, Spare regions).
+     - The own spare check; unready spares stay listed.
+   * - C5
+     - If ``rdata``'s gate opened with ``cmd_addr`` 0 and no read completing,
+       the patch would pass the old ``ID`` bits.
+     - medium
+     - None: the patch selects the tie only when a read completes, which is
+       when the RTL loads ``rdata``; otherwise the released logic, which
+       holds ``rdata``, stands.
+     - ``make change-equivalence`` (equivalent) and the sign-off's equiv
+       and rtl checks.
+   * - C6
+     - A later ``ID`` that changes a bit above bit 2 has no multiplexer.
+     - low
+     - The plan states the limit.
+     - None.
+   * - C7
+     - A new cell legalized into a gap under a kept wire of another net
+       could short it or lose pin access.
+     - medium
+     - None in the stage beyond the router's own repair of its markers.
+     - The router's DRC after the change, and the sign-off's routing, drc
+       and lvs.
+   * - C8
+     - Removing ``spare_clock_enable`` would open a scan chain if it were
+       stitched.
+     - medium
+     - None: the spares and their enable register are placed at the tree
+       stage, after stitching, as non-scan ``sg13g2_dfrbpq_1``; the twelve
+       new enable registers are non-scan too.
+     - The own scan shift simulation through every chain.
+   * - C9
+     - 2% of 12.28 mW is 0.246 mW; the chains' power is not derived; a
+       region opened by a later ECO adds up to 0.25 mW on top of the shut
+       cost.
+     - low
+     - The goals are 12.52 and 11.47 mW. The bound on an opened region is
+       measured apart from the 2% of the change set.
+     - Sign-off power; ``make change-trial`` (added power of the largest
+       region).
+   * - C10
+     - With one capture pulse the next edge is a shift edge, so ``a_q`` and
+       ``b_q`` take scan data, not the macro's word; the derivative's
+       section still said the assertion fires in capture.
+     - low
+     - The plan describes one and two capture pulses and both sections
+       agree.
+     - ``tests/sp_capture``.
+
+Also found sound by the plan's review: the region arithmetic (at least seven
+regions, about 0.12 mW for twelve shut), power-up (the enable registers load
+their tie-low at the first edge, and the spares' outputs reach no functional
+logic), scan (every region open in shift, shut in capture, and the gating
+check seeing the gate and its register from one net), an opened region
+(metal and vias only, the same clock in the timer), the ``ID`` bits (0x07 in
+both products), the chains' arithmetic, and the wrapper's guard. S3 (the
+derivative's supply pad named for the west edge on the east edge) and E4 (the
+reset terms of finding Q1, which no test could show) stay out of the change
+set; E5 is answered by S1's test.

@@ -400,6 +400,41 @@ group, inside the 150 um limit. Release 1.1's core held 1,443 in 105 groups
 (3.16%, run r14).
 
 
+Spare regions
+=============
+
+In release 1.3 and Agadez-TM SP 1.1 the spare flip-flops hang on twelve
+regional clock gates, ``spare_gate_0`` to ``spare_gate_11``, one for each cell
+of a grid of four columns by three rows over the core (region *r* = row x 4 +
+column, counted from the south-west corner). ``maps/spare_regions.txt`` gives
+each gate with its flops, the box round them, its enable register and the
+clock net that it taps, and ``maps/spare_trial.txt`` each spare flop with its
+region, its nearest functional register and the trial's slacks at the slow and
+fast corners. ``maps/change_record.png`` shows where the change stage placed
+cells and routed nets.
+
+A region is opened in metal and vias alone:
+
+#. Choose the spare flop (``spare_<group>_5`` or ``spare_<group>_11``) by its
+   place and by its row of ``spare_trial.txt``. A spare whose trial slack is
+   negative is not ready there: its data needs a delay cell, or another spare
+   serves.
+#. Find its region: its clock runs back through ``spare_trim_*`` and
+   ``spare_delay_<r>_<k>`` buffers to ``spare_gate_<r>``.
+#. Disconnect ``spare_gate_<r>/GATE`` from ``spare_enable_<r>_net`` and
+   connect it to ``spare_enable_<r>_hi_net``, the tie-high beside it that
+   holds the enable register's reset. Route the two nets again.
+#. Rewire the spare's D and Q, and its tie cells as a spare gate's, in metal.
+
+``make change-trial`` does step 3 on a copy of the core for the largest region
+and reports the added power, the timing of every mode and the layer-by-layer
+comparison of its GDS with the core's. A spare beside a register behind a
+functional clock gate is clocked in every cycle once its region is open, so
+its data must be gated by that bank's enable where it stands in for such a
+register. Spares whose nearest register is on ``clk_link`` or ``spi_sck`` are
+listed in ``spare_trial.txt``; an ECO there must first move the spare to that
+clock.
+
 Agadez-TM SP
 ============
 

@@ -556,7 +556,7 @@ memories on a smaller die (*Agadez-TM design plan*, Agadez-TM SP). It has
 release 1.2's pins, pad cells, supplies and their ranges, link and SPI timing
 budgets, modes, power-up sequence, interconnect test and MBIST procedure, so
 the FPGA and the host need no change. The host tells the parts apart by
-``ID``, which reads 0x41475A53 in the derivative. A board sees the die and
+``ID``, which reads 0x41475A54 in Agadez-TM SP 1.1 (0x41475A53 in SP 1.0). A board sees the die and
 its pad numbers change.
 
 .. list-table::
@@ -579,8 +579,8 @@ its pad numbers change.
      - 1 to 25, 26 to 49, 50 to 60, 61 to 70
      - 1 to 24, 25 to 48, 49 to 60, 61 to 70
    * - ``ID``
-     - 0x41475A33
-     - 0x41475A53
+     - 0x41475A34 (release 1.3; 0x41475A33 in release 1.2)
+     - 0x41475A54 (SP 1.1; 0x41475A53 in SP 1.0)
 
 The west row's IOVDD pad between ``dsc_data[2]`` and ``dsc_data[3]`` (pin 20
 of release 1.2) moves to the south end of the east row, where it is pin 49.

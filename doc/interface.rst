@@ -500,10 +500,11 @@ Writes to read-only registers and to read-only fields are ignored.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x41475A33, SP 0x41475A53
-     - Constant, which tells the parts and revisions apart: 0x41475A33 in
-       release 1.2, 0x41475A32 in release 1.1, 0x41475A31 in release 1.0 and
-       0x41475A53 in Agadez-TM SP (see `Revisions`_).
+     - 0x41475A34, SP 0x41475A54
+     - Constant, which tells the parts and revisions apart: 0x41475A34 in
+       release 1.3, 0x41475A33 in release 1.2, 0x41475A32 in release 1.1,
+       0x41475A31 in release 1.0, 0x41475A54 in Agadez-TM SP 1.1 and
+       0x41475A53 in Agadez-TM SP 1.0 (see `Revisions`_).
    * - 0x0004
      - ``CTRL``
      - RW
@@ -1214,12 +1215,18 @@ plan*, Agadez-TM SP).
    * - Release
      - ``ID``
      - Behaviour that differs from this document
-   * - SP
+   * - SP 1.1
+     - 0x41475A54
+     - As SP 1.0.
+   * - SP 1.0
      - 0x41475A53
      - None. ``u_nod0_ram``, ``u_nod1_ram`` and ``u_bkt_ram`` are single-port
        macros, which both MBIST passes test through their one port, so
        ``MBIST_FAIL[2]``, ``[3]`` and ``[6]`` cover that port. MBIST takes
        as long as in release 1.2.
+   * - 1.3
+     - 0x41475A34
+     - None.
    * - 1.2
      - 0x41475A33
      - None.

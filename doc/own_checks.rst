@@ -41,11 +41,12 @@ Checks
      - ``own_clock_insertion.tcl``
      - over 3.5 ns in any session
    * - ``port_skew``
-     - 3% of the period or 500 ps of the mean, whichever is larger (the rule for a design with macros)
+     - 3% of the period or 500 ps of the mean, whichever is larger (the rule for a design with macros);
+       for ``clk_link`` half of that, 300 ps
      - Offset of each register at the link ports from the mean arrival of its
        clock, per clock, in every mode at every corner.
      - ``own_port_skew.tcl``
-     - any port register beyond the limit
+     - any port register beyond the limit or, for ``clk_link``, the target
    * - ``ir_drop``
      - at most 2% per rail at 1.25 times the workload's power
      - Worst static drop of each level, scaled by 1.25 and added over the two
@@ -71,11 +72,18 @@ Checks
      - ``own_decap.tcl``
      - under 5%
    * - ``spare_cells``
-     - at least 2% of instances, a group within 150 um of every flop
+     - at least 2% of instances, a group within 150 um of every flop; every
+       spare flop behind exactly one regional gate and ready
      - Spare cells over logic cells and macros, and the distance from every
-       flop to the centre of the nearest spare group.
-     - ``own_spare_cells.tcl``, ``own_spare_map.py``
-     - under 2%, or any flop farther than 150 um
+       flop to the centre of the nearest spare group. The regions of the spare
+       flops' clock gates. A trial connection from each spare flop's nearest
+       functional ``clk_core`` register to the spare and back, at the slow and
+       fast corners with OCV.
+     - ``own_spare_check.sh``, ``own_spare_cells.tcl``,
+       ``own_spare_regions.tcl``, ``own_spare_trial.tcl``,
+       ``own_spare_report.py``, ``own_spare_map.py``
+     - under 2%, any flop farther than 150 um, one gate for all spare flops,
+       a gate held by a constant, or a negative trial slack
    * - ``clock_slew``
      - 0.595 ns at every pin of a clock path, the chip constraints'
        ``set_max_transition -clock_path``
@@ -193,6 +201,26 @@ Spare cells
   ``build/own/spare_cells.png`` shows the macros in grey, the groups in red
   with their 150 um reach, and the flops in blue, or black when out of reach.
 
+Spare regions and readiness
+  Each spare flop's clock is traced back through buffers and clock gates. It
+  must pass exactly one gate, that gate must take its clock from ``clk_core``
+  and its test enable from ``scan_en``, and its enable must come from a
+  register loading a tie-low, so that the timer still sees the spares'
+  clock. No gate may serve every spare flop. The trial runs one session a
+  corner on the final database with the sign-off's extracted parasitics of
+  that corner and the functional constraints, which carry the OCV. With every
+  regional gate's enable held at 1, as an ECO that uses a spare opens its
+  region, each spare's D is joined to the Q of its nearest register on
+  ``clk_core`` (spares, lockup latches, clock gates and registers loading a
+  constant left out, the next nearest taken where the nearest one's path
+  falls under a constraint exception), and that register's D to the spare's
+  Q. Spares that share a neighbour go in separate batches, and nothing is
+  written back. The trial wires take placement estimates. Every setup and
+  hold slack of both directions must be at least 0. Spares whose nearest
+  register of any clock is on ``clk_link`` or ``spi_sck`` are listed with the
+  distance to the nearest ``clk_core`` register. ``build/own/spare_trial.txt``
+  and ``spare_regions.txt`` hold the tables.
+
 Clock latency
   The latency at a clock pin is the earlier of its rising and falling
   arrivals, which is the tree's delay from the source edge whether or not the
@@ -278,6 +306,11 @@ DEF editors change a file in place, so they are run on a copy of the build.
      - ``netlist_edit.py`` on the core netlist: two delay cells in front of
        the clock pin of ``u_lnk_tx/valid_q``
      - ``over the``
+   * - ``port_skew``
+     - release 1.2's final core (run r21), link port registers 0.578 ns from
+       the mean
+     - ``over the 0.300 ns target``
+
    * - ``ir_drop``
      - ``supply_report_edit.py`` on the core's ``VDD.voltage.csv``: 20 mV
        lower everywhere
@@ -295,6 +328,13 @@ DEF editors change a file in place, so they are run on a copy of the build.
    * - ``spare_cells``
      - ``def_edit.py``: the spare groups 40 to 79 dropped
      - ``flops out of reach``
+   * - ``spare_cells``
+     - release 1.2's and Agadez-TM SP 1.0's final cores (run r21), with one
+       gate for all spare flops
+     - ``one gate, spare_clock_gate, serves all``
+   * - ``spare_cells``
+     - a copy of a core in which one spare flop stays on a late branch
+     - ``1 spare with a negative or missing slack``
    * - ``clock_slew``
      - ``clock_slew_limit.patch``: a 20 ps clock-path limit
      - ``over the clock-path limit``

@@ -847,11 +847,13 @@ prescaler,
 which the time base reads in the cycle it loads; and the SPI shift registers,
 whose clock runs only during a frame.
 
-The 242 spare flip-flops hang on one more gate, ``spare_clock_gate``, which
-``spare_clock_enable``, a register that loads a tie-low, holds shut. A
-register drives the gate because a gate shut by a constant stops the clock in
-the timer, which then leaves the spares unclocked. An ECO that uses a spare
-flop joins that register's D to a tie-high.
+In release 1.2 the 242 spare flip-flops hang on one more gate,
+``spare_clock_gate``, which ``spare_clock_enable``, a register that loads a
+tie-low, holds shut. A register drives the gate because a gate shut by a
+constant stops the clock in the timer, which then leaves the spares
+unclocked. An ECO that uses a spare flop joins that register's D to a
+tie-high. Release 1.3 splits them among twelve regional gates (Spare
+regions).
 
 The tree builder is given each gated net, so every gate gets a tree of its
 own. The placer puts a gate near the logic of its enable, which can be a
@@ -1103,14 +1105,13 @@ chains loaded, so both logical ports of a memory can be requested in one
 cycle. The macro then takes B's request, and ``a_q`` loads the macro's
 output after B's access instead of A's read, so the derivative's capture
 response differs from release 1.2's in that cycle. This is a known
-difference. The assertion in ``ram_sp``, which fails in any cycle in which
-both logical ports reach the macro with known requests, fires there and is
-kept. The unknown enables of the BIST stage before its first clock after
-power-up are not judged, since a four-state simulation would read them as
-both sides at once. No RTL
-simulation of capture reaches the case, and the wrapper proof against the
-two-port form assumes that both sides are never requested together and that
-``scan_en`` is low.
+difference, written out for Agadez-TM SP 1.1 (Single-port wrapper in scan
+capture), where the assertion in ``ram_sp`` is judged with ``test_mode`` low
+and ``tests/sp_capture`` simulates the case. The unknown enables of the BIST
+stage before its first clock after power-up are not judged, since a
+four-state simulation would read them as both sides at once. The wrapper
+proof against the two-port form assumes that both sides are never requested
+together and that ``scan_en`` is low.
 
 Memory test
 -----------
@@ -1427,3 +1428,170 @@ The Liberty does not give what the smaller core saves in wire. Its side is
 the tree's power. If release 1.2's tree kept that share and its trunk scaled
 with the side, the saving would be about 4.60 x 0.29 x 0.091 = 0.12 mW, and
 the core would draw about 11.4 mW, 7% under the goal.
+
+Release 1.3 and Agadez-TM SP 1.1
+================================
+
+Both products take one change set on their released layouts, as a late change
+is made on a closed block. Release 1.2 (commit 4ab00ec) and Agadez-TM SP 1.0
+(commit 3be4eee) are laid out again from ``rtl/`` with their released part
+packages (``rtl/part/released/``), which differ from the present ones in
+``ID_VALUE`` alone, so the flow rebuilds their routed cores (``7_eco``) byte for
+byte. The change stage, ``flow/core/change.tcl``, then patches each routed
+database and writes the final one. The levels, outlines, pads, pad order,
+clocks, modes and limits stay as released.
+
+Change set
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Change
+     - Where
+   * - Regional gates for the spare flip-flops
+     - Both products, in place of ``spare_clock_gate``
+   * - Delay chains ahead of the link port registers
+     - Release 1.3 (the derivative's tree stage has them)
+   * - New ``ID``
+     - 0x41475A34 ("AGZ4") in release 1.3, 0x41475A54 ("AGZT") in Agadez-TM SP 1.1
+   * - Written capture behaviour of the single-port wrapper, and its
+       assertion's scope
+     - Agadez-TM SP 1.1, RTL only (the netlist does not change)
+   * - A test for core mutant 17 of the derivative
+     - ``tests/mbist_flip``
+
+Spare regions
+-------------
+
+Release 1.2 opens all 242 spare flops with its one gate, about 1.5 mW, or
+6.2 uW a flop with its share of the branch. Opening one region may add at most
+0.25 mW, so a region holds at most 40 flops and the core needs at least seven
+regions. A shut region still costs its gate's clock pin and its enable
+register on the free clock (about 2 and 4 uW, Power estimate) and the wire
+from its tap, about 30 uW a millimetre, so with a tap within 150 um a shut
+region costs about 10 uW. The core's power may grow by 2% (0.25 mW in release
+1.3, 0.22 mW in Agadez-TM SP 1.1), and the link chains take their share of that
+(Link chains), so the count must stay well under 20. Twelve regions, a grid of
+four columns by three rows of the core, hold 10 to 26 flops each (base 242,
+derivative 200) and cost about 0.12 mW shut.
+
+Each region's gate, ``spare_gate_<r>`` (``sg13g2_slgcp_1``), takes its clock
+from a net that the tree builder made in the free ``clk_core`` tree, chosen
+among the nets above the region's neighbour registers (the nearest functional
+register of each spare flop) and then any tree net near the region. A tap must
+have room for two more pins under the fanout limit of 8, pins that span at
+most 600 um, a pin within 150 um of the region's middle (widening to 600 um
+only where none qualifies), and edges under 0.16 ns at the slow corner, since
+the sign-off holds clock edges to 0.15 ns at the typical corner. Nets of the
+delay chains at the macros' and port registers' clocks are never taken. The
+gate's test enable comes from the nearest net of the ``scan_en`` buffer tree
+with room, so every region is open in shift.
+
+A register, not a tie, holds each gate shut, because the timer takes a gate
+shut by a constant as no clock and would leave the spares untimed.
+``spare_enable_<r>`` (``sg13g2_dfrbpq_1``) takes the gate's own tap, so the
+clock-gating check sees both from one net, loads its tie-low
+``spare_enable_<r>_lo`` and has its reset on the tie-high
+``spare_enable_<r>_hi``. An ECO opens one region by moving the gate's
+``GATE`` pin from the register's output to the tie-high net beside it, in
+metal and vias alone.
+
+Behind the gate, a root buffer (``sg13g2_buf_8``) beside it drives cluster
+buffers (``sg13g2_buf_4``) of at most eight flops each, found by halving the
+region along its longer side. Delay buffers (``sg13g2_buf_1``) ahead of
+clusters and single flops set each spare's latency. They cost no dynamic power
+while the region is shut. The stage first chooses each tap so that the
+latest flop of the region is not after its neighbour, then adds delay buffers
+by the placement's estimates, routes, and trims again on the extracted wires
+in up to eight rounds: a delay buffer ahead of each flop that is early, out
+again ahead of one that is late, a late flop without one of its own moved up
+to its cluster's input where that net has a strong driver, and a region tapped
+again where its latest flop stays 0.15 ns late or its gate's routed edge
+exceeds 0.2 ns. Each flop is aimed 0.02 ns after its neighbour at the slow
+corner, within 0.05 ns, since the way back from the spare has the narrower
+hold window. A spare counts as ready when a trial connection from that
+neighbour to the spare and back meets setup and hold at both corners with
+OCV, which the own spare check measures (*Own sign-off checks*, Spare cells).
+Spares whose nearest register is on ``clk_link`` or ``spi_sck`` are listed
+there with the distance to the nearest ``clk_core`` register, because an ECO
+there must move the spare to that clock.
+
+Link chains
+-----------
+
+Release 1.2's link port registers lie 0.578 ns from the link clock's mean
+arrival at the slow corner, against 0.600 ns allowed (run r19). The change
+stage gives release 1.3's port registers of each leaf net of the link tree one
+shared chain of ``sg13g2_buf_2`` cells ahead of their clock pins, as the
+derivative's tree stage does (Link clock), a buffer for each 0.13 ns by which
+they lie before the mean, less 0.12 ns. The chains stop short of the mean
+because in shift mode the same registers take ``clk_core`` and each buffer
+comes off the hold margin of the scan paths into them, which was 0.089 ns at
+the fast corner in release 1.2's flow. The target is half the limit, 0.300 ns,
+held by the own port skew check. The die's link budgets are judged again at the
+die with the core's new timing views.
+
+Identification
+--------------
+
+``ID`` reads 0x41475A34 in release 1.3 and 0x41475A54 in Agadez-TM SP 1.1. In
+both the three low bits change (0x33 to 0x34, 0x53 to 0x54). Synthesis folded
+the old value into the read multiplexer, so the stage puts a ``sg13g2_mux2_1``
+ahead of the D pin of each changed bit of ``u_regs/rdata``, whose other input
+is a tie cell of the new value (``id_tie_<bit>``). It selects the tie when
+``cmd_addr`` is 0 (``ADDR_ID``) and a read completes (``cmd_done`` high,
+``cmd_write`` low), from four ``nor4`` gates, an ``and4``, a ``nor2b`` and an
+``and2`` on those registers' outputs. A ``sg13g2_dlygate4sd3_1`` delays the
+select, because ``rdata`` is clocked behind its gate and later than
+``cmd_done``. A later ``ID`` that changes only bits 0 to 2 needs only the tie
+cells' connections to change; any other bit needs a multiplexer of its own.
+
+Single-port wrapper in scan capture
+-----------------------------------
+
+In a capture cycle the enable registers hold what the chains loaded. The guard
+of ``ram_2p`` passes functional requests only when ``bist_en`` and its two
+stages are low, and BIST requests only when all three are high, so the two
+sides that reach ``ram_sp`` are both functional or both BIST. Where both
+logical ports ask, the macro takes B's request: ``A_MEN`` is the OR of both,
+and the write enable, read enable, address, data and bit mask come from B. A's
+write is lost and its read is not made. The load flags ``a_load`` and
+``b_load`` each follow their own port's read request, so ``a_load`` is set by
+A's read although the macro served B. With a second capture pulse ``a_q``
+and ``b_q`` load the macro's output if their flags are set: B's word after a B
+read, or the macro's earlier output after a B write. With one capture pulse the
+next edge is a shift edge, at which both banks' gates are open through
+``scan_en`` and, in the netlist, the banks' scan flops take their chains'
+data. On the node memories A only writes and B only reads, so A's write is
+lost and ``b_q`` takes B's word on a second pulse.
+
+The one-port rule holds with ``test_mode`` low, in the func and mbist modes,
+and the assertion in ``ram_sp`` is judged there: it is disabled while the
+core's ``test_mode`` is high. The netlist does not change.
+``tests/sp_capture`` checks this behaviour at RTL.
+
+Changing a routed core
+----------------------
+
+The stage reads the released core and its extraction at the slow corner in
+functional mode, takes the fill out and locks every released cell. New cells
+are placed beside their logic and legalized into the places of fill; the nets
+whose pins changed lose their wires and are routed again, with the rest of the
+routing kept. Fill goes back and decap stays (at least 5%). The removed cells
+are the old gate, its enable register with its ties and hold buffer, and its
+branch. ``change_report.tcl`` times the result in every mode at both corners.
+``scripts/change_record.py`` compares the final DEF with the released one (cells
+added, removed and moved, nets routed again, their shares, and a picture of
+where the layout changed), and the sign-off's [frozen] table keeps the
+placement, ports, pins, pin order and outline with those removals excepted.
+The synthesis of the present RTL is the sign-off's reference for the final
+netlist, and ``make change-equivalence`` proves the patched netlist equal to
+the present RTL with the flow's own prover.
+
+``make change-trial`` opens the largest region of a copy of the changed core
+as an ECO would, routes the one net again, times it, measures the power that
+the region adds at the typical corner with every shut region's branch held
+still, and compares its GDS with the core's layer by layer: Activ, GatPoly,
+Cont, the implants, the wells, thick oxide and salicide block must not differ.

@@ -2,6 +2,52 @@
 Release notes
 =============
 
+Release 1.3 and Agadez-TM SP 1.1
+================================
+
+Release 1.3 and Agadez-TM SP 1.1 are one change set made on the routed cores
+of release 1.2 and Agadez-TM SP 1.0, which the flow rebuilds byte for byte
+from ``rtl/`` with their released part packages before the change stage
+patches them. No released cell moves. The die of each product keeps its
+layout around the changed core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 40
+
+   * - Commit
+     - Change
+     - Called for by
+   * - d09b3ac
+     - ``ID`` reads 0x41475A34 in release 1.3 and 0x41475A54 in Agadez-TM
+       SP 1.1. The released part packages stay in ``rtl/part/released/``.
+     - A new value for every release.
+   * - aaa54f4, 79b08b8
+     - The change stage (``flow/core/change.tcl``): twelve regional clock
+       gates for the spare flip-flops, each held shut by its own enable
+       register, tapped from the free ``clk_core`` tree and with delay
+       buffers that bring each spare's clock to its nearest functional
+       register's; in release 1.3, delay chains ahead of the link port
+       registers; the new ``ID`` as a multiplexer and tie cell ahead of each
+       changed bit of ``u_regs/rdata``. ``make change-trial`` opens the
+       largest region in metal on a copy and measures it.
+     - One gate for all spare flops, so that an ECO using one spare flop
+       clocked all of them (about 1.5 mW). Release 1.2's link port
+       registers 0.578 ns from the mean against 0.600 ns (*Design review*,
+       "Review of release 1.3 and Agadez-TM SP 1.1", E1 to E3).
+   * - 88eab67
+     - The own spare check judges the regions and times a trial connection
+       of every spare flop at both corners. ``ram_sp``'s assertion is
+       judged with the core's ``test_mode`` low.
+     - The readiness of the spares (E2). In scan capture both logical ports
+       of a single-port memory can be requested (S2).
+   * - 3477356
+     - ``tests/mbist_flip`` flips a word of a macro model in the memory
+       test's second pass and reads ``MBIST_FAIL`` and ``MBIST_ADDR``;
+       ``tests/sp_capture`` simulates a scan capture of the derivative that
+       requests both logical ports.
+     - Core mutant 17 of Agadez-TM SP 1.0's draw survived with no test (S1).
+
 Agadez-TM SP
 ============
 

@@ -11,9 +11,9 @@ HANDOFF_LAYOUTS := $(CORE_BUILD)/final.gds $(STAMPS)/views.done $(CHIP_BUILD)/fi
 # a make of its own first, and the die from its structural RTL, as for the sign-off. The sign-off's
 # netlists, parasitics and verdicts and the own checks' maps come from make signoff, which takes
 # about an hour, so they are read from the last finished run and not rebuilt here.
-HANDOFF_RELEASE := $(if $(PART_SUFFIX),SP 1.0,1.2)
+HANDOFF_RELEASE := $(if $(PART_SUFFIX),SP 1.1,1.3)
 handoff:
-	$(MAKE) gds views
+	$(MAKE) gds views change-record change-trial
 	$(MAKE) chip-synth
 	$(MAKE) chip-fill chip-route CHIP_NETLIST=rtl/agadez_chip.sv
 	$(MAKE) handoff-package

@@ -108,7 +108,7 @@ module ram_sp #(
     b_load <= (b_men && b_ren) || (bist_b_men && bist_b_ren);
   end
 
-  // The phase invariant: never both logical ports of the memory in one cycle, in any mode. At
+  // The phase invariant: never both logical ports of the memory in one cycle outside test mode. At
   // power-up the BIST stage of ram_2p holds unknowns until its first clock, and a four-state
   // simulation would read them as a request on both sides, so an unknown request is not judged.
   logic a_side;

@@ -72,7 +72,19 @@ def deliverables(options):
         ("reports/agadez_core_signoff.json", f"{signoff}/{core_level}/report.json", "make signoff: the core's verdict"),
         ("reports/agadez_chip_signoff.json", f"{signoff}/{chip_level}/report.json", "make signoff: the die's verdict"),
         ("maps/spare_cells.png", f"{own}/spare_cells.png", "make own-spare_cells: scripts/own_spare_map.py"),
+        ("maps/spare_regions.txt", f"{own}/spare_regions.txt", "make own-spare_cells: scripts/own_spare_report.py"),
+        ("maps/spare_trial.txt", f"{own}/spare_trial.txt", "make own-spare_cells: scripts/own_spare_report.py"),
         ("maps/die.png", options.die_png or f"{chip}/reports/die.png", "flow/chip/die_picture.py on the filled die"),
+        ("reports/change_record.txt", f"{core}/reports/change_record.txt",
+         "make change-record: scripts/change_record.py, the change against the released core"),
+        ("maps/change_record.png", f"{core}/reports/change_record.png",
+         "make change-record: scripts/change_record.py, where the core changed"),
+        ("reports/change_trial_region.txt", f"{core}/trial/trial_region.txt",
+         "make change-trial: flow/core/trial.tcl, one region opened in metal on a copy"),
+        ("reports/change_trial_power.txt", f"{core}/trial/trial_power.txt",
+         "make change-trial: flow/core/trial_power.tcl"),
+        ("reports/change_trial_masks.txt", f"{core}/trial/mask_xor.txt",
+         "make change-trial: scripts/mask_xor.py, the trial's GDS against the core's"),
         ("simulations/mbist.log", f"{own}/mbist_ixt.mbist.log",
          "make own-mbist_ixt: the chip testbench's mbist run on the core's final netlist"),
         ("simulations/ixt.log", f"{own}/mbist_ixt.ixt.log",
@@ -106,7 +118,7 @@ def main():
     parser = argparse.ArgumentParser()
     for name in ("out", "core", "chip", "signoff", "own", "padlist"):
         parser.add_argument(f"--{name}", required=True)
-    parser.add_argument("--release", default="1.2")
+    parser.add_argument("--release", default="1.3")
     parser.add_argument("--core-level", default="agadez_core")
     parser.add_argument("--chip-level", default="agadez_chip")
     parser.add_argument("--chip-gds", default="")
