@@ -369,8 +369,8 @@ signoff:
 	wait $$sp || { status=1; tail -30 build/part_sp.log; }; \
 	exit $$status
 	status=0; \
-	$(MAKE) change-trial PART=base > build/trial_base.log 2>&1 & base=$$!; \
-	$(MAKE) change-trial PART=sp > build/trial_sp.log 2>&1 & sp=$$!; \
+	$(MAKE) change-trial change-equivalence PART=base > build/trial_base.log 2>&1 & base=$$!; \
+	$(MAKE) change-trial change-equivalence PART=sp > build/trial_sp.log 2>&1 & sp=$$!; \
 	scripts/signoff_all.sh || status=1; \
 	wait $$base || { status=1; tail -30 build/trial_base.log; }; \
 	wait $$sp || { status=1; tail -30 build/trial_sp.log; }; \
