@@ -20,6 +20,9 @@ EQCHECK ?= eqcheck
 EQCHECK_THREADS ?= 8
 EQCHECK_WALL_S ?= 3600
 EQCHECK_RUN = tools/eqcheck.sh
+# the compare points at which the changed netlist departs from the released one
+CHANGE_POINTS_RUN = EQCHECK="$(EQCHECK)" EQCHECK_THREADS=$(EQCHECK_THREADS) tools/change_points.sh
+
 # the Makefile's equivalence target runs this, with the stage in EQUIV_STAGE
 EQUIV_RUN = REF_WRITER="$(REF_WRITER)" EQCHECK="$(EQCHECK)" EQCHECK_THREADS=$(EQCHECK_THREADS) \
   EQCHECK_WALL_S=$(EQCHECK_WALL_S) PNR_RUN="$(PNR_RUN)" $(EQCHECK_RUN)
