@@ -215,6 +215,11 @@ $(CORE_BUILD)/reports/change_record.txt: $(CORE_BUILD)/final.def scripts/change_
 
 change-record: $(CORE_BUILD)/reports/change_record.txt
 
+# the compare points that differ between the released and the changed netlists
+.PHONY: change-points
+change-points: $(CORE_BUILD)/final.odb
+	CHANGE_POINTS_WORK=$(CORE_BUILD)/change_points $(CHANGE_POINTS_RUN)
+
 # A copy of the changed core with the largest spare region opened in metal: its timing, the power
 # that the region adds, and its GDS against the core's, in which no base layer may differ (Activ,
 # GatPoly, Cont, the implants, the wells, thick oxide and salicide block).
