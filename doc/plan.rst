@@ -1590,6 +1590,16 @@ The synthesis of the present RTL is the sign-off's reference for the final
 netlist, and ``make change-equivalence`` proves the patched netlist equal to
 the present RTL with the flow's own prover.
 
+.. figure:: images/change_core.png
+   :width: 500
+   :alt: release 1.3's core with the cells that the change added in red, the places of removed cells in blue and the wires routed again in orange
+
+   Where the change stage changed release 1.3's core in run r25: added cells in red, the places
+   of the removed spare branch in blue, wires routed again in orange (``scripts/change_record.py``,
+   ``make doc-pictures``). The twelve regions' clusters lie on the 180 um grid of the spare
+   groups; the link chains sit at the link logic in the south-west. Agadez-TM SP 1.1's is
+   ``images/change_core_sp.png``.
+
 ``make change-trial`` opens the largest region of a copy of the changed core
 as an ECO would, routes the one net again, times it, measures the power that
 the region adds at the typical corner with every shut region's branch held

@@ -33,7 +33,7 @@ DOC_PICTURE_BYTES := 307200
 DOC_MAPS := $(foreach kind,ir_drop current_density,$(foreach level,$(CORE_LEVEL) $(CHIP_LEVEL),\
   $(foreach rail,VDD VSS,$(DOC_IMAGES)/$(kind)_$(level)_$(rail).png)))
 DOC_PICTURES := $(DOC_MAPS) $(DOC_IMAGES)/spare_cells$(PART_SUFFIX).png $(DOC_IMAGES)/die_routed$(PART_SUFFIX).png \
-  $(if $(PART_SUFFIX),$(DOC_IMAGES)/core_routed$(PART_SUFFIX).png)
+  $(if $(PART_SUFFIX),$(DOC_IMAGES)/core_routed$(PART_SUFFIX).png) $(DOC_IMAGES)/change_core$(PART_SUFFIX).png
 DIE_PICTURE_FACTOR ?= 4
 
 doc_picture_size = test $$(stat -c %s $(1)) -le $(DOC_PICTURE_BYTES) \
@@ -60,6 +60,11 @@ $(DOC_IMAGES)/core_routed$(PART_SUFFIX).png: $(CORE_BUILD)/final.odb scripts/png
 	PICTURE_STAGE=final PICTURE_OUT=$(abspath $(LOGS))/doc_core_routed.png $(PICTURE_RUN) -exit scripts/picture.tcl \
 	  > $(LOGS)/doc_picture.log 2>&1 || (tail -20 $(LOGS)/doc_picture.log; exit 1)
 	$(KLAYOUT_PYTHON) scripts/png_shrink.py $(LOGS)/doc_core_routed.png $@ --factor 1 --levels 64
+	@$(call doc_picture_size,$@)
+
+# where the change stage changed the core
+$(DOC_IMAGES)/change_core$(PART_SUFFIX).png: $(CORE_BUILD)/reports/change_record.txt scripts/png_shrink.py
+	$(KLAYOUT_PYTHON) scripts/png_shrink.py $(CORE_BUILD)/reports/change_record.png $@ --factor 2 --levels 16
 	@$(call doc_picture_size,$@)
 
 doc-pictures: $(DOC_PICTURES)
