@@ -204,3 +204,12 @@ One row for each run of the core or the die that decided something. WNS and TNS 
      - 42 tracks on 39 gcell edges after the router's last pass, 0 edges short of tracks (derivative's core)
      - 0 at all four levels
      - 0.761 (derivative's core, routed, no fill or decap)
+   * - ``r25_release_1p3`` (r23 at 88eab67 and r24 at 3477356 within it)
+     - f3299ee
+     - release 1.3 and Agadez-TM SP 1.1, the change stage on both released cores: make signoff of four levels from empty; SIGNOFF PASS at all four, goals met (12.43 and 11.37 mW); released cores and dies rebuilt byte for byte; clk_link port skew 0.289 ns (target 0.300); spare readiness missed (158 of 242, 171 of 200); r23 had stopped on a net and a cell of one name and on the spare gates' clock edges
+     - +0.765 (release 1.3's core); +0.869 (SP 1.1's core); dies' pins +0.336 and +0.417
+     - 0
+     - +0.070 and +0.068 (cores, shift, fast); +0.288 and +0.449 at the dies' pins
+     - incremental routes of the changed nets only
+     - 0 at all four levels
+     - 0.764 and 0.763 (cores, routed, no fill or decap)

@@ -156,4 +156,10 @@ r19's 29 of 30. Its survivors are the free list's address bit (above) and one of
    and the functional side reads no word of these memories before writing it. No pin and no
    register shows the mutant. It is the counterpart of die survivor 106 of the base part
    (``bist_b_wen_q`` of ``u_bkt_ram`` stuck at 1), which the derivative's die draw also left
-   (104). It stays a survivor, and the miss stays listed in the README.
+   (104). In Agadez-TM SP 1.1 ``tests/mbist_flip`` catches it beside the locked testbench: it flips
+   bit 17 of word 300 of ``u_nod0_ram``'s macro model after that word's second-pass write and
+   reads ``MBIST_FAIL`` and ``MBIST_ADDR_2`` over SPI. On the RTL it reads 0x00000004 and 300
+   (``MBIST FLIP PASS``); with ``tests/faults/sp_bist_b_wen.patch``, which makes the mutant in that
+   instance, ``MBIST_FAIL reads 00000000, expected 00000004`` and ``MBIST_ADDR_2 reads 0, expected
+   300``, so ``make -f tests/mbist_flip/mbist_flip.mk mbist-flip-fault`` sees the failure. The
+   sign-off's draw of run r25 still leaves it, since its benches are the locked testbench's.

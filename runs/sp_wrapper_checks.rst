@@ -204,7 +204,8 @@ operation.
        hold shifted values, so both sides can be requested together. ``ram_sp`` then serves B,
        and the base part would serve both. The test patterns are made on the derivative's own
        netlist, so this is no fault in operation, but the proof's assumption does not hold
-       there, and the assertion of ``ram_sp`` would fire in an RTL simulation of scan capture.
+       there. For Agadez-TM SP 1.1 the assertion of ``ram_sp`` is judged with the core's
+       ``test_mode`` low, and ``tests/sp_capture`` simulates such a capture (below).
 
 Not run
 -------
@@ -216,3 +217,15 @@ patch and the sweep target were not repeated. The one-port rule of the core rest
 testbench's runs and on the reading above, not on a proof of the core, and the wrapper proof leaves
 scan shift out. In the patched copy, five of the twelve runs never reached a cycle with both ports
 requested.
+
+Scan capture (Agadez-TM SP 1.1)
+-------------------------------
+
+``make -f tests/sp_capture/sp_capture.mk sp-capture`` puts the core in test mode, loads requests
+on both logical ports of ``u_nod0_ram`` (A writes, B reads) and of ``u_bkt_ram`` (A reads, B
+writes under its bit mask), as a loaded chain would, and clocks the capture edge. Its 18 checks of
+the macro's access and of ``a_q`` and ``b_q`` match the behaviour in the design plan (Single-port
+wrapper in scan capture): ``SP CAPTURE PASS``. On a copy of ``rtl/`` with the assertion as SP 1.0
+had it, the run stops on it at 355 ns (``u_nod0_ram``) and 415 ns (``u_bkt_ram``). With the scoped
+assertion, ``tests/faults/sp_both_ports.patch`` still stops 7 of the 12 bench runs, and the 12
+bench runs pass on both products' RTL. The bench covers functional pairs only, not a BIST pair.
