@@ -11,8 +11,8 @@ agadez_chip,exceptions,12
 agadez_chip,hold_slack_ns,0.28755
 agadez_chip,max_delays_ns,10
 agadez_chip,period_ns,10
-agadez_chip,power_mw,33.1363
-agadez_chip,setup_slack_ns,0.335806
+agadez_chip,power_mw,33.2882
+agadez_chip,setup_slack_ns,0.335746
 agadez_chip,synth_cells,46
 agadez_chip,timed_endpoints,86
 agadez_chip,wire_length_um,31028.7
@@ -42,11 +42,11 @@ agadez_chip_sp,core_area_um2,3714.08
 agadez_chip_sp,die_area_um2,6.90386e+06
 agadez_chip_sp,excepted_endpoints,14
 agadez_chip_sp,exceptions,12
-agadez_chip_sp,hold_slack_ns,0.448061
+agadez_chip_sp,hold_slack_ns,0.449141
 agadez_chip_sp,max_delays_ns,10
 agadez_chip_sp,period_ns,10
-agadez_chip_sp,power_mw,32.087
-agadez_chip_sp,setup_slack_ns,0.414492
+agadez_chip_sp,power_mw,32.2084
+agadez_chip_sp,setup_slack_ns,0.417021
 agadez_chip_sp,synth_cells,46
 agadez_chip_sp,timed_endpoints,86
 agadez_chip_sp,wire_length_um,26659.7
@@ -54,19 +54,19 @@ agadez_core,bench_dsc_cycles,8
 agadez_core,bench_gnt_cycles,8
 agadez_core,bench_window_end_ns,853887
 agadez_core,bench_window_start_ns,543887
-agadez_core,cell_area_um2,762728
+agadez_core,cell_area_um2,764329
 agadez_core,core_area_um2,3.98338e+06
 agadez_core,die_area_um2,4.22845e+06
 agadez_core,excepted_endpoints,1674
 agadez_core,exceptions,50
-agadez_core,hold_slack_ns,0.081983
+agadez_core,hold_slack_ns,0.070159
 agadez_core,max_delays_ns,10
 agadez_core,period_ns,10
-agadez_core,power_mw,12.2798
-agadez_core,setup_slack_ns,0.765002
-agadez_core,synth_cells,30288
-agadez_core,timed_endpoints,35683
-agadez_core,wire_length_um,2.75849e+06
+agadez_core,power_mw,12.4317
+agadez_core,setup_slack_ns,0.764921
+agadez_core,synth_cells,30395
+agadez_core,timed_endpoints,35716
+agadez_core,wire_length_um,2.76468e+06
 agadez_core_eco,bench_dsc_cycles,8
 agadez_core_eco,bench_gnt_cycles,8
 agadez_core_eco,bench_window_end_ns,853887
@@ -88,16 +88,16 @@ agadez_core_sp,bench_dsc_cycles,8
 agadez_core_sp,bench_gnt_cycles,8
 agadez_core_sp,bench_window_end_ns,853887
 agadez_core_sp,bench_window_start_ns,543887
-agadez_core_sp,cell_area_um2,760990
+agadez_core_sp,cell_area_um2,762692
 agadez_core_sp,core_area_um2,3.29205e+06
 agadez_core_sp,die_area_um2,3.51518e+06
 agadez_core_sp,excepted_endpoints,1678
 agadez_core_sp,exceptions,50
-agadez_core_sp,hold_slack_ns,0.089012
+agadez_core_sp,hold_slack_ns,0.068392
 agadez_core_sp,max_delays_ns,10
 agadez_core_sp,period_ns,10
-agadez_core_sp,power_mw,11.2495
-agadez_core_sp,setup_slack_ns,0.865878
-agadez_core_sp,synth_cells,30598
-agadez_core_sp,timed_endpoints,35352
-agadez_core_sp,wire_length_um,2.62245e+06
+agadez_core_sp,power_mw,11.371
+agadez_core_sp,setup_slack_ns,0.868543
+agadez_core_sp,synth_cells,30647
+agadez_core_sp,timed_endpoints,35385
+agadez_core_sp,wire_length_um,2.62826e+06

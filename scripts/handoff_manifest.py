@@ -40,7 +40,7 @@ def git(*words):
 def deliverables(options):
     core, chip, signoff, own = options.core, options.chip, options.signoff, options.own
     core_level, chip_level = options.core_level, options.chip_level
-    layout_how = "make eco: flow/core/eco.tcl, the final layout"
+    layout_how = "make change: flow/core/change.tcl on the released layout (flow/core/eco.tcl), the final layout"
     gds_how = ("make gds: scripts/gds.py merges the final DEF with the cells' and macros' GDS, scripts/fill.py "
                "adds the block's fill")
     chip_gds_how = "make chip-fill: flow/chip/gds.py, the kit's seal ring and metal fill, flow/chip/fill.py"
