@@ -90,7 +90,10 @@ released one, registers paired by name, with ``scan_en`` and ``test_mode`` low: 
 register and the twelve new enable registers, which have no partner because their clocks moved
 (510 registers in the base, 426 in the derivative; the prover's report names 256 of them, all of
 these kinds). ``make change-equivalence`` proves each changed netlist equal to its product's
-present RTL in operation (EQUIVALENT, registers free, ``scan_en`` and ``test_mode`` held at 0).
+present RTL in operation: registers free rather than paired, ``scan_en`` and ``test_mode`` held at
+0, the golden free to power up as it needs, the seven macros compared at their pins and glitches
+on clocks and resets not judged (``tools/excerpt_change_proofs.txt``). Against the released RTL
+the same proof of the changed base netlist does not pass (exit 2, seen in development).
 
 Before and after
 ----------------
