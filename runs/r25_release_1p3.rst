@@ -222,4 +222,9 @@ every spare with its slacks. The miss stays listed in the README.
 Release bars and hand-off
 -------------------------
 
-See the section below, written after the bars ran.
+``signoff run --release`` ran in r25's checkout on all four levels, each with its own output
+folder, the records compared (``runs/excerpts/r25_release_bars.txt``): ``agadez_core``,
+``agadez_core_sp``, ``agadez_chip`` and ``agadez_chip_sp`` passed, 31 checks each. ``make handoff`` and ``make
+handoff PART=sp`` there wrote the packages of release 1.3 and Agadez-TM SP 1.1, 58 files each,
+with every verdict PASS and every recorded layout input matching. CI (``make ci``) passed on
+f3299ee in a fresh clone with ``HOME`` unset, 12 steps in 743 s, while r25 ran.
