@@ -3,12 +3,19 @@ source $flow_dir/core/scan.tcl
 source $flow_dir/core/finish.tcl
 source $flow_dir/core/reports.tcl
 
-# The released routed core, with its own extraction, at the slow corner in functional mode, where
-# the clock arrivals that place the spare branches are read. Every mode and corner is reported after.
-read_views slow
+# The released routed core, with its own extraction, in functional mode at the slow and the fast
+# corner, where the clock arrivals that place the spare branches are read: the latest arrivals are
+# the slow corner's, the earliest the fast corner's. Every mode and corner is reported after.
+read_views {slow fast}
 read_db $build_dir/7_eco.odb
 set ::clock_tree_built 1
-read_timing_setup
+read_sdc -mode func $::env(SDC_FILE)
+foreach corner {slow fast} {
+  define_scene func_$corner -mode func -liberty [corner_libs $corner]
+}
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
 set_routing_layers -signal Metal2-$top_signal_layer
 read_spef $build_dir/7_eco.spef
 
@@ -113,6 +120,11 @@ proc mean_point {insts} {
 
 proc pin_arrival {pin} {
   return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+# the fast corner's arrival, with the early derate
+proc pin_arrival_fast {pin} {
+  return [get_property [get_pins $pin] arrival_min_rise]
 }
 
 # fill out, so that new cells find sites; decap stays
@@ -359,6 +371,24 @@ set enable_nets [tree_nets $scan_enable_port]
 puts [format "change: %d nets in the free %s tree, %d in the %s tree" [llength $clock_nets] $spare_clock_port \
   [llength $enable_nets] $scan_enable_port]
 
+# the one input of a cell with one input and one output, such as a buffer, an inverter or a delay
+# cell, or NULL
+proc single_input {inst} {
+  if {[[$inst getMaster] isSequential]} {
+    return NULL
+  }
+  set inputs {}
+  set outputs 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend inputs $iterm
+    } elseif {[$iterm isOutputSignal]} {
+      incr outputs
+    }
+  }
+  return [expr {[llength $inputs] == 1 && $outputs == 1 ? [lindex $inputs 0] : "NULL"}]
+}
+
 # functional registers of clk_core, for the spares' neighbours
 set functional {}
 foreach inst [[block] getInsts] {
@@ -366,10 +396,11 @@ foreach inst [[block] getInsts] {
   if {[$master isSequential] && ![is_spare $inst] && [$inst findITerm CLK] ne "NULL"
       && ![string match sg13g2_*lgcp_* [$master getName]] && ![string match sg13g2_dl* [$master getName]]
       && [clock_domain $inst] eq $spare_clock_port} {
+    # back through buffers, inverters and delay cells: a register fed by a tie cell is no neighbour
     set data [pin_net $inst D]
     while {$data ne "NULL" && [net_driver $data] ne "NULL" && ![string match *dbBTerm* [net_driver $data]]
-           && [string match sg13g2_buf_* [master_of [[net_driver $data] getInst]]]} {
-      set data [pin_net [[net_driver $data] getInst] A]
+           && [single_input [[net_driver $data] getInst]] ne "NULL"} {
+      set data [[single_input [[net_driver $data] getInst]] getNet]
     }
     if {$data ne "NULL" && [net_driver $data] ne "NULL" && ![string match *dbBTerm* [net_driver $data]]
         && [string match sg13g2_tie* [master_of [[net_driver $data] getInst]]]} {
@@ -401,6 +432,15 @@ set spare_region_rows 3
 set spare_region_fanout 8
 set spare_cluster_buffer sg13g2_buf_4
 set spare_root_buffer sg13g2_buf_8
+
+# the net of the free tree that a region's gate hangs on
+proc tap_of {region} {
+  return [pin_net [find_cell spare_gate_$region] CLK]
+}
+
+proc tap_arrival {region} {
+  return [pin_arrival spare_gate_$region/CLK]
+}
 set core [[block] getCoreArea]
 set region_width [expr {([$core xMax] - [$core xMin]) / double($spare_region_columns)}]
 set region_height [expr {([$core yMax] - [$core yMin]) / double($spare_region_rows)}]
@@ -456,17 +496,94 @@ proc clusters_by_arrival {flops limit} {
   return $result
 }
 
+# Clusters of flops whose neighbours' clocks arrive within a spread of each other, so that one
+# buffer and the delay chain ahead of it suit them all; a cluster whose flops lie far apart is split
+# by halving its longer side, so that its buffer's wires stay short. The root buffer keeps room under
+# the fanout limit for a flop hung on it, so a region with more clusters takes a wider spread.
+set spare_cluster_steps {{0.12 400.0} {0.2 400.0} {0.3 500.0} {0.45 600.0} {0.7 800.0} {1.0 1000.0} {10.0 1e6}}
+set spare_root_clusters 5
+# flops whose neighbour comes within this of the region's earliest hang on the early root
+set spare_early_spread 0.25
+set spare_early_buffer sg13g2_buf_16
+proc arrival_clusters {flops limit} {
+  foreach step $::spare_cluster_steps {
+    lassign $step ::spare_cluster_spread ::spare_cluster_reach
+    set result [arrival_clusters_within $flops $limit]
+    if {[llength $result] <= $::spare_root_clusters} {
+      break
+    }
+  }
+  return $result
+}
+
+proc flops_span {flops} {
+  set xs {}
+  set ys {}
+  foreach flop $flops {
+    lassign [centre $flop] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [um [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+proc near_clusters {flops} {
+  if {[llength $flops] <= 1 || [flops_span $flops] <= $::spare_cluster_reach} {
+    return [list $flops]
+  }
+  set result {}
+  foreach half [clusters $flops [expr {([llength $flops] + 1) / 2}]] {
+    set result [concat $result [near_clusters $half]]
+  }
+  return $result
+}
+
+proc arrival_clusters_within {flops limit} {
+  set keyed {}
+  foreach flop $flops {
+    lappend keyed [list [pin_arrival [[nearest_register $flop] getName]/CLK] [$flop getName] $flop]
+  }
+  set groups {}
+  set current {}
+  set start 0.0
+  foreach entry [lsort -real -index 0 [lsort -index 1 $keyed]] {
+    lassign $entry arrival name flop
+    if {[llength $current] == $limit || ([llength $current] > 0 && $arrival - $start > $::spare_cluster_spread)} {
+      lappend groups $current
+      set current {}
+    }
+    if {[llength $current] == 0} {
+      set start $arrival
+    }
+    lappend current $flop
+  }
+  lappend groups $current
+  set result {}
+  foreach group $groups {
+    set result [concat $result [near_clusters $group]]
+  }
+  return $result
+}
+
 # Each gate hangs on a net of the free tree above its region's neighbour registers, chosen so that
 # the tap's arrival plus the gate and its branch comes nearest to the neighbours' own arrival, and so
 # that a spare used beside a register shares most of its clock path. The enable register takes the
-# gate's own clock, for the gating check's hold. The gate, its enable register and the branch's root
+# leaf net of the tree nearest the gate, which comes after the tap, for the gating check's hold, and
+# leaves the upper nets' room to the gates. The gate, its enable register and the branch's root
 # buffer sit at the tap's nearest pin, so that only a short wire toggles while
 # the region is shut, and the long wires behind the gate cost nothing.
 set spare_tap_fanout 8
-set spare_tap_reach 150.0
-# the top of the tree spans the core, and a gate on it would slow the clock's edges at its far end
-set spare_tap_span 600.0
-# The sign-off holds clock edges to 0.15 ns at the typical corner. A tap takes two more pins, so
+set spare_tap_reach 1000.0
+# The top of the tree spans the core, and a gate on it would slow the clock's edges at its far end;
+# the third level of the tree's own nets spans up to 710 um in release 1.2 and stays in reach.
+set spare_tap_span 800.0
+# Up to three gates share a tap: the upper levels of the tree have few nets, and regions whose
+# neighbours are clocked early need them.
+set spare_tap_share 3
+# The cost of a gate's distance from its region, in ns a micron: its root buffer's long wire toggles
+# once the region is opened, and its far flops get later.
+set spare_tap_distance_cost 0.0002
+# The sign-off holds clock edges to 0.15 ns at the typical corner. A tap takes one more pin, so
 # only nets well inside that at the slow corner qualify.
 set spare_tap_slew 0.16
 set tapped_nets [dict create]
@@ -479,17 +596,44 @@ set clock_net_names [dict create]
 # taps on the tree builder's own nets, never on the delay chains of the macros' and port registers'
 # clocks, whose balance they would upset
 set trunk_nets {}
+set leaf_nets {}
+# Each net's edges as released, on extracted wires, read when the first region chooses, before any
+# gate joins a net: once one does, its wires are estimated until routed, and the estimates run slow.
+set released_slew [dict create]
 foreach net $clock_nets {
   if {[string match clknet_* [$net getName]]} {
     lappend trunk_nets $net
     dict set clock_net_names [$net getName] 1
+  }
+  if {[string match clknet_leaf_* [$net getName]]} {
+    lappend leaf_nets $net
   }
 }
 dict for {region flops} $regions {
   set buffers {}
   set index 0
   set groups {}
-  foreach cluster [clusters $flops $spare_region_fanout] {
+  # The flops of the earliest neighbours hang straight on an early root buffer beside the gate, two
+  # stages from the tap; the rest are clustered behind the root buffer, three stages from it. The
+  # gate drives only the two root buffers, beside it, since its own output is weak.
+  set keyed {}
+  foreach flop $flops {
+    lappend keyed [list [pin_arrival [[nearest_register $flop] getName]/CLK] [$flop getName] $flop]
+  }
+  set keyed [lsort -real -index 0 [lsort -index 1 $keyed]]
+  set region_earliest [lindex $keyed 0 0]
+  set early_flops {}
+  set rest {}
+  foreach entry $keyed {
+    lassign $entry arrival name flop
+    if {[llength $early_flops] < $spare_region_fanout && $arrival < $region_earliest + $spare_early_spread
+        && [llength $keyed] > $spare_region_fanout} {
+      lappend early_flops $flop
+    } else {
+      lappend rest $flop
+    }
+  }
+  foreach cluster [arrival_clusters $rest $spare_region_fanout] {
     lassign [member_point $cluster] x y
     set buffer [add_cell $spare_cluster_buffer spare_delay_${region}_$index $x $y]
     set net [add_net spare_clock_${region}_$index]
@@ -514,6 +658,19 @@ dict for {region flops} $regions {
   set gated [add_net spare_clock_$region]
   attach $gate GCLK $gated
   attach $root A $gated
+  set early {}
+  if {[llength $early_flops] > 0} {
+    set early [add_cell $spare_early_buffer spare_delay_${region}_early $x $y]
+    set early_net [add_net spare_clock_${region}_early]
+    attach $early A $gated
+    attach $early X $early_net
+    set early_neighbours {}
+    foreach flop $early_flops {
+      attach $flop CLK $early_net
+      lappend early_neighbours [nearest_register $flop]
+    }
+    lappend groups [list $early $early_flops $early_neighbours]
+  }
   set enable [add_cell sg13g2_dfrbpq_1 spare_enable_$region $x $y]
   set low [add_cell sg13g2_tielo spare_enable_${region}_lo $x $y]
   set high [add_cell sg13g2_tiehi spare_enable_${region}_hi $x $y]
@@ -530,7 +687,7 @@ dict for {region flops} $regions {
   foreach flop $flops {
     lappend neighbours [nearest_register $flop]
   }
-  dict set region_gates $region [list $gate $enable $flops $neighbours [list $root $low $high] [list $x $y] $groups]
+  dict set region_gates $region [list $gate $enable $flops $neighbours [concat [list $root $low $high] $early] [list $x $y] $groups]
 }
 
 proc nearest_pin_point {net location} {
@@ -569,7 +726,7 @@ proc region_arrivals {region} {
     set target_sum [expr {$target_sum + [pin_arrival [$register getName]/CLK]}]
   }
   return [list [expr {$spare_sum / [llength $flops]}] [expr {$target_sum / [llength $neighbours]}] \
-    [pin_arrival [$gate getName]/CLK]]
+    [tap_arrival $region]]
 }
 
 # the tap whose arrival comes nearest to the wanted one, and rather before it than after
@@ -599,15 +756,15 @@ proc net_slew {net} {
   return $worst
 }
 
-# the nets nearer the region first; a gate far from its tap would slow the tap's clock edges
+# Every net within reach of the region competes, by how far its arrival misses the wanted one (ten
+# times as much when it comes after it), by its distance from the region, and by the share of the
+# region's neighbours that it clocks.
 proc choose_tap {region wanted} {
-  foreach reach [list $::spare_tap_reach [expr {2 * $::spare_tap_reach}] [expr {4 * $::spare_tap_reach}]] {
-    set tap [choose_tap_within $region $wanted $reach]
-    if {$tap ne "NULL"} {
-      return $tap
-    }
+  set tap [choose_tap_within $region $wanted $::spare_tap_reach]
+  if {$tap ne "NULL"} {
+    return $tap
   }
-  error "change: no tap with room within [expr {4 * $::spare_tap_reach}] um of spare region $region"
+  error "change: no tap with room within $::spare_tap_reach um of spare region $region"
 }
 
 proc choose_tap_within {region wanted reach} {
@@ -625,22 +782,27 @@ proc choose_tap_within {region wanted reach} {
       dict set candidates [$net getName] 0
     }
   }
-  set current [pin_net $gate CLK]
+  set current [tap_of $region]
   set best NULL
   set best_cost 1e18
   dict for {name count} $candidates {
     set net [[block] findNet $name]
-    set room [expr {$net eq $current ? 0 : 2}]
+    set room [expr {$net eq $current ? 0 : 1}]
+    if {![dict exists $::released_slew $name]} {
+      dict set ::released_slew $name [net_slew $net]
+    }
     if {[net_loads $net] + $room > $::spare_tap_fanout || [net_span $net] > $::spare_tap_span
-        || ($net ne $current && [net_slew $net] > $::spare_tap_slew)
-        || ($net ne $current && [dict exists $::tapped_nets $name]) || [dict exists $::bad_taps $name]
-        || [distance [nearest_pin_point $net [lindex [dict get $::region_gates $region] 5]] \
-              [lindex [dict get $::region_gates $region] 5]] > [dbu $reach]} {
+        || ($net ne $current && [dict get $::released_slew $name] > $::spare_tap_slew)
+        || ($net ne $current && [dict exists $::tapped_nets $name] && [dict get $::tapped_nets $name] >= $::spare_tap_share)
+        || [dict exists $::bad_taps $name]
+        || [set gap [distance [nearest_pin_point $net [lindex [dict get $::region_gates $region] 5]] \
+              [lindex [dict get $::region_gates $region] 5]]] > [dbu $reach]} {
       continue
     }
     set arrival [pin_arrival [[[net_driver $net] getInst] getName]/X]
     set miss [expr {$arrival - $wanted}]
-    set cost [expr {($miss > 0 ? 10.0 * $miss : -$miss) + $::spare_tap_share_cost * (1.0 - double($count) / [llength $neighbours])}]
+    set cost [expr {($miss > 0 ? 10.0 * $miss : -$miss) + $::spare_tap_share_cost * (1.0 - double($count) / [llength $neighbours])
+                    + $::spare_tap_distance_cost * [um $gap]}]
     if {$cost < $best_cost} {
       set best $net
       set best_cost $cost
@@ -660,6 +822,10 @@ proc mean_of {pins} {
 # each spare flop's lateness against its neighbour, and each cluster's latest
 proc flop_offset {flop neighbour} {
   return [expr {[pin_arrival [$flop getName]/CLK] - [pin_arrival [$neighbour getName]/CLK]}]
+}
+
+proc flop_offset_fast {flop neighbour} {
+  return [expr {[pin_arrival_fast [$flop getName]/CLK] - [pin_arrival_fast [$neighbour getName]/CLK]}]
 }
 
 proc cluster_offsets {region} {
@@ -688,19 +854,25 @@ proc flop_offsets {region} {
 
 proc hang_gate {region tap} {
   lassign [dict get $::region_gates $region] gate enable flops neighbours others centre_point
-  if {[pin_net $gate CLK] eq $tap} {
+  if {[tap_of $region] eq $tap} {
     return
   }
-  if {[pin_net $gate CLK] ne "NULL"} {
-    dict unset ::tapped_nets [[pin_net $gate CLK] getName]
+  if {[tap_of $region] ne "NULL"} {
+    dict incr ::tapped_nets [[tap_of $region] getName] -1
   }
-  dict set ::tapped_nets [$tap getName] 1
-  attach $gate CLK $tap
+  dict incr ::tapped_nets [$tap getName]
+  puts [format "change: spare region %s on %s, %.3f ns" $region [$tap getName] \
+    [pin_arrival [[[net_driver $tap] getInst] getName]/X]]
+  # the tap's nearest pin is found before the gate joins it, or the gate would find itself
+  if {[pin_net $gate CLK] ne "NULL"} {
+    [$gate findITerm CLK] disconnect
+  }
   set point [nearest_pin_point $tap $centre_point]
+  attach $gate CLK $tap
   foreach inst [concat [list $gate $enable] $others] {
     move_cell $inst $point
   }
-  attach $enable CLK $tap
+  attach $enable CLK [nearest_net $::leaf_nets $point 1]
   attach $gate SCE [nearest_net $::enable_nets $point 1]
 }
 
@@ -723,16 +895,27 @@ proc nearest_net {nets location room} {
   return $best
 }
 
-# A first build with a guessed branch delay. Then each region takes the tap that brings its latest
-# spare flop to its neighbour, and delay buffers go ahead of the clusters and then the flops that
+# A first build with a guessed branch delay against the region's earliest neighbour. Then each region
+# takes the tap that brings its latest spare flop to its neighbour, and delay buffers go ahead of the clusters and then the flops that
 # are early, one at a time, until each flop is within half a buffer of its neighbour's clock.
+# The regions whose neighbours are clocked earliest choose first, since the tree's upper nets are few.
+set keyed {}
 dict for {region entry} $region_gates {
-  lassign [region_arrivals $region] spare target tap
-  hang_gate $region [choose_tap $region [expr {$target - $spare_branch_guess}]]
+  set earliest 1e9
+  foreach register [lindex $entry 3] {
+    set earliest [expr {min($earliest, [pin_arrival [$register getName]/CLK])}]
+  }
+  lappend keyed [list $earliest $region]
 }
-dict for {region entry} $region_gates {
-  set tap [pin_arrival [[lindex $entry 0] getName]/CLK]
-  hang_gate $region [choose_tap $region [expr {$tap - [tcl::mathfunc::max {*}[cluster_offsets $region]]}]]
+set ordered [dict create]
+foreach pair [lsort -real -index 0 [lsort -integer -index 1 $keyed]] {
+  lassign $pair earliest region
+  dict set ordered $region [dict get $region_gates $region]
+}
+set region_gates $ordered
+foreach pair [lsort -real -index 0 [lsort -integer -index 1 $keyed]] {
+  lassign $pair earliest region
+  hang_gate $region [choose_tap $region [expr {$earliest - $spare_branch_guess}]]
 }
 set spare_trim_buffer sg13g2_buf_1
 set spare_trim_rounds 40
@@ -933,15 +1116,39 @@ proc own_trim {flop} {
   return NULL
 }
 
+# a branch buffer, and the delay buffers ahead of it, left with no load once its last flop moved up
+proc drop_unloaded {net} {
+  while {$net ne "NULL" && [net_loads $net] == 0} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || [string match *dbBTerm* $driver]} {
+      return
+    }
+    set inst [$driver getInst]
+    if {![regexp {^spare_(delay|trim)_} [$inst getName]]} {
+      return
+    }
+    set input [pin_net $inst A]
+    touch $input
+    odb::dbInst_destroy $inst
+    dict unset ::touched_nets [$net getName]
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
 set spare_refine_rounds 8
 set spare_retap_rounds 4
 set spare_retap_late 0.15
 # a tap whose routed edge at the gate is slower than this is given up for another
 set spare_tap_slew_routed 0.2
-set spare_trim_step 0.1
-# a spare a little after its neighbour, where the hold window of the way back is narrower
+# A region is tapped again on its slow-corner arrivals, where the branches' delays are largest. Each
+# flop is then trimmed on its fast-corner arrivals: the hold windows of the trial connections are a
+# third as wide there, and the small delay buffers of the branches slow down less from the slow
+# corner to the fast one than the tree does, so a flop set at the slow corner comes late at the fast.
 set spare_trim_aim 0.02
-set spare_trim_half_step 0.05
+set spare_trim_fast_step 0.045
+set spare_trim_fast_aim 0.0
+set spare_trim_fast_half_step 0.02
 for {set round 0} {$round < $spare_refine_rounds} {incr round} {
   global_route -start_incremental
   set added 0
@@ -953,8 +1160,10 @@ for {set round 0} {$round < $spare_refine_rounds} {incr round} {
       set latest [expr {[tcl::mathfunc::max {*}[flop_offsets $region]] - $spare_trim_aim}]
       set slew [get_property [get_pins [$gate getName]/CLK] slew_max]
       if {$slew > $spare_tap_slew_routed} {
-        dict set bad_taps [[pin_net $gate CLK] getName] 1
-        if {![catch {choose_tap $region [expr {[pin_arrival [$gate getName]/CLK] - max(0.0, $latest)}]} tap]} {
+        dict set bad_taps [[tap_of $region] getName] 1
+        puts [format "change: spare region %s gives up %s, %.3f ns edge at the gate" $region \
+          [[tap_of $region] getName] $slew]
+        if {![catch {choose_tap $region [expr {[tap_arrival $region] - max(0.0, $latest)}]} tap]} {
           hang_gate $region $tap
           incr tapped
           continue
@@ -962,8 +1171,10 @@ for {set round 0} {$round < $spare_refine_rounds} {incr round} {
         puts "change: spare region $region keeps its tap, [format %.3f $slew] ns at the gate, for want of another"
       }
       if {$latest > $spare_retap_late} {
-        set tap [choose_tap $region [expr {[pin_arrival [$gate getName]/CLK] - $latest}]]
-        if {$tap ne [pin_net $gate CLK]} {
+        # only an earlier tap is taken
+        set tap [choose_tap $region [expr {[tap_arrival $region] - $latest}]]
+        if {$tap ne [tap_of $region] && [pin_arrival [[[net_driver $tap] getInst] getName]/X]
+            < [pin_arrival [[[net_driver [tap_of $region]] getInst] getName]/X] - 0.02} {
           hang_gate $region $tap
           incr tapped
           continue
@@ -973,14 +1184,14 @@ for {set round 0} {$round < $spare_refine_rounds} {incr round} {
     foreach group [lindex $entry 6] {
       lassign $group buffer flops neighbours
       foreach flop $flops neighbour $neighbours {
-        set offset [expr {[flop_offset $flop $neighbour] - $spare_trim_aim}]
-        if {$offset < -$spare_trim_half_step} {
-          set count [expr {max(1, int(round(-$offset / $spare_trim_step)))}]
+        set offset [expr {[flop_offset_fast $flop $neighbour] - $spare_trim_fast_aim}]
+        if {$offset < -$spare_trim_fast_half_step} {
+          set count [expr {max(1, int(round(-$offset / $spare_trim_fast_step)))}]
           for {set k 0} {$k < $count} {incr k} {
             trim [$flop getName]/CLK
             incr added
           }
-        } elseif {$offset > $spare_trim_half_step && [set last [own_trim $flop]] ne "NULL"} {
+        } elseif {$offset > $spare_trim_fast_half_step && [set last [own_trim $flop]] ne "NULL"} {
           set upstream [pin_net $last A]
           set own_net [pin_net $last X]
           touch $upstream
@@ -990,20 +1201,26 @@ for {set round 0} {$round < $spare_refine_rounds} {incr round} {
           dict unset touched_nets [$own_net getName]
           odb::dbNet_destroy $own_net
           incr taken
-        } elseif {$offset > $spare_trim_half_step} {
-          # a late flop without a buffer of its own moves up to its buffer's input
+        } elseif {$offset > $spare_trim_fast_half_step} {
+          # A late flop without a buffer of its own moves up to its buffer's input: a net of the
+          # branch's larger buffers with room, or one of a cluster's delay chain, which then drives
+          # the next buffer of the chain and at most two flops.
           set driver [net_driver [pin_net $flop CLK]]
           if {$driver ne "NULL" && ![string match *dbBTerm* $driver]
               && [regexp {^sg13g2_buf_} [master_of [$driver getInst]]]} {
             set upstream [pin_net [$driver getInst] A]
             set source [net_driver $upstream]
-            if {[net_loads $upstream] < $spare_tap_fanout && [net_loads [pin_net $flop CLK]] > 1
-                && $source ne "NULL" && ![string match *dbBTerm* $source]
-                && [regexp {^sg13g2_buf_(4|8|16)$} [master_of [$source getInst]]]} {
-              touch [pin_net $flop CLK]
+            if {$source ne "NULL" && ![string match *dbBTerm* $source]
+                && ([net_loads [pin_net $flop CLK]] > 1 || [string match spare_delay_* [[$driver getInst] getName]])
+                && (([net_loads $upstream] < $spare_tap_fanout
+                     && [regexp {^sg13g2_buf_(4|8|16)$} [master_of [$source getInst]]])
+                    || ([net_loads $upstream] < 3 && [string match spare_trim_* [[$source getInst] getName]]))} {
+              set old [pin_net $flop CLK]
+              touch $old
               touch $upstream
               [$flop findITerm CLK] disconnect
               [$flop findITerm CLK] connect $upstream
+              drop_unloaded $old
               incr taken
             }
           }
@@ -1026,11 +1243,27 @@ dict for {region entry} $region_gates {
   lassign [region_arrivals $region] spare target tap
   set offsets [flop_offsets $region]
   puts $region_report [format "%-14s %6d %8d %-26s %-22s %8.3f %8.3f %8.3f %8.3f" spare_gate_$region [llength $flops] \
-    [llength $offsets] [[pin_net $gate CLK] getName] [[pin_net $gate SCE] getName] $tap $spare \
+    [llength $offsets] [[tap_of $region] getName] [[pin_net $gate SCE] getName] $tap $spare \
     [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
 }
 puts $region_report "earliest and latest: spare flops' clock arrival against their neighbour registers', slow corner, extracted wires"
 close $region_report
+set flop_report [open $report_dir/change_spare_flops.txt w]
+puts $flop_report [format "%-14s %-14s %-52s %8s %8s %8s %8s %8s %8s" flop region neighbour spare_ns register_ns offset \
+  spare_fast register_fast offset_fast]
+dict for {region entry} $region_gates {
+  foreach group [lindex $entry 6] {
+    lassign $group buffer flops neighbours
+    foreach flop $flops neighbour $neighbours {
+      puts $flop_report [format "%-14s %-14s %-52s %8.3f %8.3f %8.3f %8.3f %8.3f %8.3f" [$flop getName] spare_gate_$region \
+        [$neighbour getName] [pin_arrival [$flop getName]/CLK] [pin_arrival [$neighbour getName]/CLK] \
+        [flop_offset $flop $neighbour] [pin_arrival_fast [$flop getName]/CLK] [pin_arrival_fast [$neighbour getName]/CLK] \
+        [flop_offset_fast $flop $neighbour]]
+    }
+  }
+}
+puts $flop_report "functional mode, extracted wires: slow corner with the late derate, fast corner with the early derate"
+close $flop_report
 puts "change: [dict size $region_gates] spare regions"
 set moved 0
 set rerouted [dict size $touched_nets]
