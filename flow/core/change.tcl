@@ -431,7 +431,7 @@ set spare_region_columns 4
 set spare_region_rows 3
 set spare_region_fanout 8
 set spare_cluster_buffer sg13g2_buf_4
-set spare_root_buffer sg13g2_buf_8
+set spare_root_buffer sg13g2_buf_4
 
 # the net of the free tree that a region's gate hangs on
 proc tap_of {region} {
@@ -477,6 +477,24 @@ proc clusters {flops limit} {
   return [concat [clusters [lrange $sorted 0 $half-1] $limit] [clusters [lrange $sorted $half end] $limit]]
 }
 
+# A region of more flops than this is halved along its longer side, so that opening it stays inside
+# the power bound with the delay buffers and wires that its branches need: a region of 24 flops on
+# a tap high in the tree added 0.27 mW once opened. The halves beyond the grid's take new numbers.
+set spare_region_limit 20
+set next_region [expr {$spare_region_columns * $spare_region_rows}]
+set split_regions [dict create]
+dict for {region flops} $regions {
+  if {[llength $flops] > $spare_region_limit} {
+    lassign [clusters $flops [expr {([llength $flops] + 1) / 2}]] first second
+    dict set split_regions $region $first
+    dict set split_regions $next_region $second
+    incr next_region
+  } else {
+    dict set split_regions $region $flops
+  }
+}
+set regions $split_regions
+
 # Clusters of flops whose neighbours' clocks arrive close together, so that one buffer suits all
 proc clusters_by_arrival {flops limit} {
   set keyed {}
@@ -502,9 +520,10 @@ proc clusters_by_arrival {flops limit} {
 # the fanout limit for a flop hung on it, so a region with more clusters takes a wider spread.
 set spare_cluster_steps {{0.12 400.0} {0.2 400.0} {0.3 500.0} {0.45 600.0} {0.7 800.0} {1.0 1000.0} {10.0 1e6}}
 set spare_root_clusters 5
-# flops whose neighbour comes within this of the region's earliest hang on the early root
+# flops whose neighbour comes within this of the region's earliest hang on the early roots, two at most
 set spare_early_spread 0.25
-set spare_early_buffer sg13g2_buf_16
+set spare_early_buffer sg13g2_buf_8
+set spare_early_roots 2
 proc arrival_clusters {flops limit} {
   foreach step $::spare_cluster_steps {
     lassign $step ::spare_cluster_spread ::spare_cluster_reach
@@ -577,17 +596,22 @@ set spare_tap_reach 1000.0
 # The top of the tree spans the core, and a gate on it would slow the clock's edges at its far end;
 # the third level of the tree's own nets spans up to 710 um in release 1.2 and stays in reach.
 set spare_tap_span 800.0
-# Up to three gates share a tap: the upper levels of the tree have few nets, and regions whose
+# Up to six gates share a tap: the upper levels of the tree have few nets, and regions whose
 # neighbours are clocked early need them.
-set spare_tap_share 3
+set spare_tap_share 6
 # The cost of a gate's distance from its region, in ns a micron: its root buffer's long wire toggles
 # once the region is opened, and its far flops get later.
 set spare_tap_distance_cost 0.0002
 # The sign-off holds clock edges to 0.15 ns at the typical corner. A tap takes one more pin, so
 # only nets well inside that at the slow corner qualify.
-set spare_tap_slew 0.16
+set spare_tap_slew 0.17
 set tapped_nets [dict create]
 set bad_taps [dict create]
+# a net whose gates' routed edges came out too slow takes one gate fewer
+set tap_caps [dict create]
+proc tap_cap {name} {
+  return [expr {[dict exists $::tap_caps $name] ? [dict get $::tap_caps $name] : $::spare_tap_share}]
+}
 set spare_branch_guess 0.7
 set spare_trim_half_step 0.04
 set spare_tap_share_cost 0.1
@@ -613,9 +637,9 @@ dict for {region flops} $regions {
   set buffers {}
   set index 0
   set groups {}
-  # The flops of the earliest neighbours hang straight on an early root buffer beside the gate, two
+  # The flops of the earliest neighbours hang straight on early root buffers beside the gate, two
   # stages from the tap; the rest are clustered behind the root buffer, three stages from it. The
-  # gate drives only the two root buffers, beside it, since its own output is weak.
+  # gate drives only the root buffers, beside it, since its own output is weak.
   set keyed {}
   foreach flop $flops {
     lappend keyed [list [pin_arrival [[nearest_register $flop] getName]/CLK] [$flop getName] $flop]
@@ -626,8 +650,8 @@ dict for {region flops} $regions {
   set rest {}
   foreach entry $keyed {
     lassign $entry arrival name flop
-    if {[llength $early_flops] < $spare_region_fanout && $arrival < $region_earliest + $spare_early_spread
-        && [llength $keyed] > $spare_region_fanout} {
+    if {[llength $early_flops] < $spare_early_roots * $spare_region_fanout
+        && [llength $early_flops] < [llength $keyed] - 1 && $arrival < $region_earliest + $spare_early_spread} {
       lappend early_flops $flop
     } else {
       lappend rest $flop
@@ -660,16 +684,21 @@ dict for {region flops} $regions {
   attach $root A $gated
   set early {}
   if {[llength $early_flops] > 0} {
-    set early [add_cell $spare_early_buffer spare_delay_${region}_early $x $y]
-    set early_net [add_net spare_clock_${region}_early]
-    attach $early A $gated
-    attach $early X $early_net
-    set early_neighbours {}
-    foreach flop $early_flops {
-      attach $flop CLK $early_net
-      lappend early_neighbours [nearest_register $flop]
+    set part 0
+    foreach chunk [clusters $early_flops $spare_region_fanout] {
+      set buffer [add_cell $spare_early_buffer spare_delay_${region}_early$part $x $y]
+      set early_net [add_net spare_clock_${region}_early$part]
+      attach $buffer A $gated
+      attach $buffer X $early_net
+      set early_neighbours {}
+      foreach flop $chunk {
+        attach $flop CLK $early_net
+        lappend early_neighbours [nearest_register $flop]
+      }
+      lappend groups [list $buffer $chunk $early_neighbours]
+      lappend early $buffer
+      incr part
     }
-    lappend groups [list $early $early_flops $early_neighbours]
   }
   set enable [add_cell sg13g2_dfrbpq_1 spare_enable_$region $x $y]
   set low [add_cell sg13g2_tielo spare_enable_${region}_lo $x $y]
@@ -793,7 +822,7 @@ proc choose_tap_within {region wanted reach} {
     }
     if {[net_loads $net] + $room > $::spare_tap_fanout || [net_span $net] > $::spare_tap_span
         || ($net ne $current && [dict get $::released_slew $name] > $::spare_tap_slew)
-        || ($net ne $current && [dict exists $::tapped_nets $name] && [dict get $::tapped_nets $name] >= $::spare_tap_share)
+        || ($net ne $current && [dict exists $::tapped_nets $name] && [dict get $::tapped_nets $name] >= [tap_cap $name])
         || [dict exists $::bad_taps $name]
         || [set gap [distance [nearest_pin_point $net [lindex [dict get $::region_gates $region] 5]] \
               [lindex [dict get $::region_gates $region] 5]]] > [dbu $reach]} {
@@ -918,15 +947,23 @@ foreach pair [lsort -real -index 0 [lsort -integer -index 1 $keyed]] {
   hang_gate $region [choose_tap $region [expr {$earliest - $spare_branch_guess}]]
 }
 set spare_trim_buffer sg13g2_buf_1
+# Where a branch needs more delay than a delay cell gives, a delay cell goes in for five or six small
+# buffers: once the region is opened it toggles about as much as one of them.
+set spare_coarse_buffer sg13g2_dlygate4sd3_1
+set spare_coarse_slow 0.65
+set spare_coarse_fast 0.3
 set spare_trim_rounds 40
 set trim_count 0
 
 # a delay buffer ahead of one pin, placed at that pin's cell
-proc trim {pin} {
+proc trim {pin {master ""}} {
+  if {$master eq ""} {
+    set master $::spare_trim_buffer
+  }
   lassign [split $pin /] name pin_name
   set load [[block] findInst $name]
   touch [pin_net $load $pin_name]
-  insert_buffer -buffer_cell $::spare_trim_buffer -load_pins [get_pins $pin] \
+  insert_buffer -buffer_cell $master -load_pins [get_pins $pin] \
     -buffer_name spare_trim_$::trim_count -net_name spare_trim_net_$::trim_count
   set buffer [[net_driver [pin_net $load $pin_name]] getInst]
   move_cell $buffer [centre $load]
@@ -937,8 +974,9 @@ for {set round 0} {$round < $spare_trim_rounds} {incr round} {
   set inserted 0
   dict for {region entry} $region_gates {
     foreach group [lindex $entry 6] offset [cluster_offsets $region] {
-      if {$offset < -$spare_trim_half_step} {
-        trim [[lindex $group 0] getName]/A
+      # the early roots stay next to the gate, with nothing between
+      if {$offset < -$spare_trim_half_step && ![string match *_early* [[lindex $group 0] getName]]} {
+        trim [[lindex $group 0] getName]/A [expr {$offset < -$spare_coarse_slow ? $spare_coarse_buffer : ""}]
         incr inserted
       }
     }
@@ -953,8 +991,9 @@ for {set round 0} {$round < $spare_trim_rounds} {incr round} {
     foreach group [lindex $entry 6] {
       lassign $group buffer flops neighbours
       foreach flop $flops neighbour $neighbours {
-        if {[flop_offset $flop $neighbour] < -$spare_trim_half_step} {
-          trim [$flop getName]/CLK
+        set offset [flop_offset $flop $neighbour]
+        if {$offset < -$spare_trim_half_step} {
+          trim [$flop getName]/CLK [expr {$offset < -$spare_coarse_slow ? $spare_coarse_buffer : ""}]
           incr inserted
         }
       }
@@ -1117,6 +1156,7 @@ proc own_trim {flop} {
 }
 
 # a branch buffer, and the delay buffers ahead of it, left with no load once its last flop moved up
+set dropped [dict create]
 proc drop_unloaded {net} {
   while {$net ne "NULL" && [net_loads $net] == 0} {
     set driver [net_driver $net]
@@ -1129,11 +1169,85 @@ proc drop_unloaded {net} {
     }
     set input [pin_net $inst A]
     touch $input
+    dict set ::dropped $inst 1
     odb::dbInst_destroy $inst
     dict unset ::touched_nets [$net getName]
     odb::dbNet_destroy $net
     set net $input
   }
+}
+
+# The trial connection of each spare flop, made as the spare check makes it: its neighbour's Q into
+# the spare's D and the spare's Q into the neighbour's D, on estimated wires, in batches that use
+# each neighbour once, then undone. Gives each spare flop's hold slack in and out, the worse of the
+# two corners (the fast one), or empty slacks where a path is under an exception.
+proc hold_slack {from to} {
+  set ends [find_timing_paths -from $from -to $to -path_delay min]
+  if {[llength $ends] == 0 || ![[lindex $ends 0] is_check]} {
+    return ""
+  }
+  return [get_property [lindex $ends 0] slack]
+}
+
+proc trial_holds {} {
+  set holds [dict create]
+  set batches {}
+  set taken [dict create]
+  dict for {region entry} $::region_gates {
+    foreach flop [lindex $entry 2] register [lindex $entry 3] {
+      set name [$register getName]
+      set index [expr {[dict exists $taken $name] ? [dict get $taken $name] : 0}]
+      dict set taken $name [expr {$index + 1}]
+      if {$index == [llength $batches]} {
+        lappend batches {}
+      }
+      lset batches $index [concat [lindex $batches $index] [list [list $flop $register]]]
+    }
+  }
+  set count 0
+  foreach batch $batches {
+    set undo {}
+    foreach pair $batch {
+      lassign $pair flop register
+      set spare_d [$flop findITerm D]
+      set spare_q [$flop findITerm Q]
+      set register_d [$register findITerm D]
+      lappend undo [list $spare_d [$spare_d getNet] $spare_q [$spare_q getNet] $register_d [$register_d getNet]]
+      $spare_d disconnect
+      $spare_d connect [pin_net $register Q]
+      set trial [odb::dbNet_create [block] spare_hold_trial_[incr count]]
+      $register_d disconnect
+      $register_d connect $trial
+      if {[$spare_q getNet] ne "NULL"} {
+        $spare_q disconnect
+      }
+      $spare_q connect $trial
+      est::estimate_parasitic_net [get_nets -of_objects [get_pins [$register getName]/Q]]
+      est::estimate_parasitic_net [get_nets -of_objects [get_pins [$flop getName]/Q]]
+    }
+    foreach pair $batch {
+      lassign $pair flop register
+      dict set holds [$flop getName] [list \
+        [hold_slack [get_pins [$register getName]/CLK] [get_pins [$flop getName]/D]] \
+        [hold_slack [get_pins [$flop getName]/CLK] [get_pins [$register getName]/D]]]
+    }
+    foreach entry $undo {
+      lassign $entry spare_d spare_d_net spare_q spare_q_net register_d register_d_net
+      set trial [$spare_q getNet]
+      $spare_q disconnect
+      $register_d disconnect
+      odb::dbNet_destroy $trial
+      foreach {iterm net} [list $register_d $register_d_net $spare_d $spare_d_net $spare_q $spare_q_net] {
+        if {[$iterm getNet] ne "NULL"} {
+          $iterm disconnect
+        }
+        if {$net ne "NULL"} {
+          $iterm connect $net
+        }
+      }
+    }
+  }
+  return $holds
 }
 
 set spare_refine_rounds 8
@@ -1147,20 +1261,42 @@ set spare_tap_slew_routed 0.2
 # corner to the fast one than the tree does, so a flop set at the slow corner comes late at the fast.
 set spare_trim_aim 0.02
 set spare_trim_fast_step 0.045
-set spare_trim_fast_aim 0.0
+set spare_trim_fast_aim -0.01
 set spare_trim_fast_half_step 0.02
+# Within half a step a flop's own delay buffer is resized: the larger one is a few picoseconds faster.
+set spare_trim_fine 0.006
+set spare_trim_fast_buffer sg13g2_buf_2
 for {set round 0} {$round < $spare_refine_rounds} {incr round} {
+  set holds [trial_holds]
   global_route -start_incremental
   set added 0
   set taken 0
   set tapped 0
+  set resized 0
+  # On each net whose gates' edges are too slow, the gate with the slowest edge alone leaves, and
+  # the net takes one gate fewer from then on.
+  set leaving [dict create]
+  set slowest [dict create]
+  dict for {region entry} $region_gates {
+    set slew [get_property [get_pins [[lindex $entry 0] getName]/CLK] slew_max]
+    set name [[tap_of $region] getName]
+    if {$slew > $spare_tap_slew_routed && (![dict exists $slowest $name] || $slew > [lindex [dict get $slowest $name] 1])} {
+      dict set slowest $name [list $region $slew]
+    }
+  }
+  dict for {name pair} $slowest {
+    dict set leaving [lindex $pair 0] 1
+    dict set tap_caps $name [expr {[dict get $tapped_nets $name] - 1}]
+    if {[dict get $tap_caps $name] <= 0} {
+      dict set bad_taps $name 1
+    }
+  }
   dict for {region entry} $region_gates {
     if {$round < $spare_retap_rounds} {
       set gate [lindex $entry 0]
       set latest [expr {[tcl::mathfunc::max {*}[flop_offsets $region]] - $spare_trim_aim}]
       set slew [get_property [get_pins [$gate getName]/CLK] slew_max]
-      if {$slew > $spare_tap_slew_routed} {
-        dict set bad_taps [[tap_of $region] getName] 1
+      if {[dict exists $leaving $region]} {
         puts [format "change: spare region %s gives up %s, %.3f ns edge at the gate" $region \
           [[tap_of $region] getName] $slew]
         if {![catch {choose_tap $region [expr {[tap_arrival $region] - max(0.0, $latest)}]} tap]} {
@@ -1183,9 +1319,47 @@ for {set round 0} {$round < $spare_refine_rounds} {incr round} {
     }
     foreach group [lindex $entry 6] {
       lassign $group buffer flops neighbours
+      # A cluster whose flops are all late gives up the last delay buffer ahead of its own buffer.
+      if {[dict exists $dropped $buffer]} {
+        continue
+      }
+      set earliest_offset 1e9
       foreach flop $flops neighbour $neighbours {
-        set offset [expr {[flop_offset_fast $flop $neighbour] - $spare_trim_fast_aim}]
-        if {$offset < -$spare_trim_fast_half_step} {
+        set window [dict get $holds [$flop getName]]
+        if {[llength $window] == 2 && [lindex $window 0] ne "" && [lindex $window 1] ne ""} {
+          set earliest_offset [expr {min($earliest_offset, ([lindex $window 1] - [lindex $window 0]) / 2.0)}]
+        } else {
+          set earliest_offset [expr {min($earliest_offset, [flop_offset_fast $flop $neighbour] - $spare_trim_fast_aim)}]
+        }
+      }
+      set ahead [net_driver [pin_net $buffer A]]
+      if {$earliest_offset > $spare_trim_fast_half_step && $ahead ne "NULL" && ![string match *dbBTerm* $ahead]
+          && [string match spare_trim_* [[$ahead getInst] getName]] && [net_loads [pin_net $buffer A]] == 1} {
+        set last [$ahead getInst]
+        set upstream [pin_net $last A]
+        set own_net [pin_net $last X]
+        touch $upstream
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $upstream
+        odb::dbInst_destroy $last
+        dict unset touched_nets [$own_net getName]
+        odb::dbNet_destroy $own_net
+        incr taken
+        continue
+      }
+      foreach flop $flops neighbour $neighbours {
+        # lateness against the middle of the trial connection's hold window, or against the
+        # neighbour's clock where no window was timed
+        set window [dict get $holds [$flop getName]]
+        if {[llength $window] == 2 && [lindex $window 0] ne "" && [lindex $window 1] ne ""} {
+          set offset [expr {([lindex $window 1] - [lindex $window 0]) / 2.0}]
+        } else {
+          set offset [expr {[flop_offset_fast $flop $neighbour] - $spare_trim_fast_aim}]
+        }
+        if {$offset < -$spare_coarse_fast} {
+          trim [$flop getName]/CLK $spare_coarse_buffer
+          incr added
+        } elseif {$offset < -$spare_trim_fast_half_step} {
           set count [expr {max(1, int(round(-$offset / $spare_trim_fast_step)))}]
           for {set k 0} {$k < $count} {incr k} {
             trim [$flop getName]/CLK
@@ -1204,7 +1378,7 @@ for {set round 0} {$round < $spare_refine_rounds} {incr round} {
         } elseif {$offset > $spare_trim_fast_half_step} {
           # A late flop without a buffer of its own moves up to its buffer's input: a net of the
           # branch's larger buffers with room, or one of a cluster's delay chain, which then drives
-          # the next buffer of the chain and at most two flops.
+          # the next buffer of the chain and at most three flops.
           set driver [net_driver [pin_net $flop CLK]]
           if {$driver ne "NULL" && ![string match *dbBTerm* $driver]
               && [regexp {^sg13g2_buf_} [master_of [$driver getInst]]]} {
@@ -1214,7 +1388,7 @@ for {set round 0} {$round < $spare_refine_rounds} {incr round} {
                 && ([net_loads [pin_net $flop CLK]] > 1 || [string match spare_delay_* [[$driver getInst] getName]])
                 && (([net_loads $upstream] < $spare_tap_fanout
                      && [regexp {^sg13g2_buf_(4|8|16)$} [master_of [$source getInst]]])
-                    || ([net_loads $upstream] < 3 && [string match spare_trim_* [[$source getInst] getName]]))} {
+                    || ([net_loads $upstream] < 4 && [string match spare_trim_* [[$source getInst] getName]]))} {
               set old [pin_net $flop CLK]
               touch $old
               touch $upstream
@@ -1224,12 +1398,22 @@ for {set round 0} {$round < $spare_refine_rounds} {incr round} {
               incr taken
             }
           }
+        } elseif {abs($offset) > $spare_trim_fine && [set last [own_trim $flop]] ne "NULL"
+                  && [master_of $last] in [list $spare_trim_buffer $spare_trim_fast_buffer]} {
+          # inside half a step: the flop's own delay buffer takes the faster or the slower size
+          set want [expr {$offset > 0 ? $spare_trim_fast_buffer : $spare_trim_buffer}]
+          if {[master_of $last] ne $want} {
+            $last swapMaster [[ord::get_db] findMaster $want]
+            touch [pin_net $last A]
+            touch [pin_net $last X]
+            incr resized
+          }
         }
       }
     }
   }
-  puts "change: refinement $round, $tapped regions tapped again, $added delay buffers added and $taken taken out"
-  if {$added == 0 && $taken == 0 && $tapped == 0} {
+  puts "change: refinement $round, $tapped regions tapped again, $added delay buffers added, $taken taken out and $resized resized"
+  if {$added == 0 && $taken == 0 && $tapped == 0 && $resized == 0} {
     global_route -end_incremental
     break
   }
