@@ -520,10 +520,14 @@ proc clusters_by_arrival {flops limit} {
 # the fanout limit for a flop hung on it, so a region with more clusters takes a wider spread.
 set spare_cluster_steps {{0.12 400.0} {0.2 400.0} {0.3 500.0} {0.45 600.0} {0.7 800.0} {1.0 1000.0} {10.0 1e6}}
 set spare_root_clusters 5
-# flops whose neighbour comes within this of the region's earliest hang on the early roots, two at most
+# flops whose neighbour comes within this of the region's earliest hang on the early roots
 set spare_early_spread 0.25
 set spare_early_buffer sg13g2_buf_8
+set spare_enable_clock_buffer sg13g2_buf_4
 set spare_early_roots 2
+# an early root drives a long wire from the tap, so it takes fewer flops than the fanout limit, to keep
+# their clock edges under the sign-off's 150 ps at the typical corner
+set spare_early_fanout 6
 proc arrival_clusters {flops limit} {
   foreach step $::spare_cluster_steps {
     lassign $step ::spare_cluster_spread ::spare_cluster_reach
@@ -621,6 +625,39 @@ set clock_net_names [dict create]
 # clocks, whose balance they would upset
 set trunk_nets {}
 set leaf_nets {}
+set strong_leaf_nets {}
+# the enable registers' clock buffer on each tap net
+set enable_clock_buffers [dict create]
+set enable_clock_count 0
+proc enable_clock_buffer {tap point} {
+  set name [$tap getName]
+  if {[dict exists $::enable_clock_buffers $name]} {
+    return [dict get $::enable_clock_buffers $name]
+  }
+  lassign $point x y
+  set index [incr ::enable_clock_count]
+  set buffer [add_cell $::spare_enable_clock_buffer spare_enable_clock_$index $x $y]
+  set net [add_net spare_enable_clock_${index}_net]
+  attach $buffer A $tap
+  attach $buffer X $net
+  dict set ::enable_clock_buffers $name $buffer
+  return $buffer
+}
+
+# an enable clock buffer left with no register goes
+proc drop_enable_clock {net} {
+  if {![string match spare_enable_clock_* [$net getName]] || [net_loads $net] > 0} {
+    return
+  }
+  set driver [net_driver $net]
+  set buffer [$driver getInst]
+  set tap [pin_net $buffer A]
+  dict unset ::enable_clock_buffers [$tap getName]
+  touch $tap
+  odb::dbInst_destroy $buffer
+  dict unset ::touched_nets [$net getName]
+  odb::dbNet_destroy $net
+}
 # Each net's edges as released, on extracted wires, read when the first region chooses, before any
 # gate joins a net: once one does, its wires are estimated until routed, and the estimates run slow.
 set released_slew [dict create]
@@ -631,15 +668,18 @@ foreach net $clock_nets {
   }
   if {[string match clknet_leaf_* [$net getName]]} {
     lappend leaf_nets $net
+    if {[regexp {^sg13g2_buf_(4|8|16)$} [master_of [[net_driver $net] getInst]]]} {
+      lappend strong_leaf_nets $net
+    }
   }
 }
 dict for {region flops} $regions {
   set buffers {}
   set index 0
   set groups {}
-  # The flops of the earliest neighbours hang straight on early root buffers beside the gate, two
-  # stages from the tap; the rest are clustered behind the root buffer, three stages from it. The
-  # gate drives only the root buffers, beside it, since its own output is weak.
+  # The flops of the earliest neighbours hang straight on up to two early root buffers beside the
+  # gate, two stages from the tap; the rest are clustered behind the root buffer, three stages from
+  # it. The gate drives only these buffers, beside it, since its own output is weak.
   set keyed {}
   foreach flop $flops {
     lappend keyed [list [pin_arrival [[nearest_register $flop] getName]/CLK] [$flop getName] $flop]
@@ -650,7 +690,7 @@ dict for {region flops} $regions {
   set rest {}
   foreach entry $keyed {
     lassign $entry arrival name flop
-    if {[llength $early_flops] < $spare_early_roots * $spare_region_fanout
+    if {[llength $early_flops] < $spare_early_roots * $spare_early_fanout
         && [llength $early_flops] < [llength $keyed] - 1 && $arrival < $region_earliest + $spare_early_spread} {
       lappend early_flops $flop
     } else {
@@ -685,7 +725,7 @@ dict for {region flops} $regions {
   set early {}
   if {[llength $early_flops] > 0} {
     set part 0
-    foreach chunk [clusters $early_flops $spare_region_fanout] {
+    foreach chunk [clusters $early_flops $spare_early_fanout] {
       set buffer [add_cell $spare_early_buffer spare_delay_${region}_early$part $x $y]
       set early_net [add_net spare_clock_${region}_early$part]
       attach $buffer A $gated
@@ -816,7 +856,8 @@ proc choose_tap_within {region wanted reach} {
   set best_cost 1e18
   dict for {name count} $candidates {
     set net [[block] findNet $name]
-    set room [expr {$net eq $current ? 0 : 1}]
+    # a gate, and the enable registers' clock buffer where the net has none yet
+    set room [expr {$net eq $current ? 0 : ([dict exists $::enable_clock_buffers $name] ? 1 : 2)}]
     if {![dict exists $::released_slew $name]} {
       dict set ::released_slew $name [net_slew $net]
     }
@@ -901,7 +942,18 @@ proc hang_gate {region tap} {
   foreach inst [concat [list $gate $enable] $others] {
     move_cell $inst $point
   }
-  attach $enable CLK [nearest_net $::leaf_nets $point 1]
+  # The enable registers of the regions on one tap take their clock from one small buffer on that
+  # tap, beside the first of their gates, and sit beside it: the tap gives one pin to them all, and
+  # their clock pins see a sharp edge.
+  set buffer [enable_clock_buffer $tap $point]
+  if {[pin_net $enable CLK] ne "NULL"} {
+    set old [pin_net $enable CLK]
+    attach $enable CLK [pin_net $buffer X]
+    drop_enable_clock $old
+  } else {
+    attach $enable CLK [pin_net $buffer X]
+  }
+  move_cell $enable [centre $buffer]
   attach $gate SCE [nearest_net $::enable_nets $point 1]
 }
 
@@ -1252,7 +1304,7 @@ proc trial_holds {} {
 
 set spare_refine_rounds 8
 set spare_retap_rounds 4
-set spare_retap_late 0.15
+set spare_retap_late 0.08
 # a tap whose routed edge at the gate is slower than this is given up for another
 set spare_tap_slew_routed 0.2
 # A region is tapped again on its slow-corner arrivals, where the branches' delays are largest. Each
@@ -1265,6 +1317,8 @@ set spare_trim_fast_aim -0.01
 set spare_trim_fast_half_step 0.02
 # Within half a step a flop's own delay buffer is resized: the larger one is a few picoseconds faster.
 set spare_trim_fine 0.006
+set spare_move_reach 200.0
+set spare_move_fanout 6
 set spare_trim_fast_buffer sg13g2_buf_2
 for {set round 0} {$round < $spare_refine_rounds} {incr round} {
   set holds [trial_holds]
@@ -1377,8 +1431,9 @@ for {set round 0} {$round < $spare_refine_rounds} {incr round} {
           incr taken
         } elseif {$offset > $spare_trim_fast_half_step} {
           # A late flop without a buffer of its own moves up to its buffer's input: a net of the
-          # branch's larger buffers with room, or one of a cluster's delay chain, which then drives
-          # the next buffer of the chain and at most three flops.
+          # branch's large buffers with room, or one of a cluster's delay chain, which then drives
+          # the next buffer of the chain and at most one more flop, and only where the new driver
+          # stands near the flop, so that its clock edge stays sharp.
           set driver [net_driver [pin_net $flop CLK]]
           if {$driver ne "NULL" && ![string match *dbBTerm* $driver]
               && [regexp {^sg13g2_buf_} [master_of [$driver getInst]]]} {
@@ -1386,9 +1441,10 @@ for {set round 0} {$round < $spare_refine_rounds} {incr round} {
             set source [net_driver $upstream]
             if {$source ne "NULL" && ![string match *dbBTerm* $source]
                 && ([net_loads [pin_net $flop CLK]] > 1 || [string match spare_delay_* [[$driver getInst] getName]])
-                && (([net_loads $upstream] < $spare_tap_fanout
-                     && [regexp {^sg13g2_buf_(4|8|16)$} [master_of [$source getInst]]])
-                    || ([net_loads $upstream] < 4 && [string match spare_trim_* [[$source getInst] getName]]))} {
+                && [um [distance [centre [$source getInst]] [centre $flop]]] <= $spare_move_reach
+                && (([net_loads $upstream] < $spare_move_fanout
+                     && [regexp {^sg13g2_buf_(8|16)$} [master_of [$source getInst]]])
+                    || ([net_loads $upstream] < 3 && [string match spare_trim_* [[$source getInst] getName]]))} {
               set old [pin_net $flop CLK]
               touch $old
               touch $upstream
