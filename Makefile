@@ -75,7 +75,7 @@ CORNER_VIEWS := $(STD_LIB_FAST) $(STD_LIB_TYP) $(MACRO_LIBS_FAST) $(MACRO_LIBS_T
 FLOW_COMMON := flow/lib.tcl flow/core/setup.tcl tools/tools.mk Makefile $(SDC_PARTS)
 
 .PHONY: all synth floorplan place cts route eco change gds views ci-flow check-floorplan scan-steps equivalence \
-  change-equivalence change-record change-trial clean-core FORCE
+  change-equivalence change-record change-trial change-region-power clean-core FORCE
 all: place
 
 # stamps: a stage reruns only when the hash of its inputs changes
@@ -248,6 +248,25 @@ $(TRIAL)/mask_xor.txt: $(CORE_BUILD)/final.gds $(TRIAL)/trial.gds scripts/mask_x
 	@tail -3 $@
 
 change-trial: $(TRIAL)/mask_xor.txt $(TRIAL)/trial_power.txt
+
+# Every spare region opened alone, each in a session of its own, since the power activities that
+# hold the shut regions still stay set in a session. Fails where a region adds more than 0.25 mW.
+REGION_JOBS ?= 4
+$(TRIAL)/region_power.txt: $(CORE_BUILD)/final.odb flow/core/trial_power.tcl
+	@mkdir -p $(TRIAL) $(LOGS)
+	@rm -f $(TRIAL)/trial_power_*.txt $@
+	@grep -o ' spare_gate_[0-9]* ' $(CORE_BUILD)/final.def | sed 's/.*_//' | sort -n -u > $(TRIAL)/regions.txt
+	@test -s $(TRIAL)/regions.txt || (echo "no spare region in $(CORE_BUILD)/final.def"; exit 1)
+	@status=0; xargs -P $(REGION_JOBS) -n 1 sh -c 'TRIAL_REGION=$$1 $(PNR_RUN) flow/core/trial_power.tcl \
+	  > $(LOGS)/region_power_$$1.log 2>&1 || { tail -n 3 $(LOGS)/region_power_$$1.log; exit 1; }' region \
+	  < $(TRIAL)/regions.txt \
+	  || status=1; \
+	for r in $$(cat $(TRIAL)/regions.txt); do \
+	  if [ -s $(TRIAL)/trial_power_$$r.txt ]; then tr '\n' ' ' < $(TRIAL)/trial_power_$$r.txt; echo; \
+	  else echo "region $$r no result"; status=1; fi; \
+	done > $@.part; sort -k8 -g -r $@.part > $@; rm -f $@.part; head -3 $@; exit $$status
+
+change-region-power: $(TRIAL)/region_power.txt
 
 cts: $(CORE_BUILD)/5_cts.odb
 route: $(CORE_BUILD)/6_route.odb

@@ -12,9 +12,19 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 read_spef $build_dir/final.spef
 
-set stream [open $trial_dir/trial_region.txt]
-regexp {region (\d+)} [read $stream] -> region
-close $stream
+# the trial's region, or any region named in TRIAL_REGION, whose files then carry its number
+set suffix ""
+if {[info exists ::env(TRIAL_REGION)] && $::env(TRIAL_REGION) ne ""} {
+  set region $::env(TRIAL_REGION)
+  set suffix _$region
+  if {[[block] findInst spare_gate_$region] eq "NULL"} {
+    error "trial: no spare region $region"
+  }
+} else {
+  set stream [open $trial_dir/trial_region.txt]
+  regexp {region (\d+)} [read $stream] -> region
+  close $stream
+}
 
 # every pin of a region's branch, from the gate's output down to the flops' clocks
 proc region_pins {number} {
@@ -63,14 +73,14 @@ set gate [[block] findInst spare_gate_$region]
 set enable_net [pin_net $gate GATE]
 [$gate findITerm GATE] disconnect
 [$gate findITerm GATE] connect [pin_net [[block] findInst spare_enable_$region] RESET_B]
-set open_mw [total_mw $trial_dir/power_open.txt]
+set open_mw [total_mw $trial_dir/power_open$suffix.txt]
 
 [$gate findITerm GATE] disconnect
 [$gate findITerm GATE] connect $enable_net
 hold_still $region
-set shut_mw [total_mw $trial_dir/power_shut.txt]
+set shut_mw [total_mw $trial_dir/power_shut$suffix.txt]
 
-set report [open $trial_dir/trial_power.txt w]
+set report [open $trial_dir/trial_power$suffix.txt w]
 puts $report [format "region %s\nshut_mw %.4f\nopen_mw %.4f\nadded_mw %.4f" $region $shut_mw $open_mw \
   [expr {$open_mw - $shut_mw}]]
 close $report
