@@ -1004,6 +1004,21 @@ set spare_trim_buffer sg13g2_buf_1
 set spare_coarse_buffer sg13g2_dlygate4sd3_1
 set spare_coarse_slow 0.65
 set spare_coarse_fast 0.3
+# and a smaller delay cell for two or three of them
+set spare_medium_buffer sg13g2_dlygate4sd1_1
+set spare_medium_slow 0.3
+set spare_medium_fast 0.12
+# the delay cell or small buffer for a lateness to make up, slow or fast
+proc trim_cell {offset corner} {
+  set coarse [expr {$corner eq "slow" ? $::spare_coarse_slow : $::spare_coarse_fast}]
+  set medium [expr {$corner eq "slow" ? $::spare_medium_slow : $::spare_medium_fast}]
+  if {$offset < -$coarse} {
+    return $::spare_coarse_buffer
+  } elseif {$offset < -$medium} {
+    return $::spare_medium_buffer
+  }
+  return $::spare_trim_buffer
+}
 set spare_trim_rounds 40
 set trim_count 0
 
@@ -1028,7 +1043,7 @@ for {set round 0} {$round < $spare_trim_rounds} {incr round} {
     foreach group [lindex $entry 6] offset [cluster_offsets $region] {
       # the early roots stay next to the gate, with nothing between
       if {$offset < -$spare_trim_half_step && ![string match *_early* [[lindex $group 0] getName]]} {
-        trim [[lindex $group 0] getName]/A [expr {$offset < -$spare_coarse_slow ? $spare_coarse_buffer : ""}]
+        trim [[lindex $group 0] getName]/A [trim_cell $offset slow]
         incr inserted
       }
     }
@@ -1045,7 +1060,7 @@ for {set round 0} {$round < $spare_trim_rounds} {incr round} {
       foreach flop $flops neighbour $neighbours {
         set offset [flop_offset $flop $neighbour]
         if {$offset < -$spare_trim_half_step} {
-          trim [$flop getName]/CLK [expr {$offset < -$spare_coarse_slow ? $spare_coarse_buffer : ""}]
+          trim [$flop getName]/CLK [trim_cell $offset slow]
           incr inserted
         }
       }
@@ -1386,6 +1401,22 @@ for {set round 0} {$round < $spare_refine_rounds} {incr round} {
           set earliest_offset [expr {min($earliest_offset, [flop_offset_fast $flop $neighbour] - $spare_trim_fast_aim)}]
         }
       }
+      # a cluster whose flops are all early takes one delay ahead of its own buffer, for them all
+      set latest_offset -1e9
+      foreach flop $flops neighbour $neighbours {
+        set window [dict get $holds [$flop getName]]
+        if {[llength $window] == 2 && [lindex $window 0] ne "" && [lindex $window 1] ne ""} {
+          set latest_offset [expr {max($latest_offset, ([lindex $window 1] - [lindex $window 0]) / 2.0)}]
+        } else {
+          set latest_offset [expr {max($latest_offset, [flop_offset_fast $flop $neighbour] - $spare_trim_fast_aim)}]
+        }
+      }
+      if {$latest_offset < -$spare_trim_fast_half_step && [llength $flops] > 1
+          && ![string match *_early* [$buffer getName]]} {
+        trim [$buffer getName]/A [trim_cell $latest_offset fast]
+        incr added
+        continue
+      }
       set ahead [net_driver [pin_net $buffer A]]
       if {$earliest_offset > $spare_trim_fast_half_step && $ahead ne "NULL" && ![string match *dbBTerm* $ahead]
           && [string match spare_trim_* [[$ahead getInst] getName]] && [net_loads [pin_net $buffer A]] == 1} {
@@ -1410,8 +1441,8 @@ for {set round 0} {$round < $spare_refine_rounds} {incr round} {
         } else {
           set offset [expr {[flop_offset_fast $flop $neighbour] - $spare_trim_fast_aim}]
         }
-        if {$offset < -$spare_coarse_fast} {
-          trim [$flop getName]/CLK $spare_coarse_buffer
+        if {$offset < -$spare_medium_fast} {
+          trim [$flop getName]/CLK [trim_cell $offset fast]
           incr added
         } elseif {$offset < -$spare_trim_fast_half_step} {
           set count [expr {max(1, int(round(-$offset / $spare_trim_fast_step)))}]
