@@ -407,10 +407,12 @@ group, inside the 150 um limit. Release 1.1's core held 1,443 in 105 groups
 Spare regions
 =============
 
-In release 1.3 and Agadez-TM SP 1.1 the spare flip-flops hang on twelve
-regional clock gates, ``spare_gate_0`` to ``spare_gate_11``, one for each cell
-of a grid of four columns by three rows over the core (region *r* = row x 4 +
-column, counted from the south-west corner). ``maps/spare_regions.txt`` gives
+In release 1.3 and Agadez-TM SP 1.1 the spare flip-flops hang on regional
+clock gates, ``spare_gate_<r>``: one for each cell of a grid of four columns by
+three rows over the core (region *r* = row x 4 + column, counted from the
+south-west corner), and a grid cell of more than 20 flops is halved along its
+longer side, its second half taking the next number from 12 on (18 regions in
+release 1.3, 13 in Agadez-TM SP 1.1). ``maps/spare_regions.txt`` gives
 each gate with its flops, the box round them, its enable register and the
 clock net that it taps, and ``maps/spare_trial.txt`` each spare flop with its
 region, its nearest functional register and the trial's slacks at the slow and
@@ -423,11 +425,14 @@ A region is opened in metal and vias alone:
    place and by its row of ``spare_trial.txt``. A spare whose trial slack is
    negative is not ready there: its data needs a delay cell, or another spare
    serves.
-#. Find its region: its clock runs back through ``spare_trim_*`` and
-   ``spare_delay_<r>_<k>`` buffers to ``spare_gate_<r>``.
+#. Find its region: its clock runs back through ``spare_trim_*`` delay cells
+   and buffers and a ``spare_delay_<r>_<k>``, ``spare_delay_<r>_early<k>`` or
+   ``spare_delay_<r>`` buffer to ``spare_gate_<r>``.
 #. Disconnect ``spare_gate_<r>/GATE`` from ``spare_enable_<r>_net`` and
-   connect it to ``spare_enable_<r>_hi_net``, the tie-high beside it that
-   holds the enable register's reset. Route the two nets again.
+   connect it to ``spare_enable_<r>_hi_net``, the tie-high beside the gate
+   that holds the enable register's reset. Route the two nets again. The
+   enable register (clocked, with those of the other regions on its tap, by
+   ``spare_enable_clock_<k>``) may stay; it then loads nothing.
 #. Rewire the spare's D and Q, and its tie cells as a spare gate's, in metal.
 
 ``make change-trial`` does step 3 on a copy of the core for the largest region

@@ -852,7 +852,7 @@ In release 1.2 the 242 spare flip-flops hang on one more gate,
 tie-low, holds shut. A register drives the gate because a gate shut by a
 constant stops the clock in the timer, which then leaves the spares
 unclocked. An ECO that uses a spare flop joins that register's D to a
-tie-high. Release 1.3 splits them among twelve regional gates (Spare
+tie-high. Release 1.3 splits them among regional gates (Spare
 regions).
 
 The tree builder is given each gated net, so every gate gets a tree of its
@@ -1469,51 +1469,89 @@ Release 1.2 opens all 242 spare flops with its one gate, about 1.5 mW, or
 6.2 uW a flop with its share of the branch. Opening one region may add at most
 0.25 mW, so a region holds at most 40 flops and the core needs at least seven
 regions. A shut region still costs its gate's clock pin and its enable
-register on the free clock (about 2 and 4 uW, Power estimate) and the wire
-from its tap, about 30 uW a millimetre, so with a tap within 150 um a shut
-region costs about 10 uW. The core's power may grow by 2% (0.25 mW in release
-1.3, 0.22 mW in Agadez-TM SP 1.1), and the link chains take their share of that
-(Link chains), so the count must stay well under 20. Twelve regions, a grid of
-four columns by three rows of the core, hold 10 to 26 flops each (base 242,
-derivative 200) and cost about 0.12 mW shut.
+register on the free clock (about 2 and 4 uW, Power estimate) and the short
+stub to its gate, which sits at its tap's nearest pin. The core's power may
+grow by 2% (0.25 mW in release 1.3, 0.22 mW in Agadez-TM SP 1.1), and the link
+chains take their share of that (Link chains), so the count must stay well
+under 40. The spares' branches need delay buffers and wires from taps high in
+the tree (below), which toggle once a region is opened: on a development copy
+of the released core a region of 24 flops added 0.27 mW. So the regions are a
+grid of four columns by three rows of the core, and a grid cell of more than
+20 flops is halved along its longer side. Release 1.3 has 18 regions of 11 to
+18 flops (242 in all), Agadez-TM SP 1.1 13 of 10 to 20 (200); one half keeps the cell's number and the other takes
+the next number after the grid's (``spare_gate_12`` and on).
 
-Each region's gate, ``spare_gate_<r>`` (``sg13g2_slgcp_1``), takes its clock
-from a net that the tree builder made in the free ``clk_core`` tree, chosen
-among the nets above the region's neighbour registers (the nearest functional
-register of each spare flop) and then any tree net near the region. A tap must
-have room for two more pins under the fanout limit of 8, pins that span at
-most 600 um, a pin within 150 um of the region's middle (widening to 600 um
-only where none qualifies), and edges under 0.16 ns at the slow corner, since
-the sign-off holds clock edges to 0.15 ns at the typical corner. Nets of the
-delay chains at the macros' and port registers' clocks are never taken. The
-gate's test enable comes from the nearest net of the ``scan_en`` buffer tree
-with room, so every region is open in shift.
+A spare is ready when a trial connection from its neighbour (the nearest
+functional register on ``clk_core``) to the spare and back meets setup and hold
+at both corners with OCV. Hold binds, at the fast corner: there the window
+between the two hold checks is 0.06 to 0.15 ns wide, so each spare's clock
+must come within a few tens of picoseconds of its neighbour's. The neighbours'
+clocks arrive from 1.85 ns (the registers at the memories' pins, on short leaf
+nets) to 3.3 ns (the gated banks) at the slow corner, often both within one
+region, and a gate tapped low in the tree cannot reach the early ones: in run
+r25, with gates on leaf nets, 84 of release 1.3's spares missed hold.
+
+Each region's gate, ``spare_gate_<r>`` (``sg13g2_slgcp_1``), therefore takes
+its clock from a net high in the free ``clk_core`` tree that the tree builder
+made (``clknet_*``; never the delay chains at the macros' and port registers'
+clocks). Every such net within 1000 um of the region competes, by how far its
+arrival misses the region's earliest neighbour less 0.7 ns (ten times as much
+when it comes after), by its distance (0.2 ns a millimetre) and by the share of
+the region's neighbours that it clocks. A tap must have room for one more pin
+under the fanout limit of 8, pins that span at most 800 um and, as released,
+edges under 0.17 ns at the slow corner, since the sign-off holds clock edges to
+0.15 ns at the typical corner. The regions with the earliest neighbours choose
+first. Up to six gates share a net; where the slowest gate's routed edge on a
+net exceeds 0.2 ns, that gate leaves for another net and the net takes one gate
+fewer. A region whose latest flop stays 0.08 ns late at the slow corner is
+tapped again, onto an earlier net only. The gate sits at the tap's nearest
+existing pin, so only a short stub toggles while the region is shut. Its test
+enable comes from the nearest net of the ``scan_en`` buffer tree with room, so
+every region is open in shift.
 
 A register, not a tie, holds each gate shut, because the timer takes a gate
 shut by a constant as no clock and would leave the spares untimed.
-``spare_enable_<r>`` (``sg13g2_dfrbpq_1``) takes the gate's own tap, so the
-clock-gating check sees both from one net, loads its tie-low
+``spare_enable_<r>`` (``sg13g2_dfrbpq_1``) loads its tie-low
 ``spare_enable_<r>_lo`` and has its reset on the tie-high
-``spare_enable_<r>_hi``. An ECO opens one region by moving the gate's
-``GATE`` pin from the register's output to the tie-high net beside it, in
-metal and vias alone.
+``spare_enable_<r>_hi``, both beside the gate. The enable registers of the
+regions on one tap take their clock from one ``sg13g2_buf_4`` on that tap,
+``spare_enable_clock_<k>``, beside the first of their gates, and sit beside
+it: the tap gives one pin to them all, their clock pins see a sharp edge, and
+their clock comes a buffer after the gates', so the clock-gating hold check at
+each gate is met. (Enable registers hung on the nearest leaf nets, in run r26,
+slowed those leaves' edges to 245 ps at the typical corner.) An ECO opens one
+region by moving the gate's ``GATE`` pin from the register's output to the
+tie-high net beside it, in metal and vias alone.
 
-Behind the gate, a root buffer (``sg13g2_buf_8``) beside it drives cluster
-buffers (``sg13g2_buf_4``) of at most eight flops each, found by halving the
-region along its longer side. Delay buffers (``sg13g2_buf_1``) ahead of
-clusters and single flops set each spare's latency. They cost no dynamic power
-while the region is shut. The stage first chooses each tap so that the
-latest flop of the region is not after its neighbour, then adds delay buffers
-by the placement's estimates, routes, and trims again on the extracted wires
-in up to eight rounds: a delay buffer ahead of each flop that is early, out
-again ahead of one that is late, a late flop without one of its own moved up
-to its cluster's input where that net has a strong driver, and a region tapped
-again where its latest flop stays 0.15 ns late or its gate's routed edge
-exceeds 0.2 ns. Each flop is aimed 0.02 ns after its neighbour at the slow
-corner, within 0.05 ns, since the way back from the spare has the narrower
-hold window. A spare counts as ready when a trial connection from that
-neighbour to the spare and back meets setup and hold at both corners with
-OCV, which the own spare check measures (*Own sign-off checks*, Spare cells).
+Behind the gate, which drives only buffers beside it since its own output is
+weak, the spares whose neighbours come within 0.25 ns of the region's earliest
+hang straight on up to two early root buffers (``sg13g2_buf_8``) of at most six
+flops each, two stages from the tap; an early root drives a long wire from the
+tap, and with eight flops its edges reached 185 ps at the typical corner in run
+r26. The rest hang on cluster buffers (``sg13g2_buf_4``) of at most
+eight flops whose neighbours' clocks arrive close together (within 0.12 ns,
+widened until the root buffer, a ``sg13g2_buf_4``, has room), split by halving
+the longer side while their flops lie more than 400 um apart. Delay cells
+(``sg13g2_dlygate4sd3_1`` and ``sg13g2_dlygate4sd1_1``) and small buffers
+(``sg13g2_buf_1``) ahead of clusters and single flops set each spare's
+latency; a delay cell stands in for several small buffers, since they toggle
+once the region is opened. They cost no dynamic
+power while the region is shut. The stage adds them first by the placement's
+estimates, routes, and then trims on the extracted wires in up to eight
+rounds. The stage's session reads both corners in functional mode. Each round
+makes every spare's trial connection as the spare check makes it (the
+neighbour's Q into the spare's D and the spare's Q into the neighbour's D, on
+estimated wires, in batches that use each neighbour once, undone after), reads
+both hold slacks at the fast corner and moves the flop toward the middle of
+its window: a delay cell where it is more than 0.12 ns early (the larger one
+beyond 0.3 ns), a small buffer for each 0.045 ns, within half a step its own
+buffer resized between
+``sg13g2_buf_1`` and the slightly faster ``sg13g2_buf_2``, and where it is late
+its own buffer taken out or the flop moved up one stage, onto a large buffer
+within 200 um or a delay buffer with one other load, so that its edge stays
+sharp; a cluster whose flops are all late gives up the buffer ahead of it, and
+one whose flops are all early takes one delay ahead of its own buffer. The own spare check times the
+result with the sign-off's extraction (*Own sign-off checks*, Spare cells).
 Spares whose nearest register is on ``clk_link`` or ``spi_sck`` are listed
 there with the distance to the nearest ``clk_core`` register, because an ECO
 there must move the spare to that clock.

@@ -23,8 +23,8 @@ layout around the changed core.
        SP 1.1. The released part packages stay in ``rtl/part/released/``.
      - A new value for every release.
    * - aaa54f4, 79b08b8
-     - The change stage (``flow/core/change.tcl``): twelve regional clock
-       gates for the spare flip-flops, each held shut by its own enable
+     - The change stage (``flow/core/change.tcl``): regional clock
+       gates for the spare flip-flops (twelve at first), each held shut by its own enable
        register, tapped from the free ``clk_core`` tree and with delay
        buffers that bring each spare's clock to its nearest functional
        register's; in release 1.3, delay chains ahead of the link port
@@ -41,6 +41,18 @@ layout around the changed core.
        judged with the core's ``test_mode`` low.
      - The readiness of the spares (E2). In scan capture both logical ports
        of a single-port memory can be requested (S2).
+   * - d7421bb, 9c95792, df529f5
+     - The change stage taps each regional gate high in the free ``clk_core``
+       tree, at the tap's nearest pin, with the enable registers of one tap
+       clocked by a buffer of their own on it; hangs the spares of the earliest neighbours on early
+       root buffers beside the gate; and trims each spare on extracted wires
+       toward the middle of its trial connection's hold window at the fast
+       corner. Grid cells of more than 20 spare flops are halved: 18 regions
+       in release 1.3, 13 in Agadez-TM SP 1.1. ``make change-region-power``
+       opens every region alone and measures its added power.
+     - Run r25 found 84 of release 1.3's 242 spares and 29 of the
+       derivative's 200 not ready: the gates sat at their regions' middles
+       with long tap wires and took leaf taps to keep their clock edges.
    * - 3477356
      - ``tests/mbist_flip`` flips a word of a macro model in the memory
        test's second pass and reads ``MBIST_FAIL`` and ``MBIST_ADDR``;
