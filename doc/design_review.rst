@@ -1152,3 +1152,148 @@ both products), the chains' arithmetic, and the wrapper's guard. S3 (the
 derivative's supply pad named for the west edge on the east edge) and E4 (the
 reset terms of finding Q1, which no test could show) stay out of the change
 set; E5 is answered by S1's test.
+
+Review of the changed spare regions
+-----------------------------------
+
+Run r25 left 84 of release 1.3's 242 spares and 29 of Agadez-TM SP 1.1's 200 not ready, and the
+plan's Spare regions section was rewritten: gates tapped high in the tree, more regions, early
+roots, and trims toward the middle of each trial connection's hold window. One reviewer, given the
+requirements and the changed section alone, reviewed it by reading, with failing cases; the
+findings and their answers follow. Figures marked "development" come from copies of run r25's
+released cores built with the stage of that commit and timed with the flow's own extraction; the
+sign-off's figures are in the run record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 27 25
+
+   * - ID
+     - Finding (failing case)
+     - Severity
+     - Answer
+     - Test or run
+   * - R1
+     - A high tap lengthens the divergent clock paths of a spare and its
+       neighbour; with 5% OCV a neighbour clocked at 3.3 ns in a region
+       tapped for 1.85 ns could lose its whole hold window.
+     - fault (suspected)
+     - The stage times each spare's trial connection with the constraints'
+       derates and common-path credit, as the spare check does, and trims
+       toward the middle of that window, so OCV is in the window it aims at.
+     - The own spare check at both corners with OCV; in development every
+       spare of both products was ready (5649d4b).
+   * - R2
+     - A gate may stay on a net whose routed edge at slow is under 0.2 ns
+       and still be over 150 ps at typical; the new branches' pins are not
+       checked at all.
+     - fault
+     - Confirmed by run r26 (9c95792), which failed the sign-off's clock
+       check: 245 ps at ``spare_enable_17/CLK`` (enable registers on leaf
+       nets slowed the leaves) and 185 ps at an early root's flops. Since
+       df529f5 the enable registers share a buffer on their tap, early
+       roots take six flops, and a moved flop keeps a near, strong driver.
+     - The sign-off's clock check at typical; in development the slowest
+       spare or enable clock pin was 0.142 ns at typical on the flow's
+       extraction.
+   * - R3
+     - Gates on a tap net slow the released subtree below it and shift the
+       released registers' clocks.
+     - weakness
+     - Seen in development: released registers' clocks moved by -0.011 to
+       +0.35 ns at slow, mean +0.056 ns (the most at the link port
+       registers, which have chains). Released paths are timed again in
+       every mode and corner.
+     - ``change_report.tcl`` and the sign-off's slack, port and flat timing
+       checks.
+   * - R4
+     - A cluster's neighbours may spread wider than its narrowest window, and
+       a late member may have no trim left.
+     - fault (suspected)
+     - Each flop is trimmed on its own window; a late one loses its own
+       buffer or moves up a stage; a cluster all early or all late is
+       trimmed ahead of its buffer.
+     - The own spare check.
+   * - R5
+     - The retap trigger (0.15 ns late at slow) is looser than the fast
+       window.
+     - weakness
+     - Lowered to 0.08 ns (df529f5); the trims themselves work on the fast
+       window.
+     - The own spare check.
+   * - R6
+     - The enable register's leaf may have no room, be gated, or come
+       before the tap, failing fanout, power-up or the gating hold check.
+     - fault (rule as written)
+     - Replaced: the enable registers of one tap are clocked by a buffer on
+       that tap (its pin counted in the tap's room), which comes after the
+       gate's clock on the free tree.
+     - The sign-off's electrical (fanout) and slack (gating hold) checks;
+       the own four-state check.
+   * - R7
+     - Shut regions cost about 6 uW each (108 uW for 18); the 2% might be
+       read to include an opened region.
+     - weakness, question
+     - The shut cost is measured by the sign-off's power against the goals.
+       The bound on an opened region is measured apart from the 2% of the
+       change set (C9). Enable registers stay one a region.
+     - Sign-off power of each core.
+   * - R8
+     - The open-region bound rests on one measured region; delay cells and
+       long tap wires vary by region.
+     - weakness
+     - ``make change-region-power`` opens every region alone. In
+       development Agadez-TM SP 1.1's region 1 (18 flops, 70 small buffers)
+       added 0.256 mW before 5649d4b and 0.246 mW after; release 1.3's
+       largest was 0.189 mW.
+     - ``make change-region-power`` on the release build.
+   * - R9
+     - Each link chain buffer comes off the shift hold margin of the scan
+       paths into the port registers.
+     - fault (suspected)
+     - Unchanged from the plan's review (C1): the chains stop 0.12 ns short
+       of the mean, and shift hold is timed.
+     - The sign-off's slack in shift at the fast corner.
+   * - R10
+     - The chains are sized in one pass against a mean that then moves.
+     - fault (suspected)
+     - The chains are sized on the mean that the stage reads, and the own
+       port skew check holds every port register to 0.300 ns after the
+       change.
+     - The own port skew check.
+   * - R11
+     - A halved region can split a spare group between two taps, and
+       spare-to-spare connections are never tried; region numbering was
+       unclear.
+     - weakness, question
+     - Open as a weakness: in development 3 of release 1.3's 121 flop pairs
+       and 7 of Agadez-TM SP 1.1's 100 lie in two regions, and the check
+       tries no spare-to-spare connection. The plan now says one half keeps
+       the cell's number and the other takes the next after the grid's.
+     - None yet.
+   * - R12
+     - Ready covers only the nearest ``clk_core`` register; a spare used
+       beside another register, or on ``clk_link`` or ``spi_sck``, is not
+       timed.
+     - weakness
+     - As the target defines readiness. The other-clock spares are listed
+       with their distance to the nearest ``clk_core`` register.
+     - The own spare check's list.
+   * - R13
+     - The trims are timed in functional mode only; every region is open in
+       shift.
+     - question
+     - The spares are non-scan and their D pins are tied (C8), so they
+       start or end no timed path in shift or mbist; the extra shift power
+       of open regions is not measured.
+     - The sign-off's slack in every mode.
+   * - R14
+     - The cells the change adds could take the spare share under 2%.
+     - question
+     - The share is measured after the change.
+     - The own spare check: 3.42% in development.
+
+Also found sound: the region arithmetic, a register rather than a tie on ``GATE``, opening in metal
+alone, the gate's fanout, power-up with an unknown enable on a free clock, an ECO opening a region
+while scan runs, delay cells behind a shut gate, and the link chains' effect on insertion and port
+timing.
