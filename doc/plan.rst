@@ -1632,10 +1632,11 @@ the present RTL with the flow's own prover.
    :width: 500
    :alt: release 1.3's core with the cells that the change added in red, the places of removed cells in blue and the wires routed again in orange
 
-   Where the change stage changed release 1.3's core in run r25: added cells in red, the places
+   Where the change stage changed release 1.3's core in run r28: added cells in red, the places
    of the removed spare branch in blue, wires routed again in orange (``scripts/change_record.py``,
-   ``make doc-pictures``). The twelve regions' clusters lie on the 180 um grid of the spare
-   groups; the link chains sit at the link logic in the south-west. Agadez-TM SP 1.1's is
+   ``make doc-pictures``). The branches run from the gates at their taps, on the upper nets of
+   the tree near the core's middle, out to the spare groups on their 180 um grid; the link
+   chains sit at the link logic in the south-west. Agadez-TM SP 1.1's is
    ``images/change_core_sp.png``.
 
 ``make change-trial`` opens the largest region of a copy of the changed core

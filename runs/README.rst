@@ -213,3 +213,12 @@ One row for each run of the core or the die that decided something. WNS and TNS 
      - incremental routes of the changed nets only
      - 0 at all four levels
      - 0.764 and 0.763 (cores, routed, no fill or decap)
+   * - ``r28_release_1p3`` (r26 at 9c95792 and r27 at df529f5 within it)
+     - 5649d4b
+     - release 1.3 and Agadez-TM SP 1.1 with spare regions tapped high in the tree: make signoff of four levels from empty; SIGNOFF PASS at all four, goals met (12.51 and 11.39 mW); clk_link port skew 0.290 ns (target 0.300); spares ready 238 of 242 and 197 of 200 (missed by up to 0.027 ns at the fast corner); every region opened alone adds at most 0.189 and 0.246 mW; r26 had failed the cores' clock-pin slew (245 and 185 ps), r27 was stopped for a region over 0.25 mW in development
+     - +0.736 (release 1.3's core, shift); +0.870 (SP 1.1's core); dies' pins +0.336 and +0.418
+     - 0
+     - +0.054 and +0.093 (cores, func, fast); +0.289 and +0.450 at the dies' pins
+     - incremental routes of the changed nets only
+     - 0 at all four levels
+     - 0.767 and 0.763 (cores, routed, no fill or decap)
