@@ -13,8 +13,8 @@ the git commit of the checkout (``SHA256SUMS`` holds the same hashes for
 
 ``make handoff`` writes the package of the tree's release, 1.3, from its
 layouts and the sign-off of ``agadez_core`` and ``agadez_chip``, and ``make
-handoff PART=sp`` that of Agadez-TM SP 1.1. In run r25's checkout (commit
-f3299ee) each package took 58 files, with both verdicts PASS: release 1.2's 51
+handoff PART=sp`` that of Agadez-TM SP 1.1. In run r28's checkout (commit
+5649d4b) each package took 58 files, with both verdicts PASS: release 1.2's 51
 and the spare regions, the spare trial, the change record with its picture,
 and the trial's region, power and layer comparison. Release 1.2
 is built on commit 4ab00ec by run r19, and ``make handoff`` in

@@ -75,7 +75,11 @@ The change
      - 93,034 um (3.34% of the wire)
      - 82,609 um (3.13%)
 
-``doc/images/change_core.png`` and ``change_core_sp.png`` show where the cores changed.
+``doc/images/change_core.png`` and ``change_core_sp.png`` show where the cores changed. ``make change-points`` finds
+the same compare points departing from the released netlists as in r25: the data of
+``u_regs/rdata[0]`` to ``[2]`` (the new ``ID``), and registers without a partner because their
+clocks moved (the spare flops, the old enable register and the new ones; 522 in the base, 428 in
+the derivative, counting both sides). The prover's lines are in ``tools/excerpt_change_proofs.txt``.
 
 Before and after
 ----------------
