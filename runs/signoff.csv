@@ -8,10 +8,10 @@ agadez_chip,core_area_um2,3714.08
 agadez_chip,die_area_um2,7.89026e+06
 agadez_chip,excepted_endpoints,14
 agadez_chip,exceptions,12
-agadez_chip,hold_slack_ns,0.28755
+agadez_chip,hold_slack_ns,0.288704
 agadez_chip,max_delays_ns,10
 agadez_chip,period_ns,10
-agadez_chip,power_mw,33.2882
+agadez_chip,power_mw,33.3667
 agadez_chip,setup_slack_ns,0.335746
 agadez_chip,synth_cells,46
 agadez_chip,timed_endpoints,86
@@ -42,11 +42,11 @@ agadez_chip_sp,core_area_um2,3714.08
 agadez_chip_sp,die_area_um2,6.90386e+06
 agadez_chip_sp,excepted_endpoints,14
 agadez_chip_sp,exceptions,12
-agadez_chip_sp,hold_slack_ns,0.449141
+agadez_chip_sp,hold_slack_ns,0.44956
 agadez_chip_sp,max_delays_ns,10
 agadez_chip_sp,period_ns,10
-agadez_chip_sp,power_mw,32.2084
-agadez_chip_sp,setup_slack_ns,0.417021
+agadez_chip_sp,power_mw,32.2301
+agadez_chip_sp,setup_slack_ns,0.41825
 agadez_chip_sp,synth_cells,46
 agadez_chip_sp,timed_endpoints,86
 agadez_chip_sp,wire_length_um,26659.7
