@@ -208,4 +208,13 @@ hand-off lists every spare with its slacks.
 Release bars, record and hand-off
 ---------------------------------
 
-See the end of this record and ``runs/excerpts/r28_release_bars.txt``.
+``signoff run --release`` ran in r28's checkout on all four levels, each with its own output
+folder, the records compared with ``runs/signoff.csv`` as run r25 left it
+(``runs/excerpts/r28_release_bars.txt``): ``agadez_core``, ``agadez_core_sp``, ``agadez_chip`` and
+``agadez_chip_sp`` passed, 31 checks each. A first attempt with the four release runs and four
+record runs side by side lost two processes to the kernel's out-of-memory handler and was run
+again with the release runs alone. Record runs (``signoff run --record``) of the two dies then
+renewed their rows of ``runs/signoff.csv``; the cores' rows were not renewed in this session and
+stay r25's, against which r28's record check passed. ``make handoff`` and ``make handoff
+PART=sp`` in r28's checkout wrote the packages of release 1.3 and Agadez-TM SP 1.1, 58 files each,
+with every verdict PASS. ``make change-region-power`` ran there after ``make signoff``.
