@@ -26,7 +26,7 @@ part_steps() {
   local core=agadez_core$suffix chip=agadez_chip$suffix
   step $part core-function signoff run signoff/$core.toml --only lock,design,bench,mutants,coverage \
     --out build/signoff/ci-$core-function -j "$jobs"
-  step $part chip-function signoff run signoff/$chip.toml --only lock,design,bench \
+  step $part chip-function signoff run signoff/$chip.toml --only lock,design,bench,mutants \
     --out build/signoff/ci-$chip-function -j "$jobs"
   step $part core-flow make ci-flow PART=$part PNR_THREADS=$jobs
   step $part core-equivalence make equivalence PART=$part
