@@ -60,6 +60,16 @@ set_max_delay 10.0 -ignore_clock_latency -to [get_pins ${core_prefix}u_eng_ctl/u
 # no hold check into an asynchronous synchronizer
 set_false_path -hold -to [get_pins ${core_prefix}u_eng_ctl/u_held_sync/stage1_q*/D]
 
+# flush confirmation handshake
+# flush_left level from the link domain into the core's synchronizer
+set_max_delay 10.0 -ignore_clock_latency -to [get_pins ${core_prefix}u_eng_ctl/u_left_sync/stage1_q*/D]
+# no hold check into an asynchronous synchronizer
+set_false_path -hold -to [get_pins ${core_prefix}u_eng_ctl/u_left_sync/stage1_q*/D]
+# flush_seen level from the core into the link domain's synchronizer
+set_max_delay 10.0 -ignore_clock_latency -to [get_pins ${core_prefix}u_lnk_rx/u_seen_sync/stage1_q*/D]
+# no hold check into an asynchronous synchronizer
+set_false_path -hold -to [get_pins ${core_prefix}u_lnk_rx/u_seen_sync/stage1_q*/D]
+
 # interconnect test results
 # ixt_done level from the link domain into the register file's synchronizer
 set_max_delay 10.0 -ignore_clock_latency -to [get_pins ${core_prefix}u_regs/u_ixt_sync/stage1_q*/D]

@@ -220,6 +220,8 @@ grant and discard FIFO pointers     clk_core, clk_link     the other       Gray 
 grant and discard FIFO words        clk_core               clk_link        held until read
 link_hold                           clk_core               clk_link        level into ``u_lnk_rx/u_hold_sync``
 link_held                           clk_link               clk_core        level into ``u_eng_ctl/u_held_sync``
+flush_left                          clk_link               clk_core        level into ``u_eng_ctl/u_left_sync``
+flush_seen                          clk_core               clk_link        level into ``u_lnk_rx/u_seen_sync``
 ixt_done                            clk_link               clk_core        level into ``u_regs/u_ixt_sync``
 interconnect test results           clk_link               clk_core        held once ixt_done is set
 SPI request level                   spi_sck                clk_core        level into ``u_regs/u_req_sync``

@@ -91,6 +91,8 @@ module agadez_core
   logic        flush_sent;
   logic        link_hold;
   logic        link_held;
+  logic        flush_left;
+  logic        flush_seen;
   logic [15:0] gnt_data_func;
 
   lnk_rx u_lnk_rx (
@@ -107,6 +109,8 @@ module agadez_core
     .hold_async   (link_hold),
     .held         (link_held),
     .flush_sent   (flush_sent),
+    .flush_left   (flush_left),
+    .flush_seen_async(flush_seen),
     .push         (rx_push),
     .word         (rx_word),
     .full         (rx_full)
@@ -580,6 +584,7 @@ module agadez_core
     .soft_rst (soft_rst),
     .init_full(init_full),
     .link_held(link_held),
+    .flush_left_async(flush_left),
     .dsc_empty(dsc_empty),
     .dis_full (dis_full),
     .run      (engine_run),
@@ -590,7 +595,8 @@ module agadez_core
     .init_addr(init_addr),
     .drain    (drain),
     .flush    (flush),
-    .link_hold(link_hold)
+    .link_hold(link_hold),
+    .flush_seen(flush_seen)
   );
 
   tbase u_tbase (

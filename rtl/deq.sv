@@ -114,21 +114,32 @@ module deq
   logic [NPORTS-1:0]      refresh_empty;
   logic [NPORTS-1:0]      link_write;
 
-  // grant selection, lowest port first
+  // grant selection in turn: the first eligible port after the one last granted (out_port), so
+  // that a lower port whose timer runs out again cannot keep a higher one waiting while the
+  // grant FIFO frees one place at a time
+  logic [2*NPORTS-1:0] eligible_twice;
+  logic [NPORTS-1:0]   eligible_turn;
+  logic [2:0]          turn_offset;
+
   always_comb begin
     for (int p = 0; p < NPORTS; p++) begin
       eligible[p] = run && port_idle[p] && hol_state[p] == HOL_VALID && !need_refresh[p] && !pending_grant[p];
     end
   end
 
+  assign eligible_twice = {eligible, eligible};
+  assign eligible_turn = eligible_twice[{1'b0, out_port} + 4'd1 +: NPORTS];
+
   always_comb begin
-    pick = '0;
-    for (int p = NPORTS - 1; p >= 0; p--) begin
-      if (eligible[p]) begin
-        pick = 3'(p);
+    turn_offset = '0;
+    for (int k = NPORTS - 1; k >= 0; k--) begin
+      if (eligible_turn[k]) begin
+        turn_offset = 3'(k);
       end
     end
   end
+
+  assign pick = out_port + 3'd1 + turn_offset;
 
   assign pick_any = eligible != '0;
   assign gnt_push = out_valid && !gnt_full && !soft_rst;
@@ -140,16 +151,19 @@ module deq
     end
   end
 
+  // out_port keeps the last granted port while no grant is loaded; after a reset port 0 comes first
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
-      out_port <= '0;
+      out_port <= 3'd7;
     end else if (soft_rst) begin
       out_valid <= 1'b0;
-      out_port <= '0;
+      out_port <= 3'd7;
     end else if (out_load) begin
       out_valid <= pick_any;
-      out_port <= pick;
+      if (pick_any) begin
+        out_port <= pick;
+      end
     end
   end
 

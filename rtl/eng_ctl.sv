@@ -7,6 +7,7 @@ module eng_ctl
   input  logic       soft_rst,
   input  logic       init_full,
   input  logic       link_held,
+  input  logic       flush_left_async,
   input  logic       dsc_empty,
   input  logic       dis_full,
 
@@ -18,7 +19,8 @@ module eng_ctl
   output logic [9:0] init_addr,
   output logic       drain,
   output logic       flush,
-  output logic       link_hold
+  output logic       link_hold,
+  output logic       flush_seen
 );
 
   typedef enum logic [2:0] {
@@ -44,6 +46,25 @@ module eng_ctl
     .d    (link_held),
     .q    (held)
   );
+
+  // flush_seen answers the receiver's flush_left only while no hold is wanted or raised, so a core
+  // reset that began before the flush left holds the link first
+  logic left;
+
+  sync2 #(.WIDTH(1)) u_left_sync (
+    .clk  (clk),
+    .rst_n(rst_n),
+    .d    (flush_left_async),
+    .q    (left)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flush_seen <= 1'b0;
+    end else if (!hold_want && !link_hold && !soft_rst) begin
+      flush_seen <= left;
+    end
+  end
 
   // after rst_n the link stays held through a full initialization, with no flush
   // Every later hold ends with one flush word, and lnk_rx counts one flush for each hold

@@ -15,6 +15,8 @@ module lnk_rx (
   input  logic        hold_async,
   output logic        held,
   input  logic        flush_sent,
+  output logic        flush_left,
+  input  logic        flush_seen_async,
 
   output logic        push,
   output logic [63:0] word,
@@ -44,6 +46,9 @@ module lnk_rx (
   logic        held_next;
   logic        flush_add;
   logic        flush_done;
+  logic        flush_left_q;
+  logic        flush_seen;
+  logic        confirm_wait;
 
   // pin registers
   always_ff @(posedge clk or negedge rst_n) begin
@@ -112,7 +117,8 @@ module lnk_rx (
   assign possible = known + {2'b00, open_q};
   assign room_ok = word_end || (possible < 3'd3) || !full;
   assign word_ok = (known != 3'd0) && !word_end && (possible < 3'd4);
-  assign open_next = test_done && !test_active && (flush_due_q == '0) && (hold ? word_ok : room_ok);
+  assign open_next = test_done && !test_active && (flush_due_q == '0) && !confirm_wait &&
+                     (hold ? word_ok : room_ok);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -176,6 +182,30 @@ module lnk_rx (
       end
     end
   end
+
+  // flush confirmation
+  // A core reset that begins just before the last outstanding flush word leaves raises its hold
+  // in the core, which reaches this domain a few cycles later. So when the last flush word has
+  // left, flush_left toggles, and ready stays low until the core answers on flush_seen with the
+  // same level. A toggle still unanswered is not repeated, since a second one would cancel it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flush_left_q <= 1'b0;
+    end else if (flush_done && !flush_add && flush_due_q == 4'd1 && !confirm_wait) begin
+      flush_left_q <= !flush_left_q;
+    end
+  end
+
+  assign flush_left = flush_left_q;
+
+  sync2 #(.WIDTH(1)) u_seen_sync (
+    .clk  (clk),
+    .rst_n(rst_n),
+    .d    (flush_seen_async),
+    .q    (flush_seen)
+  );
+
+  assign confirm_wait = flush_left_q != flush_seen;
 
   // a word is pushed only where the ready rule left room for it
   assert property (@(posedge clk) push |-> !full);

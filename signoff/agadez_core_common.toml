@@ -120,6 +120,16 @@ reason = "link_held level from the link domain, held until link_hold falls; take
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_lnk_rx/flush_left_q"]
+reason = "flush_left level from the link domain, toggled when the last outstanding flush word has left; taken by u_eng_ctl/u_left_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_eng_ctl/flush_seen"]
+reason = "flush_seen level from the core, set to the synchronized flush_left while no link hold is wanted; taken by u_lnk_rx/u_seen_sync"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_ixt/done_q"]
 reason = "ixt_done level, set once when the interconnect test ends; taken by u_regs/u_ixt_sync"
 
