@@ -82,7 +82,7 @@
    "+test=capture"
   ],
   "defines": [
-   "BENCH_ID_VALUE=32'h41475A34"
+   "BENCH_ID_VALUE=32'h41475A35"
   ],
   "timescale": "1ns/1ps"
  },

@@ -82,7 +82,7 @@
    "+test=capture"
   ],
   "defines": [
-   "BENCH_ID_VALUE=32'h41475A54"
+   "BENCH_ID_VALUE=32'h41475A55"
   ],
   "timescale": "1ns/1ps"
  },

@@ -11,7 +11,7 @@ HANDOFF_LAYOUTS := $(CORE_BUILD)/final.gds $(STAMPS)/views.done $(CHIP_BUILD)/fi
 # a make of its own first, and the die from its structural RTL, as for the sign-off. The sign-off's
 # netlists, parasitics and verdicts and the own checks' maps come from make signoff, which takes
 # about an hour, so they are read from the last finished run and not rebuilt here.
-HANDOFF_RELEASE := $(if $(PART_SUFFIX),SP 1.1,1.3)
+HANDOFF_RELEASE := $(if $(PART_SUFFIX),SP 1.2,1.4)
 handoff:
 	$(MAKE) gds views change-record change-trial
 	$(MAKE) chip-synth

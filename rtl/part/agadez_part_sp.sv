@@ -6,7 +6,7 @@ package agadez_part;
   // taking the two logical ports of the two-port wrapper by phase (ram_sp)
   localparam bit SINGLE_PORT_RAMS = 1'b1;
 
-  // the ID register, "AGZT" (Agadez-TM SP 1.1)
-  localparam logic [31:0] ID_VALUE = 32'h41475A54;
+  // the ID register, "AGZU" (Agadez-TM SP 1.2)
+  localparam logic [31:0] ID_VALUE = 32'h41475A55;
 
 endpackage
