@@ -38,6 +38,5 @@ if {$sdc_mode ne "shift"} {
 # clock trees
 # Every pin of a clock path is held to the tightest clock-pin limit of any cell in the part, the
 # SRAMs' A_CLK and B_CLK (0.5952 ns in their Liberty at each corner). The core's own constraints
-# leave it out, because its layout is frozen at release 1.0, and the chip-level check reads the
-# core's trees flat.
+# leave it out, and the chip-level check reads the core's trees flat against this limit.
 set_max_transition 0.595 -clock_path [all_clocks]

@@ -1297,3 +1297,82 @@ Also found sound: the region arithmetic, a register rather than a tie on ``GATE`
 alone, the gate's fanout, power-up with an unknown enable on a free clock, an ECO opening a region
 while scan runs, delay cells behind a shut gate, and the link chains' effect on insertion and port
 timing.
+
+Review of release 1.4 and Agadez-TM SP 1.2
+==========================================
+
+Release 1.4 and Agadez-TM SP 1.2 mend two faults at the link ends: ``dsc_ready``
+could rise between two flush words, and the lowest-first grant order let
+lower ports starve a higher one on a slow grant link. The review took the
+requirements, the changed plan (the interface specification, *Pipeline and
+memory phases* and the integration notes) and the RTL change, traced the
+cases by hand and ran nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - M1
+     - Three ``CTRL`` writes A, B and C: B lands shortly before A's flush
+       word leaves, so the receiver toggles ``flush_left`` while the core,
+       holding for B, does not answer. C is decoded one core cycle before B's
+       flush is loaded, so the core's answer stays shut, and when B's flush
+       leaves a second toggle restores the answered level. ``dsc_ready`` is
+       then kept low only by C's hold, which can arrive a link cycle late.
+     - defect
+     - Fixed before the sign-off run: the receiver toggles ``flush_left``
+       only while no toggle waits for its answer, so an unanswered report
+       stands until the core answers it.
+     - None of the testbench's runs makes three writes; the case rests on
+       this reading.
+   * - M2
+     - The core's answer is shut only from the cycle after a write's
+       ``soft_rst``, so a write decoded in the cycle before the answer can
+       let ``dsc_ready`` rise for a link cycle before its hold arrives, while
+       the plan said that any core reset begun before the answer keeps it
+       low.
+     - document
+     - The plan now gives the guarantee for a write that reaches the
+       register file before the flush word's last beat is accepted, about
+       four core cycles ahead of the answer, and says that a later write
+       can find ``dsc_ready`` high for a few link cycles, as during traffic.
+     - The reset sweeps (pairs of writes) on the RTL and the netlists.
+   * - M3
+     - ``ID`` and the Revisions table still named releases 1.3 and SP 1.1,
+       and called their behaviour unchanged.
+     - document
+     - ``ID`` reads 0x41475A35 and 0x41475A55; the Revisions table lists
+       both faults under release 1.3 and the releases before it.
+     - The testbench reads ``ID`` against its define.
+   * - M4
+     - The latency table's least figure for a return word (20 ns) lies
+       below two synchronizer edges and the pin register, and its greatest
+       for admission (26 core cycles) lies well above a count of the stages
+       (about 14).
+     - document
+     - The least figure is 40 ns. The greatest figures are bounds, and the
+       table says that they can hold margin over the count; none is
+       measured.
+     - None.
+   * - M5
+     - "``dsc_ready`` stays low from the first write": it falls 70 ns to 12
+       link cycles after that write.
+     - document
+     - Worded as staying low once it has fallen for the first core reset.
+     - None.
+
+Also found sound: the reset of the new registers from ``rst_n`` in both
+domains and their known state after it, the interconnect test (no flush can
+leave before it ends), MBIST, a full discard FIFO, the absence of a deadlock
+(the core answers in every cycle in which it holds no reset), the rotation's
+index arithmetic and reset value, the grant bound on a slow link (a port
+stays eligible and is passed over by at most seven grants), the unlink jobs'
+lowest-first order (port 7's job ends within about 134 cycles, inside the
+160-cycle timer), and the new statements on grant order, FIFO depth,
+``PRESCALE``, ``MBIST_START`` alone and ``CTRL.CORE_RESET``. Not examined:
+the timing of the longer grant pick path, and the new synchronizers in scan.

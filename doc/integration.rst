@@ -211,8 +211,8 @@ these rules.
 
 At each word boundary the part sends a waiting grant before a waiting
 discard, and a word that has started is never interrupted. The grant and
-discard FIFOs hold eight words each, and a full discard FIFO backs up the
-descriptor link rather than losing a word.
+discard FIFOs hold eight words each besides the word being sent, and a full
+discard FIFO backs up the descriptor link rather than losing a word.
 
 Early grants
 ------------
@@ -243,9 +243,14 @@ Core resets and flush words
 A core reset (``CTRL.CORE_RESET``, and every MBIST) ends with one flush word.
 The flush ends every frame that is outstanding at the FPGA when it arrives.
 Words that were already in the grant and discard FIFOs when the core reset
-began still arrive before the flush, during the part's initialization. Two
-core resets in a row can send two flush words, and ``dsc_ready`` stays low
-until both have been accepted. The power-up initialization after ``rst_n``
+began still arrive before the flush, during the part's initialization.
+``dsc_ready`` rises 100 to 160 ns after the flush word's last beat has been
+accepted. Two core resets in a row can send two flush words. When the second
+``CTRL`` write reaches the register file before the first flush word's last
+beat has been accepted, ``dsc_ready``, once low for the first core reset,
+stays low until after the second flush word. A later second write can find
+``dsc_ready`` high for a few link cycles before its own hold arrives, as a
+write during traffic does. The power-up initialization after ``rst_n``
 ends without a flush word, also when a core reset is written during it.
 
 A pause of the FPGA in the middle of a descriptor word delays the end of a
@@ -556,8 +561,8 @@ memories on a smaller die (*Agadez-TM design plan*, Agadez-TM SP). It has
 release 1.2's pins, pad cells, supplies and their ranges, link and SPI timing
 budgets, modes, power-up sequence, interconnect test and MBIST procedure, so
 the FPGA and the host need no change. The host tells the parts apart by
-``ID``, which reads 0x41475A54 in Agadez-TM SP 1.1 (0x41475A53 in SP 1.0). A board sees the die and
-its pad numbers change.
+``ID``, which reads 0x41475A55 in Agadez-TM SP 1.2 (0x41475A54 in SP 1.1,
+0x41475A53 in SP 1.0). A board sees the die and its pad numbers change.
 
 .. list-table::
    :header-rows: 1
@@ -579,8 +584,8 @@ its pad numbers change.
      - 1 to 25, 26 to 49, 50 to 60, 61 to 70
      - 1 to 24, 25 to 48, 49 to 60, 61 to 70
    * - ``ID``
-     - 0x41475A34 (release 1.3; 0x41475A33 in release 1.2)
-     - 0x41475A54 (SP 1.1; 0x41475A53 in SP 1.0)
+     - 0x41475A35 (release 1.4; 0x41475A34 in release 1.3)
+     - 0x41475A55 (SP 1.2; 0x41475A54 in SP 1.1)
 
 The west row's IOVDD pad between ``dsc_data[2]`` and ``dsc_data[3]`` (pin 20
 of release 1.2) moves to the south end of the east row, where it is pin 49.

@@ -449,12 +449,17 @@ eighth grant enters the FIFO in the ninth cycle. When the grant FIFO is full
 (``gnt_ready`` held low by the FPGA), a grant waits, and its port's timer
 starts when it enters. A port is therefore granted at most once in every
 (length + 20) x 8 core cycles, which is 160 cycles for the shortest frame
-(length 0).
+(length 0). Ports are granted in turn, beginning after the port granted last
+(port 0 after ``rst_n`` or a core reset), so however slowly the grant FIFO
+drains, an idle port with a frame queued is passed over by at most seven
+grants of other ports.
 
 The grant FIFO and the discard FIFO are separate, each eight words deep. At
 every word boundary the link sends a waiting grant before a waiting discard,
 and a word that has started is never interrupted. The flush word goes through
-the discard FIFO.
+the discard FIFO. The word being sent has left its FIFO, so while
+``gnt_ready`` is low nine words of the kind being sent can wait, and eight of
+the other.
 
 Throughput and latency
 ======================
@@ -465,9 +470,11 @@ one return word (grant, discard or flush) every 8 core cycles. A multicast
 descriptor with *n* destination ports takes *n* slots, 8 *n* cycles. The
 grants themselves are bounded by the port timers (`Grants`_), so eight ports
 receive at most eight grants in 160 cycles, or one in 84 cycles on average
-with 64-byte frames. The rest of a saturated link's words are discards. The
-workload run of the testbench measures the two link rates as
-``FIGURE dsc_cycles`` (core cycles per descriptor accepted) and
+with 64-byte frames. The rest of a saturated link's words are discards.
+Admission waits only while the discard FIFO is full, so the descriptor rate
+falls below one in 8 cycles only while grants and discards together keep the
+grant link busy. The workload run of the testbench measures the two link
+rates as ``FIGURE dsc_cycles`` (core cycles per descriptor accepted) and
 ``FIGURE gnt_cycles`` (core cycles per word sent on the grant link).
 
 Two latencies are bounded, and checked by assertions in the RTL:
@@ -478,6 +485,50 @@ Two latencies are bounded, and checked by assertions in the RTL:
   10 core cycles.
 
 The phase table in *Pipeline and memory phases* shows how both are met.
+
+The crossings between the clocks give the latencies below. Each runs from the
+clock edge of the first event to the edge of the receiving clock at which the
+second is registered. The receiving clock's phase gives the spread, and the
+greatest figure allows for the 10 ns bound on a crossing path and for a
+synchronizer that resolves one cycle late. Figures in ns depend on both
+clocks or on that bound. They are counted from the register and synchronizer
+stages of the RTL, and a greatest figure may hold some margin over that
+count. None is measured in a run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 34 15 15
+
+   * - From
+     - To
+     - Least
+     - Greatest
+   * - Rising edge 56 of ``spi_sck`` in a write, 24 in a read
+     - End of the register access (the core cycle in which the command is
+       decoded)
+     - 3 core cycles
+     - 6 core cycles
+   * - Last beat of a descriptor accepted, admission idle
+     - End of its admission cycle 0, in which it leaves the FIFO
+     - 4 core cycles
+     - 26 core cycles
+   * - Return word entering its FIFO, grant link idle
+     - Its first beat on ``gnt_data``
+     - 40 ns
+     - 140 ns
+   * - End of the register access of a ``CTRL`` write, between descriptor
+       words
+     - ``dsc_ready`` low
+     - 70 ns
+     - 12 link cycles
+   * - Start of ``clk_link`` cycle 148
+     - ``STATUS.IXT_DONE`` reads 1
+     - 1 core cycle
+     - 8 core cycles
+   * - Last beat of a flush word accepted, no core reset in progress
+     - ``dsc_ready`` high
+     - 100 ns
+     - 160 ns
 
 
 Registers
@@ -500,11 +551,12 @@ Writes to read-only registers and to read-only fields are ignored.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x41475A34, SP 0x41475A54
-     - Constant, which tells the parts and revisions apart: 0x41475A34 in
-       release 1.3, 0x41475A33 in release 1.2, 0x41475A32 in release 1.1,
-       0x41475A31 in release 1.0, 0x41475A54 in Agadez-TM SP 1.1 and
-       0x41475A53 in Agadez-TM SP 1.0 (see `Revisions`_).
+     - 0x41475A35, SP 0x41475A55
+     - Constant, which tells the parts and revisions apart: 0x41475A35 in
+       release 1.4, 0x41475A34 in release 1.3, 0x41475A33 in release 1.2,
+       0x41475A32 in release 1.1, 0x41475A31 in release 1.0, 0x41475A55 in
+       Agadez-TM SP 1.2, 0x41475A54 in SP 1.1 and 0x41475A53 in SP 1.0 (see
+       `Revisions`_).
    * - 0x0004
      - ``CTRL``
      - RW
@@ -519,7 +571,9 @@ Writes to read-only registers and to read-only fields are ignored.
      - ``PRESCALE``
      - RW
      - 100
-     - [7:0] core cycles per time-base tick. 0 and 1 mean every cycle.
+     - [7:0] core cycles per time-base tick. 0 and 1 mean every cycle. A
+       new value applies from the end of the tick in progress, 0 and 1 at
+       once.
    * - 0x0010
      - ``GRANULARITY``
      - RW
@@ -606,7 +660,8 @@ Unlisted fields read 0.
      - Write 1 to start a core reset. Reads 1 from the write until the cycle
        in which the flush word that ends the core reset enters the discard
        FIFO, or for one written during the power-up initialization until
-       that initialization ends (see `Core reset`_).
+       that initialization ends (see `Core reset`_). A write of MBIST_START
+       alone leaves it at 0.
    * - ``CTRL``
      - 1
      - MBIST_START
@@ -644,13 +699,16 @@ Unlisted fields read 0.
    * - ``STATUS``
      - 26:16
      - NODES_FREE
-     - Nodes not holding a queued frame, 1024 when nothing is queued. Not
+     - Nodes not holding a queued frame, 1024 when nothing is queued. A
+       granted frame's node counts again once its unlink has returned it, at
+       most 124 core cycles after the grant enters the grant FIFO. Not
        specified while INIT_BUSY is 1.
 
 A write of 1 to either bit while a core reset or MBIST is in progress
 restarts the core reset (see `Core reset`_). MBIST_START written during a
-core reset adds an MBIST to it, and is ignored while an MBIST is running. A
-write with both bits set starts MBIST, which includes a core reset.
+core reset adds an MBIST to it, and starts no second MBIST while one is
+running, though it restarts the hold like any write. A write with both bits
+set starts MBIST, which includes a core reset.
 
 .. list-table:: ``IRQ_STATUS`` and ``IRQ_ENABLE``
    :header-rows: 1
@@ -909,11 +967,18 @@ in this order:
 #. Once the receiver holds the link and the descriptor FIFO is empty, one
    flush word enters the discard FIFO behind every older discard, and the
    hold is released. Grants go first in any case, so the flush follows every
-   older return word. ``CTRL.CORE_RESET`` and ``STATUS.INIT_BUSY`` read 1
-   until this cycle, in which ``IRQ_STATUS.INIT_DONE`` is set. The core
-   reset ends in this cycle.
-#. ``dsc_ready`` rises again only after the flush word's last beat has been
-   accepted by the FPGA.
+   older return word. ``STATUS.INIT_BUSY``, and ``CTRL.CORE_RESET`` after a
+   write of bit 0, read 1 until this cycle, in which
+   ``IRQ_STATUS.INIT_DONE`` is set. The core reset ends in this cycle.
+#. Once the flush word's last beat has been accepted by the FPGA, the
+   receiver reports it to the core, and ``dsc_ready`` rises again when the
+   core has answered (100 to 160 ns after that beat, see `Throughput and
+   latency`_). The core answers only while no core reset is in progress, so
+   a core reset whose ``CTRL`` write reaches the register file before that
+   beat is accepted keeps ``dsc_ready`` low until its own flush word has
+   been accepted and answered in the same way. A write that comes later can
+   find ``dsc_ready`` high for a few link cycles before its hold reaches the
+   receiver, as during traffic.
 
 The register file holds the reset for 64 core cycles (640 ns) after the
 ``CTRL`` write, longer than two ``clk_link`` cycles plus the synchronizer
@@ -941,11 +1006,14 @@ before the first flush word enters the discard FIFO joins the first core
 reset. A later write, including one in the last three of those cycles, starts
 a core reset of its own, and the part sends two flush words, the first
 reset's and then the second's, even if the first has not yet left the part.
-Between the two, ``STATUS.INIT_BUSY`` can read 0 for up to two core cycles,
-and ``IRQ_STATUS.INIT_DONE`` is set for the first flush word only when the
-second write came in the last cycle before it. ``CTRL.CORE_RESET`` reads 1 from
-each write of bit 0 until the flush word that ends the last core reset enters
-the discard FIFO.
+When the second write reaches the register file before the first flush
+word's last beat has been accepted, ``dsc_ready``, once low for the first
+core reset, stays low until it rises after the second flush word (step 6). Between the two,
+``STATUS.INIT_BUSY`` can read 0 for up to two core cycles, and
+``IRQ_STATUS.INIT_DONE`` is set for the first flush word only when the second
+write came in the last cycle before it. ``CTRL.CORE_RESET`` reads 1 from each
+write of bit 0 until the flush word of the core reset that the write started
+or joined enters the discard FIFO.
 
 The host cannot see that cycle, so a write made while a core reset, an MBIST
 or the initialization after either is in progress can give one or two flush
@@ -958,7 +1026,8 @@ every hold. A core reset written just after another has ended therefore waits
 for the receiver to drop held, then holds the link and sends its own flush.
 The receiver counts one flush word for each hold after the first one after
 ``rst_n``, and ``dsc_ready`` rises only after the last beat of the last
-counted flush has been accepted and the hold has been released.
+counted flush has been accepted, the hold has been released and the core has
+answered the receiver's report of that beat.
 
 SPI frame reset
 ---------------
@@ -1149,7 +1218,8 @@ follows.
        order and arrival order within a bucket.
    * - Eight ports going idle in one cycle
      - Each grant enters the grant FIFO within 10 cycles, the eighth in the
-       ninth cycle. The order among the ports is free.
+       ninth cycle. The ports are granted in turn, from the port after the
+       one granted last.
    * - Grants and discards on the grant link
      - At each word boundary a waiting grant goes before a waiting discard.
        A word in progress is finished first. The flush keeps its place among
@@ -1172,7 +1242,7 @@ follows.
    * - Core reset with descriptors waiting in the descriptor FIFO
      - They are dropped without a word and covered by the flush. The flush
        follows every older return word, and ``dsc_ready`` stays low until
-       the flush's last beat is accepted.
+       the flush's last beat has been accepted and answered by the core.
    * - Core reset with grants in the grant FIFO
      - The grants are sent before the flush.
    * - Two core resets in a row
@@ -1180,9 +1250,12 @@ follows.
        more core cycles before the first flush word enters the discard FIFO,
        otherwise two (`Core reset`_). The second hold starts only after the
        receiver has dropped held for the first. ``dsc_ready`` rises after the
-       last flush has been accepted. ``CTRL.CORE_RESET`` and
-       ``STATUS.INIT_BUSY`` read 1 until the last flush word enters the
-       discard FIFO.
+       last flush has been accepted and answered by the core. If the second
+       write reaches the register file before the first flush word's last
+       beat has been accepted, ``dsc_ready``, once low for the first core
+       reset, stays low until then. ``STATUS.INIT_BUSY`` reads 1 until the last flush word
+       enters the discard FIFO, and ``CTRL.CORE_RESET`` as given under
+       `Core reset`_.
    * - Core reset or MBIST during the power-up initialization
      - The initialization restarts, and no flush word is sent.
    * - VL command during a core reset, MBIST or initialization
@@ -1201,8 +1274,10 @@ Revisions
 =========
 
 Release 1.1 is release 1.0 with a change in metal only, and release 1.2 is
-release 1.1's function built again with its clocks gated. All three have
-the same pins, timing budgets, outline, bonding order and package. ``ID`` tells them apart.
+release 1.1's function built again with its clocks gated. Release 1.3 is a
+change of release 1.2's layout, and release 1.4 is built again with two
+mends at the link ends. All five have the same pins, timing budgets,
+outline, bonding order and package. ``ID`` tells them apart.
 Agadez-TM SP is release 1.2's function with single-port node and bucket
 memories on a smaller die. It has release 1.2's pins, timing budgets and
 order of signal pads, but its own outline and pad numbers (*Agadez-TM design
@@ -1215,24 +1290,37 @@ plan*, Agadez-TM SP).
    * - Release
      - ``ID``
      - Behaviour that differs from this document
-   * - SP 1.1
-     - 0x41475A54
-     - As SP 1.0.
-   * - SP 1.0
-     - 0x41475A53
+   * - SP 1.2
+     - 0x41475A55
      - None. ``u_nod0_ram``, ``u_nod1_ram`` and ``u_bkt_ram`` are single-port
        macros, which both MBIST passes test through their one port, so
        ``MBIST_FAIL[2]``, ``[3]`` and ``[6]`` cover that port. MBIST takes
-       as long as in release 1.2.
+       as long as in release 1.4.
+   * - SP 1.1
+     - 0x41475A54
+     - As release 1.3, with the memories of SP 1.2.
+   * - SP 1.0
+     - 0x41475A53
+     - As SP 1.1.
+   * - 1.4
+     - 0x41475A35
+     - None.
    * - 1.3
      - 0x41475A34
-     - None.
+     - A second ``CTRL`` write that reaches the register file after the core
+       has seen the first hold released, but less than about seven core
+       cycles before the first flush word's last beat is accepted, lets
+       ``dsc_ready`` rise between the two flush words. A descriptor word
+       accepted then is dropped without a word. Grants are taken lowest port
+       first, so on a grant link that takes few words a higher port can wait
+       for its grant far beyond 10 core cycles.
    * - 1.2
      - 0x41475A33
-     - None.
+     - As release 1.3.
    * - 1.1
      - 0x41475A32
-     - None. The power on the workload is about three times release 1.2's.
+     - As release 1.3. The power on the workload is about three times
+       release 1.2's.
    * - 1.0
      - 0x41475A31
      - A second ``CTRL`` write of 1 or 2 that reaches the register file two
@@ -1246,7 +1334,7 @@ plan*, Agadez-TM SP).
        has the flags that it sets cleared by that end: ``CTRL.CORE_RESET``
        reads 0 through the whole second core reset, and a write of 2 is
        followed by a partial initialization after its MBIST, which leaves
-       the VL table as the MBIST left it.
+       the VL table as the MBIST left it. Otherwise as release 1.3.
 
 On release 1.0 the host avoids all of these by writing ``CTRL`` only after it
 has read both ``CTRL`` and ``STATUS.INIT_BUSY`` as 0.

@@ -271,10 +271,14 @@ Grant, unlink and refresh
 Each port has a head-of-line register (node, bucket, word fields and a state
 of empty, valid or stale). A port is eligible when its timer is idle, its
 register is valid, no refresh is pending for it and it has no grant waiting.
-The lowest eligible port is taken into the grant output register, its
-register is marked stale and the granted node is kept for the unlink. The
-grant enters ``u_gnt_fifo`` in the next cycle, when the FIFO is not full,
-and the port's timer starts in that cycle.
+The first eligible port after the one granted last is taken into the grant
+output register, its register is marked stale and the granted node is kept
+for the unlink. The grant enters ``u_gnt_fifo`` in the next cycle, when the
+FIFO is not full, and the port's timer starts in that cycle. ``out_port``
+keeps the port granted last while no grant is loaded, and reads 7 after
+``rst_n`` or a core reset, so port 0 comes first. With eight ports in turn,
+an eligible port is taken within eight loads of the grant output register,
+however slowly the grant FIFO drains.
 
 .. list-table::
    :header-rows: 1
@@ -322,10 +326,13 @@ phase 0.
        candidate offered in phase 6.
 
 A job therefore takes one or two frames. A port is busy for at least
-(0 + 20) x 8 = 160 cycles after its grant (length 0). In the worst case the
-job of port 7 waits behind seven two-frame jobs and ends about 136 cycles
-after its grant, so every job has ended before its port can be granted
-again.
+(0 + 20) x 8 = 160 cycles after its grant (length 0). In the worst case port
+7 is selected in a phase 0 with no job running or pending, and the seven
+other ports in the next seven cycles. Its job then waits behind seven
+two-frame jobs, starts 120 cycles after the selection, returns the granted
+node in phase 3 (cycle 123) and ends by cycle 134, so every job has ended
+before its port can be granted again. ``nodes_free`` counts the node from
+cycle 125, 124 cycles after the grant entered the FIFO.
 
 Head-of-line register update
 ----------------------------
@@ -440,6 +447,15 @@ has ended. ``lnk_rx`` counts one flush word for each hold after the first
 one after ``rst_n``, and keeps ``dsc_ready`` low until every counted flush
 has been accepted and the hold has been released.
 
+``flush_left`` and ``flush_seen`` confirm the last flush. When the last
+counted flush has been accepted, ``lnk_rx`` toggles ``flush_left`` and keeps
+``dsc_ready`` low until ``flush_seen`` has the same level. ``eng_ctl`` copies
+``flush_left`` (through ``u_left_sync``) to ``flush_seen`` only while it
+wants no hold, ``link_hold`` is low and ``soft_rst`` is low, and ``lnk_rx``
+reads it through ``u_seen_sync``. A core reset that began before the flush
+left therefore holds the link first, and its own flush word is confirmed in
+the same way.
+
 Collisions
 ==========
 
@@ -471,8 +487,9 @@ Collisions
        phase 7, under the rules above. The register is the head of the
        port's earliest non-empty bucket once the refresh has ended.
    * - Eight ports idle in one cycle
-     - One grant a cycle, lowest port first. The first enters the grant FIFO
-       in the second cycle and the eighth in the ninth.
+     - One grant a cycle, in turn from the port after the one granted last.
+       The first enters the grant FIFO in the second cycle and the eighth in
+       the ninth.
    * - Multicast while nodes run out
      - Each slot takes its own node. A slot that finds no prefetched node
        returns a discard with reason 5 for its port and the frame's full
