@@ -49,12 +49,10 @@ LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 # design inputs
 # the part's own list, never one handed down from a make of the other part
 RTL_FILES := $(call level_info,$(CORE_CONFIG),files)
-# Release 1.2 and Agadez-TM SP 1.0 are laid out again from the RTL with their released part packages,
-# which differ from the present ones in the ID alone, and the change stage makes release 1.3 and
-# Agadez-TM SP 1.1 from those layouts.
-LAYOUT_RTL_FILES := $(patsubst rtl/part/%,rtl/part/released/%,$(RTL_FILES))
+# The layout takes the present part package, so the change stage finds no ID bit to patch.
+LAYOUT_RTL_FILES := $(RTL_FILES)
 CHANGE_PART := $(filter rtl/part/%,$(RTL_FILES))
-CHANGE_RELEASED_PART := $(filter rtl/part/released/%,$(LAYOUT_RTL_FILES))
+CHANGE_RELEASED_PART := $(CHANGE_PART)
 SDC_FILE ?= $(firstword $(wildcard constraints/agadez_core.sdc) $(SCRATCH)/agadez_core.sdc)
 SDC_PARTS := $(sort $(wildcard constraints/agadez_core*.sdc constraints/clocks.tcl constraints/core_*.tcl))
 
@@ -173,12 +171,12 @@ $(CORE_BUILD)/6_route.odb: $(STAMPS)/route.sum
 	$(call run_layout,6_route,flow/core/route.tcl)
 	@cat $(CORE_BUILD)/reports/route_timing_summary.txt
 
-# the last repairs on the routed layout: the released database
+# the last repairs on the routed layout
 $(CORE_BUILD)/7_eco.odb $(CORE_BUILD)/7_eco.def &: $(STAMPS)/eco.sum
 	$(call run_layout,7_eco,flow/core/eco.tcl)
 	@cat $(CORE_BUILD)/reports/eco_timing_summary.txt
 
-# the change set of release 1.3 and Agadez-TM SP 1.1 on the released database, then the final
+# the change stage on the routed database (regional spare gates), then the final
 # database, DEF, netlist and picture
 $(CORE_BUILD)/final.odb $(CORE_BUILD)/final.def &: $(STAMPS)/change.sum $(CORE_BUILD)/change/synth.v
 	$(call run_layout,8_change,flow/core/change.tcl)
@@ -208,14 +206,14 @@ $(STAMPS)/views.done: $(STAMPS)/views.sum
 	$(foreach corner,$(VIEW_CORNERS),$(call run_view,$(corner)) &&) true
 	@touch $@
 
-# the change's record against the released core: cells and nets, and a picture of where it changed
+# the change's record against the routed core: cells and nets, and a picture of where it changed
 $(CORE_BUILD)/reports/change_record.txt: $(CORE_BUILD)/final.def scripts/change_record.py
 	$(KLAYOUT_PYTHON) scripts/change_record.py $(CORE_BUILD)/7_eco.def $(CORE_BUILD)/final.def $@ \
 	  $(CORE_BUILD)/reports/change_record.png
 
 change-record: $(CORE_BUILD)/reports/change_record.txt
 
-# the compare points that differ between the released and the changed netlists
+# the compare points that differ between the routed core's and the changed netlists
 .PHONY: change-points
 change-points: $(CORE_BUILD)/final.odb
 	CHANGE_POINTS_WORK=$(CORE_BUILD)/change_points $(CHANGE_POINTS_RUN)

@@ -40,7 +40,7 @@ def git(*words):
 def deliverables(options):
     core, chip, signoff, own = options.core, options.chip, options.signoff, options.own
     core_level, chip_level = options.core_level, options.chip_level
-    layout_how = "make change: flow/core/change.tcl on the released layout (flow/core/eco.tcl), the final layout"
+    layout_how = "make change: flow/core/change.tcl on the routed layout (flow/core/eco.tcl), the final layout"
     gds_how = ("make gds: scripts/gds.py merges the final DEF with the cells' and macros' GDS, scripts/fill.py "
                "adds the block's fill")
     chip_gds_how = "make chip-fill: flow/chip/gds.py, the kit's seal ring and metal fill, flow/chip/fill.py"
@@ -76,7 +76,7 @@ def deliverables(options):
         ("maps/spare_trial.txt", f"{own}/spare_trial.txt", "make own-spare_cells: scripts/own_spare_report.py"),
         ("maps/die.png", options.die_png or f"{chip}/reports/die.png", "flow/chip/die_picture.py on the filled die"),
         ("reports/change_record.txt", f"{core}/reports/change_record.txt",
-         "make change-record: scripts/change_record.py, the change against the released core"),
+         "make change-record: scripts/change_record.py, the change against the routed core"),
         ("maps/change_record.png", f"{core}/reports/change_record.png",
          "make change-record: scripts/change_record.py, where the core changed"),
         ("reports/change_trial_region.txt", f"{core}/trial/trial_region.txt",
@@ -118,7 +118,7 @@ def main():
     parser = argparse.ArgumentParser()
     for name in ("out", "core", "chip", "signoff", "own", "padlist"):
         parser.add_argument(f"--{name}", required=True)
-    parser.add_argument("--release", default="1.3")
+    parser.add_argument("--release", default="1.4")
     parser.add_argument("--core-level", default="agadez_core")
     parser.add_argument("--chip-level", default="agadez_chip")
     parser.add_argument("--chip-gds", default="")

@@ -8,14 +8,15 @@ synth = "build/core_sp/change/synth.v"
 def = "build/core_sp/final.def"
 gds = "build/core_sp/final.gds"
 
-# Agadez-TM SP 1.1: the change stage on Agadez-TM SP 1.0's routed core, as release 1.3 on release 1.2
+# the change stage on the routed core, as in the base
 [frozen]
 start = "build/core_sp/7_eco.def"
 keep = ["placement", "ports", "pins", "pin_order", "outline"]
-except = ["spare_clock_gate", "spare_clock_enable", "spare_clock_enable_lo", "spare_clock_enable_hi", "clkbuf_*_spare_clock", "hold10113"]
-reason = "Agadez-TM SP 1.1 is an all-layer ECO of Agadez-TM SP 1.0: the spare flops' old gate, its enable register with its ties and hold buffer, and its branch are removed; new cells take the places of fill"
+except = ["spare_clock_gate", "spare_clock_enable", "spare_clock_enable_lo", "spare_clock_enable_hi", "clkbuf_*_spare_clock", "hold10519"]
+reason = "the change stage works on the routed core as an all-layer ECO: the spare flops' single gate, its enable register with its ties and hold buffer, and its branch are removed; new cells take the places of fill"
 
-# the core's power on the workload at the typical corner, within 2% of Agadez-TM SP 1.0's 11.25 mW (r21)
+# the core's power on the workload at the typical corner, Agadez-TM SP 1.1's goal, kept: within 2%
+# of Agadez-TM SP 1.0's 11.25 mW (r21)
 [[goal]]
 figure = "power_mw"
 max = 11.47

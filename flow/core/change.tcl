@@ -3,7 +3,7 @@ source $flow_dir/core/scan.tcl
 source $flow_dir/core/finish.tcl
 source $flow_dir/core/reports.tcl
 
-# The released routed core, with its own extraction, in functional mode at the slow and the fast
+# The routed core, with its own extraction, in functional mode at the slow and the fast
 # corner, where the clock arrivals that place the spare branches are read: the latest arrivals are
 # the slow corner's, the earliest the fast corner's. Every mode and corner is reported after.
 read_views {slow fast}
@@ -244,7 +244,7 @@ if {[llength $id_bits] > 0} {
 # flops are split among regional gates on a grid of the core.
 set old_gate [[block] findInst spare_clock_gate]
 if {$old_gate eq "NULL"} {
-  error "change: no spare_clock_gate in the released core"
+  error "change: no spare_clock_gate in the routed core"
 }
 set spare_flops {}
 foreach inst [[block] getInsts] {
@@ -525,9 +525,10 @@ set spare_early_spread 0.25
 set spare_early_buffer sg13g2_buf_8
 set spare_enable_clock_buffer sg13g2_buf_4
 set spare_early_roots 2
-# an early root drives a long wire from the tap, so it takes fewer flops than the fanout limit, to keep
-# their clock edges under the sign-off's 150 ps at the typical corner
-set spare_early_fanout 6
+# An early root drives a long wire from the tap, so it takes fewer flops than the fanout limit, to keep
+# their clock edges under the sign-off's 150 ps at the typical corner. Six flops gave 181 ps in the
+# derivative once the tree's leaves had come down to buf_2 and buf_4.
+set spare_early_fanout 4
 proc arrival_clusters {flops limit} {
   foreach step $::spare_cluster_steps {
     lassign $step ::spare_cluster_spread ::spare_cluster_reach
@@ -598,7 +599,9 @@ proc arrival_clusters_within {flops limit} {
 set spare_tap_fanout 8
 set spare_tap_reach 1000.0
 # The top of the tree spans the core, and a gate on it would slow the clock's edges at its far end;
-# the third level of the tree's own nets spans up to 710 um in release 1.2 and stays in reach.
+# the third level of the tree's own nets spans up to 710 um in release 1.2 and stays in reach. The
+# root net is never taken, even where it spans less: its load would reach every register's clock,
+# and a gate so early needs a long delay chain, which scales across corners unlike the tree.
 set spare_tap_span 800.0
 # Up to six gates share a tap: the upper levels of the tree have few nets, and regions whose
 # neighbours are clocked early need them.
@@ -861,8 +864,8 @@ proc choose_tap_within {region wanted reach} {
     if {![dict exists $::released_slew $name]} {
       dict set ::released_slew $name [net_slew $net]
     }
-    if {[net_loads $net] + $room > $::spare_tap_fanout || [net_span $net] > $::spare_tap_span
-        || ($net ne $current && [dict get $::released_slew $name] > $::spare_tap_slew)
+    if {[string match clknet_0_* $name] || [net_loads $net] + $room > $::spare_tap_fanout
+        || [net_span $net] > $::spare_tap_span || ($net ne $current && [dict get $::released_slew $name] > $::spare_tap_slew)
         || ($net ne $current && [dict exists $::tapped_nets $name] && [dict get $::tapped_nets $name] >= [tap_cap $name])
         || [dict exists $::bad_taps $name]
         || [set gap [distance [nearest_pin_point $net [lindex [dict get $::region_gates $region] 5]] \
@@ -1506,6 +1509,31 @@ for {set round 0} {$round < $spare_refine_rounds} {incr round} {
   }
   legalize_and_route $report_dir/change_drc.rpt
 }
+# The sign-off holds clock edges to 150 ps at the typical corner. A spare flop whose edge at the slow
+# corner, on extracted wires, is slower than this gets the next larger driver: a cluster buffer with
+# trims spread over its cluster reached 156 ps in the derivative.
+set spare_flop_slew 0.17
+set driver_step {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+set drivers [dict create]
+foreach flop $spare_flops {
+  if {[get_property [get_pins [$flop getName]/CLK] slew_max] > $spare_flop_slew} {
+    set driver [[net_driver [pin_net $flop CLK]] getInst]
+    if {[dict exists $driver_step [master_of $driver]]} {
+      dict set drivers [$driver getName] $driver
+    }
+  }
+}
+if {[dict size $drivers] > 0} {
+  global_route -start_incremental
+  dict for {name driver} $drivers {
+    $driver swapMaster [[ord::get_db] findMaster [dict get $driver_step [master_of $driver]]]
+    touch [pin_net $driver A]
+    touch [pin_net $driver X]
+  }
+  legalize_and_route $report_dir/change_drc.rpt
+}
+puts "change: [dict size $drivers] drivers of spare flops made larger for their clock edges"
+
 set region_report [open $report_dir/change_spare_regions.txt w]
 puts $region_report [format "%-14s %6s %8s %-26s %-22s %8s %8s %8s %8s" region flops clusters tap test_enable \
   tap_ns spare_ns earliest latest]

@@ -70,8 +70,12 @@ puts "cts: [llength $clock_roots] clock nets, [llength $clock_gates] of them beh
 
 # clock trees: leaves of 8 at most, which the fanout limit needs
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set leaf_args {}
+if {[llength $clock_leaf_buffers] > 0} {
+  set leaf_args [list -sink_clustering_buffer $clock_leaf_buffers]
+}
 clock_tree_synthesis -clk_nets $clock_roots -buf_list $clock_buffers -root_buf sg13g2_buf_8 \
-  -sink_clustering_size 8 -sink_clustering_max_diameter 60 {*}$::env(CTS_ARGS)
+  -sink_clustering_size 8 -sink_clustering_max_diameter 60 {*}$leaf_args {*}$::env(CTS_ARGS)
 report_cts -out_file $report_dir/cts.txt
 
 # the trees' buffers, each with its output net, from a clock port down

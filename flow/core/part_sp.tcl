@@ -5,6 +5,7 @@ set growth_after_synthesis 1.404
 set core_side_limit 1.0e6
 set core_side_frozen 1814.40
 
-# The link port registers sat 0.578 ns from the link clock's mean in release 1.2 (limit 0.600) and
-# 0.625 ns in the derivative's first layout: delay chains bring them to the mean.
-set link_port_balance 1
+# The derivative keeps the builder's leaf buffers: its power goal is met with them (11.40 of 11.47 mW
+# in development), and with the smaller leaves its spare flops' clock edges reached 181 ps at the
+# typical corner and 29 of them missed their trial connections' hold at the fast corner.
+set clock_leaf_buffers {}

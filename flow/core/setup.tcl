@@ -57,8 +57,16 @@ set spi_clock_mux u_spi_clk_mux/u_mux
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal4
 
-# the link port registers keep the link tree's own balance, unless a part asks for delay chains
-set link_port_balance 0
+# The link port registers hang on early leaves of the link tree (0.578 ns from the link clock's mean
+# in release 1.2, against 0.600 ns allowed), so the tree stage gives them delay chains up to the mean,
+# and hold is repaired after them. 0 leaves the tree's own balance.
+set link_port_balance 1
+
+# The base core's leaf buffers are sg13g2_buf_2 or sg13g2_buf_4, sized by their load. Left to
+# choose, the builder took sg13g2_buf_8 for 950 of the base's 2,045 leaves, and in development the
+# leaves drew 2.58 mW of the core's 12.57 mW on the workload, over the 12.52 mW goal, against 2.15 mW
+# with the smaller cells. An empty list leaves the choice to the builder.
+set clock_leaf_buffers {sg13g2_buf_2 sg13g2_buf_4}
 
 # a derivative's own settings, after the base's
 if {[info exists ::env(PART)] && $::env(PART) ne "base"} {
