@@ -1429,17 +1429,80 @@ the tree's power. If release 1.2's tree kept that share and its trunk scaled
 with the side, the saving would be about 4.60 x 0.29 x 0.091 = 0.12 mW, and
 the core would draw about 11.4 mW, 7% under the goal.
 
+Release 1.4 and Agadez-TM SP 1.2
+================================
+
+Both products take two mends at the link ends in the RTL that they share, and
+are laid out again on every layer. The levels, outlines, floorplans, pads, pad
+order, clocks, modes and limits are release 1.3's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Change
+     - Where
+   * - ``dsc_ready`` opens after a flush word only once the core has
+       answered the receiver's report that the last flush word has left
+       (``flush_left``, ``flush_seen``, *Pipeline and memory phases*)
+     - ``lnk_rx``, ``eng_ctl``; two more synchronizers, with their
+       constraints and crossing entries
+   * - Grants in turn, from the port after the one granted last
+     - ``deq``
+   * - New ``ID``
+     - 0x41475A35 ("AGZ5") in release 1.4, 0x41475A55 ("AGZU") in Agadez-TM
+       SP 1.2, in the part packages
+   * - Clock tree leaves of ``sg13g2_buf_2`` or ``sg13g2_buf_4``, sized by
+       load, in place of the builder's own choice (mostly ``sg13g2_buf_8``)
+     - The tree stage, release 1.4
+   * - Link port registers brought to the link clock's mean by delay chains
+       in the tree stage, with hold repaired after them, as in Agadez-TM SP
+     - The tree stage, release 1.4 (the change stage's chains go)
+   * - The spare regions never tap the root net of the ``clk_core`` tree, an
+       early root buffer takes at most four flops, and a spare flop whose
+       clock edge is slower than 0.17 ns at the slow corner gets a larger
+       driver
+     - The change stage
+
+The flow lays out the present RTL with the present part package, so the
+routed core (``7_eco``) already reads the new ``ID``, and the change stage
+finds no bit to patch. The change stage still makes the regional spare gates,
+as below.
+
+The new layout of the base core drew 12.57 mW on the workload in development,
+over release 1.3's goal of 12.52 mW, which release 1.4 keeps. 950 of its
+2,045 leaf buffers were ``sg13g2_buf_8``, and the leaves drew 2.58 mW. With
+the leaf cells chosen from ``sg13g2_buf_2`` and ``sg13g2_buf_4`` by load they
+drew 2.15 mW. The smaller leaves moved the registers' clocks, and release
+1.3's link chains, added after routing with no hold repair behind them, then
+left a shift-mode hold path at -0.008 ns, so the tree stage now builds the
+chains for both products and hold is repaired after them. In the derivative
+the smaller leaves gave spare flops on an early root of six beside a distant
+tap 181 ps edges at the typical corner (limit 150 ps), and 29 spares missed
+their trial connections' hold at the fast corner against 15 with the
+builder's leaves. Its power goal is met with those (11.40 of 11.47 mW in
+development), so the derivative keeps them, and early roots take four flops. The released part packages of
+release 1.2 and Agadez-TM SP 1.0 stay in ``rtl/part/released/``, outside the
+build: at commit 5649d4b they rebuild those layouts byte for byte for release
+1.3's change.
+
+In the derivative's new tree the root net spans less than the 800 um limit
+below, and five regions took it in development, each with a delay chain of
+up to 1.5 ns behind its gate. Such a chain scales across corners unlike the
+tree, and the gates' load reaches every register's clock, so the stage
+never takes the root net.
+
 Release 1.3 and Agadez-TM SP 1.1
 ================================
 
 Both products take one change set on their released layouts, as a late change
-is made on a closed block. Release 1.2 (commit 4ab00ec) and Agadez-TM SP 1.0
-(commit 3be4eee) are laid out again from ``rtl/`` with their released part
-packages (``rtl/part/released/``), which differ from the present ones in
-``ID_VALUE`` alone, so the flow rebuilds their routed cores (``7_eco``) byte for
-byte. The change stage, ``flow/core/change.tcl``, then patches each routed
-database and writes the final one. The levels, outlines, pads, pad order,
-clocks, modes and limits stay as released.
+is made on a closed block. At commit 5649d4b, release 1.2 (commit 4ab00ec) and
+Agadez-TM SP 1.0 (commit 3be4eee) are laid out again from ``rtl/`` with their
+released part packages (``rtl/part/released/``), which differ from the
+present ones in ``ID_VALUE`` alone, so the flow rebuilds their routed cores
+(``7_eco``) byte for byte. The change stage, ``flow/core/change.tcl``, then
+patches each routed database and writes the final one. The levels, outlines,
+pads, pad order, clocks, modes and limits stay as released.
 
 Change set
 ----------

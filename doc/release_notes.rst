@@ -2,6 +2,69 @@
 Release notes
 =============
 
+Release 1.4 and Agadez-TM SP 1.2
+================================
+
+Release 1.4 and Agadez-TM SP 1.2 mend two faults at the link ends in the RTL
+that both products share, and are laid out again on every layer from the
+present RTL, with release 1.3's floorplans, pads and limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 40
+
+   * - Commit
+     - Change
+     - Called for by
+   * - 679cd34
+     - ``dsc_ready`` opens after a flush word only once ``eng_ctl`` has
+       answered the receiver's report that the last counted flush word has
+       left (``flush_left``, ``flush_seen``, two synchronizers with their
+       exceptions and crossing entries). An unanswered report is not
+       repeated.
+     - A second ``CTRL`` write that reached the register file in the last
+       cycles before the first flush word's last beat let ``dsc_ready`` rise
+       between the two flush words, and a descriptor taken then was dropped
+       (the locked reset sweep at pin offsets 10 and 11). Three writes in a
+       row could cancel a report (*Design review*, "Review of release 1.4
+       and Agadez-TM SP 1.2", M1).
+   * - 679cd34
+     - Grants in turn, from the port after the one granted last.
+     - On a grant link taking one word in six, lower ports whose timers kept
+       running out took every place that opened in the grant FIFO, and port
+       7 waited about 2,600 core cycles (the locked backpressure run).
+   * - 048225d
+     - ``ID`` reads 0x41475A35 in release 1.4 and 0x41475A55 in Agadez-TM SP
+       1.2, from the part packages.
+     - A new value for every release.
+   * - 9a732bd
+     - The flow lays out the present RTL, so the change stage patches no
+       ``ID`` bit. The base core's clock-tree leaves are ``sg13g2_buf_2`` or
+       ``sg13g2_buf_4``, and the tree stage gives the link port registers of
+       both products their delay chains, with hold repaired after them. The
+       change stage takes no root tap, hangs at most four flops on an early
+       root and gives a spare flop with a slow clock edge a larger driver.
+     - The new base layout drew 12.57 mW in development, over the 12.52 mW
+       goal, 2.58 mW of it in clock leaves that were mostly ``sg13g2_buf_8``.
+       With the smaller leaves the change stage's link chains left a shift
+       hold path at -0.008 ns, and spare flops' edges reached 181 and 156 ps
+       at the typical corner (limit 150 ps).
+   * - fb316f3
+     - The interface specification fills seven gaps (``CTRL.CORE_RESET``
+       after ``MBIST_START`` alone, a table of crossing latencies, the
+       descriptor rate with grants, ``MBIST_START`` during an MBIST, the
+       words that wait on a stalled link, ``NODES_FREE`` after a grant,
+       ``PRESCALE``), and a comment in the chip constraints loses a false
+       reason.
+     - A reader had to guess in each.
+   * - 61b218f
+     - The testbench and its pending list from the lock; the project's own
+       open items move into ``tb/pending``.
+     - The locked tests of both faults.
+   * - 99df6fa
+     - CI runs the mutant check at the die of both products.
+     - The README said so, and CI ran it at the core only.
+
 Release 1.3 and Agadez-TM SP 1.1
 ================================
 
