@@ -237,11 +237,12 @@ and the acknowledge rises when the core has carried out the access and falls
 after the request has fallen. The acknowledge gates the load of the read data
 on the SPI side.
 
-On the synthesized netlist of the current RTL, every path between two of the
-clocks ended on one of these exceptions, and no hold path between two clocks
-remained (a session of OpenSTA on that netlist, all three modes). The
-crossings check of the sign-off passed on the same netlist with the entries
-that go with these exceptions.
+On the synthesized netlist of release 1.2's RTL, every path between two of
+the clocks ended on one of these exceptions, and no hold path between two
+clocks remained (a session of OpenSTA on that netlist, all three modes). The
+flush confirmation pair of release 1.4 adds the last two rows; the sign-off's
+crossings and constrained checks passed on release 1.4's final netlists with
+the entries that go with these exceptions (run r29).
 
 Not yet checked
 ===============

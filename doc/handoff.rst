@@ -11,10 +11,10 @@ its source and the rule that made it in ``build/handoff/MANIFEST.tsv``, under
 the git commit of the checkout (``SHA256SUMS`` holds the same hashes for
 ``sha256sum -c``).
 
-``make handoff`` writes the package of the tree's release, 1.3, from its
+``make handoff`` writes the package of the tree's release, 1.4, from its
 layouts and the sign-off of ``agadez_core`` and ``agadez_chip``, and ``make
-handoff PART=sp`` that of Agadez-TM SP 1.1. In run r28's checkout (commit
-5649d4b) each package took 58 files, with both verdicts PASS: release 1.2's 51
+handoff PART=sp`` that of Agadez-TM SP 1.2. In run r28's checkout (commit
+5649d4b, release 1.3 and SP 1.1) each package took 58 files, with both verdicts PASS: release 1.2's 51
 and the spare regions, the spare trial, the change record with its picture,
 and the trial's region, power and layer comparison. Release 1.2
 is built on commit 4ab00ec by run r19, and ``make handoff`` in
@@ -407,12 +407,12 @@ group, inside the 150 um limit. Release 1.1's core held 1,443 in 105 groups
 Spare regions
 =============
 
-In release 1.3 and Agadez-TM SP 1.1 the spare flip-flops hang on regional
+From release 1.3 and Agadez-TM SP 1.1 on, the spare flip-flops hang on regional
 clock gates, ``spare_gate_<r>``: one for each cell of a grid of four columns by
 three rows over the core (region *r* = row x 4 + column, counted from the
 south-west corner), and a grid cell of more than 20 flops is halved along its
 longer side, its second half taking the next number from 12 on (18 regions in
-release 1.3, 13 in Agadez-TM SP 1.1). ``maps/spare_regions.txt`` gives
+release 1.4, 13 in Agadez-TM SP 1.2). ``maps/spare_regions.txt`` gives
 each gate with its flops, the box round them, its enable register and the
 clock net that it taps, and ``maps/spare_trial.txt`` each spare flop with its
 region, its nearest functional register and the trial's slacks at the slow and

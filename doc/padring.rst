@@ -14,7 +14,7 @@ core's pins on Metal2 to Metal5.
    :width: 500
    :alt: the routed and filled die, 2,808.96 um square, with the core in its centre
 
-   The routed die of run r19 (release 1.2) on its metal and pad layers, drawn by
+   The routed die of run r29 (release 1.4) on its metal and pad layers, drawn by
    ``flow/chip/die_picture.py`` from ``build/chip/final.gds`` and reduced by
    ``make doc-pictures``. Fill and front-end layers are hidden.
 
