@@ -222,3 +222,12 @@ One row for each run of the core or the die that decided something. WNS and TNS 
      - incremental routes of the changed nets only
      - 0 at all four levels
      - 0.767 and 0.763 (cores, routed, no fill or decap)
+   * - ``r29_release_1p4``
+     - 9a732bd
+     - release 1.4 and Agadez-TM SP 1.2, the link-end mends laid out again on every layer: make signoff of four levels from empty (the derivative's core and die again with --record); SIGNOFF PASS at agadez_core, agadez_core_sp and agadez_chip, SIGNOFF FAIL at agadez_chip_sp (DRC, one Metal2 density window, M2Fil.h); goals met (12.15 and 11.38 mW); clk_link port skew 0.148 ns; spares ready 222 of 242 and 180 of 200; every region opened alone adds at most 0.177 and 0.227 mW; the die's control mutants of release 1.4 16 of 20 (target 17)
+     - +0.830 (release 1.4's core); +0.711 (SP 1.2's core); dies' pins +0.411 and +0.297
+     - 0
+     - +0.088 and +0.077 (cores); +0.596 and +0.386 at the dies' pins
+     - not recorded
+     - 0 at all four levels
+     - 0.766 and 0.763 (cores, routed, no fill or decap)
