@@ -765,8 +765,16 @@ Fill
 The core brings Activ, GatPoly and Metal1 to Metal5 fill in its own top
 cell (``scripts/fill.py``, in the core's GDS step), because the die may put
 no device layer over a cell. The tiles of every fill script are shown below.
-Each shape keeps 0.5 um from its tile's edges, so fill keeps 1 um to fill
-across tiles, and the smaller tiles fill what the larger ones leave.
+Each front-end shape keeps 0.5 um from its tile's edges, so fill keeps 1 um
+to fill across tiles, and the smaller tiles fill what the larger ones leave.
+Metal squares keep half their gap from their tile's edges and 0.24 um more
+from the layer's metal. With the wider gaps and 0.5 um clearance of release
+1.4's layout, the 800 um windows over the standard cells held 24.3% (the
+derivative's core) and 24.8% (the base's core) of Metal2 with its fill,
+under the 25% of rule M2Fil.h, and the derivative's die failed the rule;
+with the present gaps the same layouts' fill gives at least 29.3% on every
+metal layer (``scripts/fill.py`` run again on run r29's unfilled core GDS,
+windows counted on a 100 um grid over the core).
 
 .. list-table::
    :header-rows: 1
@@ -781,8 +789,8 @@ across tiles, and the smaller tiles fill what the larger ones leave.
    * - 2.4 um
      - one 1.4 um Activ square
    * - metal
-     - squares of 2.6, 1.4 and 1 um at 0.8, 0.6 and 0.5 um spacing, 0.5 um
-       from any metal of the layer
+     - squares of 2.6, 1.4 and 1 um at 0.8, 0.46 and 0.46 um spacing, at
+       least 0.47 um from any metal of the layer
 
 Front-end fill keeps 1.2 um from every cell and macro outline in the core
 (AFil.d, GFil.d and GFil.e ask 1.1 um from wells and implants) and 2 um at

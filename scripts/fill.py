@@ -17,12 +17,15 @@ FRONT_PASSES = [
 CELL_CLEARANCE = 1.2
 FRONT_MARGIN = 1.0
 
-# metal squares of falling size, each pass in what the last one left
+# Metal squares of falling size, each pass in what the last one left; each square keeps half its
+# gap from its tile's edges. The gaps of the smaller squares and the clearance are as tight as the
+# rules allow with a margin (MFil.b and MFil.c ask 0.42 um to fill and to metal of the layer: fill
+# keeps 0.46 um to fill and 0.47 um to metal), since an 800 um window over the standard cells
+# otherwise holds only 24% of Metal2 with its fill, under MFil.h's 25%.
 METAL_LAYERS = [8, 10, 30, 50, 67]
-METAL_PASSES = [(2.6, 0.8), (1.4, 0.6), (1.0, 0.5)]
+METAL_PASSES = [(2.6, 0.8), (1.4, 0.46), (1.0, 0.46)]
 METAL_FILL = 22
-# MFil.c asks 0.42 um to any metal of the layer
-METAL_CLEARANCE = 0.5
+METAL_CLEARANCE = 0.24
 # the memories are dense enough below Metal5 and stay as the kit drew them
 MACRO_CLEARANCE = 1.0
 MACRO_LAYERS = [8, 10, 30, 50]
