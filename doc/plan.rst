@@ -1463,6 +1463,11 @@ order, clocks, modes and limits are release 1.3's.
        clock edge is slower than 0.17 ns at the slow corner gets a larger
        driver
      - The change stage
+   * - A ``clk_core`` port register more than 0.25 ns after its clock's mean
+       moves up its own branch to the buffer output net nearest the mean
+     - The tree stage, both products (acts in Agadez-TM SP 1.2)
+   * - Metal fill squares 0.46 um apart and 0.47 um from the layer's metal
+     - The core's fill, both products
 
 The flow lays out the present RTL with the present part package, so the
 routed core (``7_eco``) already reads the new ``ID``, and the change stage
@@ -1491,6 +1496,29 @@ below, and five regions took it in development, each with a delay chain of
 up to 1.5 ns behind its gate. Such a chain scales across corners unlike the
 tree, and the gates' load reaches every register's clock, so the stage
 never takes the root net.
+
+Run r29 found two faults in the derivative's layout. The scan chains are
+stitched by location, and two of them now end on registers of the MBIST
+engine (``u_mbist/bist_wen[9]`` and ``mismatch_q[5]``), behind its clock gate,
+whose branch the builder made nine buffers deep. Those chain ends are port
+registers of ``clk_core`` (the own port skew check traces the link ports
+without case analysis), and ``bist_wen[9]`` sat 0.947 ns after the clock's
+mean at the slow corner, against 0.500 ns; the tree stage's delay chains only
+serve registers that come early. The tree stage now tries each late port
+register's clock pin on every buffer output net of its own branch, between
+its gate and its leaf, by the placement's estimates, and leaves it on the one
+nearest the mean, with at most eight sinks a net (``cts_port_clock_late.txt``).
+In development both registers moved to the branch's third net and came to
+0.159 and 0.152 ns after the mean by the estimates. The base's port
+registers all lie within 0.25 ns after balancing, so its tree is unchanged.
+
+The derivative's die also failed the kit's rule M2Fil.h: one 800 um window
+held 24.5% of Metal2 and its fill, under 25%. The windows over both cores'
+standard cells held 24.3 to 24.8%, so the base's die passed only because its
+windows fall elsewhere. The core's metal fill now keeps 0.46 um between its
+smaller squares and 0.47 um to the layer's metal (the rules ask 0.42), and on
+run r29's unfilled layouts every 800 um window of the cores holds at least
+29.3% of each metal (*Pad ring and die*, Fill).
 
 Release 1.3 and Agadez-TM SP 1.1
 ================================

@@ -420,6 +420,78 @@ set miso_clock_input [$miso_clock_driver findITerm A]
 $miso_clock_input disconnect
 $miso_clock_input connect $spi_root_net
 puts "cts: [$miso_clock_driver getName] of [$miso_flop getName] moved to [$spi_root_net getName]"
+
+# A clk_core port register can also come late: the scan chains end at the link ports, and where a
+# chain ends on a register behind a clock gate (the MBIST engine's, whose branch is nine buffers
+# deep), that register sits about 0.9 ns after the mean. Delay cannot bring it back, so a port
+# register later than half the port skew limit moves up its own branch: its clock pin is tried on
+# each buffer output net between its gate (or the port) and its leaf, by the placement's estimates,
+# and stays on the one whose arrival is nearest the mean. It keeps its gate, and no net takes a
+# ninth sink.
+set port_late_limit 0.25
+set port_sink_limit 8
+set port_moves {}
+set mean [mean_arrival $core_clock_pins]
+foreach name $port_registers {
+  set offset [expr {[pin_arrival $name/CLK] - $mean}]
+  if {$offset <= $port_late_limit} {
+    continue
+  }
+  set clock_iterm [[[block] findInst $name] findITerm CLK]
+  set from_net [$clock_iterm getNet]
+  set best_net $from_net
+  set best_offset $offset
+  set candidates {}
+  set net $from_net
+  while {1} {
+    set driver [net_driver_inst $net]
+    if {$driver eq "NULL" || ![regexp {^sg13g2_buf_} [[$driver getMaster] getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+    set upper [net_driver_inst $net]
+    if {$upper eq "NULL" || ![regexp {^sg13g2_buf_} [[$upper getMaster] getName]]} {
+      break
+    }
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr sinks
+      }
+    }
+    if {$sinks < $port_sink_limit} {
+      lappend candidates $net
+    }
+  }
+  foreach net $candidates {
+    $clock_iterm disconnect
+    $clock_iterm connect $net
+    estimate_parasitics -placement
+    set trial [expr {[pin_arrival $name/CLK] - [mean_arrival $core_clock_pins]}]
+    if {abs($trial) < abs($best_offset)} {
+      set best_offset $trial
+      set best_net $net
+    }
+  }
+  $clock_iterm disconnect
+  $clock_iterm connect $best_net
+  if {$best_net ne $from_net} {
+    lappend port_moves [list $name [$from_net getName] [$best_net getName] $offset $best_offset]
+  }
+}
+estimate_parasitics -placement
+set mean [mean_arrival $core_clock_pins]
+set late_report [open $report_dir/cts_port_clock_late.txt w]
+puts $late_report [format "late limit %.3f ns, %d port registers moved up their branch" $port_late_limit \
+  [llength $port_moves]]
+puts $late_report [format "%-44s %-30s %-30s %9s %9s %9s" register from_net to_net before_ns trial_ns after_ns]
+foreach move $port_moves {
+  lassign $move name from to before trial
+  puts $late_report [format "%-44s %-30s %-30s %9.3f %9.3f %9.3f" $name $from $to $before $trial \
+    [expr {[pin_arrival $name/CLK] - $mean}]]
+}
+close $late_report
+puts "cts: [llength $port_moves] late clk_core port registers moved up their branch"
 join_spi_channel
 detailed_placement
 estimate_parasitics -placement
