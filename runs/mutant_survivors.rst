@@ -81,7 +81,25 @@ Not visible at the pins
    read expects. The word read is the word written, and a cell fault of the memory model shows
    on the A port, which is tested first. The MBIST run with a cell of ``u_bkt_ram`` stuck (word
    341 bit 3 at 1, word 0 bit 0 at 0, word 1023 bit 31 at 1, run by hand) reports the same
-   macro and address with the mutant.
+   macro and address with the mutant. A word that changes between its second-pass write and
+   read does show it: ``make -f tests/mbist_flip/mbist_flip.mk mbist-flip MBIST_FLIP_MEMORY=bkt``
+   runs the memory test on the base part's RTL beside the locked testbench, flips bit 17 of word
+   300 of ``u_bkt_ram``'s macro model while the second pass's read-1 element is 64 words short of
+   it, and reads ``MBIST_FAIL`` 0x00000040 and ``MBIST_ADDR_6`` 300 (``MBIST FLIP PASS``, 1.9 s).
+   With ``tests/faults/bkt_bist_b_wen.patch``, which holds the register at 1 in ``u_bkt_ram``
+   alone, the same run reads ``MBIST_PASS`` set, ``MBIST_FAIL`` 0 and ``MBIST_ADDR_6`` 0, so
+   ``mbist-flip-fault MBIST_FLIP_MEMORY=bkt`` sees the failure (run on release 1.4's RTL at the
+   commit that added the test). The sign-off's draw still leaves the mutant, since its benches
+   are the locked testbench's; it survived release 1.4's draw as die mutant 104.
+
+``rtl/regs.sv:134``, ``new_req`` stuck at 1 as the load condition of ``cmd_addr`` (die, 109 of release 1.4)
+   The command registers sit behind ``u_cmd_gate``, whose enable is ``reset_hold || new_req``,
+   so with the mutant they load in one more cycle only: the first cycle after reset, when
+   ``reset_hold`` opens the gate. They then take the SPI side's request registers, which the
+   same reset has cleared, so they hold what the reset gave them. Even a loaded value is not
+   used: ``cmd_valid`` and ``cmd_done``, which every use of the command waits for, follow
+   ``new_req`` alone, and the next request loads the registers again first. No pin and no
+   register that any output reads differs. Reasoned from the RTL; no run was made for it.
 
 ``rtl/pol.sv:234``, ``phase == 3'd5`` stuck at 1 in the load of ``vl_rdata`` (die, 109)
    The VL read data then loads in phases 3 and 4 as well as in phase 5 of a read command.

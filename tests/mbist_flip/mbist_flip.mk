@@ -1,10 +1,18 @@
-# MBIST with one word of u_nod0_ram flipped in the second pass, beside the locked testbench
+# MBIST with one word of a memory flipped in the second pass, beside the locked testbench: by
+# default u_nod0_ram of Agadez-TM SP; MBIST_FLIP_MEMORY=bkt flips u_bkt_ram of the base part, with
+# its own fault patch
 include tools/tools.mk
 
+MBIST_FLIP_MEMORY ?= nod0
+ifeq ($(MBIST_FLIP_MEMORY),bkt)
+MBIST_FLIP_DESIGN ?= design.json
+MBIST_FLIP_FAULT ?= tests/faults/bkt_bist_b_wen.patch
+else
 MBIST_FLIP_DESIGN ?= designs/agadez_core_sp.json
 MBIST_FLIP_FAULT ?= tests/faults/sp_bist_b_wen.patch
+endif
 MBIST_FLIP_EXPECT ?= MBIST_FAIL reads
-MBIST_FLIP_DIR ?= build/mbist_flip/$(patsubst agadez_%,%,$(basename $(notdir $(MBIST_FLIP_DESIGN))))
+MBIST_FLIP_DIR ?= build/mbist_flip/$(patsubst agadez_%,%,$(basename $(notdir $(MBIST_FLIP_DESIGN))))_$(MBIST_FLIP_MEMORY)
 
 PDK_ROOT ?= /opt/pdk
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -20,7 +28,8 @@ design_list = $(shell python3 -c 'import json, sys; \
 MBIST_FLIP_RTL := $(call design_list,rtl) rtl/agadez_chip.sv
 MBIST_FLIP_MODELS := $(patsubst %,tb/models/%.sv,$(call design_list,macros))
 MBIST_FLIP_SINGLE := $(shell grep -l "SINGLE_PORT_RAMS = 1'b1" $(filter rtl/part/%,$(MBIST_FLIP_RTL)))
-MBIST_FLIP_DEFINES := $(if $(MBIST_FLIP_SINGLE),$(SIM_DEFINE)MBIST_FLIP_SINGLE_PORT)
+MBIST_FLIP_DEFINES := $(if $(MBIST_FLIP_SINGLE),$(SIM_DEFINE)MBIST_FLIP_SINGLE_PORT) \
+  $(if $(filter bkt,$(MBIST_FLIP_MEMORY)),$(SIM_DEFINE)MBIST_FLIP_BKT)
 
 # the simulator exits 0 after a failing run, so the verdict comes from the log
 mbist_flip_run = $(SIM_RUN) $(SIM_GATE_FLAGS) $(MBIST_FLIP_DEFINES) $(SIM_INCLUDE) tb/models \

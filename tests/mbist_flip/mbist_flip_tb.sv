@@ -1,10 +1,19 @@
 `timescale 1ns/1ps
 
-// The design file's part picks the model instance behind u_nod0_ram.
-`ifdef MBIST_FLIP_SINGLE_PORT
-`define NOD0_MEMORY dut.u_core.u_nod0_ram.g_single.u_single.g_macro.u_macro.core.memory
+// The flipped memory: u_nod0_ram by default (macro 2), whose model instance the design file's part
+// picks, or with MBIST_FLIP_BKT the base part's u_bkt_ram (macro 6, two-port).
+`ifdef MBIST_FLIP_BKT
+`define FLIP_MEMORY dut.u_core.u_bkt_ram.g_macro.u_macro.core.memory
+`define FLIP_NAME "u_bkt_ram"
+`define FLIP_MACRO 6
+`elsif MBIST_FLIP_SINGLE_PORT
+`define FLIP_MEMORY dut.u_core.u_nod0_ram.g_single.u_single.g_macro.u_macro.core.memory
+`define FLIP_NAME "u_nod0_ram"
+`define FLIP_MACRO 2
 `else
-`define NOD0_MEMORY dut.u_core.u_nod0_ram.g_macro.u_macro.core.memory
+`define FLIP_MEMORY dut.u_core.u_nod0_ram.g_macro.u_macro.core.memory
+`define FLIP_NAME "u_nod0_ram"
+`define FLIP_MACRO 2
 `endif
 
 module mbist_flip_tb;
@@ -12,12 +21,13 @@ module mbist_flip_tb;
   localparam bit [15:0] REG_CTRL = 16'h0004;
   localparam bit [15:0] REG_STATUS = 16'h0008;
   localparam bit [15:0] REG_MBIST_FAIL = 16'h0040;
-  localparam bit [15:0] REG_MBIST_ADDR_NOD0 = 16'h004C;
+  // MBIST_ADDR_m at 0x0044 + 4 m
+  localparam bit [15:0] REG_MBIST_ADDR_FLIP = 16'(16'h0044 + 4 * `FLIP_MACRO);
   localparam bit [7:0] OP_WRITE = 8'h02;
   localparam bit [7:0] OP_READ = 8'h03;
 
-  // the flipped cell of u_nod0_ram (macro 2 of MBIST_FAIL)
-  localparam int NOD0_MACRO = 2;
+  // the flipped cell, and its memory's bit of MBIST_FAIL
+  localparam int FLIP_MACRO = `FLIP_MACRO;
   localparam int FLIP_ADDR = 300;
   localparam int FLIP_BIT = 17;
 
@@ -116,11 +126,11 @@ module mbist_flip_tb;
                             dut.u_core.u_mbist.element === 3'd2 &&
                             dut.u_core.u_mbist.addr === 10'(FLIP_ADDR - FLIP_LEAD)));
     @(negedge clk_core);
-    original = `NOD0_MEMORY[FLIP_ADDR];
-    `NOD0_MEMORY[FLIP_ADDR][FLIP_BIT] = ~original[FLIP_BIT];
+    original = `FLIP_MEMORY[FLIP_ADDR];
+    `FLIP_MEMORY[FLIP_ADDR][FLIP_BIT] = ~original[FLIP_BIT];
     flipped = 1;
-    $display("mbist_flip: %0.1f ns, second pass, word %0d of u_nod0_ram %08h, bit %0d flipped to %08h",
-             $realtime, FLIP_ADDR, original, FLIP_BIT, `NOD0_MEMORY[FLIP_ADDR]);
+    $display("mbist_flip: %0.1f ns, second pass, word %0d of %s %08h, bit %0d flipped to %08h",
+             $realtime, FLIP_ADDR, `FLIP_NAME, original, FLIP_BIT, `FLIP_MEMORY[FLIP_ADDR]);
   end
 
   initial begin
@@ -159,12 +169,12 @@ module mbist_flip_tb;
 
     reg_read(REG_MBIST_FAIL, value);
     $display("mbist_flip: MBIST_FAIL %08h", value);
-    if (value != 32'(1 << NOD0_MACRO))
-      fail($sformatf("MBIST_FAIL reads %08h, expected %08h (u_nod0_ram)", value, 32'(1 << NOD0_MACRO)));
-    reg_read(REG_MBIST_ADDR_NOD0, value);
-    $display("mbist_flip: MBIST_ADDR_2 %08h", value);
+    if (value != 32'(1 << FLIP_MACRO))
+      fail($sformatf("MBIST_FAIL reads %08h, expected %08h (%s)", value, 32'(1 << FLIP_MACRO), `FLIP_NAME));
+    reg_read(REG_MBIST_ADDR_FLIP, value);
+    $display("mbist_flip: MBIST_ADDR_%0d %08h", FLIP_MACRO, value);
     if (value != 32'(FLIP_ADDR))
-      fail($sformatf("MBIST_ADDR_2 reads %0d, expected %0d", value, FLIP_ADDR));
+      fail($sformatf("MBIST_ADDR_%0d reads %0d, expected %0d", FLIP_MACRO, value, FLIP_ADDR));
 
     if (errors == 0)
       $display("MBIST FLIP PASS");
