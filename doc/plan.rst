@@ -1464,7 +1464,8 @@ order, clocks, modes and limits are release 1.3's.
        driver
      - The change stage
    * - A ``clk_core`` port register more than 0.25 ns after its clock's mean
-       moves up its own branch to the buffer output net nearest the mean
+       gets a tap buffer on the buffer output net of its own branch nearest
+       the mean
      - The tree stage, both products (acts in Agadez-TM SP 1.2)
    * - Metal fill squares 0.46 um apart and 0.47 um from the layer's metal
      - The core's fill, both products
@@ -1504,12 +1505,16 @@ whose branch the builder made nine buffers deep. Those chain ends are port
 registers of ``clk_core`` (the own port skew check traces the link ports
 without case analysis), and ``bist_wen[9]`` sat 0.947 ns after the clock's
 mean at the slow corner, against 0.500 ns; the tree stage's delay chains only
-serve registers that come early. The tree stage now tries each late port
-register's clock pin on every buffer output net of its own branch, between
-its gate and its leaf, by the placement's estimates, and leaves it on the one
-nearest the mean, with at most eight sinks a net (``cts_port_clock_late.txt``).
-In development both registers moved to the branch's third net and came to
-0.159 and 0.152 ns after the mean by the estimates. The base's port
+serve registers that come early. The tree stage now gives each port register
+that lies more than 0.25 ns after the mean a tap buffer (``sg13g2_buf_4``) of
+its own beside it, tries the tap's input on every buffer output net of the
+register's branch, between its gate and its leaf, with that net's driver at
+``sg13g2_buf_8`` for the long wire, by the placement's estimates, and leaves
+it on the one nearest the mean, with at most eight sinks a net
+(``cts_port_clock_late.txt``). Wired to the upper net without a tap, the two
+registers' clock edges took 215 ps at the typical corner in development, over
+the sign-off's 150 ps. With the taps, both moved to the branch's third net and
+came to 0.025 ns after the mean by the estimates. The base's port
 registers all lie within 0.25 ns after balancing, so its tree is unchanged.
 
 The derivative's die also failed the kit's rule M2Fil.h: one 800 um window

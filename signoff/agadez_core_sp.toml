@@ -12,7 +12,7 @@ gds = "build/core_sp/final.gds"
 [frozen]
 start = "build/core_sp/7_eco.def"
 keep = ["placement", "ports", "pins", "pin_order", "outline"]
-except = ["spare_clock_gate", "spare_clock_enable", "spare_clock_enable_lo", "spare_clock_enable_hi", "clkbuf_*_spare_clock", "hold10373"]
+except = ["spare_clock_gate", "spare_clock_enable", "spare_clock_enable_lo", "spare_clock_enable_hi", "clkbuf_*_spare_clock", "hold10523"]
 reason = "the change stage works on the routed core as an all-layer ECO: the spare flops' single gate, its enable register with its ties and hold buffer, and its branch are removed; new cells take the places of fill"
 
 # the core's power on the workload at the typical corner, Agadez-TM SP 1.1's goal, kept: within 2%

@@ -424,12 +424,17 @@ puts "cts: [$miso_clock_driver getName] of [$miso_flop getName] moved to [$spi_r
 # A clk_core port register can also come late: the scan chains end at the link ports, and where a
 # chain ends on a register behind a clock gate (the MBIST engine's, whose branch is nine buffers
 # deep), that register sits about 0.9 ns after the mean. Delay cannot bring it back, so a port
-# register later than half the port skew limit moves up its own branch: its clock pin is tried on
-# each buffer output net between its gate (or the port) and its leaf, by the placement's estimates,
-# and stays on the one whose arrival is nearest the mean. It keeps its gate, and no net takes a
-# ninth sink.
+# register later than half the port skew limit moves up its own branch. It gets a tap buffer of its
+# own beside it, as the SRAMs do, and the tap's input is tried on each buffer output net between
+# the register's gate (or the port) and its leaf, with that net's driver at sg13g2_buf_8 for the
+# long wire, by the placement's estimates. The tap stays on the net whose trial is nearest the mean,
+# and that net's driver keeps the larger cell. The register keeps its gate, and no net takes a
+# ninth sink. Wired straight to the upper net, without the tap, a register's clock edge took
+# 215 ps at the typical corner in development, over the 150 ps limit.
 set port_late_limit 0.25
 set port_sink_limit 8
+set port_tap_buffer sg13g2_buf_4
+set port_trunk_buffer sg13g2_buf_8
 set port_moves {}
 set mean [mean_arrival $core_clock_pins]
 foreach name $port_registers {
@@ -437,10 +442,8 @@ foreach name $port_registers {
   if {$offset <= $port_late_limit} {
     continue
   }
-  set clock_iterm [[[block] findInst $name] findITerm CLK]
-  set from_net [$clock_iterm getNet]
-  set best_net $from_net
-  set best_offset $offset
+  set inst [[block] findInst $name]
+  set from_net [[$inst findITerm CLK] getNet]
   set candidates {}
   set net $from_net
   while {1} {
@@ -460,24 +463,43 @@ foreach name $port_registers {
       }
     }
     if {$sinks < $port_sink_limit} {
-      lappend candidates $net
+      lappend candidates [list $net $upper]
     }
   }
-  foreach net $candidates {
-    $clock_iterm disconnect
-    $clock_iterm connect $net
+  if {[llength $candidates] == 0} {
+    continue
+  }
+  set tap_name port_clock_tap_[llength $port_moves]
+  lassign [$inst getLocation] x y
+  insert_buffer -buffer_cell $port_tap_buffer -load_pins [get_pins $name/CLK] -buffer_name $tap_name \
+    -net_name $tap_name -location [list [um $x] [um $y]]
+  # the buffer takes a number after its name, so it is found as the register's clock driver
+  set tap_input [[net_driver_inst [[$inst findITerm CLK] getNet]] findITerm A]
+  set best {}
+  set best_offset 1e9
+  foreach candidate $candidates {
+    lassign $candidate net upper
+    set master [$upper getMaster]
+    if {[$master getName] ne $port_trunk_buffer} {
+      $upper swapMaster [[ord::get_db] findMaster $port_trunk_buffer]
+    }
+    $tap_input disconnect
+    $tap_input connect $net
     estimate_parasitics -placement
     set trial [expr {[pin_arrival $name/CLK] - [mean_arrival $core_clock_pins]}]
+    $upper swapMaster $master
     if {abs($trial) < abs($best_offset)} {
       set best_offset $trial
-      set best_net $net
+      set best $candidate
     }
   }
-  $clock_iterm disconnect
-  $clock_iterm connect $best_net
-  if {$best_net ne $from_net} {
-    lappend port_moves [list $name [$from_net getName] [$best_net getName] $offset $best_offset]
+  lassign $best net upper
+  $tap_input disconnect
+  $tap_input connect $net
+  if {[[$upper getMaster] getName] ne $port_trunk_buffer} {
+    $upper swapMaster [[ord::get_db] findMaster $port_trunk_buffer]
   }
+  lappend port_moves [list $name [$from_net getName] [$net getName] $offset $best_offset]
 }
 estimate_parasitics -placement
 set mean [mean_arrival $core_clock_pins]
