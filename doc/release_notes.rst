@@ -64,6 +64,23 @@ present RTL, with release 1.3's floorplans, pads and limits.
    * - 99df6fa
      - CI runs the mutant check at the die of both products.
      - The README said so, and CI ran it at the core only.
+   * - 4dec3a4
+     - The core's metal fill keeps 0.46 um between its smaller squares and
+       0.47 um to the layer's metal, in place of 0.6 or 0.5 um and 0.5 um
+       plus half a gap.
+     - Run r29: the derivative's die failed rule M2Fil.h (24.5% of Metal2
+       and fill in one 800 um window); both cores' windows over the standard
+       cells held under 25%.
+   * - 6db1429, dcb299c
+     - The tree stage hangs each ``clk_core`` port register more than
+       0.25 ns after the clock's mean on a tap buffer of its own, fed from
+       the buffer output net of its own branch nearest the mean, whose driver
+       becomes ``sg13g2_buf_8``. Acts in Agadez-TM SP 1.2 only.
+     - Run r29: two of the derivative's scan chains end on MBIST registers
+       behind a nine-level gated branch, and one sat 0.947 ns from the mean
+       (own port skew check, limit 0.500 ns). Wired straight to the upper
+       net, the registers' clock edges took 215 ps (development sign-off,
+       limit 150 ps).
 
 Release 1.3 and Agadez-TM SP 1.1
 ================================
