@@ -1182,7 +1182,7 @@ Macro placement
 
 .. image:: images/core_routed_sp.png
    :width: 360
-   :alt: routed core of Agadez-TM SP 1.2 (run r29), 1,874.88 um square, with the seven SRAM macros along its edges
+   :alt: routed core of Agadez-TM SP 1.2 (run r31), 1,874.88 um square, with the seven SRAM macros along its edges
 
 The data flow is release 1.2's, and so are the bands. The credit loop
 (``u_cfg_ram`` and ``u_crd_ram`` read in phase 1, the credit written in phase
@@ -1294,7 +1294,7 @@ Pads and die
 
 .. image:: images/die_routed_sp.png
    :width: 360
-   :alt: filled die of Agadez-TM SP 1.2 (run r29), 2,627.52 um square, 70 pads
+   :alt: filled die of Agadez-TM SP 1.2 (run r31), 2,627.52 um square, 70 pads
 
 The die is the core block plus 376.32 um on each side, floor((60 + 77 + 180
 + 60) / 3.36) x 3.36 um, which holds the seal ring margin, the bond pad, the
@@ -1732,7 +1732,7 @@ the present RTL with the flow's own prover.
    of the removed spare branch in blue, wires routed again in orange (``scripts/change_record.py``,
    ``make doc-pictures``). The branches run from the gates at their taps, on the upper nets of
    the tree near the core's middle, out to the spare groups on their 180 um grid. Agadez-TM
-   SP 1.2's is ``images/change_core_sp.png``.
+   SP 1.2's, from run r31, is ``images/change_core_sp.png``.
 
 ``make change-trial`` opens the largest region of a copy of the changed core
 as an ECO would, routes the one net again, times it, measures the power that
