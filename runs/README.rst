@@ -231,3 +231,12 @@ One row for each run of the core or the die that decided something. WNS and TNS 
      - not recorded
      - 0 at all four levels
      - 0.766 and 0.763 (cores, routed, no fill or decap)
+   * - ``r30_r31_fill_and_port_taps``
+     - 6db1429 (r30), dcb299c and f5cf634 (r31)
+     - denser core fill and taps for late clk_core port registers: r30 make signoff of both products from empty, release 1.4 rebuilt byte for byte and SIGNOFF PASS at agadez_core and agadez_chip (its derivative runs stopped); r31 the derivative laid out from empty, SIGNOFF PASS at agadez_core_sp and agadez_chip_sp (its first die run failed only on a pending row that nothing failed under, removed at f5cf634); goals met (12.15 and 11.40 mW); clk_core port skew of the derivative 0.260 ns (was 0.947); spares ready 222 of 242 and 183 of 200; the die's control mutants of release 1.4 17 of 20
+     - +0.830 (release 1.4's core); +0.698 (SP 1.2's core)
+     - 0
+     - +0.088 and +0.077 (cores); +0.596 and +0.494 at the dies' pins
+     - not recorded
+     - 0 at all four levels
+     - 0.766 and 0.771 (cores, routed, no fill or decap)

@@ -42,11 +42,11 @@ agadez_chip_sp,core_area_um2,3714.08
 agadez_chip_sp,die_area_um2,6.90386e+06
 agadez_chip_sp,excepted_endpoints,14
 agadez_chip_sp,exceptions,12
-agadez_chip_sp,hold_slack_ns,0.385999
+agadez_chip_sp,hold_slack_ns,0.493912
 agadez_chip_sp,max_delays_ns,10
 agadez_chip_sp,period_ns,10
-agadez_chip_sp,power_mw,32.2211
-agadez_chip_sp,setup_slack_ns,0.296939
+agadez_chip_sp,power_mw,32.2399
+agadez_chip_sp,setup_slack_ns,0.285592
 agadez_chip_sp,synth_cells,46
 agadez_chip_sp,timed_endpoints,86
 agadez_chip_sp,wire_length_um,26655.4
@@ -88,16 +88,16 @@ agadez_core_sp,bench_dsc_cycles,8
 agadez_core_sp,bench_gnt_cycles,8
 agadez_core_sp,bench_window_end_ns,853887
 agadez_core_sp,bench_window_start_ns,543887
-agadez_core_sp,cell_area_um2,762933
+agadez_core_sp,cell_area_um2,771058
 agadez_core_sp,core_area_um2,3.29205e+06
 agadez_core_sp,die_area_um2,3.51518e+06
 agadez_core_sp,excepted_endpoints,1682
 agadez_core_sp,exceptions,54
-agadez_core_sp,hold_slack_ns,0.077402
+agadez_core_sp,hold_slack_ns,0.076733
 agadez_core_sp,max_delays_ns,10
 agadez_core_sp,period_ns,10
-agadez_core_sp,power_mw,11.3826
-agadez_core_sp,setup_slack_ns,0.71104
+agadez_core_sp,power_mw,11.4002
+agadez_core_sp,setup_slack_ns,0.698066
 agadez_core_sp,synth_cells,30672
 agadez_core_sp,timed_endpoints,35422
-agadez_core_sp,wire_length_um,2.6821e+06
+agadez_core_sp,wire_length_um,2.68992e+06
