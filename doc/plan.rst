@@ -1525,6 +1525,15 @@ smaller squares and 0.47 um to the layer's metal (the rules ask 0.42), and on
 run r29's unfilled layouts every 800 um window of the cores holds at least
 29.3% of each metal (*Pad ring and die*, Fill).
 
+Runs r30 and r31 signed off both products with these mends. Release 1.4's
+layout came out byte for byte as before and passed again with the new fill.
+In the derivative's routed core, ``bist_wen[9]`` and ``mismatch_q[5]`` are
+clocked 0.037 ns after the mean of 3.107 ns at the slow corner (flat timing
+of run r31, traced by hand), ``clk_core``'s worst port register
+(``u_gnt_fifo/store_q[7][31]``) lies 0.260 ns from it in func and mbist (own
+check), and its die passed every density window
+(``runs/r30_r31_fill_and_port_taps.rst``).
+
 Release 1.3 and Agadez-TM SP 1.1
 ================================
 

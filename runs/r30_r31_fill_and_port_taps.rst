@@ -66,7 +66,10 @@ verdicts PASS. r31: ``agadez_core_sp`` SIGNOFF PASS (30, record written). The fi
 which the sign-off asks to be removed. Commit f5cf634 removed it (and the own port skew row),
 the checkout was brought forward to it (its only other change is to the release notes), and the die run again gave SIGNOFF PASS (30 checks, record written). ``make change-equivalence
 PART=sp`` proved the derivative's final netlist EQUIVALENT to its RTL
-(``runs/excerpts/r30_r31_signoff.txt``).
+(``runs/excerpts/r30_r31_signoff.txt``). ``make own-checks PART=sp`` ran after the first die run and
+read its output; the second run read the same layout. After it, ``make handoff PART=sp`` (with the
+own checks' copy of the sign-off output taken again) wrote the derivative's package of 58 files,
+both verdicts PASS.
 
 .. list-table::
    :header-rows: 1
@@ -117,6 +120,10 @@ PART=sp`` proved the derivative's final netlist EQUIVALENT to its RTL
    * - hold buffers; decap; IR drop; current density
      - 3.05%; 5.59%; 0.186%; 25.0%, as r29
      - 2.71%; 5.56%; 0.195%; 18.5% (2.50%; 5.62%; 0.182%; 22.0%)
+
+A trace of r31's flat timing at the slow corner in func (the own check's session, read by hand)
+clocks ``u_mbist/bist_wen[9]`` at 3.144 ns and ``u_mbist/mismatch_q[5]`` at 3.144 ns against the
+``clk_core`` mean of 3.107 ns, where r29 had them at 4.080 and 4.039 ns.
 
 What failed or went unchecked
 -----------------------------
