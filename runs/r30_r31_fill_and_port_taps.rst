@@ -132,7 +132,8 @@ What failed or went unchecked
   their trial connections at the fast corner (10 and 2 also at the slow corner); worst -0.158 ns
   and -0.327 ns (release 1.4), -0.058 ns and -0.065 ns (SP 1.2). Listed in ``tb/pending``
   (``spare_ready``).
-- The release bars (``signoff run --release``) were not run. CI was not run on these commits.
+- The release bars (``signoff run --release``) were not run. CI (``.ci/run`` on a fresh clone of
+  commit 030718d, ``HOME`` unset) passed 12 of 12 steps in 1,810 s, nearly alone on the machine.
 - r30's derivative runs and the first form of the taps were not carried to the end; their
   figures above come from the development sign-off.
 - The three-write case of finding M1 and the latency table's figures were not simulated.
