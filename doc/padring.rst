@@ -768,13 +768,12 @@ no device layer over a cell. The tiles of every fill script are shown below.
 Each front-end shape keeps 0.5 um from its tile's edges, so fill keeps 1 um
 to fill across tiles, and the smaller tiles fill what the larger ones leave.
 Metal squares keep half their gap from their tile's edges and 0.24 um more
-from the layer's metal. With the wider gaps and 0.5 um clearance of release
-1.4's layout, the 800 um windows over the standard cells held 24.3% (the
-derivative's core) and 24.8% (the base's core) of Metal2 with its fill,
-under the 25% of rule M2Fil.h, and the derivative's die failed the rule;
-with the present gaps the same layouts' fill gives at least 29.3% on every
-metal layer (``scripts/fill.py`` run again on run r29's unfilled core GDS,
-windows counted on a 100 um grid over the core).
+from the layer's metal. On both cores' routed layouts every 800 um window,
+counted on a 100 um grid over the core, holds at least 29.3% of each metal
+layer with its fill and at most 52% (``scripts/fill.py`` run on run r29's
+unfilled core GDS; release 1.4's layout is the same in run r30, and the
+derivative's in run r31 differs by two tap buffers); the rules ask at least
+25% (MFil.h) and at most 75%.
 
 .. list-table::
    :header-rows: 1

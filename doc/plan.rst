@@ -1498,32 +1498,26 @@ up to 1.5 ns behind its gate. Such a chain scales across corners unlike the
 tree, and the gates' load reaches every register's clock, so the stage
 never takes the root net.
 
-Run r29 found two faults in the derivative's layout. The scan chains are
-stitched by location, and two of them now end on registers of the MBIST
-engine (``u_mbist/bist_wen[9]`` and ``mismatch_q[5]``), behind its clock gate,
-whose branch the builder made nine buffers deep. Those chain ends are port
-registers of ``clk_core`` (the own port skew check traces the link ports
-without case analysis), and ``bist_wen[9]`` sat 0.947 ns after the clock's
-mean at the slow corner, against 0.500 ns; the tree stage's delay chains only
-serve registers that come early. The tree stage now gives each port register
-that lies more than 0.25 ns after the mean a tap buffer (``sg13g2_buf_4``) of
-its own beside it, tries the tap's input on every buffer output net of the
+Port registers of ``clk_core`` can also come late: the scan chains end at the
+link ports and are stitched by location, so a chain can end on a register
+behind a clock gate with a deep branch (in the derivative, two end on MBIST
+registers, ``u_mbist/bist_wen[9]`` and ``mismatch_q[5]``, behind a branch of
+nine buffers), and delay chains cannot bring such a register earlier. The
+own port skew check traces the link ports without case analysis, so those
+chain ends count. The tree stage therefore gives each port register that
+lies more than 0.25 ns after the mean a tap buffer (``sg13g2_buf_4``) of its
+own beside it, tries the tap's input on every buffer output net of the
 register's branch, between its gate and its leaf, with that net's driver at
 ``sg13g2_buf_8`` for the long wire, by the placement's estimates, and leaves
 it on the one nearest the mean, with at most eight sinks a net
-(``cts_port_clock_late.txt``). Wired to the upper net without a tap, the two
-registers' clock edges took 215 ps at the typical corner in development, over
-the sign-off's 150 ps. With the taps, both moved to the branch's third net and
-came to 0.025 ns after the mean by the estimates. The base's port
-registers all lie within 0.25 ns after balancing, so its tree is unchanged.
+(``cts_port_clock_late.txt``). The tap keeps the register's clock edge short
+on the long wire from the upper net. The base's port registers all lie
+within 0.25 ns after balancing, so its tree gets no tap.
 
-The derivative's die also failed the kit's rule M2Fil.h: one 800 um window
-held 24.5% of Metal2 and its fill, under 25%. The windows over both cores'
-standard cells held 24.3 to 24.8%, so the base's die passed only because its
-windows fall elsewhere. The core's metal fill now keeps 0.46 um between its
-smaller squares and 0.47 um to the layer's metal (the rules ask 0.42), and on
-run r29's unfilled layouts every 800 um window of the cores holds at least
-29.3% of each metal (*Pad ring and die*, Fill).
+The core's metal fill keeps 0.46 um between its smaller squares and 0.47 um
+to the layer's metal, so that every 800 um window over the standard cells
+holds well over the 25% of Metal2 and its fill that rule M2Fil.h asks
+(*Pad ring and die*, Fill).
 
 Runs r30 and r31 signed off both products with these mends. Release 1.4's
 layout came out byte for byte as before and passed again with the new fill.
