@@ -384,6 +384,7 @@ part-layout:
 	$(MAKE) chip-fill CHIP_NETLIST=rtl/agadez_chip.sv
 
 signoff:
+	mkdir -p build
 	status=0; \
 	$(MAKE) part-layout PART=base > build/part_base.log 2>&1 & base=$$!; \
 	$(MAKE) part-layout PART=sp > build/part_sp.log 2>&1 & sp=$$!; \

@@ -16,23 +16,6 @@ agadez_chip,setup_slack_ns,0.410722
 agadez_chip,synth_cells,46
 agadez_chip,timed_endpoints,86
 agadez_chip,wire_length_um,31028.7
-agadez_chip_eco,bench_dsc_cycles,8
-agadez_chip_eco,bench_gnt_cycles,8
-agadez_chip_eco,bench_window_end_ns,853887
-agadez_chip_eco,bench_window_start_ns,543887
-agadez_chip_eco,cell_area_um2,97.9776
-agadez_chip_eco,core_area_um2,3714.08
-agadez_chip_eco,die_area_um2,7.89026e+06
-agadez_chip_eco,excepted_endpoints,14
-agadez_chip_eco,exceptions,12
-agadez_chip_eco,hold_slack_ns,0.434206
-agadez_chip_eco,max_delays_ns,10
-agadez_chip_eco,period_ns,10
-agadez_chip_eco,power_mw,59.1353
-agadez_chip_eco,setup_slack_ns,0.38235
-agadez_chip_eco,synth_cells,46
-agadez_chip_eco,timed_endpoints,86
-agadez_chip_eco,wire_length_um,31028.7
 agadez_chip_sp,bench_dsc_cycles,8
 agadez_chip_sp,bench_gnt_cycles,8
 agadez_chip_sp,bench_window_end_ns,853887
@@ -67,23 +50,6 @@ agadez_core,setup_slack_ns,0.829822
 agadez_core,synth_cells,30255
 agadez_core,timed_endpoints,35770
 agadez_core,wire_length_um,2.73476e+06
-agadez_core_eco,bench_dsc_cycles,8
-agadez_core_eco,bench_gnt_cycles,8
-agadez_core_eco,bench_window_end_ns,853887
-agadez_core_eco,bench_window_start_ns,543887
-agadez_core_eco,cell_area_um2,762835
-agadez_core_eco,core_area_um2,3.98338e+06
-agadez_core_eco,die_area_um2,4.22845e+06
-agadez_core_eco,excepted_endpoints,1674
-agadez_core_eco,exceptions,50
-agadez_core_eco,hold_slack_ns,0.054072
-agadez_core_eco,max_delays_ns,10
-agadez_core_eco,period_ns,10
-agadez_core_eco,power_mw,38.2923
-agadez_core_eco,setup_slack_ns,0.803315
-agadez_core_eco,synth_cells,35531
-agadez_core_eco,timed_endpoints,35553
-agadez_core_eco,wire_length_um,2.86439e+06
 agadez_core_sp,bench_dsc_cycles,8
 agadez_core_sp,bench_gnt_cycles,8
 agadez_core_sp,bench_window_end_ns,853887

@@ -6,6 +6,7 @@
 # one after another instead, and OWN_TARGET the make target of the own checks
 set -u
 cd "$(dirname "$0")/.."
+mkdir -p build
 
 failed=0
 jobs=${SIGNOFF_JOBS:-7}
