@@ -39,6 +39,12 @@ every 5 s from ``/proc/stat``.
      - 1,269 / 1,440
      - 1,338 / 1,474
      - 1,476
+   * - ci33
+     - 6f5469f
+     - the same
+     - 630 / 705
+     - 675 / 711
+     - 712
 
 All 12 steps passed in each run. The two runs of the same schedule differ by 146 s because the
 same simulations took more processor time in the second (the core's twelve testbench runs took
@@ -56,3 +62,9 @@ sign-off's advice of 40 s for all runs.
 
 CI therefore misses its aim of 20 minutes. The testbench is the locked one and its runs are
 the specification's, so they were not shortened. The README lists the miss.
+
+ci33 ran on the machine as it was after a restart (15 cores, ``AMD EPYC`` in ``/proc/cpuinfo``),
+through ``.ci/run`` in a fresh clone with ``HOME`` unset and nothing else running, and took 712 s,
+within the aim. Its processor time was not sampled, so whether the host's cores are faster than
+those of ci30 to ci32 or less shared was not measured. The commits after c7a235f do not change
+``scripts/ci.sh`` or what its steps run.
