@@ -1519,8 +1519,9 @@ to the layer's metal, so that every 800 um window over the standard cells
 holds well over the 25% of Metal2 and its fill that rule M2Fil.h asks
 (*Pad ring and die*, Fill).
 
-Runs r30 and r31 signed off both products with these mends. Release 1.4's
-layout came out byte for byte as before and passed again with the new fill.
+Runs r30 and r31 gave SIGNOFF PASS at every level of both products with these
+mends. Release 1.4's layout came out byte for byte as before and passed the
+sign-off command again with the new fill.
 In the derivative's routed core, ``bist_wen[9]`` and ``mismatch_q[5]`` are
 clocked 0.037 ns after the mean of 3.107 ns at the slow corner (flat timing
 of run r31, traced by hand), ``clk_core``'s worst port register

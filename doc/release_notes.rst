@@ -179,8 +179,8 @@ they were.
        registers shared delay chains up to the link clock's mean. A west
        IOVDD pad moves to the south end of the east row, and supply pads take
        a pad named for their edge first. Each die's kit steps get a
-       temporary folder of their own. ``make signoff`` signs off all four
-       levels and runs the own checks of both parts, and CI and ``make
+       temporary folder of their own. ``make signoff`` runs the sign-off
+       command at all four levels and the own checks of both parts, and CI and ``make
        handoff`` take the part. New configurations
        ``signoff/agadez_core_sp.toml`` (goal of 12.28 mW on ``power_mw``) and
        ``signoff/agadez_chip_sp.toml`` (goal of 7,101,000 um² on

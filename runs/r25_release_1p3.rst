@@ -1,5 +1,5 @@
-r25: release 1.3 and Agadez-TM SP 1.1, the change set on the released layouts, signed off
-==========================================================================================
+r25: release 1.3 and Agadez-TM SP 1.1, the change set on the released layouts, SIGNOFF PASS at all four levels
+===============================================================================================================
 
 Release 1.3 and Agadez-TM SP 1.1 are one change set made on the routed cores of release 1.2 and
 Agadez-TM SP 1.0 (``doc/plan.rst``, Release 1.3 and Agadez-TM SP 1.1): twelve regional gates for

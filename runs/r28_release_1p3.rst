@@ -1,9 +1,9 @@
 r28: release 1.3 and Agadez-TM SP 1.1 with spare regions tapped high in the tree
 ================================================================================
 
-Run r25 (``runs/r25_release_1p3.rst``) signed off release 1.3 and Agadez-TM SP 1.1 at all four
-levels but left 84 of release 1.3's 242 spare flops and 29 of the derivative's 200 not ready:
-their regional gates sat at their regions' middles on leaf taps, and their clocks came up to
+Run r25 (``runs/r25_release_1p3.rst``) gave SIGNOFF PASS at all four levels of release 1.3 and
+Agadez-TM SP 1.1 but left 84 of release 1.3's 242 spare flops and 29 of the derivative's 200 not
+ready: their regional gates sat at their regions' middles on leaf taps, and their clocks came up to
 0.48 ns after their neighbours'. The change stage (``flow/core/change.tcl``) was reworked
 (``doc/plan.rst``, Release 1.3 and Agadez-TM SP 1.1, Spare regions; ``doc/design_review.rst``,
 Review of the changed spare regions): gates at their tap's nearest pin on the upper nets of the

@@ -1,9 +1,10 @@
 r32: make signoff in a clean checkout
 =====================================
 
-This run builds and signs off both products with ``make signoff`` in a clean checkout, which has
-no ``build/`` folder until the rule makes it (commit 4037454). ``runs/signoff.csv`` holds the rows
-of the four levels that ``make signoff`` signs off.
+This run builds both products with ``make signoff`` in a clean checkout, which has no ``build/``
+folder until the rule makes it (commit 4037454), and gave SIGNOFF PASS at every level of both
+products. ``runs/signoff.csv`` holds the rows of the four levels on which ``make signoff`` runs the
+sign-off command.
 
 Run
 ---
